@@ -48,6 +48,21 @@ package tdmr_pkg;
 
   localparam logic [31:0] RING_ID = 32'h7D3E_0100;
 
+  // Step slot descriptor, from the sequencer through each lane
+  typedef struct packed {
+    logic       valid;
+    logic       flush;
+    logic       thread;
+    logic       first;
+    logic       last;
+    logic       chunk_start;
+    logic       chunk_end;
+    logic       final_kept;
+    logic [8:0] step;
+    logic [3:0] sector;
+    logic [6:0] block;
+  } step_t;
+
   // Commands between the ring node and the coefficient loader
   localparam logic [1:0] OP_WRITE_ROW = 2'd1;
   localparam logic [1:0] OP_READ_ROW  = 2'd2;

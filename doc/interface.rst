@@ -1,0 +1,194 @@
+.. ============================================================================
+.. interface.rst: ports, ring frames and registers of tdmr_det
+.. ============================================================================
+
+==========================
+tdmr_det: Interface
+==========================
+
+1 Ports
+=======
+
+Every functional port is registered at the block edge. The ports are listed
+below by edge.
+
+=====  ===============  ===  =====  ========  ===========================================
+Edge   Port             Dir  Width  Clock     Function
+=====  ===============  ===  =====  ========  ===========================================
+West   smp_valid        in   1      det_clk   sample word valid
+West   smp_ready        out  1      det_clk   sample word accepted when both are high
+West   smp_first        in   1      det_clk   first word of a sector
+West   smp_last         in   1      det_clk   last word of a sector
+West   smp_data         in   32     det_clk   reader 1 step 2i+1, reader 1 step 2i,
+                                              reader 0 step 2i+1, reader 0 step 2i
+                                              (bits 31:24 to 7:0), signed 8-bit
+East   llr_valid        out  2      det_clk   one channel per lane
+East   llr_ready        in   2      det_clk   beat taken when valid and ready are high
+East   llr_data         out  64     det_clk   lane l in bits [32 l + 31 : 32 l]
+North  ring_clk         in   1                ring clock
+North  ring_rst_n       in   1                ring reset, active low
+North  ring_in_valid    in   1      ring_clk  ring beat valid
+North  ring_in_data     in   32     ring_clk  ring beat
+North  ring_out_valid   out  1      ring_clk  ring beat valid
+North  ring_out_data    out  32     ring_clk  ring beat
+South  det_clk          in   1                detector clock (middle of the edge)
+South  det_rst_n        in   1                detector reset, active low
+South  scan_en          in   1      both      scan shift enable
+South  scan_in          in   8      both      chains 0 to 6 on det_clk, 7 on ring_clk
+South  scan_out         out  8      both      chain outputs
+=====  ===============  ===  =====  ========  ===========================================
+
+2 Sample and LLR Streams
+========================
+
+2.1 Samples
+-----------
+
+A word is taken in each cycle in which smp_valid and smp_ready are both high.
+smp_ready may fall while smp_valid is high, and the word then waits. Sector
+framing follows the specification's section 3.1: a sector opens at a word
+with smp_first and closes at the word with smp_last, words outside a sector
+are discarded, and smp_first inside an open sector is ignored. A word may
+carry both flags. smp_first may arrive while the blocks of earlier sectors are
+still being detected or decoded. The new sector then takes the next sector
+number and its blocks follow in the context rotation.
+
+2.2 LLR beats
+-------------
+
+Each lane drives its own channel. A beat stays valid, with its data unchanged,
+until it is taken. While llr_valid is low, llr_data holds the lane's last
+beat, or 0 after det_rst_n. The fields of a lane's 32-bit beat are listed below.
+
+=======  =====  =============================================================
+Bits     Name   Meaning
+=======  =====  =============================================================
+31:28    sector sector number (0 after det_rst_n, one more per sector)
+27:21    block  block b within its sector
+20:12    index  block step k (32 to 479); the sector step is 448 b + k
+11:6     llr_b  LLR of track b, two's complement, -31 to 31
+5:0      llr_a  LLR of track a, two's complement, -31 to 31
+=======  =====  =============================================================
+
+A positive LLR favours a 0 bit. Every kept step of every block gives exactly
+one beat. A sector's beats leave as follows.
+
+- Within a channel, the beats of one chunk leave in descending index order.
+- The chunks of one context leave in ascending order.
+- The two contexts of a lane may interleave on its channel.
+- The channels are independent of each other.
+
+The decoder must therefore place beats by their tags. A sector of S steps
+gives S - 32 beats, and no beat lies past the sector's last step.
+
+3 Register Ring
+===============
+
+3.1 Frames
+----------
+
+A frame is two valid beats, a header followed by a data beat. Valid may fall
+between frames and between the two beats of a frame. The node passes every
+beat to ring_out one ring_clk cycle later. While ring_out_valid is low,
+ring_out_data repeats ring_in_data of the cycle before, and it is 0 during a
+ring_clk reset.
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+31:24    hop         nodes still to pass before the target
+23       write       1 for a write, 0 for a read
+22       done        set by the target node
+21:16    reserved    passed unchanged
+15:0     address     register address
+=======  ==========  =========================================================
+
+A node that receives a header with done = 0 and hop above 0 passes it with hop
+one lower. A node that receives a header with done = 0 and hop = 0 is the
+target. It sets done, executes the access, and for a read replaces the data
+beat with the register's value. A header with done = 1 passes unchanged. The
+data beat of a write passes unchanged.
+
+3.2 Registers
+-------------
+
+Every writable location reads back. Addresses that are not listed read 0 and
+ignore writes, and the frame is still marked done.
+
+=======  ========  ======  ==========  ============================================
+Address  Name      Access  Reset       Contents
+=======  ========  ======  ==========  ============================================
+0x0000   ID        R       7D3E0100    block identifier
+0x0001   STATUS    R/W1C   0           bit 0 busy, bit 1 overrun (write 1 clears)
+0x0002   COMMAND   R/W     none        bits 1:0 op, bits 13:8 table row
+0x0003   ZONE      R/W     none        bits 3:0 zone
+0x0004   TARGET0   R/W     none        reader 0 taps: h0a 7:0, h1a 15:8,
+                                       h0b 23:16, h1b 31:24
+0x0005   TARGET1   R/W     none        reader 1 taps, same layout
+0x0006   SCALE     R/W     none        scale_a 7:0, scale_b 15:8
+0x0008   STAGE0    R/W     none        staging bits 31:0
+...      ...       ...     ...         ...
+0x000F   STAGE7    R/W     none        staging bits 255:224
+=======  ========  ======  ==========  ============================================
+
+Unused bits read 0. The registers without reset are the crossing registers,
+and they power up unknown.
+
+3.3 Commands
+------------
+
+A write to COMMAND starts a command unless the node is busy. The ops are
+listed below.
+
+====  ==========  =================================================================
+Op    Name        Action
+====  ==========  =================================================================
+0     none        no action, no request
+1     WRITE_ROW   write STAGE0 to STAGE7 into table row bits 13:8
+2     READ_ROW    copy table row bits 13:8 into STAGE0 to STAGE7
+3     ZONE_LOAD   copy the ZONE's four rows to both lanes, then TARGET and SCALE
+====  ==========  =================================================================
+
+STATUS.busy is high from the COMMAND write until the command's four-phase
+handshake has returned to idle. A command is complete when busy reads 0.
+
+3.4 Requests that meet
+----------------------
+
+The outcome of every pair of requests that can meet on one register, the
+table or the detector is given below.
+
+============================================  ==================================================
+Case                                          Outcome
+============================================  ==================================================
+Write to STAGE, ZONE, TARGET, SCALE or        The write is dropped and STATUS.overrun is set. The
+COMMAND while busy                            running command uses the values from before it.
+Read of any register while busy               Served; STAGE reads its current contents.
+ZONE_LOAD while no sector is open             smp_ready falls within three cycles of the request
+                                              reaching det_clk; the load runs once the detector
+                                              is empty, and busy then clears.
+ZONE_LOAD while a sector is open              The sector continues. After its smp_last word is
+                                              taken, later words may fill the four-word input
+                                              buffer, no new sector opens, and the load runs once
+                                              the detector is empty. Every block of that sector uses
+                                              the old zone.
+Table write or read against a zone-load read  Cannot meet: commands are serialized by busy.
+ZONE_LOAD against LLR scaling                 Pairs decoded before the load use the old scales.
+smp_first while blocks are in flight          Accepted; blocks follow in rotation.
+det_rst_n during a command                    The command is executed again after the reset.
+ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled;
+                                              one that has started completes. The ring node is
+                                              idle when its reset ends.
+ring_rst_n during WRITE_ROW or READ_ROW       The command completes or is cancelled on det_clk;
+                                              STAGE keeps its contents.
+============================================  ==================================================
+
+4 Resets and First Access
+=========================
+
+Each reset acts three clock edges after its pin changes (specification,
+section 5.2), and the minimum low times are 8 det_clk cycles for det_rst_n and
+8 ring_clk cycles for ring_rst_n. smp_ready and llr_valid are low during a
+det_clk reset. A ring frame is taken from the third ring_clk edge after
+ring_rst_n rises, and a sample word in the first cycle in which smp_ready is
+high after det_rst_n rises.

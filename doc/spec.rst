@@ -1,0 +1,521 @@
+.. ============================================================================
+.. spec.rst: tdmr_det specification
+.. ============================================================================
+
+=====================================================
+tdmr_det: Joint Two-Track Soft Detector Specification
+=====================================================
+
+1 Design
+========
+
+tdmr_det detects two adjacent tracks of a two-dimensional magnetic recording
+read channel together. Two readers straddle the tracks. The block takes both
+readers' equalized samples, runs an M-algorithm over pattern-dependent,
+noise-predictive branch metrics on the joint bit pair, and sends a 6-bit
+log-likelihood ratio (LLR) for every bit of each track to the LDPC decoder.
+The SoC places the block twice, once per actuator, between the equalizer
+(west) and the decoder (east).
+
+The block is one flat level in ASAP7 on a seven-layer stack (M1 to M7).
+det_clk runs at 850 MHz at the slow corner (SS, 0.63 V, 100 C). Within a
+sector the block sustains 1.75 joint bit pairs per cycle, which is 2.975 Gb/s
+over both tracks. It holds 21 SRAM macros and about 51,000 placed cells
+(section 9 gives the synthesized count).
+
+The main figures are listed below.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Survivors kept per step (M)       6
+Candidates per step               24
+Block length                      512 steps (448 kept)
+Steady-state rate                 1.75 pairs per det_clk cycle
+Whole-sector rate (36,000 steps)  1.7494 pairs per cycle
+LLR                               6 bits per track, two's complement
+det_clk                           1.176 ns (func), 10 ns (shift)
+ring_clk                          10 ns
+SRAM macros                       8 x 256x32, 1 x 64x256, 12 x 128x64
+================================  ==========================================
+
+2 Detection Schedule
+====================
+
+2.1 Steps, sectors and blocks
+-----------------------------
+
+A step is one bit period. It carries one bit on each track, a[k] on track a
+and b[k] on track b (the joint bit pair), and one sample y_r[k] from each
+reader r. A sector of W input words has S = 2W steps.
+
+The splitter cuts each sector into blocks of at most 512 steps that overlap by
+64 steps. Block b of a sector covers sector steps 448b to 448b + L_b - 1,
+where L_b = min(512, S - 448b). Block b exists only if 448b + 32 < S, so it
+keeps at least one step. Its first 32 steps are warm-up. It keeps block steps
+32 to min(480, L_b) - 1, and any later steps are tail. A sector of 32 steps or
+fewer produces no block and no output.
+
+Blocks are numbered by a running count n that starts at 0 after det_rst_n and
+continues across sectors. Block n runs in context c = n mod 4, which belongs
+to lane c mod 2 as its thread c div 2. Inside a block, steps are numbered
+k = 0 to L - 1, and the sample before step 0 is taken as 0.
+
+2.2 Contexts and lanes
+----------------------
+
+Each lane closes its expand-compare-select (ECS) recursion in two det_clk
+cycles and alternates its two threads cycle by cycle. Thread 0 of a lane owns
+the even cycles of a free-running parity bit and thread 1 the odd ones, so
+each context advances at most one step every two cycles and each lane at most
+one step per cycle. A context starts its next block in the first slot after
+the last step of the previous one, as soon as that block's buffer is closed.
+A slot in which a context does not step is a bubble.
+
+The figures below follow from this schedule and do not depend on M.
+
+===========================  ==============  =============================
+Figure                       Value           Derivation
+===========================  ==============  =============================
+Cycles per block per context 1,024           512 steps x 2 cycles
+Kept steps per 1,024 cycles  1,792           4 contexts x 448
+Steady-state rate            1.75 pairs/cyc  1,792 / 1,024
+Bit rate                     2.975 Gb/s      1.75 x 2 tracks x 850 MHz
+Input demand                 0.875 words/cyc 1.75 steps per cycle / 2
+===========================  ==============  =============================
+
+2.3 Rate of a whole sector
+--------------------------
+
+A sector's first 32 steps are warm-up only and its last block is short, so a
+whole sector runs slightly below the steady-state rate. A sector of S steps
+has B = ceil((S - 32) / 448) blocks and keeps S - 32 steps. Its blocks take
+2 x (448 (B - 1) + 64 + L_last) context cycles, plus one flush slot of two
+cycles when L_last is 480 or less (section 3.4), shared over four contexts.
+For S = 36,000 this gives B = 81, L_last = 160, 35,968 kept steps and
+(2 x 41,120 + 2) / 4 = 20,560.5 cycles, so 1.7494 pairs per cycle when
+sectors follow back to back.
+
+2.4 Chunks
+----------
+
+The steps of a block form chunks of 32: chunk j holds steps 32j to
+32j + 31 (fewer in the block's last chunk). Chunk 0 is warm-up and is never
+decoded. Chunk 15 of a block of more than 480 steps is tail and is never
+decoded. The chunks between them are decoded (section 3.4). Each context also
+numbers its chunks with a running count q that continues across blocks, and
+that count selects where the chunk's history rows are stored.
+
+3 Units
+=======
+
+The RTL has the units listed below, one module per file. Cell counts are in
+section 9.
+
+=================================  ============  ==========  ======
+Unit                               Module        Clock       Copies
+=================================  ============  ==========  ======
+Sample splitter and step sequencer smp_split     det_clk     1
+Branch metrics and coefficients    bm_unit       det_clk     2
+Expand-compare-select              ecs           det_clk     2
+Survivor history and traceback     traceback     det_clk     2
+Coefficient loader and table       coef_load     det_clk     1
+Register ring node                 ring_node     ring_clk    1
+Wrappers                           sram_*,       both
+                                   clk_gate,
+                                   sync_2ff,
+                                   reset_sync
+=================================  ============  ==========  ======
+
+3.1 Sample splitter and step sequencer
+--------------------------------------
+
+An input beat is one 32-bit word that holds two consecutive steps for both
+readers. Beats pass an input register and a four-word buffer. smp_ready is
+registered and is high while that buffer can take two more words.
+
+A sector opens at a beat with smp_first when no sector is open, and closes at
+the beat with smp_last (the same beat is allowed). A beat taken while no
+sector is open and without smp_first is discarded. smp_first on a beat inside
+an open sector is ignored. Each opened sector takes the next value of a 4-bit
+sector number, which starts at 0 after det_rst_n.
+
+Each context owns two 256x32 buffers, 2c and 2c + 1, used as a ping-pong pair.
+Block n uses buffer 2c + ((n div 4) mod 2). Word w of a sector belongs to
+block floor(w / 224) and, when w mod 224 is below 32 and w is 224 or more,
+also to the block before it. The splitter writes each word to the buffers of
+all its blocks in the same cycle, at address w - 224b. It does not take a
+word while any buffer that the word needs still holds a block whose steps have
+not all been issued. A block opens at its first word and closes when its
+256th word is written or its sector closes. At a sector's close, a block of 32
+or fewer steps is discarded and its number is given to the next block.
+
+The sequencer issues one slot per lane per cycle for the thread that owns the
+cycle. A context issues a step when its block is closed and, at the first step
+of a chunk, when it holds at most four chunks that are not yet freed by
+traceback (section 3.4). Otherwise the slot is a bubble. After the last step
+of a block of 480 steps or fewer, the context's next slot is a flush slot.
+Each slot carries the descriptor below, and samples y_r[k] and y_r[k-1] of
+both readers. Word i of a block holds steps 2i (bits 7:0 for reader 0, 23:16
+for reader 1) and 2i + 1 (bits 15:8 and 31:24).
+
+=============  =====  ======================================================
+Field          Bits   Meaning
+=============  =====  ======================================================
+valid          1      a step or a flush slot
+flush          1      flush slot: no ECS step, history row L - 1 is formed
+thread         1      thread within the lane
+first          1      k = 0
+last           1      k = L - 1
+chunk_start    1      k mod 32 = 0
+chunk_end      1      k mod 32 = 31, or k = L - 1
+final_kept     1      L is 480 or less
+step           9      k (L - 1 in a flush slot)
+sector         4      sector number
+block          7      block b within its sector
+=============  =====  ======================================================
+
+3.2 Branch metrics
+------------------
+
+A pattern is p = 8 a[k-1] + 4 b[k-1] + 2 a[k] + b[k]. Bits map to the
+amplitudes A = +1 for a = 1 and A = -1 for a = 0, likewise B. For each reader
+r the target response holds four signed 8-bit taps, h0a, h1a, h0b and h1b,
+which give the noiseless sample and the mean of the previous sample:
+
+::
+
+    m_r(p) = h0a A[k] + h1a A[k-1] + h0b B[k] + h1b B[k-1]
+    n_r(p) = h0a A[k-1] + h0b B[k-1]
+
+The predictor table supplies, for each reader r and pattern p, a signed
+8-bit tap c, an unsigned 8-bit bias beta and a 2-bit weight shift w. The
+branch metric of a pattern on one reader and the joint metric are computed
+at full precision:
+
+::
+
+    e          = y_r[k] - m_r(p) - floor(c (y_r[k-1] - n_r(p)) / 16)
+    lambda_r(p) = min(255, floor(|e| 2^w / 4) + beta)
+    BM(p)      = lambda_0(p) + lambda_1(p)            (9 bits, 0 to 510)
+
+The widths that follow from the 8-bit samples and taps are listed below.
+
+==================  ===========  ========
+Quantity            Range        Width
+==================  ===========  ========
+m_r(p)              -508 to 508  10 signed
+y_r[k-1] - n_r(p)   -382 to 381  10 signed
+c (y - n)           18 bits      signed
+e                   16 bits      signed
+lambda_r(p)         0 to 255     8
+BM(p)               0 to 510     9
+==================  ===========  ========
+
+Each lane keeps its own register copy of the zone's 1,024 coefficient bits
+and of the 64-bit target response. The loader writes the two copies in
+different cycles. The metrics depend only on samples and coefficients, so
+their pipeline runs ahead of the ECS.
+
+3.3 Expand-compare-select
+-------------------------
+
+A survivor i (0 to M - 1) has a 12-bit path metric PM_i, its last bit pair
+D_i = 2 a + b, the slot P_i of its parent at the previous step, and a trace
+field T_i. Each context keeps its own survivors.
+
+Before step 0 of a block, survivors 0 to 3 take PM = 0 and D = i, survivors 4
+and 5 take PM = 1020 (twice the largest joint metric) and D = i mod 4, and P
+and T are 0. The first step removes the loaded survivors 4 and 5, because
+every candidate from survivors 0 to 3 scores 510 or less.
+
+At each step, candidate j = 4i + d extends survivor i by the new pair d:
+
+::
+
+    C_j = (PM_i + BM(4 D_i + d)) mod 4096
+
+Candidate j beats candidate j' if the 12-bit difference C_j - C_j', read as a
+signed number, is negative, or if C_j = C_j' and j < j'. Metrics are compared
+only by this sign, so they wrap freely. The spread among candidates is at most
+three joint metrics (1,530), below 2,048.
+
+The group of candidate j is its new pair d = j mod 4. A candidate is its
+group's best if it beats every other candidate of its group. The ranking puts
+the four group bests first:
+
+::
+
+    rank_j = #{ j' : gb(j') = gb(j), j' beats j } + (gb(j) ? 0 : 4)
+
+New survivor r (0 to M - 1) is the candidate with rank r. It takes
+PM'_r = C_j, D'_r = j mod 4 and P'_r = j div 4. Its trace field is
+T'_r = j div 4 at the first step of a chunk and T_(j div 4) otherwise. Slot 0
+therefore always holds the best survivor, and every last bit pair keeps at
+least one survivor, so a wrong decision among near ties cannot remove every
+path that ends in the correct pair.
+
+3.4 Survivor history and traceback
+----------------------------------
+
+**Record.** Each step k gives one history row. For each survivor i of step k
+the row holds P_i, D_i and two margins, MA_i and MB_i, of MW bits. The margin
+width follows M so that the row fits 128 bits:
+
+====  ===========  ===============  ============
+M     parent bits  margin bits MW   record bits
+====  ===========  ===============  ============
+6     3            6                102
+7     3            6                119
+8     3            5                120
+9     4            4                126
+====  ===========  ===============  ============
+
+Survivor i occupies bits [17 i + 16 : 17 i] at M = 6, with P in its bits
+2:0, D in bits 4:3 (a in bit 4), MA in bits 10:5 and MB in bits 16:11. Unused
+row bits are 0. tdmr_pkg derives the layout from M, and traceback refuses to
+elaborate a record wider than 128 bits.
+
+**Margins.** The row of step k is formed at step k + 1, when the new
+survivors show how much each decision of step k costs. Let the survivors of
+step k + 1 be j, with metric PM'_j and parent P'_j, and let a(i) and b(i) be
+the bits of D_i. Minima are taken in the wrapping order of section 3.3:
+
+::
+
+    desc(i)   = min PM'_j over P'_j = i
+    other_a(i) = min PM'_j over a(P'_j) != a(i)
+    MA_i      = clamp(other_a(i) - desc(i), 0, 2^MW - 1)
+
+MB_i is formed alike. The difference is read as a signed 12-bit number. A
+survivor with no descendant gets MA = MB = 0; its row entry is never read. A
+margin with no competing survivor saturates at 2^MW - 1.
+
+**Flush.** A block of 480 steps or fewer ends inside a kept chunk, and step
+L has no successor. In the context's flush slot the row of step L - 1 is
+formed from the step L - 1 survivors themselves, each taken as its own
+descendant: desc(i) = PM_i and other_a(i) is the smallest PM_j with
+a(j) != a(i). The slot does not step the ECS, so the context's next block
+starts one slot later.
+
+**Banks.** A lane has three banks of two 128x64 macros each (bits 63:0 and
+127:64). Chunk q of a context is stored in bank (q div 2) mod 3 at row
+address {thread, q mod 2, k mod 32}, so each context has six chunk slots.
+Each cycle a lane writes at most one row, for the thread that owns the cycle,
+and reads at most one.
+
+**Decoding.** At the end of chunk j (the step that has chunk_end), the best
+survivor's trace field T_0 names the survivor at the last step of chunk j - 1
+from which it descends. If chunk j - 1 is kept (1 to 14), a decode job is
+queued for it, starting at that survivor and at its row 31. After a flush
+slot, a job is queued for the block's last chunk, starting at survivor 0 and
+row (L - 1) mod 32. A job reads its rows from the last to the first. From each
+row it takes the survivor's D and margins, emits one pair, and moves to the
+survivor's parent P.
+
+A thread reads only in its own cycles, and only when its own write in that
+cycle goes to another bank. Decoding normally runs two chunks behind writing.
+The cases in which a job's bank is written, one row late at a chunk start or
+by the next block while a block's last chunk is decoded, are therefore
+delayed rather than lost. A chunk is freed when its job ends, when chunk 1
+ends (chunk 0), or when a block of more than 480 steps ends (chunk 15). The
+sequencer stops a context before it would hold a fifth unfreed chunk, so no
+job ever falls five chunks behind.
+
+3.5 LLR output
+--------------
+
+Each decoded pair becomes two LLRs, with the scales scale_a and scale_b of
+the ring's SCALE register (section 4 of the interface specification):
+
+::
+
+    mag_a = min(31, floor(MA scale_a / 2^MW))
+    llr_a = a ? -mag_a : mag_a
+
+A positive LLR favours a 0 bit. A scale of 32 maps the full margin range onto
+the full LLR range. Each lane sends its pairs on its own channel with a tag:
+the sector number, the block within the sector and the block step k. Pairs of
+one chunk leave in descending step order. The two threads of a lane may
+interleave on the channel, and the two channels are independent. At most
+twelve blocks are in flight (per context one running, one buffered and one
+being decoded), so the 4-bit sector number never aliases.
+
+3.6 Coefficient loader
+----------------------
+
+The predictor table holds 16 zones of four 256-bit rows. Zone z uses rows 4z
+to 4z + 3. Entry e = 16 r + p (reader r, pattern p) is in row 4z + e div 8 at
+bits [32 (e mod 8) + 31 : 32 (e mod 8)]. An entry holds c in bits 7:0, beta
+in bits 15:8 and w in bits 17:16. Bits 31:18 are stored but unused.
+
+The loader serves three commands from the ring node: write a staged row to the
+table, read a table row back to the staging register, and load a zone. A zone
+load copies the zone's four rows to lane 0 and then to lane 1, copies the
+target response and scales, and acknowledges. It acts only when the detector
+is empty. If a sector is open when the command arrives, the load waits until
+that sector's last beat is taken. While a load waits or runs, no new sector
+opens (section 3.1), so the load cannot be starved by back-to-back sectors.
+The load is cancelled if its request falls before copying starts. A copy that
+has started always completes.
+
+3.7 Register ring node
+----------------------
+
+The ring passes through the block with one ring_clk register stage and carries
+two-beat frames addressed by hop count (interface specification, section 3).
+The node holds the zone, the target response, the LLR scales, the 256-bit
+staging register, the command and the status. A command runs as a four-phase
+request and acknowledge to det_clk. While the request or its synchronized
+acknowledge is high the node is busy. Writes to the staging register, zone,
+target response, scales or command are then dropped and set the sticky
+overrun bit. These registers have no reset, so data that crosses to det_clk
+stays stable through a reset of either side.
+
+4 Memories
+==========
+
+All 21 macros are the kit's fakeram7 abstracts. Their pins lie on one vertical
+edge on M4, and their timing views are typical only, so every figure that
+rests on them is an estimate and they carry a 10% derate.
+
+==================  ===============  =====  ======================================
+Group               Macro            Count  Access per cycle
+==================  ===============  =====  ======================================
+Sample buffers      fakeram7_256x32  8      one write (splitter) or one read (lane)
+Predictor table     fakeram7_64x256  1      ring write or read, zone-load read
+Survivor history    fakeram7_128x64  12     one write or one read per bank
+==================  ===============  =====  ======================================
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+========  =====================  ===========  ============  =======================
+Clock     Pin                    func period  shift period  Setup / hold uncertainty
+========  =====================  ===========  ============  =======================
+det_clk   south edge, middle     1.176 ns     10 ns         35 / 8 ps (shift 300 / 8)
+ring_clk  north edge             10 ns        10 ns         300 / 8 ps
+========  =====================  ===========  ============  =======================
+
+Each crossing is a two-stage synchronizer (the command request and its
+acknowledge) or data held stable while the synchronized request or
+acknowledge qualifies it. Every crossing path and both reset inputs are
+bounded by a maximum delay of one det_clk period with clock latency ignored.
+
+5.2 Resets
+----------
+
+det_rst_n and ring_rst_n are active low and asynchronous at the pin. Each
+passes a two-stage synchronizer and one distribution register in its own
+domain, so it acts three clock edges after the pin changes, and the logic
+then resets synchronously. Datapath registers that are written before use
+have no reset.
+
+A det_clk reset alone ends every sector, block, decode and load on det_clk.
+smp_ready and llr_valid are low while it lasts. The coefficient and target
+copies, the scales and every SRAM keep their contents. A command that the
+ring node still requests is executed again after the reset, which is harmless
+for each command.
+
+A ring_clk reset alone clears the ring node's frame state, request, overrun
+bit and output, and ring frames are ignored while it lasts. The crossing
+registers keep their values. The loader sees the request fall: it cancels a
+zone load that has not started copying and completes one that has, then
+drops its acknowledge.
+
+The minimum lengths below cover synchronization, the longest det_clk copy
+(16 cycles) and the acknowledge's return before the ring node leaves reset.
+
+==========  =====================  ==============================================
+Reset       Minimum low time       Derivation
+==========  =====================  ==============================================
+det_rst_n   8 det_clk cycles       3 edges to act, 1 cycle to clear, margin
+ring_rst_n  8 ring_clk cycles      3 edges to act, then 3 + 16 + 2 det_clk cycles
+                                   (24.7 ns) for the loader to finish and drop
+                                   its acknowledge, before the node's release
+==========  =====================  ==============================================
+
+Both resets may be asserted together, in any order and overlap.
+
+5.3 Modes
+---------
+
+The signed-off modes are func (scan_en = 0) and shift (scan_en = 1, both
+clocks at 100 MHz). Clock gates are the kit's integrated gates, with their
+test enable driven by scan_en. Scan uses eight chains, chains 0 to 6 on
+det_clk and chain 7 on ring_clk, balanced within each domain and stitched in
+placement order. No chain ends on a synchronizer's first stage. Chains invert,
+because the scan flop has only an inverted output.
+
+6 Floorplan
+===========
+
+The outline is a 1.5:1 rectangle with its long side east-west, sized until
+RTL freeze from 46% utilization of cells and macros at synthesis. Data flows
+west to east, with lane 0 in the north half and lane 1 in the south half,
+mirrored about the centerline.
+
+==============  ========  ==================================================
+Region          Width     Contents
+==============  ========  ==================================================
+West band       50 um     splitter beside the west pins; each lane's four
+                          sample buffers in face-to-face pairs sharing an
+                          8 um pin channel
+Center-west     44 um     predictor table on the centerline with a 10 um pin
+                          channel facing west; coefficient copies and
+                          branch-metric units north and south of it
+Middle          the rest  each lane's ECS as one compact cluster
+East band       52.5 um   each lane's six history macros in two columns of
+                          three facing a 15 um traceback channel; a 4 um
+                          column of output registers inside the east edge
+North strip     over the  ring node beside the ring pins; staging register
+                center    beside the table
+==============  ========  ==================================================
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The paths from the sample buffers into the lanes and from the history
+banks to the east edge have a register at each end.
+
+7 Power Grid
+============
+
+The grid keeps the kit's M1 and M2 rails. Straps run on M6 (horizontal) and
+M7 (vertical) alongside signals, and an M5 macro grid joins each SRAM's M4
+pins to M6. The SoC feeds each rail at points on the M7 straps. The VDD points
+form a square array of 40.96 um (640 M7 tracks), and the VSS array is the same
+shifted by (23.04, 20.48) um. M7 straps stand in pairs every 5.12 um with VSS
+2.56 um from VDD, so every feed point lands on a strap of its rail. The limit
+is 2.5% of 0.7 V (17.5 mV) per rail, with each SRAM at 2 mW or more. Straps
+are 0.544 um wide over the SRAM bands and narrower over the ECS.
+
+8 Timing Budgets
+================
+
+Every ECS stage has one period at SS with scan flops, clock gates, 5% OCV and
+35 ps of uncertainty, which leaves about 980 ps for logic and wire.
+
+===================  ============  ================================================
+Path                 Budget        Plan
+===================  ============  ================================================
+ECS stage A          1 cycle       12-bit add, broadcast to 23 comparators, compare
+ECS stage B          1 cycle       group bests, 23-input count, 24:1 select
+SRAM read            1 cycle       derated clock to output, register beside macro
+West inputs          706 ps        input registers within 20 um of the pins
+East outputs         646 ps        output registers in the east column
+Crossings            1.176 ns      maximum delay, hold false
+det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
+                                   and above, SRAM clock pins on the register tree
+===================  ============  ================================================
+
+9 Size
+======
+
+M is set within 6 to 9 at the first synthesis to come nearest 51,000 cells.
+The architecture's bottom-up estimate gave about 55,000 at M = 6 and 70,000 to
+76,000 at M = 8. The synthesized counts per unit are recorded in the run
+records.
