@@ -60,15 +60,15 @@ Each lane drives its own channel. A beat stays valid, with its data unchanged,
 until it is taken. While llr_valid is low, llr_data holds the lane's last
 beat, or 0 after det_rst_n. The fields of a lane's 32-bit beat are listed below.
 
-=======  =====  =============================================================
-Bits     Name   Meaning
-=======  =====  =============================================================
-31:28    sector sector number (0 after det_rst_n, one more per sector)
-27:21    block  block b within its sector
-20:12    index  block step k (32 to 479); the sector step is 448 b + k
-11:6     llr_b  LLR of track b, two's complement, -31 to 31
-5:0      llr_a  LLR of track a, two's complement, -31 to 31
-=======  =====  =============================================================
+=======  ======  =============================================================
+Bits     Name    Meaning
+=======  ======  =============================================================
+31:28    sector  sector number (0 after det_rst_n, one more per sector)
+27:21    block   block b within its sector
+20:12    index   block step k (32 to 479); the sector step is 448 b + k
+11:6     llr_b   LLR of track b, two's complement, -31 to 31
+5:0      llr_a   LLR of track a, two's complement, -31 to 31
+=======  ======  =============================================================
 
 A positive LLR favours a 0 bit. Every kept step of every block gives exactly
 one beat. A sector's beats leave as follows.

@@ -74,15 +74,15 @@ A slot in which a context does not step is a bubble.
 
 The figures below follow from this schedule and do not depend on M.
 
-===========================  ==============  =============================
-Figure                       Value           Derivation
-===========================  ==============  =============================
-Cycles per block per context 1,024           512 steps x 2 cycles
-Kept steps per 1,024 cycles  1,792           4 contexts x 448
-Steady-state rate            1.75 pairs/cyc  1,792 / 1,024
-Bit rate                     2.975 Gb/s      1.75 x 2 tracks x 850 MHz
-Input demand                 0.875 words/cyc 1.75 steps per cycle / 2
-===========================  ==============  =============================
+============================  =================  =========================
+Figure                        Value              Derivation
+============================  =================  =========================
+Cycles per block per context  1,024              512 steps x 2 cycles
+Kept steps per 1,024 cycles   1,792              4 contexts x 448
+Steady-state rate             1.75 pairs/cycle   1,792 / 1,024
+Bit rate                      2.975 Gb/s         1.75 x 2 tracks x 850 MHz
+Input demand                  0.875 words/cycle  1.75 steps per cycle / 2
+============================  =================  =========================
 
 2.3 Rate of a whole sector
 --------------------------
@@ -112,20 +112,20 @@ that count selects where the chunk's history rows are stored.
 The RTL has the units listed below, one module per file. Cell counts are in
 section 9.
 
-=================================  ============  ==========  ======
-Unit                               Module        Clock       Copies
-=================================  ============  ==========  ======
-Sample splitter and step sequencer smp_split     det_clk     1
-Branch metrics and coefficients    bm_unit       det_clk     2
-Expand-compare-select              ecs           det_clk     2
-Survivor history and traceback     traceback     det_clk     2
-Coefficient loader and table       coef_load     det_clk     1
-Register ring node                 ring_node     ring_clk    1
-Wrappers                           sram_*,       both
-                                   clk_gate,
-                                   sync_2ff,
-                                   reset_sync
-=================================  ============  ==========  ======
+==================================  ============  ==========  ======
+Unit                                Module        Clock       Copies
+==================================  ============  ==========  ======
+Sample splitter and step sequencer  smp_split     det_clk     1
+Branch metrics and coefficients     bm_unit       det_clk     2
+Expand-compare-select               ecs           det_clk     2
+Survivor history and traceback      traceback     det_clk     2
+Coefficient loader and table        coef_load     det_clk     1
+Register ring node                  ring_node     ring_clk    1
+Wrappers                            sram_*,       both
+                                    clk_gate,
+                                    sync_2ff,
+                                    reset_sync
+==================================  ============  ==========  ======
 
 3.1 Sample splitter and step sequencer
 --------------------------------------
@@ -201,16 +201,16 @@ at full precision:
 
 The widths that follow from the 8-bit samples and taps are listed below.
 
-==================  ===========  ========
-Quantity            Range        Width
-==================  ===========  ========
-m_r(p)              -508 to 508  10 signed
-y_r[k-1] - n_r(p)   -382 to 381  10 signed
-c (y - n)           18 bits      signed
-e                   16 bits      signed
-lambda_r(p)         0 to 255     8
-BM(p)               0 to 510     9
-==================  ===========  ========
+=================  =================  =========
+Quantity           Range              Width
+=================  =================  =========
+m_r(p)             -512 to 512        11 signed
+y_r[k-1] - n_r(p)  -384 to 383        10 signed
+c (y - n)          -49,024 to 49,152  17 signed
+e                  -3,712 to 3,711    13 signed
+lambda_r(p)        0 to 255           8
+BM(p)              0 to 510           9
+=================  =================  =========
 
 Each lane keeps its own register copy of the zone's 1,024 coefficient bits
 and of the 64-bit target response. The loader writes the two copies in
@@ -519,3 +519,14 @@ M is set within 6 to 9 at the first synthesis to come nearest 51,000 cells.
 The architecture's bottom-up estimate gave about 55,000 at M = 6 and 70,000 to
 76,000 at M = 8. The synthesized counts per unit are recorded in the run
 records.
+
+10 Open Items
+=============
+
+The margins of step k are final once step k + 1 has been ranked. Later steps
+that change which competing path is closest do not update them, so a bit that
+was tied at step k + 1 and decided clearly later leaves with a small LLR, and
+an early lead that later samples nearly cancel leaves with a large one. A
+soft-output update over the full decision depth would need the competing
+paths' decisions in the history record and a second pass in traceback. It is
+not part of this design. The bench shows the effect on a directed stream.

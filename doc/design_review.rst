@@ -1,0 +1,93 @@
+.. ============================================================================
+.. design_review.rst: review findings and their coverage
+.. ============================================================================
+
+=======================
+tdmr_det: Design Review
+=======================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work in three respects:
+ordinary operation, limits with errors and mode changes, and the budgets. A
+second review of the plan worked further cases through the detector and the
+register ring. Each finding below was shown with a concrete failing case.
+The tables give the fix now in the specification and the bench run or flow
+run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``).
+
+2 First Review
+==============
+
+The findings of the first review are listed below.
+
+====  ========  ========================================  ==========================================  ==================================
+ID    Severity  Failing case                              Fix                                         Covered by
+====  ========  ========================================  ==========================================  ==================================
+R1    serious   Chunk q in bank q mod 3: a decode three   Chunk q in bank (q div 2) mod 3, slot half  bench backpressure (one-cycle drop
+                chunks behind reads the bank being        q mod 2; lags of two to four never share a  swept over a chunk's output, long
+                written after one cycle of llr_ready      bank; the sequencer stops a context before  drops on one and both channels)
+                low at a chunk's last read.               a fifth unfreed chunk.
+R2    serious   Margins taken at step k miss y[k+1],      Margins of step k formed at step k + 1      bench llr_cases (the example as a
+                so a sure bit is sent as an erasure       from the new survivors.                     sample stream, checked against the
+                (taps 32 and 32, y = 32 then 64).                                                     model)
+R3    serious   At M = 9 a record with 5-bit margins      Margin width follows M (6, 6, 5, 4 bits),   record width check at M = 6 to 9,
+                is 144 bits against a 128-bit bank.       the LLR shift follows it, and traceback     seen to fail on a 144-bit record
+                                                          refuses a record over 128 bits.
+R4    serious   A row commit held across det_rst_n is     Node busy while request or acknowledge is   bench ring, zone, det_reset,
+                restaged by new frames; a zone load       high; crossing registers drop writes and    ring_reset
+                waiting for an idle detector never runs   set overrun, and have no reset; zone load
+                under back-to-back sectors.               at the sector boundary.
+R5    serious   Back-to-back one-block sectors alias      4-bit sector number; at most twelve blocks  bench framing
+                with a 1-bit sector tag.                  in flight.
+R6    serious   Zero fill of a last block sends pairs     Last block ends at the last sample; only    bench framing (no beat past the
+                past the sector end and costs rate.       real steps are sent.                        end), bench workload figure
+R7    serious   Center-west region narrower than the      Macro bands sized from the LEFs with their  floorplan check in CI, placement
+                table; pin channels too narrow.           channels (50, 44, 52.5 um).                 run records
+R8    serious   M = 8 gives 70,000 to 76,000 cells        M set at first synthesis to come nearest    first synthesis run record
+                against 51,000.                           51,000.
+R9    serious   Kit straps give 23 mV at the sample       Feed arrays of 40.96 um on the M7 grid,     signoff ir at placement and in
+                buffers; feed points miss straps.         strap pairs every 5.12 um, 0.544 um straps  every full run
+                                                          over the SRAM bands.
+m1    minor     Default clock-wire RC gives about 380     Tree estimated and routed on M5 and above.  insertion-delay script after the
+                ps of insertion.                                                                      clock tree
+m2    minor     Flow SDC with scan_en at 1 hides shift    Flow SDC leaves scan_en free.               shift-mode hold at FF in signoff
+                hold from repair.
+m3    minor     A chain can end on a synchronizer's       Chains avoid first stages; crossings and    signoff crossings and constrained
+                first stage; crossing bound without       resets bounded with latency ignored.
+                -ignore_clock_latency fails.
+m4    minor     Stage budget left out the 5% derate.      Budget 980 ps.                              placed timing at SS
+====  ========  ========================================  ==========================================  ==================================
+
+3 Second Review
+===============
+
+The cases of the second review, each of which held for the plan, are listed
+below.
+
+====  ========  ========================================  ==========================================  ==================================
+ID    Severity  Failing case                              Fix                                         Covered by
+====  ========  ========================================  ==========================================  ==================================
+S1    serious   Survivors that merged keep equal          Group bests first: the best candidate of    bench llr_cases (merged-path
+                metric offsets; after three closed near   each new bit pair is ranked ahead of the    stream, checked against the model)
+                ties every slot ends in one pair, and a   rest, so every last pair keeps a survivor.
+                noisy step removes the correct path.
+S2    serious   Margins are fixed one step after the      None yet. A soft-output update over the     bench llr_cases prints the
+                bit, so well-decided bits can leave       decision depth needs competing-path         example's LLRs; open in the
+                with LLR 0 and early leads stay high.     history in the record and a new traceback   specification's open items
+                                                          rate; it is listed as open.
+S3    serious   A zone load while the input is idle       A load with no open sector runs at once;    bench zone (load while idle, a
+                waits for a sector that firmware holds    only an open sector defers it, until its    zone write after busy clears)
+                back, and a later zone write is dropped.  last word.
+S4    serious   The last step of a sector has no          Flush slot: row L - 1 formed from the last  bench framing (every final-block
+                defined history row or margin.            survivors, each its own descendant.         length class against the model)
+S5    serious   A sector's final chunk is decoded while   A thread reads only when its own write in   bench framing (last blocks of 64
+                the next block writes the same single-    that cycle goes to another bank.            steps back to back)
+                port bank.
+S6    serious   A ring reset during a zone load can       A load is cancelled before copying starts   bench ring_reset (reset at each
+                stop between the lanes or let a new       and always completes once started; the      handshake phase during a load)
+                target be written during the copy.        ring reset lasts at least 8 ring_clk
+                                                          cycles, which covers synchronization
+                                                          and the copy.
+====  ========  ========================================  ==========================================  ==================================

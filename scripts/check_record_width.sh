@@ -1,0 +1,47 @@
+#!/bin/sh
+# ============================================================================
+# check_record_width.sh: elaborate traceback at M = 6 to 9
+# ============================================================================
+# A record wider than 128 bits must stop elaboration, so the last case sets a
+# 5-bit margin at M = 9 (144 bits) and must fail.
+
+set -u
+out=build/record_width
+rm -rf "$out"
+mkdir -p "$out"
+status=0
+
+elaborate() {
+    dir="$out/$1"
+    mkdir -p "$dir"
+    sed -e "s/localparam int M = [0-9]*;/localparam int M = $2;/" \
+        -e "$3" rtl/tdmr_pkg.sv > "$dir/tdmr_pkg.sv"
+    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module traceback \
+        "$dir/tdmr_pkg.sv" rtl/clk_gate.sv rtl/sram_128x64.sv sim/fakeram7_128x64.sv \
+        rtl/traceback.sv > "$dir/lint.log" 2>&1
+}
+
+# Legal sizes
+for size in 6 7 8 9; do
+    if elaborate "m$size" "$size" "s/^//"; then
+        echo "record width M=$size: elaborates"
+    else
+        echo "record width M=$size: FAILED to elaborate (see $out/m$size/lint.log)"
+        status=1
+    fi
+done
+
+# Record of 144 bits
+if elaborate m9_wide 9 "s/(M == 8) ? 5 : 4;/(M == 8) ? 5 : 5;/"; then
+    echo "record width M=9 with 5-bit margins: elaborated, but must be refused"
+    status=1
+else
+    if grep -qi "record" "$out/m9_wide/lint.log"; then
+        echo "record width M=9 with 5-bit margins: refused as expected"
+    else
+        echo "record width M=9 with 5-bit margins: failed for another reason (see $out/m9_wide/lint.log)"
+        status=1
+    fi
+fi
+
+exit $status
