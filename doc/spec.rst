@@ -54,7 +54,8 @@ The splitter cuts each sector into blocks of at most 512 steps that overlap by
 where L_b = min(512, S - 448b). Block b exists only if 448b + 32 < S, so it
 keeps at least one step. Its first 32 steps are warm-up. It keeps block steps
 32 to min(480, L_b) - 1, and any later steps are tail. A sector of 32 steps or
-fewer produces no block and no output.
+fewer produces no block and no output. A sector's last block has 33 to 480
+steps. The block before it has 481 to 512 steps.
 
 Blocks are numbered by a running count n that starts at 0 after det_rst_n and
 continues across sectors. Block n runs in context c = n mod 4, which belongs
@@ -138,7 +139,9 @@ A sector opens at a beat with smp_first when no sector is open, and closes at
 the beat with smp_last (the same beat is allowed). A beat taken while no
 sector is open and without smp_first is discarded. smp_first on a beat inside
 an open sector is ignored. Each opened sector takes the next value of a 4-bit
-sector number, which starts at 0 after det_rst_n.
+sector number, which starts at 0 after det_rst_n, including a sector too short
+to give a block. The 7-bit block tag limits a sector to 128 blocks, which is
+57,408 steps.
 
 Each context owns two 256x32 buffers, 2c and 2c + 1, used as a ping-pong pair.
 Block n uses buffer 2c + ((n div 4) mod 2). Word w of a sector belongs to
@@ -271,9 +274,11 @@ M     parent bits  margin bits MW   record bits
 9     4            4                126
 ====  ===========  ===============  ============
 
-Survivor i occupies bits [17 i + 16 : 17 i] at M = 6, with P in its bits
-2:0, D in bits 4:3 (a in bit 4), MA in bits 10:5 and MB in bits 16:11. Unused
-row bits are 0. tdmr_pkg derives the layout from M, and traceback refuses to
+Survivor i occupies a field of PW + 2 + 2 MW bits starting at bit
+i (PW + 2 + 2 MW), holding from its low end P, D (a in the upper bit), MA and
+MB. At M = 6 survivor i occupies bits [17 i + 16 : 17 i], with P in its bits
+2:0, D in bits 4:3, MA in bits 10:5 and MB in bits 16:11. Unused row bits are
+0. tdmr_pkg derives the layout from M, and traceback refuses to
 elaborate a record wider than 128 bits.
 
 **Margins.** The row of step k is formed at step k + 1, when the new
