@@ -49,7 +49,7 @@ it.
 det_clk and ring_clk are asynchronous. Both reset pins are asynchronous and
 active low. det_rst_n must stay low for at least 8 det_clk cycles and
 ring_rst_n for at least 8 ring_clk cycles, with both clocks running. The ring
-master must not send a frame before the third ring_clk edge after ring_rst_n
+master must not send a frame before the fourth ring_clk edge after ring_rst_n
 rises.
 
 4 Test

@@ -175,7 +175,8 @@ ZONE_LOAD while a sector is open              The sector continues. After its sm
 Table write or read against a zone-load read  Cannot meet: commands are serialized by busy.
 ZONE_LOAD against LLR scaling                 Pairs decoded before the load use the old scales.
 smp_first while blocks are in flight          Accepted; blocks follow in rotation.
-det_rst_n during a command                    The command is executed again after the reset.
+det_rst_n during a command                    The command is executed again after the reset,
+                                              31 det_clk cycles after it ends.
 ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled;
                                               one that has started completes. The ring node is
                                               idle when its reset ends.
@@ -189,6 +190,6 @@ ring_rst_n during WRITE_ROW or READ_ROW       The command completes or is cancel
 Each reset acts three clock edges after its pin changes (specification,
 section 5.2), and the minimum low times are 8 det_clk cycles for det_rst_n and
 8 ring_clk cycles for ring_rst_n. smp_ready and llr_valid are low during a
-det_clk reset. A ring frame is taken from the third ring_clk edge after
+det_clk reset. A ring frame is taken from the fourth ring_clk edge after
 ring_rst_n rises, and a sample word in the first cycle in which smp_ready is
 high after det_rst_n rises.

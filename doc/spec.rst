@@ -425,7 +425,10 @@ A det_clk reset alone ends every sector, block, decode and load on det_clk.
 smp_ready and llr_valid are low while it lasts. The coefficient and target
 copies, the scales and every SRAM keep their contents. A command that the
 ring node still requests is executed again after the reset, which is harmless
-for each command.
+for each command. The loader ignores the request for 31 det_clk cycles after
+its reset ends (36 ns, more than three ring_clk periods). A command that was
+acknowledged just before the reset has then been released by the ring node,
+so it cannot be executed again and acknowledge the node's next command.
 
 A ring_clk reset alone clears the ring node's frame state, request, overrun
 bit and output, and ring frames are ignored while it lasts. The crossing

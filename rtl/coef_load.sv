@@ -31,4 +31,238 @@ module coef_load
   output logic [15:0]          scale_out
 );
 
+  localparam int SETTLE_W     = 5;
+  localparam int DRAIN_CYCLES = 8;
+  localparam int DRAIN_W      = 3;
+  localparam int COPY_LAST    = 9;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_START,
+    S_WRITE,
+    S_READ,
+    S_CAPTURE,
+    S_DRAIN,
+    S_COPY,
+    S_ACK
+  } state_t;
+
+  state_t               state_q;
+  logic                 req_sync;
+  logic [SETTLE_W-1:0]  settle_count_q;
+  logic                 settled;
+  logic                 accept;
+  logic [1:0]           op_q;
+  logic [5:0]           table_addr_q;
+  logic                 idle_q;
+  logic [DRAIN_W-1:0]   drain_count_q;
+  logic [3:0]           copy_count_q;
+  logic                 copy_read;
+  logic                 copy_row_ready;
+
+  logic                 table_enable;
+  logic                 table_write;
+  logic [5:0]           table_addr;
+  logic [255:0]         table_rdata;
+
+  logic                 row_load;
+  logic                 row_clk;
+  logic [255:0]         row_q;
+
+  // Request synchronizer
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_req (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (cmd_req),
+    .sync_out (req_sync)
+  );
+
+  // Hold-off after reset
+  // A request seen just after a det_clk reset may belong to a command whose acknowledge the
+  // ring node has already taken. Requests are ignored for 31 cycles, over three ring_clk
+  // periods, so that such a request has fallen before the loader looks. Otherwise a second
+  // acknowledge could reach the ring node after it has gone idle and be taken for the next command.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count_q <= '0;
+    end else if (!settled) begin
+      settle_count_q <= settle_count_q + 1'b1;
+    end
+  end
+
+  assign settled = &settle_count_q;
+  assign accept  = (state_q == S_IDLE) & settled & req_sync;
+
+  // Detector idle sample
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= split_idle & (&trace_idle);
+    end
+  end
+
+  // Copy schedule: rows are read at even counts and sent to lane 0, then lane 1
+  assign copy_read      = (state_q == S_COPY) & ~copy_count_q[0] & (copy_count_q < 4'd8);
+  assign copy_row_ready = (state_q == S_COPY) & copy_count_q[0] & (copy_count_q < 4'd8);
+
+  // Command sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q       <= S_IDLE;
+      cmd_ack       <= 1'b0;
+      load_hold     <= 1'b0;
+      drain_count_q <= '0;
+      copy_count_q  <= '0;
+    end else begin
+      case (state_q)
+        S_IDLE: begin
+          if (accept) begin
+            state_q   <= S_START;
+            load_hold <= (cmd_op == OP_ZONE_LOAD);
+          end
+        end
+
+        S_START: begin
+          drain_count_q <= '0;
+          case (op_q)
+            OP_WRITE_ROW: state_q <= S_WRITE;
+            OP_READ_ROW:  state_q <= S_READ;
+            OP_ZONE_LOAD: state_q <= S_DRAIN;
+            default: begin
+              state_q <= S_ACK;
+              cmd_ack <= 1'b1;
+            end
+          endcase
+        end
+
+        S_WRITE: begin
+          state_q <= S_ACK;
+          cmd_ack <= 1'b1;
+        end
+
+        S_READ: begin
+          state_q <= S_CAPTURE;
+        end
+
+        S_CAPTURE: begin
+          state_q <= S_ACK;
+          cmd_ack <= 1'b1;
+        end
+
+        S_DRAIN: begin
+          if (!req_sync) begin
+            state_q   <= S_IDLE;
+            load_hold <= 1'b0;
+          end else if (!idle_q) begin
+            drain_count_q <= '0;
+          end else if (drain_count_q == DRAIN_W'(DRAIN_CYCLES - 1)) begin
+            state_q      <= S_COPY;
+            copy_count_q <= '0;
+          end else begin
+            drain_count_q <= drain_count_q + 1'b1;
+          end
+        end
+
+        S_COPY: begin
+          copy_count_q <= copy_count_q + 1'b1;
+          if (copy_count_q == 4'(COPY_LAST)) begin
+            state_q   <= S_ACK;
+            cmd_ack   <= 1'b1;
+            load_hold <= 1'b0;
+          end
+        end
+
+        S_ACK: begin
+          if (!req_sync) begin
+            state_q <= S_IDLE;
+            cmd_ack <= 1'b0;
+          end
+        end
+
+        default: begin
+          state_q <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Command capture
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      op_q <= cmd_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      table_addr_q <= cmd_row;
+    end else if (state_q == S_START) begin
+      if (op_q == OP_ZONE_LOAD) begin
+        table_addr_q <= {zone, 2'd0};
+      end
+    end
+  end
+
+  // Predictor table
+  assign table_enable = ~rst & ((state_q == S_WRITE) | (state_q == S_READ) | copy_read);
+  assign table_write  = (state_q == S_WRITE);
+  assign table_addr   = (state_q == S_COPY) ? {table_addr_q[5:2], copy_count_q[2:1]} : table_addr_q;
+
+  sram_64x256 u_table (
+    .clk    (clk),
+    .enable (table_enable),
+    .write  (table_write),
+    .addr   (table_addr),
+    .wdata  (stage),
+    .rdata  (table_rdata)
+  );
+
+  // Row register, shared by read-back and the lane copies
+  assign row_load = (state_q == S_CAPTURE) | copy_row_ready;
+
+  clk_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_q <= table_rdata;
+  end
+
+  assign readback  = row_q;
+  assign coef_data = row_q;
+
+  // Lane copy strobes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_we   <= 2'b00;
+      target_we <= 2'b00;
+    end else begin
+      coef_we[0]   <= copy_row_ready;
+      coef_we[1]   <= coef_we[0];
+      target_we[0] <= (state_q == S_COPY) & (copy_count_q == 4'd1);
+      target_we[1] <= target_we[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_row_ready) begin
+      coef_row <= copy_count_q[2:1];
+    end
+  end
+
+  assign target_data = target;
+
+  // LLR scales
+  always_ff @(posedge clk) begin
+    if ((state_q == S_COPY) && (copy_count_q == 4'(COPY_LAST))) begin
+      scale_out <= scale;
+    end
+  end
+
 endmodule
