@@ -64,7 +64,8 @@ m4    minor     Stage budget left out the 5% derate.      Budget 980 ps.        
 ===============
 
 The cases of the second review, each of which held for the plan, are listed
-below.
+below, followed by one case (S7) that a unit run of the traceback found in the
+specification's first free rule.
 
 ====  ========  ========================================  ==========================================  ==================================
 ID    Severity  Failing case                              Fix                                         Covered by
@@ -90,4 +91,9 @@ S6    serious   A ring reset during a zone load can       A load is cancelled be
                 target be written during the copy.        ring reset lasts at least 8 ring_clk
                                                           cycles, which covers synchronization
                                                           and the copy.
+S7    serious   Chunks 0 and 15 freed at once while       Frees are released in chunk order, so the   bench backpressure (long drops on
+                older chunks still wait: with three       unfreed chunks always occupy consecutive    one channel with short final blocks)
+                chunks queued under a long llr_ready      slots and the count rule protects them.
+                drop, the next block's chunk 0 is
+                written into a slot still being read.
 ====  ========  ========================================  ==========================================  ==================================

@@ -322,10 +322,14 @@ A thread reads only in its own cycles, and only when its own write in that
 cycle goes to another bank. Decoding normally runs two chunks behind writing.
 The cases in which a job's bank is written, one row late at a chunk start or
 by the next block while a block's last chunk is decoded, are therefore
-delayed rather than lost. A chunk is freed when its job ends, when chunk 1
-ends (chunk 0), or when a block of more than 480 steps ends (chunk 15). The
-sequencer stops a context before it would hold a fifth unfreed chunk, so no
-job ever falls five chunks behind.
+delayed rather than lost. A chunk is freed when its job ends. Chunk 0, which
+is never decoded, is freed when chunk 1 ends, and chunk 15 of a block of more
+than 480 steps when the block ends, but each of these waits until every
+earlier chunk of the context has been freed. Frees are therefore released in
+chunk order, and the unfreed chunks of a context always occupy consecutive
+slots. The sequencer stops a context before it would hold a fifth unfreed
+chunk, so no job ever falls five chunks behind and no row is written into a
+slot that a job still reads.
 
 3.5 LLR output
 --------------
