@@ -18,26 +18,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "det_clk",  "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "det_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "det_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "det_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tdmr_tb",
-    "files": ["model/tdmr_ref.sv", "tb/tdmr_tb.sv"],
+    "files": [
+      "model/tdmr_ref.sv",
+      "tb/tdmr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=gaps +seed=1",
+      "+test=framing",
+      "+test=ring",
+      "+test=zone",
+      "+test=det_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=llr_cases",
+      "+test=gaps +seed=2",
+      "+test=backpressure +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tdmr_ref.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tdmr_det/setup.tcl", "sdc": ["constraints/tdmr_det_flow.sdc"]},
-  "goal": {"figure": "bench_pairs_per_kcycle", "claimed": 1750},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tdmr_det/setup.tcl",
+    "sdc": [
+      "constraints/tdmr_det_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_kcycle",
+    "claimed": 1750
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
