@@ -203,8 +203,6 @@ module tdmr_tb;
   int           ring_posted      = 0;
   logic [7:0]   ring_pin_history = '1;
   bit           ring_checks      = 1'b0;
-  bit           ring_reset_seen  = 1'b0;
-  int           ring_reset_count = 0;
 
   // Frame state of the reference node
   bit           ring_phase  = 1'b0;
@@ -229,6 +227,8 @@ module tdmr_tb;
   logic [63:0]  target_cases = '0;
   int           channel_taps [2][4] = '{'{36, 18, 10, 5}, '{10, 5, 36, 18}};
   int           noise_level         = 14;
+  bit           full_range          = 1'b0;
+  bit           long_drops          = 1'b0;
 
   // ==========================================================================
   // Bench routines
@@ -542,16 +542,6 @@ module tdmr_tb;
       end
     endtask
 
-    // After a ring reset: frames in flight are lost
-    task automatic ring_resync();
-      while (ring_tx.size() > 0)
-        @(posedge ring_clk);
-      repeat (3)
-        @(posedge ring_clk);
-      ring_rx.delete();
-      ring_posted = 0;
-    endtask
-
     task automatic reg_post_write(int address, logic [31:0] data, bit dropped = 1'b0);
       ring_post(make_header(0, 1'b1, 1'b0, address), data);
       if (!dropped && address < 16 && register_mask(address) != 0) begin
@@ -733,6 +723,11 @@ module tdmr_tb;
         bit a = random_word() % 2;
         bit b = random_word() % 2;
         int burst = (random_word() % 64 == 0) ? 3 : 1;
+        if (full_range) begin
+          y0.push_back(random_percent(30) ? (random_percent(50) ? -128 : 127) : random_range(-128, 127));
+          y1.push_back(random_percent(30) ? (random_percent(50) ? -128 : 127) : random_range(-128, 127));
+          continue;
+        end
         y0.push_back(clamp_sample(channel_sample(0, a, a_last, b, b_last)
                                   + burst * random_range(-noise_level, noise_level)));
         y1.push_back(clamp_sample(channel_sample(1, a, a_last, b, b_last)
@@ -746,9 +741,13 @@ module tdmr_tb;
     // Queues a sector; a word inside it may carry a second smp_first
     function automatic sector_record send_words(logic [31:0] words [$], int inner_first = -1);
       sector_record record = expect_sector(words);
-      foreach (words[i])
-        smp_queue.push_back({i == 0 || i == inner_first, i == words.size() - 1, words[i]});
+      push_words(words, 0, words.size(), inner_first);
       return record;
+    endfunction
+
+    function automatic void push_words(logic [31:0] words [$], int from, int to, int inner_first = -1);
+      for (int i = from; i < to; i++)
+        smp_queue.push_back({i == 0 || i == inner_first, i == words.size() - 1, words[i]});
     endfunction
 
     function automatic sector_record send_sector(int steps, int inner_first = -1);
@@ -874,10 +873,10 @@ module tdmr_tb;
     // Runs
     // ==========================================================================
 
-    task automatic bring_up(int zone = 0);
+    task automatic bring_up();
       power_up();
-      zone_rows(zone, 0);
-      zone_load_idle(zone, target_main, 16'h2020);
+      zone_rows(0, 0);
+      zone_load_idle(0, target_main, 16'h2020);
     endtask
 
     // Peak-rate input with llr_ready high; throughput over whole blocks
@@ -944,21 +943,43 @@ module tdmr_tb;
       void'(send_sector(1400));
       void'(send_sector(1800));
       drain();
+
+      // Noise against random coefficients, with scales small enough that
+      // every margin bit reaches the LLR
+      zone_rows(2, 1);
+      zone_load_idle(2, {random_word(), random_word()}, 16'(random_range(8, 40) * 257));
+      full_range = 1'b1;
+      void'(send_sector(2400));
+      void'(send_sector(1600));
+      drain();
+      full_range = 1'b0;
     endtask
 
     // Random input gaps and random llr_ready
     task automatic run_gaps();
       bring_up();
-      for (int i = 0; i < 6; i++) begin
-        smp_gap_percent = random_range(0, 70);
+      zone_rows(2, 1);
+      long_drops = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+
+        // Second half: full-range samples against random coefficients and taps
+        if (i == 4) begin
+          drain();
+          zone_load_idle(2, {random_word(), random_word()}, {8'(random_range(4, 48)), 8'(random_range(4, 48))});
+          full_range = 1'b1;
+        end
+
+        smp_gap_percent  = random_range(0, 70);
         ready_percent[0] = random_range(25, 100);
         ready_percent[1] = random_range(25, 100);
         send_junk(random_range(0, 3));
-        void'(send_sector(2 * random_range(17, 1200)));
+        void'(send_sector(2 * random_range(17, 1000)));
         if (random_percent(50))
           drain();
       end
       drain();
+      long_drops = 1'b0;
+      full_range = 1'b0;
     endtask
 
     // Sector framing: short sectors, every final position, discards
@@ -1125,6 +1146,7 @@ module tdmr_tb;
 
     // Zone loads: during traffic, back to back, idle, and seeks
     task automatic run_zone();
+      int          lengths [4] = '{34, 64, 66, 100};
       longint      start;
       logic [31:0] data;
 
@@ -1186,6 +1208,27 @@ module tdmr_tb;
       void'(send_sector(600));
       wait_not_busy(2000, "ZONE_LOAD 0 between one-block sectors");
       drain();
+
+      // Load requested inside short sectors, which end while the traceback
+      // has nothing queued, so only the splitter's drain holds the load back
+      foreach (lengths[i]) begin
+        logic [31:0]  words [$];
+        sector_record record;
+        int           zone = (i % 2) ? 1 : 3;
+        logic [15:0]  scale = 16'(16'h2C0C + 16'h0101 * i);
+        zone_registers(zone, target_other, scale);
+        make_words(lengths[i], words);
+        record = expect_sector(words);
+        start  = words_taken + smp_queue.size();
+        push_words(words, 0, words.size() / 2);
+        wait_words(start + words.size() / 2);
+        command(OP_ZONE);
+        model.zone_load(zone, target_other, scale);
+        push_words(words, words.size() / 2, words.size());
+        void'(send_sector(random_range(34, 300) * 2));
+        wait_not_busy(400, "ZONE_LOAD inside a short sector");
+        drain();
+      end
 
       // Every zone once more, each with its own decode
       for (int zone = 3; zone >= 0; zone--) begin
@@ -1509,6 +1552,7 @@ module tdmr_tb;
       logic [31:0] words [$];
       logic [31:0] beat;
       logic [63:0] target_soft;
+      int          merged_steps [2] = '{160, 200};
 
       power_up();
       zone_rows(5, 2);
@@ -1524,6 +1568,10 @@ module tdmr_tb;
       a[99]  = 1;
       a[100] = 1;
       a[101] = 1;
+      for (int k = 149; k < 160; k++)
+        a[k] = 1;
+      a[160] = 0;
+      a[161] = 0;
       a[199] = 1;
       a[200] = 0;
       a[201] = 0;
@@ -1532,20 +1580,26 @@ module tdmr_tb;
 
       // R2: taps 32 and 32, y[k] = 32 and y[k+1] = 64, so the bit is sure.
       // Merged paths: y[200] = 40 favours the wrong bit by 16 on every path,
-      // the clean step after shows the right one.
+      // the clean step after shows the right one. At step 160 the same
+      // follows three near ties that closed (steps 150, 153 and 156).
       zone_load_idle(5, target_cases, 16'h2020);
       channel_taps = '{'{32, 32, 0, 0}, '{0, 0, 32, 32}};
-      case_words(a, b, '{100, 200}, '{32, 40}, '{0, 0}, y0, words);
+      case_words(a, b, '{100, 150, 153, 156, 160, 200}, '{32, 32, 32, 32, 40, 40}, '{0, 0, 0, 0, 0, 0}, y0,
+                 words);
       log_record = send_words(words);
       drain();
       print_case("R2 margin case", 100, a, y0);
+      print_case("merged-path case after near ties", 160, a, y0);
       print_case("merged-path case", 200, a, y0);
       beat = beat_log.exists(100) ? beat_log[100] : 32'h0;
       if ($signed(beat[5:0]) >= 0)
         fail($sformatf("R2 case: llr_a at step 100 is %0d, expected a sure 1", $signed(beat[5:0])));
-      beat = beat_log.exists(200) ? beat_log[200] : 32'h0;
-      if ($signed(beat[5:0]) <= 0)
-        fail($sformatf("merged-path case: llr_a at step 200 is %0d, expected a 0", $signed(beat[5:0])));
+      foreach (merged_steps[i]) begin
+        beat = beat_log.exists(merged_steps[i]) ? beat_log[merged_steps[i]] : 32'h0;
+        if ($signed(beat[5:0]) <= 0)
+          fail($sformatf("merged-path case: llr_a at step %0d is %0d, expected a 0", merged_steps[i],
+                         $signed(beat[5:0])));
+      end
 
       // Soft output fixed one step after the bit: at step 301 the path with
       // a[300] and a[301] both flipped ties with the right one, and it loses
@@ -1619,8 +1673,10 @@ module tdmr_tb;
       smp_last  <= bench.random_word() % 2;
     end
 
-    // LLR ready driver
+    // LLR ready driver, with long random drops where enabled
     for (int lane = 0; lane < 2; lane++) begin
+      if (long_drops && det_cycle >= ready_low_until[lane] && bench.random_word() % 1500 == 0)
+        ready_low_until[lane] = det_cycle + bench.random_range(200, 2500);
       if (det_cycle < ready_low_until[lane] || det_cycle + 1 == ready_drop_at[lane])
         llr_ready[lane] <= 1'b0;
       else
@@ -1651,10 +1707,6 @@ module tdmr_tb;
     expect_read      = 1'b0;
     expect_frame_end = 1'b0;
     if (!ring_pin_history[RESET_EDGES]) begin
-      if (!ring_reset_seen) begin
-        ring_reset_seen = 1'b1;
-        ring_reset_count++;
-      end
       ring_checks  = 1'b1;
       expect_known = 1'b1;
       expect_valid = 1'b0;
@@ -1662,7 +1714,6 @@ module tdmr_tb;
       ring_phase   = 1'b0;
       ring_rx.delete();
     end else if (ring_checks) begin
-      ring_reset_seen = 1'b0;
       expect_known = 1'b1;
       expect_valid = ring_in_valid;
       expect_data  = ring_in_data;
