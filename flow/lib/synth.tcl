@@ -1,0 +1,127 @@
+# ============================================================================
+# synth.tcl: Yosys synthesis, hierarchical mapping then flattening
+# ============================================================================
+
+yosys -import
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/lib/platform.tcl
+set out_dir $::env(OUT_DIR)
+
+# Cell views
+set slow_lvt {}
+foreach lib [cell_libs SS] {
+  if {[string match *_LVT_* $lib]} {
+    lappend slow_lvt $lib
+  }
+}
+foreach lib [concat $slow_lvt $macro_libs] {
+  read_liberty -lib $lib
+}
+
+# RTL
+read_slang --keep-hierarchy --no-implicit-memories --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# Clock gates
+# Each clk_gate instance becomes one kit ICG, its test enable on SE.
+set map [open $out_dir/clk_gate_map.v w]
+puts $map "module clk_gate (input clk, input enable, input test_enable, output gated_clk);"
+puts $map "  $icg_cell u_icg (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));"
+puts $map "endmodule"
+close $map
+chtype -set clk_gate {t:clk_gate$*}
+techmap -map $out_dir/clk_gate_map.v t:clk_gate
+hierarchy -top $design
+
+# Macros
+# An SRAM whose outputs are unread would be swept away; the floorplan
+# needs all of them, so they are kept.
+setattr -set keep 1 {t:fakeram7_*}
+
+# Generic synthesis per unit
+# The units stay separate modules until mapping is done, so logic of the
+# two lanes is never shared.
+synth -top $design -run begin:fine
+opt -full
+techmap
+opt -fast
+
+# Flops and gates
+set lib_args {}
+foreach lib $slow_lvt {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# Registers take the names of the signals they hold, so that constraints
+# and the scan script find them (a synchronizer's u_sync.stage1_q_reg).
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+dfflibmap {*}$lib_args {*}$dont_use_args
+opt
+setundef -zero
+
+# ABC maps for delay against 1,000 ps, which leaves the rest of the period
+# to wires, clock skew and the scan flops that replace these flops.
+abc -D 1000 {*}$lib_args {*}$dont_use_args
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+
+# Cells per unit
+# Every instance has its own module here, named after its path, so a
+# unit's count is the sum of the modules under its instance.
+set stat_args $lib_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+set stat_text [tee -q -o $out_dir/synth_stat.txt -s result.string stat {*}$stat_args]
+set units {}
+foreach line [split $stat_text "\n"] {
+  if {[regexp {^=== design hierarchy ===} $line]} {
+    break
+  } elseif {[regexp {Chip area for module '[^']*': ([\d.]+)} $line -> area] && [info exists unit]} {
+    dict set units $unit area [expr {[dict get $units $unit area] + $area}]
+  } elseif {[regexp {^=== (\S+) ===} $line -> module]} {
+    set path [lindex [split $module \$] 1]
+    set unit [expr {$path eq "" ? "(top)" : [lindex [split $path .] 1]}]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [dict create module - cells 0 flops 0 gates 0 macros 0 area 0.0]
+    }
+    if {[llength [split $path .]] <= 2} {
+      dict set units $unit module [lindex [split $module \$] 0]
+    }
+  } elseif {[regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area cell] && [info exists unit]} {
+    if {$cell eq "cells"} {
+      dict set units $unit cells [expr {[dict get $units $unit cells] + $count}]
+    } elseif {[string match fakeram* $cell]} {
+      dict set units $unit macros [expr {[dict get $units $unit macros] + $count}]
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+      dict set units $unit flops [expr {[dict get $units $unit flops] + $count}]
+    } elseif {[string match ICG* $cell]} {
+      dict set units $unit gates [expr {[dict get $units $unit gates] + $count}]
+    }
+  }
+}
+set report [open $out_dir/synth_cells.txt w]
+puts $report [format "%-14s %-12s %8s %7s %6s %6s %10s" unit module cells flops icgs macros area_um2]
+set total_cells 0
+set total_area  0.0
+foreach unit [lsort [dict keys $units]] {
+  dict with units $unit {
+    puts $report [format "%-14s %-12s %8d %7d %6d %6d %10.1f" $unit $module $cells $flops $gates $macros $area]
+    incr total_cells $cells
+    set total_area [expr {$total_area + $area}]
+  }
+}
+puts $report [format "%-14s %-12s %8d %7s %6s %6s %10.1f" total "" $total_cells "" "" "" $total_area]
+close $report
+
+# Flat netlist
+# Only unused wires are removed after flattening, never merged cells.
+flatten
+opt_clean -purge
+splitnets
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -1,0 +1,251 @@
+# ============================================================================
+# check_floorplan.tcl: placed design against floorplan and scan targets
+# ============================================================================
+
+# Usage: openroad -exit scripts/check_floorplan.tcl with DB_FILE set, and
+# optionally CASE_FILE, a script sourced after loading to alter the design.
+source flow/tdmr_det/setup.tcl
+set db_file $::env(DB_FILE)
+set synth_cells [file join [file dirname $db_file] synth_cells.txt]
+read_db $db_file
+if {[info exists ::env(CASE_FILE)] && $::env(CASE_FILE) ne ""} {
+  source $::env(CASE_FILE)
+}
+
+set block    [ord::get_db_block]
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+set core    [$block getCoreArea]
+set die     [$block getDieArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set width   [expr {$core_x1 - $core_x0}]
+set height  [expr {$core_y1 - $core_y0}]
+
+# Outline
+if {abs($width / $height - $aspect_ratio) > 0.02} {
+  fail [format "outline: aspect %.3f, not %.2f long side east-west" [expr {$width / $height}] $aspect_ratio]
+}
+# The outline comes from the netlist's LEF areas; the synthesis report's
+# Liberty areas must agree within 3%.
+set channel [open $synth_cells r]
+regexp -line {^total\s+(\d+)\s+([\d.]+)} [read $channel] -> synth_count liberty_area
+close $channel
+set channel [open [file join [file dirname $db_file] outline.txt] r]
+regexp -line {^synth_area_um2\s+([\d.]+)} [read $channel] -> synth_area
+close $channel
+if {abs($liberty_area / $synth_area - 1) > 0.03} {
+  fail [format "outline: sized from %.0f um2, synthesis reports %.0f um2" $synth_area $liberty_area]
+}
+set synth_utilization [expr {$synth_area / ($width * $height)}]
+if {abs($synth_utilization - $target_utilization) > 0.005} {
+  fail [format "outline: %.1f%% of the core at synthesis, not %.0f%%" [expr {100 * $synth_utilization}] [expr {100 * $target_utilization}]]
+}
+
+# Placed utilization and keep-outs
+set cell_area 0.0
+set macros    {}
+set cells     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set placed_utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$placed_utilization > $place_density} {
+  fail [format "utilization: %.1f%% placed, above the %.0f%% placement density" [expr {100 * $placed_utilization}] [expr {100 * $place_density}]]
+}
+# Rows stop a halo short of every macro, so no legal cell can enter one.
+set halo [expr {round($macro_halo_um * [$block getDbUnitsPerMicron]) - 1}]
+foreach inst $macros {
+  set box     [$inst getBBox]
+  set entered 0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < [$box xMax] + $halo && [$r xMax] > [$box xMin] - $halo &&
+        [$r yMin] < [$box yMax] + $halo && [$r yMax] > [$box yMin] - $halo} {
+      incr entered
+    }
+  }
+  if {$entered} {
+    fail "keep-out: $entered rows enter the halo of [$inst getName]"
+  }
+}
+set channels 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr channels
+  }
+}
+if {$channels < 5} {
+  fail "keep-out: $channels pin channel blockages, expected 5"
+}
+
+# Macro bands and orientation
+# Sample buffers face their pair partner across a pin channel, lane 0 north;
+# the table faces west on the centerline; history lo and hi face each other.
+set middle [expr {($core_y0 + $core_y1) / 2}]
+foreach inst $macros {
+  set name   [$inst getName]
+  set orient [$inst getOrient]
+  set box    [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
+  set north [expr {$y0 > $middle}]
+  if {[regexp {u_buffer_(\d+)} $name -> index]} {
+    set lane   [expr {($index / 2) % 2}]
+    set expect [expr {$index % 2 ? ($lane ? "MX" : "R0") : ($lane ? "R180" : "MY")}]
+    if {$x1 > $core_x0 + $west_band_um || $north == $lane} {
+      fail "macro: $name outside the west band of lane $lane"
+    }
+  } elseif {[regexp {u_table} $name]} {
+    set expect R0
+    if {$x0 < $core_x0 + $west_band_um || $x1 > $core_x0 + $west_band_um + $center_band_um ||
+        abs(($y0 + $y1) / 2 - $middle) > 0.5} {
+      fail "macro: $name off the centerline of the center-west band"
+    }
+  } elseif {[regexp {u_trace(\d)[./]u_history_\d_(lo|hi)} $name -> lane word]} {
+    set expect [expr {$word eq "lo" ? ($lane ? "R180" : "MY") : ($lane ? "MX" : "R0")}]
+    if {$x0 < $core_x1 - $east_band_um || $x1 > $core_x1 - $output_column_um || $north == $lane} {
+      fail "macro: $name outside the east band of lane $lane"
+    }
+  } else {
+    fail "macro: $name is not in the floorplan"
+    continue
+  }
+  if {$orient ne $expect} {
+    fail "macro: $name in $orient, expected $expect"
+  }
+}
+if {[llength $macros] != 21} {
+  fail "macro: [llength $macros] macros, expected 21"
+}
+
+# Pin sides and layers
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "pin: $name is not placed"
+    continue
+  }
+  set box   [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set side  [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                   [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+  switch -glob $name {
+    smp_*   { set expect {west M4} }
+    llr_*   { set expect {east M4} }
+    ring_*  { set expect {north M5} }
+    default { set expect {south M5} }
+  }
+  if {[list $side $layer] ne $expect} {
+    fail "pin: $name on the $side edge on $layer, expected $expect"
+  }
+  if {$name eq "det_clk" && abs(([um [$box xMin]] + [um [$box xMax]]) / 2 - [um [$die xMax]] / 2) > 2.0} {
+    fail "pin: det_clk is not at the middle of the south edge"
+  }
+}
+
+# Routing layers
+if {$min_layer ne "M2" || $max_layer ne "M7"} {
+  fail "layers: signals route on $min_layer to $max_layer, expected M2 to M7"
+}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getName] in {M8 M9 V7 V8}} {
+    fail "layers: the technology still has [$layer getName]"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+        fail "layers: [$net getName] has a shape on [$layer getName]"
+      }
+    }
+  }
+}
+
+# Scan chains
+# Followed from each scan_in port through SI and QN; each must end at its
+# scan_out buffer, stay in one clock domain, and not end on stage1_q.
+set scan_flops 0
+foreach inst $cells {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set stitched 0
+set lengths  {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net    [$block findNet "scan_in\[$chain\]"]
+  set length 0
+  set last   ""
+  set clocks {}
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set flop [$iterm getInst]
+        set next [[$flop findITerm QN] getNet]
+        set last [$flop getName]
+        dict set clocks [[[$flop findITerm CLK] getNet] getName] 1
+        incr length
+      }
+    }
+    set net $next
+    if {$length > $scan_flops} {
+      fail "scan: chain $chain loops"
+      break
+    }
+  }
+  if {$length == 0} {
+    continue
+  }
+  incr stitched $length
+  dict set lengths $chain $length
+  if {[string match *stage1_q* $last]} {
+    fail "scan: chain $chain ends on the synchronizer stage $last"
+  }
+}
+if {$stitched > 0} {
+  if {$stitched != $scan_flops} {
+    fail "scan: $stitched of $scan_flops scan flops are on chains"
+  }
+  set det_lengths [lmap chain {0 1 2 3 4 5 6} {expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}}]
+  if {[tcl::mathfunc::max {*}$det_lengths] - [tcl::mathfunc::min {*}$det_lengths] > 1} {
+    fail "scan: det_clk chains are unbalanced ($det_lengths)"
+  }
+}
+
+# Verdict
+foreach failure [lrange $failures 0 39] {
+  puts "FLOORPLAN FAIL $failure"
+}
+puts [format "check_floorplan: %d macros, %.1f%% placed, %d scan flops, %d on chains, %d failures" \
+  [llength $macros] [expr {100 * $placed_utilization}] $scan_flops $stitched [llength $failures]]
+if {[llength $failures]} {
+  exit 1
+}

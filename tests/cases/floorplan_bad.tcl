@@ -1,0 +1,24 @@
+# ============================================================================
+# floorplan_bad.tcl: broken floorplan that check_floorplan must reject
+# ============================================================================
+
+# Sample buffer 0 turned to face the die edge
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match *u_buffer_0* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+# One sample pin moved to the north edge
+set bterm [$block findBTerm smp_valid]
+set die   [$block getDieArea]
+odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+set pin [odb::dbBPin_create $bterm]
+$pin setPlacementStatus PLACED
+odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] \
+  [expr {[$die xMax] / 2}] [expr {[$die yMax] - 48}] [expr {[$die xMax] / 2 + 24}] [$die yMax]
+
+# Signals allowed up to M8
+set max_layer M8
