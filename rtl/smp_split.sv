@@ -66,7 +66,6 @@ module smp_split
   logic        head_valid;
   logic        head_first;
   logic        head_last;
-  logic [31:0] head_data;
   logic        pop;
 
   // Input register
@@ -112,10 +111,25 @@ module smp_split
     end
   end
 
+  // Write data copies
+  // Each context's buffer pair gets its own copy of the head word, so one
+  // register does not drive all eight macros across the west band. The keep
+  // attribute stops synthesis from merging the equal copies.
+  (* keep *) logic [31:0] pair_data [4];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (in_valid_q & (fifo_write_slot == 3'd0)) begin
+        pair_data[p] <= in_data_q;
+      end else if (pop) begin
+        pair_data[p] <= fifo_entry[1][31:0];
+      end
+    end
+  end
+
   assign head_valid = fifo_count != 3'd0;
   assign head_last  = fifo_entry[0][33];
   assign head_first = fifo_entry[0][32];
-  assign head_data  = fifo_entry[0][31:0];
 
   // ==========================================================================
   // Sector framing and block filling
@@ -424,7 +438,7 @@ module smp_split
     .enable (buffer_enable[0]),
     .write  (buffer_write[0]),
     .addr   (buffer_addr[0]),
-    .wdata  (head_data),
+    .wdata  (pair_data[0]),
     .rdata  (buffer_rdata[0])
   );
 
@@ -433,7 +447,7 @@ module smp_split
     .enable (buffer_enable[1]),
     .write  (buffer_write[1]),
     .addr   (buffer_addr[1]),
-    .wdata  (head_data),
+    .wdata  (pair_data[0]),
     .rdata  (buffer_rdata[1])
   );
 
@@ -442,7 +456,7 @@ module smp_split
     .enable (buffer_enable[2]),
     .write  (buffer_write[2]),
     .addr   (buffer_addr[2]),
-    .wdata  (head_data),
+    .wdata  (pair_data[1]),
     .rdata  (buffer_rdata[2])
   );
 
@@ -451,7 +465,7 @@ module smp_split
     .enable (buffer_enable[3]),
     .write  (buffer_write[3]),
     .addr   (buffer_addr[3]),
-    .wdata  (head_data),
+    .wdata  (pair_data[1]),
     .rdata  (buffer_rdata[3])
   );
 
@@ -460,7 +474,7 @@ module smp_split
     .enable (buffer_enable[4]),
     .write  (buffer_write[4]),
     .addr   (buffer_addr[4]),
-    .wdata  (head_data),
+    .wdata  (pair_data[2]),
     .rdata  (buffer_rdata[4])
   );
 
@@ -469,7 +483,7 @@ module smp_split
     .enable (buffer_enable[5]),
     .write  (buffer_write[5]),
     .addr   (buffer_addr[5]),
-    .wdata  (head_data),
+    .wdata  (pair_data[2]),
     .rdata  (buffer_rdata[5])
   );
 
@@ -478,7 +492,7 @@ module smp_split
     .enable (buffer_enable[6]),
     .write  (buffer_write[6]),
     .addr   (buffer_addr[6]),
-    .wdata  (head_data),
+    .wdata  (pair_data[3]),
     .rdata  (buffer_rdata[6])
   );
 
@@ -487,7 +501,7 @@ module smp_split
     .enable (buffer_enable[7]),
     .write  (buffer_write[7]),
     .addr   (buffer_addr[7]),
-    .wdata  (head_data),
+    .wdata  (pair_data[3]),
     .rdata  (buffer_rdata[7])
   );
 
