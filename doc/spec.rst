@@ -527,10 +527,27 @@ det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
 9 Size
 ======
 
-M is set within 6 to 9 at the first synthesis to come nearest 51,000 cells.
-The architecture's bottom-up estimate gave about 55,000 at M = 6 and 70,000 to
-76,000 at M = 8. The synthesized counts per unit are recorded in the run
-records.
+M may be set from 6 to 9, and 6 comes nearest the 51,000 cells that the
+requirements estimate. The first synthesis at M = 6 gave 74,803 cells (run
+record "First Synthesis and Placement"), so M stays at 6 and the planned size
+of the block is about 75,000 cells. Each larger M adds ECS cells, so no
+other M was synthesized. The cells of each unit at M = 6 are listed below.
+
+============  ======  ======  ===============================
+Unit          Copies  Cells   Planned per copy (architecture)
+============  ======  ======  ===============================
+bm_unit       2       16,805  5,500 to 11,000
+ecs           2       11,492  about 23,000 at M = 8
+traceback     2       6,219   1,500
+smp_split     1       3,600   2,000
+ring_node     1       1,583   2,000
+coef_load     1       764     700
+Total                 74,803  about 51,000
+============  ======  ======  ===============================
+
+The branch-metric units, with 32 exact 8 x 10 predictor products per step
+each, take the largest share. The size limit in the sign-off configuration is
+102,000 cells, and synthesis may give 1.5 times that.
 
 10 Open Items
 =============
