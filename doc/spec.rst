@@ -20,8 +20,8 @@ The SoC places the block twice, once per actuator, between the equalizer
 The block is one flat level in ASAP7 on a seven-layer stack (M1 to M7).
 det_clk runs at 850 MHz at the slow corner (SS, 0.63 V, 100 C). Within a
 sector the block sustains 1.75 joint bit pairs per cycle, which is 2.975 Gb/s
-over both tracks. It holds 21 SRAM macros and about 51,000 placed cells
-(section 9 gives the synthesized count).
+over both tracks. It holds 21 SRAM macros and about 75,000 cells at M = 6,
+against the requirements' estimate of 51,000 (section 9).
 
 The main figures are listed below.
 
