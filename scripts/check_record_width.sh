@@ -16,7 +16,7 @@ elaborate() {
     mkdir -p "$dir"
     sed -e "s/localparam int M = [0-9]*;/localparam int M = $2;/" \
         -e "$3" rtl/tdmr_pkg.sv > "$dir/tdmr_pkg.sv"
-    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module traceback \
+    verilator --lint-only -Wno-lint -Wno-style --top-module traceback \
         "$dir/tdmr_pkg.sv" rtl/clk_gate.sv rtl/sram_128x64.sv sim/fakeram7_128x64.sv \
         rtl/traceback.sv > "$dir/lint.log" 2>&1
 }
