@@ -56,3 +56,14 @@ reason = "command request from ring_clk, synchronized on det_clk"
 scheme = "synchroniser"
 from   = ["u_coef.cmd_ack*"]
 reason = "command acknowledge from det_clk, synchronized on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cmd_op[*]_reg", "u_ring.cmd_row[*]_reg", "u_ring.zone[*]_reg", "u_ring.scale[*]_reg",
+          "u_ring.g_target[*].word_q[*]_reg", "u_ring.g_stage[*].word_q[*]_reg"]
+reason = "command, zone, scale, target and staging registers hold while the node is busy; det_clk takes them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_coef.row_q[*]_reg"]
+reason = "the read-back row holds while the acknowledge is high; ring_clk copies it only under the synchronized acknowledge"
