@@ -49,8 +49,11 @@ module bm_unit
 
   // Tap recoding
   for (genvar k = 0; k < ROW_ENTRIES; k++) begin : g_recode
-    logic [7:0] tap;
-    logic [8:0] tap_low;
+    logic [7:0]        tap;
+    logic [8:0]        tap_low;
+    logic [DIGITS-1:0] negative;
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
 
     assign tap     = coef_data[32*k +: 8];
     assign tap_low = {tap, 1'b0};
@@ -58,14 +61,14 @@ module bm_unit
     for (genvar j = 0; j < DIGITS; j++) begin : g_digit
       logic [2:0] bits;
 
-      assign bits                      = tap_low[2*j +: 3];
-      assign entry_load[k].negative[j] = bits[2] & ~(bits[1] & bits[0]);
-      assign entry_load[k].one[j]      = bits[1] ^ bits[0];
-      assign entry_load[k].two[j]      = (bits == 3'b100) | (bits == 3'b011);
+      assign bits        = tap_low[2*j +: 3];
+      assign negative[j] = bits[2] & ~(bits[1] & bits[0]);
+      assign one[j]      = bits[1] ^ bits[0];
+      assign two[j]      = (bits == 3'b100) | (bits == 3'b011);
     end
 
-    assign entry_load[k].bias  = coef_data[32*k+8 +: 8];
-    assign entry_load[k].shift = coef_data[32*k+16 +: 2];
+    // Fields in entry_t order: negative, one, two, bias, shift
+    assign entry_load[k] = {negative, one, two, coef_data[32*k+8 +: 8], coef_data[32*k+16 +: 2]};
   end
 
   // Row banks
@@ -81,11 +84,15 @@ module bm_unit
     );
 
     always_ff @(posedge row_clk) begin
-      bank <= entry_load;
+      for (int k = 0; k < ROW_ENTRIES; k++) begin
+        bank[k] <= entry_load[k];
+      end
     end
 
     for (genvar k = 0; k < ROW_ENTRIES; k++) begin : g_entry
-      assign entry[ROW_ENTRIES*i+k] = bank[k];
+      localparam int INDEX = ROW_ENTRIES * i + k;
+
+      assign entry[INDEX] = bank[k];
     end
   end
 
@@ -193,7 +200,9 @@ module bm_unit
     end
 
     always_ff @(posedge clk) begin
-      offset_2[r] <= offset[r];
+      for (int q = 0; q < 4; q++) begin
+        offset_2[r][q] <= offset[r][q];
+      end
     end
   end
 

@@ -174,9 +174,13 @@ module ecs
   );
 
   always_ff @(posedge expand_clk) begin
-    candidate_b <= candidate;
-    beat_b      <= beat;
-    trace_b     <= carry_trace;
+    for (int j = 0; j < CAND; j++) begin
+      candidate_b[j] <= candidate[j];
+    end
+    beat_b <= beat;
+    for (int i = 0; i < M; i++) begin
+      trace_b[i] <= carry_trace[i];
+    end
   end
 
   // ==========================================================================
@@ -279,21 +283,23 @@ module ecs
   assign update = step_b.valid & !step_b.flush;
 
   always_ff @(posedge clk) begin
-    if (update) begin
-      current_metric <= new_metric;
-      current_pair   <= new_pair;
-      current_parent <= new_parent;
-      current_trace  <= new_trace;
-    end else begin
-      current_metric <= other_metric;
-      current_pair   <= other_pair;
-      current_parent <= other_parent;
-      current_trace  <= other_trace;
+    for (int i = 0; i < M; i++) begin
+      if (update) begin
+        current_metric[i] <= new_metric[i];
+        current_pair[i]   <= new_pair[i];
+        current_parent[i] <= new_parent[i];
+        current_trace[i]  <= new_trace[i];
+      end else begin
+        current_metric[i] <= other_metric[i];
+        current_pair[i]   <= other_pair[i];
+        current_parent[i] <= other_parent[i];
+        current_trace[i]  <= other_trace[i];
+      end
+      other_metric[i] <= current_metric[i];
+      other_pair[i]   <= current_pair[i];
+      other_parent[i] <= current_parent[i];
+      other_trace[i]  <= current_trace[i];
     end
-    other_metric <= current_metric;
-    other_pair   <= current_pair;
-    other_parent <= current_parent;
-    other_trace  <= current_trace;
   end
 
   // ==========================================================================

@@ -288,8 +288,12 @@ module traceback
     s1_row        <= in_row_index;
     s1_pair       <= row_pair;
     s1_parent     <= row_parent;
-    s1_descendant <= descendant;
-    s1_other      <= other;
+    for (int i = 0; i < M; i++) begin
+      s1_descendant[i] <= descendant[i];
+    end
+    for (int i = 0; i < OTHERS; i++) begin
+      s1_other[i] <= other[i];
+    end
   end
 
   // ==========================================================================
