@@ -1,0 +1,60 @@
+.. ============================================================================
+.. bench_first.rst: first bench, coverage and mutant runs on the full RTL
+.. ============================================================================
+
+=====================================================
+Run Record: Bench, Coverage and Mutants on the RTL
+=====================================================
+
+1 Runs
+======
+
+The twelve bench runs of design.json were run on the full-size RTL (M = 6)
+by ``signoff run signoff/tdmr_det.toml --only design,bench`` and then
+``--only coverage,mutants``. Every LLR beat is compared with the reference
+model by its lane and tag.
+
+2 Results
+=========
+
+The figures of the last runs are listed below.
+
+===============================  ===================  =======================
+Figure                           Value                Bar
+===============================  ===================  =======================
+Bench runs passing               12 of 12 (29 s)      all, under 40 s
+bench_pairs_per_kcycle           1,750                at least 1,750
+Lines covered                    99.4%                90%
+Branches covered                 99.4%                90%
+Mutants caught, all modules      28 of 30 (93.3%)     85%
+Mutants caught, control logic    19 of 20 (95%)       70%
+===============================  ===================  =======================
+
+The first mutant run, before the bench gained noisy sectors over random
+zones and long output drops in its gap runs, caught 25 of 30 and missed the
+bar. Its survivors were a saturation bit of the error magnitude, a carry of
+the metric adder, a parent bit of ECS slot 4, a history margin bit of slot 5,
+the table's chip enable, the traceback's pending-free count and the
+splitter's drain counter.
+
+3 Survivors
+===========
+
+Three mutants still survive in the default draw:
+
+- the history row bit 100 (the top bit of survivor 5's track-b margin)
+  stuck at 1 on its way into a lane 0 history macro;
+- the predictor table's chip enable stuck at 1;
+- the traceback's count of pending chunk frees stuck at 1.
+
+Each calls for a better test (a traced path through slot 5 with a small
+margin, and an output drop long enough to engage the sequencer's chunk
+limit), or for the reason why none can see it.
+
+4 Not Run
+=========
+
+Gate-level simulation of the final netlist and the bench on routed
+parasitics were not run here. ``signoff --only size,equiv,rtl,gatesim`` on
+the placed database passed: 74,958 synthesized cells, equivalence in 6 of 6
+items (scan compared with scan_en = 0), and all 24 gate-level runs.
