@@ -57,4 +57,6 @@ limit), or for the reason why none can see it.
 Gate-level simulation of the final netlist and the bench on routed
 parasitics were not run here. ``signoff --only size,equiv,rtl,gatesim`` on
 the placed database passed: 74,958 synthesized cells, equivalence in 6 of 6
-items (scan compared with scan_en = 0), and all 24 gate-level runs.
+items (scan compared with scan_en = 0), the comparison with the RTL in 7 of
+7 items (346 of 32,116 compare points, all in the predictor products, rest
+on 20,000 random cycles instead of a proof), and all 24 gate-level runs.
