@@ -187,6 +187,8 @@ module tdmr_tb;
   longint       words_taken        = 0;
   longint       first_word_cycle   = -1;
   longint       input_stall_cycles = 0;
+  longint       stall_run          = 0;
+  longint       longest_stall      = 0;
   logic [31:0]  restart_words [$];
 
   // det reset as the logic sees it
@@ -639,6 +641,19 @@ module tdmr_tb;
       return row;
     endfunction
 
+    // Taps at the ends of their range and small biases, so that errors
+    // past 1,024 and the rounding of negative products reach the metrics
+    function automatic logic [255:0] edge_row();
+      logic [255:0] row;
+      int           edges [4] = '{-128, -127, 127, 126};
+      for (int i = 0; i < 8; i++) begin
+        row[32 * i +: 32]      = random_word();
+        row[32 * i +: 8]       = random_percent(50) ? 8'(edges[random_range(0, 3)]) : 8'(random_word());
+        row[32 * i + 8 +: 8]   = 8'(random_range(0, 15));
+      end
+      return row;
+    endfunction
+
     function automatic logic [31:0] taps(int h0a, int h1a, int h0b, int h1b);
       return {8'(h1b), 8'(h0b), 8'(h1a), 8'(h0a)};
     endfunction
@@ -676,6 +691,7 @@ module tdmr_tb;
         case (kind)
           0: table_write(4 * zone + i, plain_row());
           1: table_write(4 * zone + i, random_row());
+          3: table_write(4 * zone + i, edge_row());
           default: table_write(4 * zone + i, {8{32'h0002_0000}});
         endcase
       end
@@ -912,9 +928,27 @@ module tdmr_tb;
       $display("whole run: %0d beats in %0d cycles", beats_taken, last_beat_cycle - first_word_cycle);
     endtask
 
+    // Output held off at peak input long enough that the lag rule stops the
+    // lane's contexts with jobs queued, and the sample buffers then fill
+    task automatic long_drop(bit [1:0] lanes, int steps, int words, int cycles);
+      longint start = words_taken;
+      void'(send_sector(steps));
+      wait_words(start + words);
+      longest_stall = 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (lanes[lane])
+          ready_low_until[lane] = det_cycle + cycles;
+      det_wait(cycles);
+      $display("llr_ready low on lanes %02b for %0d cycles: smp_ready low for up to %0d cycles in a row", lanes,
+               cycles, longest_stall);
+      if (longest_stall < cycles / 4)
+        fail($sformatf("smp_ready held low for at most %0d cycles while lanes %02b were held off for %0d",
+                       longest_stall, lanes, cycles));
+      drain();
+    endtask
+
     // llr_ready drops: one cycle swept over chunk bursts, long on one and both
     task automatic run_backpressure();
-      longint start;
       bring_up();
 
       // Design review R1: a one-cycle drop at every offset within a chunk's output
@@ -923,19 +957,9 @@ module tdmr_tb;
       drain();
       sweep_enabled = 1'b0;
 
-      // Long drop on one channel
-      start = words_taken;
-      void'(send_sector(6000));
-      wait_words(start + 600);
-      ready_low_until[seed % 2] = det_cycle + 3000;
-      drain();
-
-      // Long drop on both channels
-      start = words_taken;
-      void'(send_sector(3000));
-      wait_words(start + 400);
-      ready_low_until = '{det_cycle + 2500, det_cycle + 2000};
-      drain();
+      // Long drops on one channel and on both
+      long_drop((seed / 2) % 2 ? 2'b10 : 2'b01, 6000, 600, 3000);
+      long_drop(2'b11, 6000, 400, 2500);
 
       // Random ready on both
       ready_percent[0] = random_range(30, 70);
@@ -944,14 +968,16 @@ module tdmr_tb;
       void'(send_sector(1800));
       drain();
 
-      // Noise against random coefficients, with scales small enough that
-      // every margin bit reaches the LLR
-      zone_rows(2, 1);
-      zone_load_idle(2, {random_word(), random_word()}, 16'(random_range(8, 40) * 257));
+      // Noise against random and edge-value coefficients, with scales small
+      // enough that every margin bit reaches the LLR
       full_range = 1'b1;
-      void'(send_sector(2400));
-      void'(send_sector(1600));
-      drain();
+      for (int zone = 2; zone < 5; zone++) begin
+        zone_rows(zone, (zone == 2) ? 1 : 3);
+        zone_load_idle(zone, {random_word(), random_word()}, 16'(random_range(8, 40) * 257));
+        void'(send_sector(2400));
+        void'(send_sector(1600));
+        drain();
+      end
       full_range = 1'b0;
     endtask
 
@@ -1653,8 +1679,14 @@ module tdmr_tb;
           if (first_word_cycle < 0)
             first_word_cycle = det_cycle;
         end
-        if (smp_valid && !smp_ready)
+        if (smp_valid && !smp_ready) begin
           input_stall_cycles++;
+          stall_run++;
+          if (stall_run > longest_stall)
+            longest_stall = stall_run;
+        end else begin
+          stall_run = 0;
+        end
       end
     end
 
