@@ -40,16 +40,27 @@ splitter's drain counter.
 3 Survivors
 ===========
 
-Three mutants still survive in the default draw:
+Three mutants still survive in the default draw. Each was given a further
+test, and none of the tests told the mutant from the design:
 
-- the history row bit 100 (the top bit of survivor 5's track-b margin)
-  stuck at 1 on its way into a lane 0 history macro;
-- the predictor table's chip enable stuck at 1;
-- the traceback's count of pending chunk frees stuck at 1.
-
-Each calls for a better test (a traced path through slot 5 with a small
-margin, and an output drop long enough to engage the sequencer's chunk
-limit), or for the reason why none can see it.
+- The history row bit 100 (the top bit of survivor 5's track-b margin)
+  stuck at 1 on its way into a lane 0 history macro. Traceback starts each
+  job at slot 0 or at the trace field of slot 0, both group bests. A
+  survivor in slot 4 or 5 always has a group best with the same last pair
+  and a lower slot number, whose extensions beat its own at every later
+  step, so no traced path passes through slots 4 and 5 and their record
+  fields are never read. An instrumented copy of the model confirmed this
+  over 118,720 traced reads. The bit is not visible at the ports.
+- The predictor table's chip enable stuck at 1. It adds reads and changes no
+  stored row, and every table read is registered beside the macro in the
+  cycle after it, with commands serialized by busy. Port traces of all
+  twelve runs, and of a scratch sweep of resets across 100 commands and 40
+  zone loads, were equal to the design's.
+- The traceback's count of pending chunk frees stuck at 1. Output drops of
+  2,500 to 3,000 cycles at peak input, on either channel and on both, were
+  added to the backpressure run to engage the chunk limit, and port traces
+  stayed equal to the design's in every run. Why this mutant changes no
+  port is not settled, so it stays listed as a weakness of the bench.
 
 4 Not Run
 =========
