@@ -3,3 +3,8 @@ grid_rails,trial,floorplan,,238.52x159.03,,,,,,,17447,grid_rails.rst
 place_first,M=6 74803 cells,place,78392,250.18x166.86,49.2,-3.1,-3.5,-6.6,0,,20549,place_first.rst
 place_second,M=6 74733 cells,place,78191,250.13x166.86,49.2,-2.0,-3.1,-5.7,0,,20528,cts_first.rst
 cts_first,M=6 74733 cells,cts,87284,250.13x166.86,51.1,1.4,0.0,0.0,,,21316,cts_first.rst
+place_third,M=6 74731 cells,place,78199,250.07x166.59,49.2,-4.2,-7.9,-5.0,0,,20516,cts_second.rst
+cts_second,M=6 74731 cells,cts,80584,250.07x166.59,50.2,0.0,0.0,0.0,,,20906,cts_second.rst
+grt_first,M=6 74731 cells,grt,81153,250.07x166.59,50.4,0.0,0.0,0.0,0,,20977,route_first.rst
+route_first,M=6 74731 cells,route,81153,250.07x166.59,50.4,,,,0,9,20977,route_first.rst
+eco_first,M=6 74731 cells,eco,81153,250.07x166.59,50.4,3.4,0.0,-21.7,,9,20977,route_first.rst

@@ -51,3 +51,36 @@ proc report_stage {stage} {
 
   puts [exec cat $file]
 }
+
+# Clock arrival at the registers and SRAMs of each clock, slow corner
+proc report_clock_latency_spread {stage} {
+  set channel [open $::out_dir/${stage}_latency.txt w]
+  foreach clock {det_clk ring_clk} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [string match fakeram* $master]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival < 1e6} {
+        lappend times $arrival
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%-8s registers %5d  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    puts $channel $line
+    puts "$stage: $line"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      puts $channel [format "sram     %-40s %6.1f ps" [$inst getName] $arrival]
+    }
+  }
+  close $channel
+}

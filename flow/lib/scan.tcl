@@ -127,8 +127,23 @@ proc scan_stitch {chains_by_clock buffer_master} {
       }
       set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
 
+      # Chain input
+      # Ports are buffered before the chains exist, so each scan input gets
+      # its own buffer here, placed at the pin.
       set index [lindex $chains $i]
-      set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set port_term [$block findBTerm "scan_in\[$index\]"]
+      set port_net  [$port_term getNet]
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$index"]
+        $port_term connect $port_net
+      }
+      set buffer   [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+      set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $previous
+      set pin_box [[lindex [$port_term getBPins] 0] getBBox]
+      $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+      $buffer setPlacementStatus PLACED
       foreach inst $chain {
         set si [$inst findITerm SI]
         $si disconnect
@@ -173,4 +188,147 @@ proc scan_stitch {chains_by_clock buffer_master} {
       puts "scan: chain $index on $clock, [llength $chain] flops"
     }
   }
+}
+
+# Instance driving a net, or NULL
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Scan input pin fed by a net, directly or through repair buffers
+proc scan_next_input {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [scan_next_input [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Reorders each stitched chain by clock arrival once the tree is built: the
+# chain visits the flops of one leaf net after another, latest leaf first,
+# so that no shift hop runs from an earlier clock to a later one and needs
+# a hold buffer. Within a leaf the flops stay in serpentine order.
+proc scan_order_by_clock {chain_count} {
+  set block [ord::get_db_block]
+  set reordered 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {[scan_next_input $head 0] eq "NULL"} {
+      set buffer NULL
+      foreach iterm [$head getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "NULL"} {
+        error "scan: chain $index has no first flop"
+      }
+      set head [[$buffer findITerm Y] getNet]
+    }
+
+    # Chain members in shift order
+    set chain {}
+    set net $head
+    while {1} {
+      set input [scan_next_input $net 3]
+      if {$input eq "NULL"} {
+        break
+      }
+      set inst [$input getInst]
+      lappend chain $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    set tail_net $net
+
+    # Chain output: the first load past the last flop toward scan_out
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set load    [lindex [$out_net getBTerms] 0]
+    set to_port 1
+    while {1} {
+      set driver [scan_driver $out_net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set load    [$driver findITerm A]
+      set out_net [$load getNet]
+      set to_port 0
+    }
+    if {$out_net ne $tail_net} {
+      error "scan: chain $index does not end at scan_out\[$index\]"
+    }
+
+    # Groups by leaf net, latest arrival first
+    set groups {}
+    foreach inst $chain {
+      dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set keyed {}
+    dict for {clock_net members} $groups {
+      set pin [get_pins [[lindex $members 0] getName]/CLK]
+      lappend keyed [list [get_property $pin arrival_max_rise] $members]
+    }
+    set ordered {}
+    foreach item [lsort -real -decreasing -index 0 $keyed] {
+      lappend ordered {*}[serpentine [lindex $item 1] 10.0]
+    }
+
+    # A chain must not end on a synchronizer's first stage.
+    for {set tail [expr {[llength $ordered] - 1}]} {$tail > 0} {incr tail -1} {
+      if {![string match *stage1_q* [[lindex $ordered $tail] getName]]} {
+        break
+      }
+    }
+    set ordered [concat [lreplace $ordered $tail $tail] [list [lindex $ordered $tail]]]
+
+    # Stitch
+    set previous $head
+    foreach inst $ordered {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {!$to_port} {
+      $load disconnect
+    }
+    $load connect $previous
+    incr reordered [llength $ordered]
+    puts "scan: chain $index reordered by clock, [llength $ordered] flops in [dict size $groups] leaf groups"
+  }
+
+  # Repair buffers left without a load
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] ne "CLOCK" &&
+          [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+      }
+    }
+  }
+  return $reordered
 }

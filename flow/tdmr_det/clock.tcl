@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl: tdmr_det clock tree, SRAM clock pins and hold repair
+# clock.tcl: tdmr_det clock tree, trunk and SRAM clock taps
 # ============================================================================
 
 # Wire model
@@ -8,40 +8,56 @@
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M5-M7
 
+set block [ord::get_db_block]
+set clock_root_cell  BUFx16f_ASAP7_75t_L
+set clock_buffers    {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_cell  BUFx12f_ASAP7_75t_L
+
 # SRAM clock pins
-# The SRAM clock pins leave the net while the tree is built and then join
-# the nearest leaf net of the register tree, so each SRAM is clocked about
-# 40 ps early, which covers most of its 50 ps input hold.
+# Each SRAM clock pin loads 25 fF. The pins leave the net while the tree is
+# built and later get a buffer each, tapped from the register tree.
 set sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend sram_clock_pins [list $pin [$pin getNet]]
+    lappend sram_clock_pins $pin
     $pin disconnect
   }
 }
 
+# Trunk
+# The det_clk pin drives one wire north to the root buffers, which the
+# tree builder places at the center of the sinks; the wire is the trunk and
+# is estimated and routed on M5 and above. A buffer at the pin would add
+# about 35 ps to every sink.
+
 # Tree
+# Leaf clusters of up to 25 registers within 40 um. Larger clusters left
+# the last level of the tree driving up to 17 leaves over 400 um of wire,
+# 120 ps slower at the far leaves.
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_cell \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size 25 \
   -sink_clustering_max_diameter 40 \
+  -balance_levels \
   -apply_ndr none
 
-# SRAM leaves
-# Only leaf nets reached from the det_clk pin through buffers alone qualify;
+# Ungated tree buffers
+# A buffer qualifies when it reaches the det_clk pin through buffers alone;
 # a net behind a clock gate would stop the SRAM's clock with the gate.
-proc ungated_leaf {inst} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+proc ungated_buffer {inst} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return 0
     }
-    set net [$input getNet]
-    if {[llength [$net getBTerms]]} {
-      return [expr {[[lindex [$net getBTerms] 0] getName] eq "det_clk"}]
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "det_clk"}]
     }
     set inst NULL
     foreach iterm [$net getITerms] {
@@ -49,32 +65,191 @@ proc ungated_leaf {inst} {
         set inst [$iterm getInst]
       }
     }
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {$inst eq "NULL"} {
       return 0
     }
   }
   return 0
 }
 
+# Tree navigation
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Buffers above a clock net, nearest first; each one's input net is a tap
+proc ancestor_buffers {net depth} {
+  set found {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+proc distance_um {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [ord::dbu_to_microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM clock is set about 40 ps ahead of the leaf of the register tree
+# nearest its clock pin, which covers most of the macro's 50 ps input hold.
+# Its buffer stands at the clock pin, and the tap is the net one to five
+# levels above that leaf that gives the lead nearest 40 ps. Only nets that
+# pass within 60 um are tapped, since a long branch on a net high in the
+# tree would delay every register below it.
+set sram_lead_ps 40.0
+set tap_reach_um 60.0
 set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_leaf* [$inst getName]] && [ungated_leaf $inst]} {
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] && [ungated_buffer $inst]} {
     lappend leaves $inst
   }
 }
-foreach item $sram_clock_pins {
-  lassign $item pin root
-  lassign [[$pin getInst] getLocation] x y
-  set nearest $root
-  set best    -1
-  foreach inst $leaves {
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+set sram_taps {}
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set best -1
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best < 0 || $distance < $best} {
       set best    $distance
-      set nearest [[$inst findITerm Y] getNet]
+      set nearest $leaf
     }
   }
-  $pin connect $nearest
+  set name   [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] clock_sram_$name]
+  set net    [odb::dbNet_create $block det_clk_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set local [pin_arrival $nearest Y]
+  set taps {}
+  foreach ancestor [ancestor_buffers [[$nearest findITerm Y] getNet] 5] {
+    if {[llength $taps] && [distance_um $ancestor $x $y] > $tap_reach_um} {
+      break
+    }
+    lappend taps [[$ancestor findITerm A] getNet]
+  }
+  lappend sram_taps [list $sram $buffer $local $taps]
 }
-puts "clock: [llength $sram_clock_pins] SRAM clock pins on [llength $leaves] ungated leaf nets"
+
+# Each level is tried for every SRAM at once, and the best kept.
+set leads {}
+for {set level 0} {$level < 5} {incr level} {
+  foreach item $sram_taps {
+    lassign $item sram buffer local taps
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $taps [expr {min($level, [llength $taps] - 1)}]]
+  }
+  estimate_parasitics -placement
+  foreach item $sram_taps {
+    lassign $item sram buffer local taps
+    dict set leads [$sram getName] $level [expr {$local - [pin_arrival $sram clk]}]
+  }
+}
+foreach item $sram_taps {
+  lassign $item sram buffer local taps
+  set best -1
+  dict for {level lead} [dict get $leads [$sram getName]] {
+    if {$best < 0 || abs($lead - $sram_lead_ps) < $best} {
+      set best   [expr {abs($lead - $sram_lead_ps)}]
+      set chosen $level
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $taps [expr {min($chosen, [llength $taps] - 1)}]]
+  puts [format "clock: %s tapped %d levels above its leaf, %.1f ps ahead" [$sram getName] [expr {$chosen + 1}] \
+    [dict get $leads [$sram getName] $chosen]]
+}
+estimate_parasitics -placement
+
+# Port registers
+# The port budgets count from the mean register arrival, so the registers
+# at the west, east and scan ports are reported against it. Moving their
+# clock pins up the tree was tried and left out, since the moved registers
+# loaded nets high in the tree and delayed those nets' other leaves.
+set arrivals {}
+foreach pin [all_registers -clock det_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $master] && ![string match fakeram* $master]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Registers reached from a net through at most four gates, in either direction
+proc edge_registers {net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "fanout" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" &&
+            ($direction eq "fanout" ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend found {*}[edge_registers $next $direction [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(smp_|llr_|scan_in|scan_out)} $name]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "fanout" : "fanin"}]
+  foreach inst [edge_registers [$bterm getNet] $direction 4] {
+    if {[clock_root $inst] eq "det_clk"} {
+      dict set port_registers [$inst getName] $inst
+    }
+  }
+}
+
+estimate_parasitics -placement
+set spread {}
+set offsets {}
+foreach inst [dict values $port_registers] {
+  set offset [expr {[pin_arrival $inst CLK] - $mean}]
+  lappend spread $offset
+  lappend offsets [list $offset [$inst getName] [[$inst findITerm CLK] getNet]]
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $offsets] 0 4] {
+  lassign $item offset name net
+  puts [format "clock: port register %s %+.1f ps on %s" $name $offset [$net getName]]
+}
+puts [format "clock: %d port registers, %.1f to %.1f ps from the mean of %.1f ps" \
+  [dict size $port_registers] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $mean]
+global_connect

@@ -78,13 +78,17 @@ set history [find_macros fakeram7_128x64 {u_trace(\d[./]u_history_\d_(?:lo|hi))[
 if {[llength $history] != 24} {
   error "floorplan: expected 12 history macros, found [expr {[llength $history] / 2}]"
 }
+# Stacked banks stand 0.54 um apart: abutted, the rdata[0] pin at one
+# macro's edge came within M4 spacing of the next macro's obstruction, a
+# marker that routing cannot clear.
+set history_pitch [expr {$history_h + 0.54}]
 set column_hi [expr {$core_x1 - $output_column_um - $history_w}]
 set column_lo [expr {$column_hi - $history_channel_um - $history_w}]
 foreach {name key} $history {
   regexp {^(\d)[./]u_history_(\d)_(lo|hi)$} $key -> lane bank word
   set half [expr {$lane ? "south" : "north"}]
   set x    [expr {$word eq "lo" ? $column_lo : $column_hi}]
-  set y    [expr {$lane ? $core_y0 + $track_um + $bank * $history_h : $core_y1 - $track_um - ($bank + 1) * $history_h}]
+  set y    [expr {$lane ? $core_y0 + $track_um + $bank * $history_pitch : $core_y1 - $track_um - $bank * $history_pitch - $history_h}]
   place_macro -macro_name $name -location [list $x $y] \
     -orientation [facing [expr {$word eq "lo" ? "east" : "west"}] $half]
 }
@@ -111,7 +115,10 @@ create_blockage -soft \
 set die_x1 [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_y1 [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set center [expr {$die_x1 / 2}]
-place_pin -pin_name det_clk -layer M5 -location [list $center 0] -pin_size {0.024 0.24}
+# The pin is pushed inside the die and onto an M5 track; centred on the
+# edge it would stand 0.12 um outside the block's abstract.
+place_pin -pin_name det_clk -layer M5 -location [list $center 0] -pin_size {0.024 0.24} \
+  -force_to_die_boundary
 
 set lane_pins {0 {} 1 {}}
 for {set lane 0} {$lane < 2} {incr lane} {

@@ -4,6 +4,9 @@
 
 set design   tdmr_det
 set threads  8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 
 # Threshold voltages
 # LVT maps the logic and clocks; repair may swap to SLVT on critical paths.
@@ -35,4 +38,4 @@ set place_density       0.62
 # Routing layers
 set min_layer       M2
 set max_layer       M7
-set min_clock_layer M4
+set min_clock_layer M5

@@ -1,0 +1,45 @@
+# ============================================================================
+# global_route.tcl: global route, repair on routed estimates, antennas
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set ::clock_tree_built 1
+open_stage $out_dir/4_cts.odb
+set_propagated_clock [all_clocks]
+
+# Global route
+source $::env(FLOW_DIR)/lib/route_layers.tcl
+global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
+
+# Repair on global route parasitics
+# Slew and load keep 15% of margin, since 570 pins routed from a repair
+# without it were up to 14% over the 320 ps limit once extracted. Setup
+# comes next, then hold at both corners with a small margin for the step
+# to extracted parasitics; each repair is legalized and its nets rerouted.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 50
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_timing.rpt
+
+# Antennas
+# The ASAP7 technology LEF states no antenna rule, so check_antennas has
+# nothing to hold the wires to and no diode is inserted; the check still
+# runs, so that a rule added to the LEF would show here.
+check_antennas -report_file $out_dir/grt_antennas.rpt
+
+check_placement -verbose
+write_guides $out_dir/route.guide
+write_db $out_dir/5_1_grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+report_stage grt
