@@ -137,3 +137,27 @@ equiv, crossings) and lvs. The total power is 90.8 mW, of which the 21
 SRAMs' Liberty views give 50.9 mW (2.4 mW each, above the 2 mW that the
 specification takes, so power.macro_mw is not set); power and drop rest
 on those views and are estimates.
+
+6 Second Run to Global Route
+============================
+
+The flow was run again from synthesis to global route with the three
+changes (banks 0.54 um apart, a buffer at each scan input, 15% slew and
+load margin). The table compares it with the first run. It was not routed
+in detail, so the markers at the banks and the routed slew are unchecked.
+
+================================  ================  ================
+Figure                            First run         Second run
+================================  ================  ================
+Hold buffers at the clock stage   1,333             1,949
+det_clk registers, flow SDC (SS)  341.7 to 430.1    340.6 to 451.0 ps
+Port registers from the mean      -23.4 to +54.8    -26.1 to +72.1 ps
+Slew repair at global route       193 nets, 477     562 nets, 1,163
+Cells after global route          81,153            82,590
+Setup / hold at global route      +0.6 / +5.1 ps    met / met
+Overflow                          0                 0
+================================  ================  ================
+
+The clock stage moved with the slightly changed placement: the SRAM taps
+chose other levels, and one west port register sits 72 ps after the mean
+at placement estimates, over sign-off's 58.8 ps bar if routing keeps it.

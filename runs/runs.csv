@@ -8,3 +8,5 @@ cts_second,M=6 74731 cells,cts,80584,250.07x166.59,50.2,0.0,0.0,0.0,,,20906,cts_
 grt_first,M=6 74731 cells,grt,81153,250.07x166.59,50.4,0.0,0.0,0.0,0,,20977,route_first.rst
 route_first,M=6 74731 cells,route,81153,250.07x166.59,50.4,,,,0,9,20977,route_first.rst
 eco_first,M=6 74731 cells,eco,81153,250.07x166.59,50.4,3.4,0.0,-21.7,,9,20977,route_first.rst
+cts_third,M=6 74731 cells,cts,81230,250.07x166.59,50.3,0.0,0.0,0.0,,,20957,route_first.rst
+grt_second,M=6 74731 cells,grt,82590,250.07x166.59,50.8,0.0,0.0,0.0,0,,21146,route_first.rst
