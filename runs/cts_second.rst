@@ -2,9 +2,9 @@
 .. cts_second.rst: balanced register tree, SRAM taps, scan order by clock
 .. ============================================================================
 
-====================================================================
+=====================================================================
 Run Record: Balanced Register Tree, SRAM Taps and Scan Order by Clock
-====================================================================
+=====================================================================
 
 1 Starting Point
 ================

@@ -119,17 +119,17 @@ estimate). The causes and the changes made for the next run:
 The table gives the clock and slack figures of the sign-off run
 (extracted parasitics, 5% OCV, SRAM views typical only).
 
-==================================  ===================================
-Figure                              Value
-==================================  ===================================
-Setup slack, func SS                +3.4 ps (shift SS +535.5 ps)
-Hold slack, FF / SS / TT            -0.2 / +5.7 / +9.7 ps
-det_clk mean arrival SS / TT / FF   316.1 / 237.2 / 193.7 ps
-det_clk insertion (script, SS SPEF) 202.2 to 317.3 ps, limit 350 ps
-Register clock skew                 85.2 ps
-Port registers from the mean        46.6 ps (bar 58.8 ps)
-Clock-pin slew at TT                75.7 ps (limit 60 ps)
-==================================  ===================================
+===================================  ===================================
+Figure                               Value
+===================================  ===================================
+Setup slack, func SS                 +3.4 ps (shift SS +535.5 ps)
+Hold slack, FF / SS / TT             -0.2 / +5.7 / +9.7 ps
+det_clk mean arrival SS / TT / FF    316.1 / 237.2 / 193.7 ps
+det_clk insertion (script, SS SPEF)  202.2 to 317.3 ps, limit 350 ps
+Register clock skew                  85.2 ps
+Port registers from the mean         46.6 ps (bar 58.8 ps)
+Clock-pin slew at TT                 75.7 ps (limit 60 ps)
+===================================  ===================================
 
 Placement, macros, grid, parasitics, corners, sdc, constrained,
 exceptions and power passed; so did the logic group (size, structure,
