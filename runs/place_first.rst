@@ -15,22 +15,22 @@ are mapped to LVT with ABC at a 1,000 ps target, without the kit's full-adder
 map; flops map to DFFHQN and every clk_gate to an ICGx2 with SE on scan_en
 (59 gates). The table gives the cells of each unit before flattening.
 
-==============  ===========  ======  =====  =====  ======  =========
-Instance        Module       Cells   Flops  ICGs   SRAMs   Area um2
-==============  ===========  ======  =====  =====  ======  =========
-u_split         smp_split     3,600    819      0       8    3,242.2
-u_bm0           bm_unit      16,805  2,072      5       0    2,474.7
-u_bm1           bm_unit      16,669  2,072      5       0    2,464.2
-u_ecs0          ecs          11,492    902      1       0    1,490.5
-u_ecs1          ecs          11,492    902      1       0    1,490.5
-u_trace0        traceback     6,168  1,285     18       6    2,935.7
-u_trace1        traceback     6,219  1,285     18       6    2,935.8
-u_coef          coef_load       764    311      1       1    1,636.3
-u_ring          ring_node     1,583    404     10       0      218.4
-u_det_reset     reset_sync        5      3      0       0        1.0
-u_ring_reset    reset_sync        5      3      0       0        1.0
-Total                        74,803 10,058     59      21   18,890.3
-==============  ===========  ======  =====  =====  ======  =========
+============  ==========  ======  ======  ====  =====  ========
+Instance      Module       Cells   Flops  ICGs  SRAMs      Area
+============  ==========  ======  ======  ====  =====  ========
+u_split       smp_split    3,600     819     0      8   3,242.2
+u_bm0         bm_unit     16,805   2,072     5      0   2,474.7
+u_bm1         bm_unit     16,669   2,072     5      0   2,464.2
+u_ecs0        ecs         11,492     902     1      0   1,490.5
+u_ecs1        ecs         11,492     902     1      0   1,490.5
+u_trace0      traceback    6,168   1,285    18      6   2,935.7
+u_trace1      traceback    6,219   1,285    18      6   2,935.8
+u_coef        coef_load      764     311     1      1   1,636.3
+u_ring        ring_node    1,583     404    10      0     218.4
+u_det_reset   reset_sync       5       3     0      0       1.0
+u_ring_reset  reset_sync       5       3     0      0       1.0
+Total                     74,803  10,058    59     21  18,890.3
+============  ==========  ======  ======  ====  =====  ========
 
 The count is 47% over the 51,000 planned cells and within the limit of
 102,000. The branch-metric units are the largest part, not the ECS.
