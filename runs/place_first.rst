@@ -16,7 +16,7 @@ map; flops map to DFFHQN and every clk_gate to an ICGx2 with SE on scan_en
 (59 gates). The table gives the cells of each unit before flattening.
 
 ============  ==========  ======  ======  ====  =====  ========
-Instance      Module       Cells   Flops  ICGs  SRAMs      Area
+Instance      Module       Cells   Flops  ICGs  SRAMs  Area um2
 ============  ==========  ======  ======  ====  =====  ========
 u_split       smp_split    3,600     819     0      8   3,242.2
 u_bm0         bm_unit     16,805   2,072     5      0   2,474.7
