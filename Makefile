@@ -166,6 +166,8 @@ check-floorplan-bad: $(BUILD)/3_1_global.odb
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a broken floorplan"; exit 1; \
 	fi
+	@grep -q "FLOORPLAN FAIL outline" $(BUILD)/check_floorplan_bad.log \
+	  || { echo "check_floorplan: the broken floorplan was not judged"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@grep -c "FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log | xargs echo "check_floorplan: broken floorplan rejected, failures:"
 
 # Constraints and taps before routing

@@ -80,3 +80,10 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_pairs_per_kcycle"
 min    = 1750
+
+# Outline, fixed at RTL freeze: 1.5:1 from 46% utilization of the frozen
+# netlist (die 254.394 x 170.91 um).
+[[goal]]
+figure = "die_area_um2"
+min    = 43478
+max    = 43479

@@ -11,9 +11,9 @@ link_design $design
 read_sdc constraints/tdmr_det_flow.sdc
 source $platform_dir/setRC.tcl
 
-# Outline from synthesis area
-# The core is sized for the target utilization of cells and macros, at the
-# block's aspect ratio, and snapped to whole rows and sites.
+# Outline
+# The core is the block's fixed outline in whole sites and rows; the
+# synthesis area is reported against it.
 set block       [ord::get_db_block]
 set synth_area  0.0
 set macro_area  0.0
@@ -25,9 +25,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   }
 }
-set core_area   [expr {$synth_area / $target_utilization}]
-set core_width  [expr {$site_um * round(sqrt($core_area * $aspect_ratio) / $site_um)}]
-set core_height [expr {$row_um * round($core_area / $core_width / $row_um)}]
+set core_width  [expr {$site_um * $core_sites}]
+set core_height [expr {$row_um * $core_rows}]
 set margin      2.16
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -39,8 +38,8 @@ set outline [open $out_dir/outline.txt w]
 puts $outline [format "synth_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_um %.3f %.3f" \
   $synth_area $macro_area $core_width $core_height]
 close $outline
-puts [format "floorplan: cells and macros %.0f um2 (macros %.0f), core %.2f x %.2f um" \
-  $synth_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells and macros %.0f um2 (macros %.0f), core %.2f x %.2f um, utilization %.1f%%" \
+  $synth_area $macro_area $core_width $core_height [expr {100.0 * $synth_area / ($core_width * $core_height)}]]
 
 # Macros, pins and blockages
 source $::env(BLOCK_DIR)/floorplan.tcl

@@ -19,8 +19,10 @@ set macro_masters {fakeram7_256x32 fakeram7_64x256 fakeram7_128x64}
 set icg_cell ICGx2_ASAP7_75t_L
 
 # Outline
-set target_utilization 0.46
-set aspect_ratio       1.5
+# Fixed at RTL freeze from 46% utilization of the frozen netlist at 1.5:1
+# (4,631 sites by 617 rows, die 254.394 x 170.91 um).
+set core_sites 4631
+set core_rows  617
 
 # Macro bands, west to east (um)
 set west_band_um        50.0

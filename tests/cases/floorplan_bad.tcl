@@ -22,3 +22,6 @@ odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] \
 
 # Signals allowed up to M8
 set max_layer M8
+
+# Die grown by one site
+$block setDieArea [odb::new_Rect 0 0 [expr {[$die xMax] + 54}] [$die yMax]]
