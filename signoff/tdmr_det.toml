@@ -6,10 +6,14 @@ include = "signoff/tdmr_det.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Build folder of the flow; -D build=FOLDER judges another run
+[vars]
+build = "build/tdmr_det"
+
 [files]
-synth = "build/tdmr_det/1_synth.v"
-odb   = "build/tdmr_det/6_final.odb"
-gds   = "build/tdmr_det/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # Seven-layer stack
 # The technology LEF is the cut stack's, without M8, M9, V7 and V8.
