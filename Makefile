@@ -22,7 +22,7 @@ KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_2012
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
 .PHONY: all platform synth floorplan global place cts grt route fill eco final gds views signoff feeds-match own-checks picture \
-        ci flow-ci check check-floorplan check-floorplan-bad early feeds clean FORCE
+        ci flow-ci check check-floorplan check-floorplan-bad early feeds soft-window clean FORCE
 
 all: gds
 
@@ -181,6 +181,15 @@ ci:
 	$(MAKE) check-record-width check-x check-gds-layers-bad
 	$(MAKE) flow-ci
 	$(MAKE) early
+
+# LLR change against the merge window length, on the reference model
+SOFT_WINDOW ?= build/soft_window
+soft-window:
+	@mkdir -p $(SOFT_WINDOW)
+	verilator --binary -Wno-lint -Wno-style -O2 -j 2 --top-module soft_window --Mdir $(SOFT_WINDOW)/obj \
+	  rtl/tdmr_pkg.sv model/tdmr_ref.sv model/soft_window.sv -o soft_window > $(SOFT_WINDOW)/build.log 2>&1 \
+	  || { tail -20 $(SOFT_WINDOW)/build.log; exit 1; }
+	$(SOFT_WINDOW)/obj/soft_window | tee $(SOFT_WINDOW)/soft_window.log | grep -E "settles|depth|released"
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -65,7 +65,8 @@ m4    minor     Stage budget left out the 5% derate.      Budget 980 ps.        
 
 The cases of the second review, each of which held for the plan, are listed
 below, followed by one case (S7) that a unit run of the traceback found in the
-specification's first free rule.
+specification's first free rule, and one case (S8) from the review of the
+soft-output update over the decision depth.
 
 ====  ========  ========================================  ==========================================  ==================================
 ID    Severity  Failing case                              Fix                                         Covered by
@@ -74,10 +75,11 @@ S1    serious   Survivors that merged keep equal          Group bests first: the
                 metric offsets; after three closed near   each new bit pair is ranked ahead of the    stream, checked against the model)
                 ties every slot ends in one pair, and a   rest, so every last pair keeps a survivor.
                 noisy step removes the correct path.
-S2    serious   Margins are fixed one step after the      None yet. A soft-output update over the     bench llr_cases prints the
-                bit, so well-decided bits can leave       decision depth needs competing-path         example's LLRs; open in the
-                with LLR 0 and early leads stay high.     history in the record and a new traceback   specification's open items
-                                                          rate; it is listed as open.
+S2    serious   Margins are fixed one step after the      Update over the decision depth: each row    bench llr_cases (soft-output limit
+                bit, so well-decided bits can leave       holds a merge value and competitor parent,  and fading-lead streams, expected
+                with LLR 0 and early leads stay high.     the ECS keeps window vectors, and           LLRs in the specification, section
+                                                          traceback runs a backward pass at one row   3.5); soft-window study
+                                                          read per pair.
 S3    serious   A zone load while the input is idle       A load with no open sector runs at once;    bench zone (load while idle, a
                 waits for a sector that firmware holds    only an open sector defers it, until its    zone write after busy clears)
                 back, and a later zone write is dropped.  last word.
@@ -96,4 +98,18 @@ S7    serious   Chunks 0 and 15 freed at once while       Frees are released in 
                 chunks queued under a long llr_ready      slots and the count rule protects them.
                 drop, the next block's chunk 0 is
                 written into a slot still being read.
+S8    serious   In the zone of the directed cases (h1b =  The competitor j2 is the best candidate of  bench llr_cases with llr_a -16
+                0 on both readers, predictor 0) the       group d among the extensions of slots 0 to  expected at step 300 (passes on the
+                block-start survivors with D = 0 and 1    3 only, one per other previous pair. An     RTL with this change)
+                never differ in metric, so slot 4 or 5    extension of slot 4 or 5 is beaten by that
+                holds an exact twin of the decided path.  of its own state's group best, or shadows
+                Its extension is second in the decided    the decided parent. With this change the
+                group at every step, so every DELTA is 0  model gives margins 32, 8 and 8 at steps
+                and Q names the twin. The path with       300, 400 and 401 in 40 fills, equal to the
+                a[300] alone inverted loses by only 32    exact max-log margins over the whole
+                (max-log llr_a -16), but it is masked at  sector.
+                step 301 and then dropped, so bit 300
+                leaves at -31. The fading-lead -4 comes
+                from the list at the job start, not from
+                DELTA.
 ====  ========  ========================================  ==========================================  ==================================

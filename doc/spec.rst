@@ -258,50 +258,75 @@ therefore always holds the best survivor, and every last bit pair keeps at
 least one survivor, so a wrong decision among near ties cannot remove every
 path that ends in the correct pair.
 
-3.4 Survivor history and traceback
-----------------------------------
-
-**Record.** Each step k gives one history row. For each survivor i of step k
-the row holds P_i, D_i and two margins, MA_i and MB_i, of MW bits. The margin
-width follows M so that the row fits 128 bits:
-
-====  ===========  ===============  ============
-M     parent bits  margin bits MW   record bits
-====  ===========  ===============  ============
-6     3            6                102
-7     3            6                119
-8     3            5                120
-9     4            4                126
-====  ===========  ===============  ============
-
-Survivor i occupies a field of PW + 2 + 2 MW bits starting at bit
-i (PW + 2 + 2 MW), holding from its low end P, D (a in the upper bit), MA and
-MB. At M = 6 survivor i occupies bits [17 i + 16 : 17 i], with P in its bits
-2:0, D in bits 4:3, MA in bits 10:5 and MB in bits 16:11. Unused row bits are
-0. tdmr_pkg derives the layout from M, and traceback refuses to
-elaborate a record wider than 128 bits.
-
-**Margins.** The row of step k is formed at step k + 1, when the new
-survivors show how much each decision of step k costs. Let the survivors of
-step k + 1 be j, with metric PM'_j and parent P'_j, and let a(i) and b(i) be
-the bits of D_i. Minima are taken in the wrapping order of section 3.3:
+**Merge outputs.** The joint metric depends only on the previous and the new
+pair, so the last pair D is the trellis state, and the candidates of one
+group share every future extension. A candidate that is not its group's best
+stays behind that group best by a fixed amount on every extension, so it can
+never be on the decided path, and a path leaves the list only by merging into
+a group best of its own state. After the ranking, each new survivor r of
+slots 0 to 3 (a group best, group d = D'_r) records the path that merges into
+it. That is the second-best candidate j2 of group d among the extensions of
+slots 0 to 3. An extension of slot 4 or 5 is left out, because it repeats a
+path that has already merged into a group best, and taking it would hide the
+real competitor behind a gap of 0 (design review case S8):
 
 ::
 
-    desc(i)   = min PM'_j over P'_j = i
-    other_a(i) = min PM'_j over a(P'_j) != a(i)
-    MA_i      = clamp(other_a(i) - desc(i), 0, 2^MW - 1)
+    Q_r     = j2 div 4
+    DELTA_r = clamp(C_j2 - C_r, 0, 2^MW - 1)
 
-MB_i is formed alike. The difference is read as a signed 12-bit number. A
-survivor with no descendant gets MA = MB = 0; its row entry is never read. A
-margin with no competing survivor saturates at 2^MW - 1.
+The difference is the 12-bit wrapping difference read as signed. Slots 4 to
+M - 1 are not group bests and take Q = 0 and DELTA = 0, which are never
+read.
+
+**Window vectors.** Each survivor s also carries a vector W_s of M merge
+values of MW bits. W_s[a] is the smallest DELTA of the merges along the path
+of s within the current chunk whose competitor descends from survivor a at
+the last step of the previous chunk. At the first step of a chunk every new
+survivor starts from all ones, and at the other steps it takes its parent's
+vector. A group best r then lowers one entry:
+
+::
+
+    first step of a chunk:  W'_r[a] = 2^MW - 1,  W'_r[Q_r] = DELTA_r
+    other steps:            W'_r = W_(P'_r),  W'_r[T_(Q_r)] = min(W'_r[T_(Q_r)], DELTA_r)
+
+T_(Q_r) is the trace field of the competitor's parent, which is the
+competitor's ancestor at the start of the chunk. The merge outputs and the
+window vectors are formed after the two-cycle loop and do not feed it back,
+so the recursion and its timing are unchanged.
+
+3.4 Survivor history and traceback
+----------------------------------
+
+**Record.** Each step k gives one history row. For each survivor i of step
+k the row holds its parent P_i, its last pair D_i, and the merge value
+DELTA_i and competitor parent Q_i of section 3.3. MW is 6 bits up to M = 8
+and 4 bits at M = 9, so that the row fits 128 bits. The record widths are
+listed below.
+
+====  ===========  =============  ==============  ============
+M     P, Q bits    DELTA bits MW  bits/survivor   record bits
+====  ===========  =============  ==============  ============
+6     3            6              14              84
+7     3            6              14              98
+8     3            6              14              112
+9     4            4              14              126
+====  ===========  =============  ==============  ============
+
+Survivor i occupies a field of 2 PW + 2 + MW bits starting at bit
+i (2 PW + 2 + MW), holding from its low end P, D (a in the upper bit), DELTA
+and Q. At M = 6 survivor i occupies bits [14 i + 13 : 14 i], with P in its
+bits 2:0, D in bits 4:3, DELTA in bits 10:5 and Q in bits 13:11. Unused row
+bits are 0. tdmr_pkg derives the layout from M, and traceback refuses to
+elaborate a record wider than 128 bits. The row of step k is written in the
+slot of step k + 1, or in the flush slot for a block's last step, as the
+schedule of the banks requires.
 
 **Flush.** A block of 480 steps or fewer ends inside a kept chunk, and step
-L has no successor. In the context's flush slot the row of step L - 1 is
-formed from the step L - 1 survivors themselves, each taken as its own
-descendant: desc(i) = PM_i and other_a(i) is the smallest PM_j with
-a(j) != a(i). The slot does not step the ECS, so the context's next block
-starts one slot later.
+L has no successor. The context's flush slot writes the row of step L - 1
+and queues the job for the block's last chunk. The slot does not step the
+ECS, so the context's next block starts one slot later.
 
 **Banks.** A lane has three banks of two 128x64 macros each (bits 63:0 and
 127:64). Chunk q of a context is stored in bank (q div 2) mod 3 at row
@@ -314,9 +339,40 @@ survivor's trace field T_0 names the survivor at the last step of chunk j - 1
 from which it descends. If chunk j - 1 is kept (1 to 14), a decode job is
 queued for it, starting at that survivor and at its row 31. After a flush
 slot, a job is queued for the block's last chunk, starting at survivor 0 and
-row (L - 1) mod 32. A job reads its rows from the last to the first. From each
-row it takes the survivor's D and margins, emits one pair, and moves to the
-survivor's parent P.
+row (L - 1) mod 32. Each job carries a start vector V of M merge values,
+which gives for each survivor of its first row the smallest known cost of a
+competing path through that survivor:
+
+::
+
+    chunk end:   V[a] = min(W_0[a], min over s with T_s = a of clamp(PM_s - PM_0, 0, 2^MW - 1))
+    flush slot:  V[s] = clamp(PM_s - PM_0, 0, 2^MW - 1)
+
+An entry that nothing reaches is 2^MW - 1. A job reads its rows from the last
+to the first, one row per step. With n the job's survivor in row k and a(i),
+b(i) the bits of D_i, it emits the pair D_n with two margins, and then moves
+to the row below:
+
+::
+
+    MA      = min over i with a(i) != a(n) of V[i]
+    MB      = min over i with b(i) != b(n) of V[i]
+    V'[p]   = min over i with P_i = p of V[i]
+    V'[Q_n] = min(V'[Q_n], DELTA_n)
+    n'      = P_n
+
+A minimum over no survivor is 2^MW - 1. Each released bit is thereby
+compared with every competing path that merges into the decided path over
+the rest of its chunk and the next one, and with every path still in the list
+at the job's start, over a depth of 33 to 64 steps (a block's last chunk is
+compared up to its last step). The update is the usual max-log form with one
+competitor per merge. A merge into a path other than the decided one, or a
+competitor masked at its merge by a closer one of the same group, is not
+followed. On noisy sectors in the reference model, every window of 11
+steps or more changes fewer than 1% of the LLRs against a window of 96 steps,
+and the shortest depth of the design (33 steps) changes 0.024% to 0.053% of
+them (run record "Soft-Output Window"). The chunk structure therefore gives
+the update enough depth, and no separate window length is needed.
 
 A thread reads only in its own cycles, and only when its own write in that
 cycle goes to another bank. Decoding normally runs two chunks behind writing.
@@ -331,6 +387,20 @@ slots. The sequencer stops a context before it would hold a fifth unfreed
 chunk, so no job ever falls five chunks behind and no row is written into a
 slot that a job still reads.
 
+**Structure.** The update needs the merge values of every step between the
+bit and the job's start, and these lie on the decided path, which is known
+only to the job. The record of 84 bits at M = 6 holds DELTA and Q next to
+P and D, so one row read per released pair carries everything the backward
+pass needs, as the plain traceback did. Each lane releases 0.875 pairs per
+cycle at the rate of 1,750 pairs per 1,000 cycles, against at most one read
+per cycle, since each single-port bank serves either the write or a read. A
+second pass over the rows, as a separate update unit would need, doubles the
+reads to 1.75 per cycle per lane and does not fit. The merges of the chunk
+that follows the decoded one are not read from the banks. The ECS folds them
+into the window vectors as they happen, and the job takes them in its start
+vector. The window vectors hold M x M x MW bits per context (216 at M = 6)
+and the job queue M x MW bits per job.
+
 3.5 LLR output
 --------------
 
@@ -342,13 +412,45 @@ the ring's SCALE register (section 4 of the interface specification):
     mag_a = min(31, floor(MA scale_a / 2^MW))
     llr_a = a ? -mag_a : mag_a
 
-A positive LLR favours a 0 bit. A scale of 32 maps the full margin range onto
-the full LLR range. Each lane sends its pairs on its own channel with a tag:
+MA and MB are the margins of the backward pass (section 3.4). A positive LLR
+favours a 0 bit. A scale of 32 maps the full margin range onto the full LLR
+range. Each lane sends its pairs on its own channel with a tag:
 the sector number, the block within the sector and the block step k. Pairs of
 one chunk leave in descending step order. The two threads of a lane may
 interleave on the channel, and the two channels are independent. At most
 twelve blocks are in flight (per context one running, one buffered and one
 being decoded), so the 4-bit sector number never aliases.
+
+**Directed cases.** Two streams check the update over the decision depth.
+Both run in one sector of 480 steps in zone 6 with scale_a = scale_b = 32.
+The zone's table rows 24 and 25 (reader 0) hold the entry 0x0002_0000 and
+rows 26 and 27 (reader 1) the entry 0x0003_0000, which is predictor 0, bias
+0 and weight shift 2 and 3, so reader 1 counts twice. The target response and
+the channel have the taps (h0a, h1a, h0b, h1b) = (32, 32, 0, 0) on reader 0
+and (24, -24, 64, 0) on reader 1. The samples are the noiseless channel
+output of the bits, with the changes given below. Bits outside the given
+ranges are free, and the expected values held for 40 random fills of them in
+the model.
+
+=============  ==================  =================================  ===========  ===========
+Case           Bits                Samples changed                    llr_a        One-step
+                                                                                   margin
+=============  ==================  =================================  ===========  ===========
+Limit          a = 1 at 298-303    y0[300] = 32, y0[301] = 0,         -16 at 300   0 at 300
+                                   y1[300] lowered by 24
+Fading lead    a = 1 and b = 1     y0[400] = 36, y0[402] = 0,         -4 at 400,   -31 at 400,
+               at 398-404          y1[400] lowered by 24,             -4 at 401    -4 at 401
+                                   y1[402] raised by 40
+=============  ==================  =================================  ===========  ===========
+
+In the limit case the path with a[300] and a[301] inverted ties with the
+decided path at step 301 and loses by 160 at step 302, but the path with
+a[300] alone inverted merges at step 301 with a gap of 32, so bit 300 leaves
+with a margin of 32. In the fading-lead case the path with a[400] and a[401]
+inverted trails by 136 at step 401, which saturates the one-step margin, and
+merges at step 402 only 8 behind, so both bits leave with a margin of 8.
+These are the exact max-log margins of the 4-state trellis over the whole
+sector. Both cases can be sent in the same sector.
 
 3.6 Coefficient loader
 ----------------------
@@ -552,10 +654,8 @@ each, take the largest share. The size limit in the sign-off configuration is
 10 Open Items
 =============
 
-The margins of step k are final once step k + 1 has been ranked. Later steps
-that change which competing path is closest do not update them, so a bit that
-was tied at step k + 1 and decided clearly later leaves with a small LLR, and
-an early lead that later samples nearly cancel leaves with a large one. A
-soft-output update over the full decision depth would need the competing
-paths' decisions in the history record and a second pass in traceback. It is
-not part of this design. The bench shows the effect on a directed stream.
+The soft-output update compares each bit with one competitor per merge, the
+second-best candidate of the group that the decided path passes through. A
+closer path that merges into another competitor, or that is masked at its
+merge by a second path of the same group, is not seen, and the bit can then
+leave with a larger LLR than the max-log value over all paths.

@@ -19,7 +19,7 @@ package tdmr_ref_pkg;
     logic [31:0] data;
   } ref_beat_t;
 
-  // One decided pair, by sector step
+  // One decided pair, by sector step, with its updated margins
   typedef struct packed {
     int unsigned   sector_step;
     logic [1:0]    pair;
@@ -42,6 +42,12 @@ package tdmr_ref_pkg;
     logic [1:0]      surv_pair   [M];
     logic [PW-1:0]   surv_parent [M];
     logic [PW-1:0]   surv_trace  [M];
+    logic [PW-1:0]   surv_merge  [M];
+    logic [MW-1:0]   surv_delta  [M];
+
+    // Smallest merge value along each survivor's path in the current chunk,
+    // by the competitor's ancestor at the end of the previous chunk (W)
+    logic [MW-1:0]   surv_window [M][M];
 
     // Candidates of the latest step. rank_faults counts new survivors whose rank
     // no candidate or several candidates hold, which the metric spread rules out.
@@ -53,10 +59,10 @@ package tdmr_ref_pkg;
     // Samples and history rows of the latest block
     logic signed [SMP_W-1:0] block_samples [2][BLOCK_STEPS];
     int                      block_length;
-    logic [PW-1:0]           history_parent   [BLOCK_STEPS][M];
-    logic [1:0]              history_pair     [BLOCK_STEPS][M];
-    logic [MW-1:0]           history_margin_a [BLOCK_STEPS][M];
-    logic [MW-1:0]           history_margin_b [BLOCK_STEPS][M];
+    logic [PW-1:0]           history_parent [BLOCK_STEPS][M];
+    logic [1:0]              history_pair   [BLOCK_STEPS][M];
+    logic [MW-1:0]           history_delta  [BLOCK_STEPS][M];
+    logic [PW-1:0]           history_merge  [BLOCK_STEPS][M];
 
     // Decisions of the latest sector
     ref_decision_t decisions [$];
@@ -157,19 +163,32 @@ package tdmr_ref_pkg;
       return difference[PM_W-1] || (metric == other_metric && index < other_index);
     endfunction
 
-    function logic [PM_W-1:0] metric_min(logic [PM_W-1:0] metric, logic [PM_W-1:0] other_metric);
-      logic [PM_W-1:0] difference;
-      difference = other_metric - metric;
-      return difference[PM_W-1] ? other_metric : metric;
-    endfunction
-
     function void block_start();
       for (int i = 0; i < M; i++) begin
         surv_metric[i] = (i < 4) ? '0 : PM_EMPTY;
         surv_pair[i]   = 2'(i % 4);
         surv_parent[i] = '0;
         surv_trace[i]  = '0;
+        surv_merge[i]  = '0;
+        surv_delta[i]  = '0;
+        for (int a = 0; a < M; a++)
+          surv_window[i][a] = MW'(MARGIN_MAX);
       end
+    endfunction
+
+    // Metric difference read as signed and clamped to the merge range
+    function logic [MW-1:0] gap(logic [PM_W-1:0] metric, logic [PM_W-1:0] base_metric);
+      logic [PM_W-1:0] difference;
+      difference = metric - base_metric;
+      if (difference[PM_W-1])
+        return '0;
+      if (int'(difference) > MARGIN_MAX)
+        return MW'(MARGIN_MAX);
+      return MW'(difference);
+    endfunction
+
+    function logic [MW-1:0] gap_min(logic [MW-1:0] value, logic [MW-1:0] other);
+      return (other < value) ? other : value;
     endfunction
 
     // One step from the 16 joint metrics of its patterns
@@ -178,6 +197,12 @@ package tdmr_ref_pkg;
       logic [1:0]      next_pair   [M];
       logic [PW-1:0]   next_parent [M];
       logic [PW-1:0]   next_trace  [M];
+      logic [PW-1:0]   next_merge  [M];
+      logic [MW-1:0]   next_delta  [M];
+      logic [MW-1:0]   next_window [M][M];
+      int              best;
+      int              runner;
+      int              ancestor;
       int              hits;
 
       // Expand
@@ -217,74 +242,53 @@ package tdmr_ref_pkg;
           rank_faults++;
       end
 
+      // Merge value and competitor parent of each group best: the runner-up
+      // of the group among the extensions of slots 0 to 3 is the path that
+      // merges into it here. An extension of slot 4 or 5 is left out, since
+      // it repeats a path that already merged into a group best.
+      for (int r = 0; r < M; r++) begin
+        next_merge[r] = '0;
+        next_delta[r] = '0;
+        if (r < 4) begin
+          best   = 4 * int'(next_parent[r]) + int'(next_pair[r]);
+          runner = -1;
+          for (int j = int'(next_pair[r]); j < 16; j += 4)
+            if (j != best && (runner < 0 || wins_over(candidate_metric[j], j, candidate_metric[runner], runner)))
+              runner = j;
+          next_merge[r] = PW'(runner / 4);
+          next_delta[r] = gap(candidate_metric[runner], next_metric[r]);
+        end
+      end
+
+      // Window vectors
+      for (int r = 0; r < M; r++) begin
+        for (int a = 0; a < M; a++)
+          next_window[r][a] = chunk_start ? MW'(MARGIN_MAX) : surv_window[next_parent[r]][a];
+        if (r < 4) begin
+          ancestor = chunk_start ? int'(next_merge[r]) : int'(surv_trace[next_merge[r]]);
+          next_window[r][ancestor] = gap_min(next_window[r][ancestor], next_delta[r]);
+        end
+      end
+
       surv_metric = next_metric;
       surv_pair   = next_pair;
       surv_parent = next_parent;
       surv_trace  = next_trace;
+      surv_merge  = next_merge;
+      surv_delta  = next_delta;
+      surv_window = next_window;
     endfunction
 
     // ========================================================================
     // History rows
     // ========================================================================
 
-    function logic [MW-1:0] margin(bit has_descendant, logic [PM_W-1:0] descendant,
-                                   bit has_other, logic [PM_W-1:0] other);
-      logic [PM_W-1:0] difference;
-      difference = other - descendant;
-      if (!has_descendant)
-        return '0;
-      if (!has_other)
-        return MW'(MARGIN_MAX);
-      if (difference[PM_W-1])
-        return '0;
-      if (int'(difference) > MARGIN_MAX)
-        return MW'(MARGIN_MAX);
-      return MW'(difference);
-    endfunction
-
-    // Margins of a row from the next step's survivors. A flush slot takes the
-    // step's own survivors as their descendants.
-    function void form_margins(int step, bit flush);
-      logic [PM_W-1:0] metric      [M];
-      logic [PW-1:0]   parent      [M];
-      logic [PM_W-1:0] descendant;
-      logic [PM_W-1:0] other_a;
-      logic [PM_W-1:0] other_b;
-      logic [1:0]      parent_pair;
-      logic [1:0]      own_pair;
-      bit              has_descendant;
-      bit              has_other_a;
-      bit              has_other_b;
-
-      // Successor survivors
-      for (int j = 0; j < M; j++) begin
-        metric[j] = surv_metric[j];
-        parent[j] = flush ? PW'(j) : surv_parent[j];
-      end
-
-      // Margins per survivor
+    function void record_step(int step);
       for (int i = 0; i < M; i++) begin
-        own_pair       = history_pair[step][i];
-        has_descendant = 1'b0;
-        has_other_a    = 1'b0;
-        has_other_b    = 1'b0;
-        for (int j = 0; j < M; j++) begin
-          parent_pair = history_pair[step][parent[j]];
-          if (int'(parent[j]) == i) begin
-            descendant     = has_descendant ? metric_min(descendant, metric[j]) : metric[j];
-            has_descendant = 1'b1;
-          end
-          if (parent_pair[1] != own_pair[1]) begin
-            other_a     = has_other_a ? metric_min(other_a, metric[j]) : metric[j];
-            has_other_a = 1'b1;
-          end
-          if (parent_pair[0] != own_pair[0]) begin
-            other_b     = has_other_b ? metric_min(other_b, metric[j]) : metric[j];
-            has_other_b = 1'b1;
-          end
-        end
-        history_margin_a[step][i] = margin(has_descendant, descendant, has_other_a, other_a);
-        history_margin_b[step][i] = margin(has_descendant, descendant, has_other_b, other_b);
+        history_parent[step][i] = surv_parent[i];
+        history_pair[step][i]   = surv_pair[i];
+        history_delta[step][i]  = surv_delta[i];
+        history_merge[step][i]  = surv_merge[i];
       end
     endfunction
 
@@ -293,10 +297,10 @@ package tdmr_ref_pkg;
       logic [HIST_W-1:0] row;
       row = '0;
       for (int i = 0; i < M; i++) begin
-        row[SURV_BITS * i               +: PW] = history_parent[step][i];
-        row[SURV_BITS * i + PW          +: 2]  = history_pair[step][i];
-        row[SURV_BITS * i + PW + 2      +: MW] = history_margin_a[step][i];
-        row[SURV_BITS * i + PW + 2 + MW +: MW] = history_margin_b[step][i];
+        row[SURV_BITS * i + REC_P     +: PW] = history_parent[step][i];
+        row[SURV_BITS * i + REC_D     +: 2]  = history_pair[step][i];
+        row[SURV_BITS * i + REC_DELTA +: MW] = history_delta[step][i];
+        row[SURV_BITS * i + REC_Q     +: PW] = history_merge[step][i];
       end
       return row;
     endfunction
@@ -304,6 +308,45 @@ package tdmr_ref_pkg;
     // ========================================================================
     // Decoding and LLRs
     // ========================================================================
+
+    // Start vector of a job that begins at a chunk end: the best survivor's
+    // window vector, and every listed survivor by its ancestor
+    function void job_vector(ref logic [MW-1:0] vector [M]);
+      for (int a = 0; a < M; a++)
+        vector[a] = surv_window[0][a];
+      for (int s = 0; s < M; s++)
+        vector[surv_trace[s]] = gap_min(vector[surv_trace[s]], gap(surv_metric[s], surv_metric[0]));
+    endfunction
+
+    // Start vector after a flush slot, over the last step's own survivors
+    function void flush_vector(ref logic [MW-1:0] vector [M]);
+      for (int s = 0; s < M; s++)
+        vector[s] = gap(surv_metric[s], surv_metric[0]);
+    endfunction
+
+    // Margins of one row against the job's node, then the vector of the row below
+    function void backward_row(int step, int node, ref logic [MW-1:0] vector [M],
+                               output logic [MW-1:0] margin_a, output logic [MW-1:0] margin_b);
+      logic [MW-1:0] below [M];
+      logic [1:0]    own_pair;
+      logic [1:0]    pair;
+
+      own_pair = history_pair[step][node];
+      margin_a = MW'(MARGIN_MAX);
+      margin_b = MW'(MARGIN_MAX);
+      for (int a = 0; a < M; a++)
+        below[a] = MW'(MARGIN_MAX);
+      for (int i = 0; i < M; i++) begin
+        pair = history_pair[step][i];
+        if (pair[1] != own_pair[1])
+          margin_a = gap_min(margin_a, vector[i]);
+        if (pair[0] != own_pair[0])
+          margin_b = gap_min(margin_b, vector[i]);
+        below[history_parent[step][i]] = gap_min(below[history_parent[step][i]], vector[i]);
+      end
+      below[history_merge[step][node]] = gap_min(below[history_merge[step][node]], history_delta[step][node]);
+      vector = below;
+    endfunction
 
     function logic [LLR_W-1:0] llr(bit bit_value, logic [MW-1:0] margin_value, logic [7:0] scale_value);
       int magnitude;
@@ -313,29 +356,34 @@ package tdmr_ref_pkg;
       return bit_value ? LLR_W'(-magnitude) : LLR_W'(magnitude);
     endfunction
 
-    function void decode(int chunk, int survivor, int last_row, int sector_number, int block_index,
-                         int block_number, ref ref_beat_t beats [$]);
+    function void decode(int chunk, int survivor, int last_row, logic [MW-1:0] start [M], int sector_number,
+                         int block_index, int block_number, ref ref_beat_t beats [$]);
       ref_beat_t     beat;
       ref_decision_t decision;
+      logic [MW-1:0] vector [M];
+      logic [MW-1:0] margin_a;
+      logic [MW-1:0] margin_b;
       int            step;
       logic [1:0]    pair;
 
+      vector = start;
       for (int row = last_row; row >= 0; row--) begin
         step = CHUNK_STEPS * chunk + row;
         pair = history_pair[step][survivor];
+        backward_row(step, survivor, vector, margin_a, margin_b);
 
         // Beat
         beat.lane  = 1'(block_number % 2);
         beat.data  = {4'(sector_number), 7'(block_index), 9'(step),
-                      llr(pair[0], history_margin_b[step][survivor], scale[15:8]),
-                      llr(pair[1], history_margin_a[step][survivor], scale[7:0])};
+                      llr(pair[0], margin_b, scale[15:8]),
+                      llr(pair[1], margin_a, scale[7:0])};
         beats.push_back(beat);
 
         // Decision
         decision.sector_step = NEW_STEPS * block_index + step;
         decision.pair        = pair;
-        decision.margin_a    = history_margin_a[step][survivor];
-        decision.margin_b    = history_margin_b[step][survivor];
+        decision.margin_a    = margin_a;
+        decision.margin_b    = margin_b;
         decisions.push_back(decision);
 
         survivor = int'(history_parent[step][survivor]);
@@ -346,13 +394,21 @@ package tdmr_ref_pkg;
     // Blocks and sectors
     // ========================================================================
 
+    // Hooks for studies that extend the model
+    virtual function void step_done(int step);
+    endfunction
+
+    virtual function void block_done();
+    endfunction
+
     // Runs the block held in block_samples
     function void run_block(int sector_number, int block_index, int block_number,
                             ref ref_beat_t beats [$]);
-      int unsigned metrics [PATTERNS];
-      int          chunk;
-      int          previous_0;
-      int          previous_1;
+      int unsigned   metrics [PATTERNS];
+      logic [MW-1:0] start [M];
+      int            chunk;
+      int            previous_0;
+      int            previous_1;
 
       block_start();
 
@@ -367,27 +423,26 @@ package tdmr_ref_pkg;
 
         // Step and record
         ecs_step(metrics, k % CHUNK_STEPS == 0);
-        for (int i = 0; i < M; i++) begin
-          history_parent[k][i] = surv_parent[i];
-          history_pair[k][i]   = surv_pair[i];
-        end
-        if (k > 0)
-          form_margins(k - 1, 1'b0);
+        record_step(k);
+        step_done(k);
 
         // Chunk end
         chunk = k / CHUNK_STEPS;
         if ((k % CHUNK_STEPS == CHUNK_STEPS - 1 || k == block_length - 1)
-            && chunk >= 2 && chunk - 1 <= LAST_KEPT)
-          decode(chunk - 1, int'(surv_trace[0]), CHUNK_STEPS - 1, sector_number, block_index,
+            && chunk >= 2 && chunk - 1 <= LAST_KEPT) begin
+          job_vector(start);
+          decode(chunk - 1, int'(surv_trace[0]), CHUNK_STEPS - 1, start, sector_number, block_index,
                  block_number, beats);
+        end
       end
 
       // Flush slot
       if (block_length <= KEEP_END) begin
-        form_margins(block_length - 1, 1'b1);
-        decode((block_length - 1) / CHUNK_STEPS, 0, (block_length - 1) % CHUNK_STEPS,
+        flush_vector(start);
+        decode((block_length - 1) / CHUNK_STEPS, 0, (block_length - 1) % CHUNK_STEPS, start,
                sector_number, block_index, block_number, beats);
       end
+      block_done();
     endfunction
 
     function void sector(logic [31:0] words [$], ref ref_beat_t beats [$]);

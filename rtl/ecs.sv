@@ -13,10 +13,14 @@ module ecs
   input  logic [16*BM_W-1:0]   bm_in,
 
   output step_t                step_out,
-  output logic [M*PM_W-1:0]    surv_metric,
   output logic [M*2-1:0]       surv_pair,
   output logic [M*PW-1:0]      surv_parent,
-  output logic [PW-1:0]        best_trace
+  output logic [PW-1:0]        best_trace,
+
+  // One cycle behind step_out, in step with the traceback's input register
+  output logic [4*MW-1:0]      surv_delta,
+  output logic [4*PW-1:0]      surv_competitor,
+  output logic [M*MW-1:0]      start_vector
 );
 
   localparam int PAIRS   = CAND * (CAND - 1) / 2;
@@ -303,6 +307,197 @@ module ecs
   end
 
   // ==========================================================================
+  // Merge stage 1: competitor of each group best
+  // ==========================================================================
+
+  // Everything from here on reads the loop registers and never feeds them.
+
+  logic [CAND-1:0] second;
+  logic [MW-1:0]   group_delta  [4];
+  logic [PW-1:0]   group_parent [4];
+  logic [PW-1:0]   group_origin [4];
+
+  // Second best of a group among the extensions of slots 0 to 3
+  // An extension of slot 4 or 5 repeats a path that already merged into a
+  // group best, so it never counts as the competitor.
+  always_comb begin
+    logic [3:0] beaters;
+    for (int j = 0; j < CAND; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        beaters[i] = beaten_by[j][4*i+j%4];
+      end
+      second[j] = (j < 16) && (beaters != '0) && ((beaters & (beaters - 1'b1)) == '0);
+    end
+  end
+
+  // Metric gap, competitor's parent and that parent's chunk-start ancestor
+  always_comb begin
+    logic [PM_W-1:0] best_metric;
+    logic [PM_W-1:0] second_metric;
+    for (int d = 0; d < 4; d++) begin
+      best_metric     = '0;
+      second_metric   = '0;
+      group_parent[d] = '0;
+      group_origin[d] = '0;
+      for (int i = 0; i < M; i++) begin
+        best_metric     = best_metric | ({PM_W{group_best[4*i+d]}} & candidate_b[4*i+d]);
+        second_metric   = second_metric | ({PM_W{second[4*i+d]}} & candidate_b[4*i+d]);
+        group_parent[d] = group_parent[d] | ({PW{second[4*i+d]}} & PW'(i));
+        group_origin[d] = group_origin[d] | ({PW{second[4*i+d]}} & trace_b[i]);
+      end
+      group_delta[d] = saturate_gap(second_metric - best_metric);
+    end
+  end
+
+  logic          merge_clk;
+  logic [MW-1:0] merge_delta  [4];
+  logic [PW-1:0] merge_parent [4];
+  logic [PW-1:0] merge_origin [4];
+
+  clk_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (test_enable),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    for (int d = 0; d < 4; d++) begin
+      merge_delta[d]  <= group_delta[d];
+      merge_parent[d] <= group_parent[d];
+      merge_origin[d] <= group_origin[d];
+    end
+  end
+
+  // ==========================================================================
+  // Merge stage 2: forward merge vectors
+  // ==========================================================================
+
+  logic [M*MW-1:0] merge_vector [2][M];
+  logic [MW-1:0]   slot_delta   [4];
+  logic [PW-1:0]   slot_parent  [4];
+  logic [PW-1:0]   slot_origin  [4];
+  logic [M*MW-1:0] next_merge   [M];
+  logic [MW-1:0]   gap          [M];
+
+  // Slots 0 to 3 hold the group bests; the others record no merge
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      slot_delta[r]  = '0;
+      slot_parent[r] = '0;
+      slot_origin[r] = '0;
+      for (int d = 0; d < 4; d++) begin
+        slot_delta[r]  = slot_delta[r] | ({MW{current_pair[r][d]}} & merge_delta[d]);
+        slot_parent[r] = slot_parent[r] | ({PW{current_pair[r][d]}} & merge_parent[d]);
+        slot_origin[r] = slot_origin[r] | ({PW{current_pair[r][d]}} & merge_origin[d]);
+      end
+    end
+  end
+
+  // Parent's vector, or an empty one at a chunk start, then this step's merge
+  always_comb begin
+    logic [M*MW-1:0] inherited;
+    for (int r = 0; r < M; r++) begin
+      inherited = '1;
+      if (!step_out.chunk_start) begin
+        inherited = '0;
+        for (int i = 0; i < M; i++) begin
+          inherited = inherited | ({M*MW{current_parent[r] == PW'(i)}} & merge_vector[step_out.thread][i]);
+        end
+      end
+      next_merge[r] = inherited;
+      if (r < 4) begin
+        for (int a = 0; a < M; a++) begin
+          if (slot_origin[r] == PW'(a) && slot_delta[r] < inherited[a*MW +: MW]) begin
+            next_merge[r][a*MW +: MW] = slot_delta[r];
+          end
+        end
+      end
+    end
+  end
+
+  // Gaps to the best survivor
+  always_comb begin
+    for (int s = 0; s < M; s++) begin
+      gap[s] = saturate_gap(current_metric[s] - current_metric[0]);
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_merge_thread
+    logic            thread_clk;
+    logic [M*MW-1:0] thread_merge [M];
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (step_out.valid && !step_out.flush && step_out.thread == 1'(t)),
+      .test_enable (test_enable),
+      .gated_clk   (thread_clk)
+    );
+
+    always_ff @(posedge thread_clk) begin
+      for (int r = 0; r < M; r++) begin
+        thread_merge[r] <= next_merge[r];
+      end
+    end
+
+    assign merge_vector[t] = thread_merge;
+  end
+
+  // ==========================================================================
+  // Decode start vector
+  // ==========================================================================
+
+  logic            vector_clk;
+  logic            vector_thread;
+  logic            vector_flush;
+  logic [M*MW-1:0] vector_gap;
+  logic [M*PW-1:0] vector_origin;
+
+  clk_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (step_out.valid),
+    .test_enable (test_enable),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    vector_thread <= step_out.thread;
+    vector_flush  <= step_out.flush;
+    for (int r = 0; r < 4; r++) begin
+      surv_delta[r*MW +: MW]      <= slot_delta[r];
+      surv_competitor[r*PW +: PW] <= slot_parent[r];
+    end
+    for (int s = 0; s < M; s++) begin
+      vector_gap[s*MW +: MW]    <= gap[s];
+      vector_origin[s*PW +: PW] <= current_trace[s];
+    end
+  end
+
+  // A chunk end takes the best survivor's merges and every survivor still
+  // listed; a flush slot's survivors are the decode's own starting row.
+  always_comb begin
+    logic [M*M-1:0]  order;
+    logic [M-1:0]    descends;
+    logic [MW-1:0]   listed;
+    logic [M*MW-1:0] best_merge;
+    order      = gap_order(vector_gap);
+    best_merge = merge_vector[vector_thread][0];
+    for (int a = 0; a < M; a++) begin
+      for (int s = 0; s < M; s++) begin
+        descends[s] = vector_origin[s*PW +: PW] == PW'(a);
+      end
+      listed = smallest_gap(descends, vector_gap, order);
+      if (vector_flush) begin
+        start_vector[a*MW +: MW] = vector_gap[a*MW +: MW];
+      end else if (listed < best_merge[a*MW +: MW]) begin
+        start_vector[a*MW +: MW] = listed;
+      end else begin
+        start_vector[a*MW +: MW] = best_merge[a*MW +: MW];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Outputs
   // ==========================================================================
 
@@ -330,9 +525,8 @@ module ecs
   // Survivors of the thread that owns the output slot
   always_comb begin
     for (int i = 0; i < M; i++) begin
-      surv_metric[i*PM_W +: PM_W] = current_metric[i];
-      surv_pair[i*2 +: 2]         = {current_pair[i][3] | current_pair[i][2], current_pair[i][3] | current_pair[i][1]};
-      surv_parent[i*PW +: PW]     = current_parent[i];
+      surv_pair[i*2 +: 2]     = {current_pair[i][3] | current_pair[i][2], current_pair[i][3] | current_pair[i][1]};
+      surv_parent[i*PW +: PW] = current_parent[i];
     end
   end
 

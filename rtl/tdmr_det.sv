@@ -48,13 +48,15 @@ module tdmr_det
   logic                 load_hold;
 
   // Lane stages
-  step_t                bm_step       [2];
-  logic [16*BM_W-1:0]   bm            [2];
-  step_t                ecs_step      [2];
-  logic [M*PM_W-1:0]    surv_metric   [2];
-  logic [M*2-1:0]       surv_pair     [2];
-  logic [M*PW-1:0]      surv_parent   [2];
-  logic [PW-1:0]        best_trace    [2];
+  step_t                bm_step         [2];
+  logic [16*BM_W-1:0]   bm              [2];
+  step_t                ecs_step        [2];
+  logic [M*2-1:0]       surv_pair       [2];
+  logic [M*PW-1:0]      surv_parent     [2];
+  logic [PW-1:0]        best_trace      [2];
+  logic [4*MW-1:0]      surv_delta      [2];
+  logic [4*PW-1:0]      surv_competitor [2];
+  logic [M*MW-1:0]      start_vector    [2];
 
   // Coefficient copies
   logic [1:0]           coef_we;
@@ -136,33 +138,37 @@ module tdmr_det
   );
 
   ecs u_ecs0 (
-    .clk         (det_clk),
-    .rst         (det_rst),
-    .test_enable (scan_en),
-    .step_in     (bm_step[0]),
-    .bm_in       (bm[0]),
-    .step_out    (ecs_step[0]),
-    .surv_metric (surv_metric[0]),
-    .surv_pair   (surv_pair[0]),
-    .surv_parent (surv_parent[0]),
-    .best_trace  (best_trace[0])
+    .clk             (det_clk),
+    .rst             (det_rst),
+    .test_enable     (scan_en),
+    .step_in         (bm_step[0]),
+    .bm_in           (bm[0]),
+    .step_out        (ecs_step[0]),
+    .surv_pair       (surv_pair[0]),
+    .surv_parent     (surv_parent[0]),
+    .best_trace      (best_trace[0]),
+    .surv_delta      (surv_delta[0]),
+    .surv_competitor (surv_competitor[0]),
+    .start_vector    (start_vector[0])
   );
 
   traceback u_trace0 (
-    .clk         (det_clk),
-    .rst         (det_rst),
-    .test_enable (scan_en),
-    .step_in     (ecs_step[0]),
-    .surv_metric (surv_metric[0]),
-    .surv_pair   (surv_pair[0]),
-    .surv_parent (surv_parent[0]),
-    .best_trace  (best_trace[0]),
-    .scale       (scale),
-    .chunk_free  (chunk_free[0]),
-    .idle        (trace_idle[0]),
-    .llr_valid   (llr_valid[0]),
-    .llr_ready   (llr_ready[0]),
-    .llr_data    (llr_data[31:0])
+    .clk             (det_clk),
+    .rst             (det_rst),
+    .test_enable     (scan_en),
+    .step_in         (ecs_step[0]),
+    .surv_pair       (surv_pair[0]),
+    .surv_parent     (surv_parent[0]),
+    .best_trace      (best_trace[0]),
+    .surv_delta      (surv_delta[0]),
+    .surv_competitor (surv_competitor[0]),
+    .start_vector    (start_vector[0]),
+    .scale           (scale),
+    .chunk_free      (chunk_free[0]),
+    .idle            (trace_idle[0]),
+    .llr_valid       (llr_valid[0]),
+    .llr_ready       (llr_ready[0]),
+    .llr_data        (llr_data[31:0])
   );
 
   // ==========================================================================
@@ -185,33 +191,37 @@ module tdmr_det
   );
 
   ecs u_ecs1 (
-    .clk         (det_clk),
-    .rst         (det_rst),
-    .test_enable (scan_en),
-    .step_in     (bm_step[1]),
-    .bm_in       (bm[1]),
-    .step_out    (ecs_step[1]),
-    .surv_metric (surv_metric[1]),
-    .surv_pair   (surv_pair[1]),
-    .surv_parent (surv_parent[1]),
-    .best_trace  (best_trace[1])
+    .clk             (det_clk),
+    .rst             (det_rst),
+    .test_enable     (scan_en),
+    .step_in         (bm_step[1]),
+    .bm_in           (bm[1]),
+    .step_out        (ecs_step[1]),
+    .surv_pair       (surv_pair[1]),
+    .surv_parent     (surv_parent[1]),
+    .best_trace      (best_trace[1]),
+    .surv_delta      (surv_delta[1]),
+    .surv_competitor (surv_competitor[1]),
+    .start_vector    (start_vector[1])
   );
 
   traceback u_trace1 (
-    .clk         (det_clk),
-    .rst         (det_rst),
-    .test_enable (scan_en),
-    .step_in     (ecs_step[1]),
-    .surv_metric (surv_metric[1]),
-    .surv_pair   (surv_pair[1]),
-    .surv_parent (surv_parent[1]),
-    .best_trace  (best_trace[1]),
-    .scale       (scale),
-    .chunk_free  (chunk_free[1]),
-    .idle        (trace_idle[1]),
-    .llr_valid   (llr_valid[1]),
-    .llr_ready   (llr_ready[1]),
-    .llr_data    (llr_data[63:32])
+    .clk             (det_clk),
+    .rst             (det_rst),
+    .test_enable     (scan_en),
+    .step_in         (ecs_step[1]),
+    .surv_pair       (surv_pair[1]),
+    .surv_parent     (surv_parent[1]),
+    .best_trace      (best_trace[1]),
+    .surv_delta      (surv_delta[1]),
+    .surv_competitor (surv_competitor[1]),
+    .start_vector    (start_vector[1]),
+    .scale           (scale),
+    .chunk_free      (chunk_free[1]),
+    .idle            (trace_idle[1]),
+    .llr_valid       (llr_valid[1]),
+    .llr_ready       (llr_ready[1]),
+    .llr_data        (llr_data[63:32])
   );
 
   // ==========================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// tdmr_pkg.sv: detector sizes, widths and record layout
+// tdmr_pkg.sv: detector sizes, record layout and gap functions
 // ============================================================================
 
 package tdmr_pkg;
@@ -8,10 +8,16 @@ package tdmr_pkg;
   localparam int M = 6;
 
   // Derived sizes
-  localparam int CAND      = 4 * M;
-  localparam int PW        = (M <= 4) ? 2 : (M <= 8) ? 3 : 4;
-  localparam int MW        = (M <= 7) ? 6 : (M == 8) ? 5 : 4;
-  localparam int SURV_BITS = PW + 2 + 2 * MW;
+  localparam int CAND = 4 * M;
+  localparam int PW   = (M <= 4) ? 2 : (M <= 8) ? 3 : 4;
+  localparam int MW   = (M <= 8) ? 6 : 4;
+
+  // History record, one field per survivor: P, D, DELTA and Q from the low end
+  localparam int REC_P     = 0;
+  localparam int REC_D     = REC_P + PW;
+  localparam int REC_DELTA = REC_D + 2;
+  localparam int REC_Q     = REC_DELTA + MW;
+  localparam int SURV_BITS = REC_Q + PW;
   localparam int REC_W     = M * SURV_BITS;
 
   // Arithmetic widths
@@ -47,6 +53,54 @@ package tdmr_pkg;
   localparam logic [15:0] RA_STAGE0  = 16'h0008;
 
   localparam logic [31:0] RING_ID = 32'h7D3E_0100;
+
+  // Metric difference read as signed and saturated to MW bits
+  function automatic logic [MW-1:0] saturate_gap(input logic [PM_W-1:0] difference);
+    if (difference[PM_W-1]) begin
+      return '0;
+    end else if (difference > PM_W'({MW{1'b1}})) begin
+      return '1;
+    end else begin
+      return difference[MW-1:0];
+    end
+  endfunction
+
+  // Pairwise order of M gaps, bit i*M+j set when gap i goes ahead of gap j
+  // (ties to the lower slot)
+  function automatic logic [M*M-1:0] gap_order(input logic [M*MW-1:0] gap);
+    logic [M*M-1:0] order;
+    order = '0;
+    for (int i = 0; i < M; i++) begin
+      for (int j = i + 1; j < M; j++) begin
+        order[i*M+j] = gap[i*MW +: MW] <= gap[j*MW +: MW];
+        order[j*M+i] = !order[i*M+j];
+      end
+    end
+    return order;
+  endfunction
+
+  // Smallest of the masked gaps, all ones when the mask is empty
+  function automatic logic [MW-1:0] smallest_gap(
+    input logic [M-1:0]    mask,
+    input logic [M*MW-1:0] gap,
+    input logic [M*M-1:0]  order
+  );
+    logic [MW-1:0] value;
+    logic          winner;
+    value = '0;
+    for (int i = 0; i < M; i++) begin
+      winner = mask[i];
+      for (int j = 0; j < M; j++) begin
+        if (j != i && mask[j] && !order[i*M+j]) begin
+          winner = 1'b0;
+        end
+      end
+      if (winner) begin
+        value = value | gap[i*MW +: MW];
+      end
+    end
+    return (mask == '0) ? '1 : value;
+  endfunction
 
   // Step slot descriptor, from the sequencer through each lane
   typedef struct packed {

@@ -1,5 +1,5 @@
 // ============================================================================
-// traceback.sv: survivor history, margins, decode and LLR output
+// traceback.sv: survivor history, soft decode and LLR output
 // ============================================================================
 
 module traceback
@@ -10,10 +10,12 @@ module traceback
   input  logic                 test_enable,
 
   input  step_t                step_in,
-  input  logic [M*PM_W-1:0]    surv_metric,
   input  logic [M*2-1:0]       surv_pair,
   input  logic [M*PW-1:0]      surv_parent,
   input  logic [PW-1:0]        best_trace,
+  input  logic [4*MW-1:0]      surv_delta,
+  input  logic [4*PW-1:0]      surv_competitor,
+  input  logic [M*MW-1:0]      start_vector,
 
   input  logic [15:0]          scale,
 
@@ -46,9 +48,7 @@ module traceback
   localparam int PRODUCT_W  = MW + SCALE_W;
   localparam int TAG_W      = 4 + 7 + CHUNK_W + ROW_W;
   localparam int BEAT_W     = 32;
-  localparam int OTHERS     = 4;
 
-  localparam logic [MW-1:0]     MARGIN_MAX = '1;
   localparam logic [MAG_W-1:0]  MAG_MAX    = '1;
   localparam logic [ROW_W-1:0]  LAST_ROW   = '1;
   localparam logic [SLOT_W-1:0] FIRST_SLOT = 3'd0;
@@ -74,50 +74,6 @@ module traceback
     return slot[SLOT_W-1:1];
   endfunction
 
-  // Smallest metric among the masked survivors, ties to the lower slot
-  function automatic logic [PM_W:0] masked_minimum(
-    input logic [M-1:0]      mask,
-    input logic [M*PM_W-1:0] metric,
-    input logic [M*M-1:0]    precede
-  );
-    logic [PM_W-1:0] value;
-    logic            winner;
-    value = '0;
-    for (int j = 0; j < M; j++) begin
-      winner = mask[j];
-      for (int other = 0; other < M; other++) begin
-        if (other != j && mask[other] && !precede[j*M+other]) begin
-          winner = 1'b0;
-        end
-      end
-      if (winner) begin
-        value = value | metric[j*PM_W +: PM_W];
-      end
-    end
-    return {|mask, value};
-  endfunction
-
-  function automatic logic [MW-1:0] margin(
-    input logic            has_descendant,
-    input logic [PM_W-1:0] descendant,
-    input logic            has_other,
-    input logic [PM_W-1:0] other
-  );
-    logic [PM_W-1:0] difference;
-    difference = other - descendant;
-    if (!has_descendant) begin
-      return '0;
-    end else if (!has_other) begin
-      return MARGIN_MAX;
-    end else if (difference[PM_W-1]) begin
-      return '0;
-    end else if (difference > PM_W'(MARGIN_MAX)) begin
-      return MARGIN_MAX;
-    end else begin
-      return difference[MW-1:0];
-    end
-  endfunction
-
   function automatic logic [MAG_W-1:0] magnitude(input logic [PRODUCT_W-1:0] product);
     logic [PRODUCT_W-MW-1:0] shifted;
     shifted = product[PRODUCT_W-1:MW];
@@ -136,7 +92,6 @@ module traceback
 
   logic              in_valid;
   step_t             in_step;
-  logic [M*PM_W-1:0] in_metric;
   logic [M*2-1:0]    in_pair;
   logic [M*PW-1:0]   in_parent;
   logic [PW-1:0]     in_trace;
@@ -151,7 +106,6 @@ module traceback
 
   always_ff @(posedge clk) begin
     in_step   <= step_in;
-    in_metric <= surv_metric;
     in_pair   <= surv_pair;
     in_parent <= surv_parent;
     in_trace  <= best_trace;
@@ -206,73 +160,34 @@ module traceback
   // Held survivors of the previous step
   // ==========================================================================
 
-  logic [M*2-1:0]  held_pair   [2];
-  logic [M*PW-1:0] held_parent [2];
-  logic [M*2-1:0]  row_pair;
-  logic [M*PW-1:0] row_parent;
-
-  assign row_pair   = held_pair[in_thread];
-  assign row_parent = held_parent[in_thread];
+  logic [M*2-1:0]  held_pair       [2];
+  logic [M*PW-1:0] held_parent     [2];
+  logic [4*MW-1:0] held_delta      [2];
+  logic [4*PW-1:0] held_competitor [2];
 
   always_ff @(posedge clk) begin
     if (in_ecs_step) begin
-      held_pair[in_thread]   <= in_pair;
-      held_parent[in_thread] <= in_parent;
+      held_pair[in_thread]       <= in_pair;
+      held_parent[in_thread]     <= in_parent;
+      held_delta[in_thread]      <= surv_delta;
+      held_competitor[in_thread] <= surv_competitor;
     end
   end
 
   // ==========================================================================
-  // Margin stage 1: minima
+  // Record
   // ==========================================================================
 
-  logic [M*M-1:0] precede;
-  logic [M*M-1:0] child_of;
-  logic [M-1:0]   parent_a;
-  logic [M-1:0]   parent_b;
-  logic [PM_W:0]  descendant [M];
-  logic [PM_W:0]  other      [OTHERS];
-
-  // Order, descent and parent bits
-  always_comb begin
-    logic [PM_W-1:0] difference;
-    logic [PW-1:0]   parent;
-    precede = '0;
-    for (int j = 0; j < M; j++) begin
-      for (int later = j + 1; later < M; later++) begin
-        difference = in_metric[later*PM_W +: PM_W] - in_metric[j*PM_W +: PM_W];
-        precede[j*M+later] = !difference[PM_W-1];
-        precede[later*M+j] = difference[PM_W-1];
-      end
-    end
-    for (int j = 0; j < M; j++) begin
-      parent = in_flush ? PW'(j) : in_parent[j*PW +: PW];
-      for (int i = 0; i < M; i++) begin
-        child_of[i*M+j] = (parent == PW'(i));
-      end
-      parent_a[j] = row_pair[32'(parent)*2+1];
-      parent_b[j] = row_pair[32'(parent)*2];
-    end
-  end
-
-  // Best descendant, and best survivor from each value of each parent bit
-  always_comb begin
-    for (int i = 0; i < M; i++) begin
-      descendant[i] = masked_minimum(child_of[i*M +: M], in_metric, precede);
-    end
-    other[0] = masked_minimum(~parent_a, in_metric, precede);
-    other[1] = masked_minimum(parent_a, in_metric, precede);
-    other[2] = masked_minimum(~parent_b, in_metric, precede);
-    other[3] = masked_minimum(parent_b, in_metric, precede);
-  end
-
+  // A step's row is written in its thread's next slot, one step late, which
+  // is the write timing that the bank schedule and the flush slot rely on.
   logic              s1_valid;
   logic              s1_thread;
   logic [SLOT_W-1:0] s1_slot;
   logic [ROW_W-1:0]  s1_row;
   logic [M*2-1:0]    s1_pair;
   logic [M*PW-1:0]   s1_parent;
-  logic [PM_W:0]     s1_descendant [M];
-  logic [PM_W:0]     s1_other      [OTHERS];
+  logic [4*MW-1:0]   s1_delta;
+  logic [4*PW-1:0]   s1_competitor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -286,39 +201,24 @@ module traceback
     s1_thread     <= in_thread;
     s1_slot       <= in_slot_old;
     s1_row        <= in_row_index;
-    s1_pair       <= row_pair;
-    s1_parent     <= row_parent;
-    for (int i = 0; i < M; i++) begin
-      s1_descendant[i] <= descendant[i];
-    end
-    for (int i = 0; i < OTHERS; i++) begin
-      s1_other[i] <= other[i];
-    end
+    s1_pair       <= held_pair[in_thread];
+    s1_parent     <= held_parent[in_thread];
+    s1_delta      <= held_delta[in_thread];
+    s1_competitor <= held_competitor[in_thread];
   end
-
-  // ==========================================================================
-  // Margin stage 2: record
-  // ==========================================================================
 
   logic [REC_W-1:0] record;
 
+  // Only the group bests in slots 0 to 3 carry a merge
   always_comb begin
-    logic          bit_a;
-    logic          bit_b;
-    logic [PM_W:0] other_a;
-    logic [PM_W:0] other_b;
     record = '0;
     for (int i = 0; i < M; i++) begin
-      bit_a   = s1_pair[i*2+1];
-      bit_b   = s1_pair[i*2];
-      other_a = bit_a ? s1_other[0] : s1_other[1];
-      other_b = bit_b ? s1_other[2] : s1_other[3];
-      record[i*SURV_BITS +: PW]         = s1_parent[i*PW +: PW];
-      record[i*SURV_BITS+PW +: 2]       = s1_pair[i*2 +: 2];
-      record[i*SURV_BITS+PW+2 +: MW]    = margin(s1_descendant[i][PM_W], s1_descendant[i][PM_W-1:0],
-                                                 other_a[PM_W], other_a[PM_W-1:0]);
-      record[i*SURV_BITS+PW+2+MW +: MW] = margin(s1_descendant[i][PM_W], s1_descendant[i][PM_W-1:0],
-                                                 other_b[PM_W], other_b[PM_W-1:0]);
+      record[i*SURV_BITS+REC_P +: PW] = s1_parent[i*PW +: PW];
+      record[i*SURV_BITS+REC_D +: 2]  = s1_pair[i*2 +: 2];
+    end
+    for (int i = 0; i < 4; i++) begin
+      record[i*SURV_BITS+REC_DELTA +: MW] = s1_delta[i*MW +: MW];
+      record[i*SURV_BITS+REC_Q +: PW]     = s1_competitor[i*PW +: PW];
     end
   end
 
@@ -329,6 +229,7 @@ module traceback
   typedef struct packed {
     logic               rows;
     logic               tail_free;
+    logic [M*MW-1:0]    vector;
     logic [PW-1:0]      survivor;
     logic [ROW_W-1:0]   row;
     logic [SLOT_W-1:0]  slot;
@@ -349,6 +250,7 @@ module traceback
 
   assign new_job.rows      = in_decode;
   assign new_job.tail_free = in_step.last && !in_step.final_kept;
+  assign new_job.vector    = start_vector;
   assign new_job.survivor  = in_flush ? '0 : in_trace;
   assign new_job.row       = in_flush ? in_step.step[4:0] : LAST_ROW;
   assign new_job.slot      = in_flush ? in_slot_old : slot_before(in_slot_new);
@@ -576,6 +478,7 @@ module traceback
   logic               access_thread;
   logic               access_first;
   logic [PW-1:0]      access_survivor;
+  logic [M*MW-1:0]    access_vector;
   logic [TAG_W-1:0]   access_tag;
 
   logic               out_valid;
@@ -583,6 +486,7 @@ module traceback
   logic               out_thread;
   logic               out_first;
   logic [PW-1:0]      out_survivor;
+  logic [M*MW-1:0]    out_vector;
   logic [TAG_W-1:0]   out_tag;
 
   always_ff @(posedge clk) begin
@@ -600,30 +504,99 @@ module traceback
     access_thread   <= read_thread;
     access_first    <= !candidate_started;
     access_survivor <= candidate.survivor;
+    access_vector   <= candidate.vector;
     access_tag      <= {candidate.sector, candidate.block, candidate.chunk, candidate_row};
     out_bank        <= access_bank;
     out_thread      <= access_thread;
     out_first       <= access_first;
     out_survivor    <= access_survivor;
+    out_vector      <= access_vector;
     out_tag         <= access_tag;
   end
 
   // ==========================================================================
-  // Survivor select
+  // Row register
   // ==========================================================================
 
-  logic [PW-1:0]        path_survivor [2];
-  logic [REC_W-1:0]     read_record;
-  logic [PW-1:0]        select;
-  logic [SURV_BITS-1:0] path_entry;
-
-  assign read_record = read_data[out_bank][REC_W-1:0];
-  assign select      = out_first ? out_survivor : path_survivor[out_thread];
-  assign path_entry  = read_record[32'(select)*SURV_BITS +: SURV_BITS];
+  logic               row_valid;
+  logic               row_thread;
+  logic               row_first;
+  logic [PW-1:0]      row_survivor;
+  logic [M*MW-1:0]    row_vector;
+  logic [TAG_W-1:0]   row_tag;
+  logic [REC_W-1:0]   row_record;
 
   always_ff @(posedge clk) begin
-    if (out_valid) begin
-      path_survivor[out_thread] <= path_entry[PW-1:0];
+    if (rst) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_thread   <= out_thread;
+    row_first    <= out_first;
+    row_survivor <= out_survivor;
+    row_vector   <= out_vector;
+    row_tag      <= out_tag;
+    row_record   <= read_data[out_bank][REC_W-1:0];
+  end
+
+  // ==========================================================================
+  // Backward pass
+  // ==========================================================================
+
+  // A thread's rows come at least two cycles apart, and each row's vector is
+  // ready one cycle after it, so the recurrence needs no bypass.
+  logic [PW-1:0]        path_survivor [2];
+  logic [M*MW-1:0]      path_vector   [2];
+  logic [PW-1:0]        node;
+  logic [M*MW-1:0]      vector;
+  logic [M*M-1:0]       order;
+  logic [SURV_BITS-1:0] path_entry;
+  logic [MW-1:0]        margin_a;
+  logic [MW-1:0]        margin_b;
+  logic [M*MW-1:0]      next_vector;
+
+  assign node       = row_first ? row_survivor : path_survivor[row_thread];
+  assign vector     = row_first ? row_vector : path_vector[row_thread];
+  assign order      = gap_order(vector);
+  assign path_entry = row_record[32'(node)*SURV_BITS +: SURV_BITS];
+
+  // Margins against the survivors with the other value of each bit
+  always_comb begin
+    logic [M-1:0] other_a;
+    logic [M-1:0] other_b;
+    for (int i = 0; i < M; i++) begin
+      other_a[i] = row_record[i*SURV_BITS+REC_D+1] != path_entry[REC_D+1];
+      other_b[i] = row_record[i*SURV_BITS+REC_D] != path_entry[REC_D];
+    end
+    margin_a = smallest_gap(other_a, vector, order);
+    margin_b = smallest_gap(other_b, vector, order);
+  end
+
+  // Vector over the previous step: through the parents, then the merge into the path
+  always_comb begin
+    logic [M-1:0]  children;
+    logic [MW-1:0] inherited;
+    for (int p = 0; p < M; p++) begin
+      for (int i = 0; i < M; i++) begin
+        children[i] = row_record[i*SURV_BITS+REC_P +: PW] == PW'(p);
+      end
+      inherited = smallest_gap(children, vector, order);
+      if (path_entry[REC_Q +: PW] == PW'(p) && path_entry[REC_DELTA +: MW] < inherited) begin
+        next_vector[p*MW +: MW] = path_entry[REC_DELTA +: MW];
+      end else begin
+        next_vector[p*MW +: MW] = inherited;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      path_survivor[row_thread] <= path_entry[REC_P +: PW];
+      path_vector[row_thread]   <= next_vector;
     end
   end
 
@@ -637,15 +610,15 @@ module traceback
     if (rst) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= out_valid;
+      pick_valid <= row_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_pair     <= path_entry[PW +: 2];
-    pick_margin_a <= path_entry[PW+2 +: MW];
-    pick_margin_b <= path_entry[PW+2+MW +: MW];
-    pick_tag      <= out_tag;
+    pick_pair     <= path_entry[REC_D +: 2];
+    pick_margin_a <= margin_a;
+    pick_margin_b <= margin_b;
+    pick_tag      <= row_tag;
   end
 
   // ==========================================================================
@@ -778,7 +751,7 @@ module traceback
     end else begin
       idle <= !step_in.valid && !in_valid && !s1_valid
               && (job_count[0] == '0) && (job_count[1] == '0)
-              && !access_valid && !out_valid && !pick_valid
+              && !access_valid && !out_valid && !row_valid && !pick_valid
               && (free_count[0] == '0) && (free_count[1] == '0);
     end
   end

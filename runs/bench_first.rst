@@ -56,11 +56,40 @@ test, and none of the tests told the mutant from the design:
   cycle after it, with commands serialized by busy. Port traces of all
   twelve runs, and of a scratch sweep of resets across 100 commands and 40
   zone loads, were equal to the design's.
-- The traceback's count of pending chunk frees stuck at 1. Output drops of
-  2,500 to 3,000 cycles at peak input, on either channel and on both, were
-  added to the backpressure run to engage the chunk limit, and port traces
-  stayed equal to the design's in every run. Why this mutant changes no
-  port is not settled, so it stays listed as a weakness of the bench.
+- The traceback's count of pending chunk frees (lane 0, thread 0). Output
+  drops of 2,500 to 3,000 cycles at peak input did not tell it from the
+  design, because it touches only the count's reset. The mutation forces the
+  enable of the count's update to 1, so the update also runs while det_rst
+  is high and replaces the reset value.
+
+Traceback pops a job only from a valid read candidate, and that register is
+cleared in the first reset cycle. From the second reset cycle on nothing adds
+to the 3-bit count, so it falls by one per cycle from at most 7 and stands
+at 0 after eight reset cycles, from any start state. The specification's
+minimum det_rst_n low time of 8 det_clk cycles therefore hides the mutant at
+every port. chunk_free and idle are reset beside the count and show nothing
+while the reset lasts. In traffic the count never exceeded 2 in the twelve
+runs.
+
+A scratch copy of the bench was built on the mutant netlist of the first
+whole sign-off run. It hashed every output in every det_clk cycle and traced
+the count through each reset. Its results are listed below.
+
+=================================================  ==================  ==========================
+Stimulus                                           Without the mutant  With the mutant
+=================================================  ==================  ==========================
+Twelve bench runs (resets of 8 cycles or more)     12 pass             12 pass, port hashes equal
+det_rst_n low 1 cycle, just before a chunk free    pass                pass
+det_rst_n low 1 cycle, on a chunk free             pass                hang, 448 beats missing
+det_rst_n low 1 cycle, just after a chunk free     pass                pass
+det_rst_n low 2, 3, 4, 5 or 8 cycles, 15 offsets   not run             75 pass
+=================================================  ==================  ==========================
+
+The one-cycle reset on the cycle of a free left the count at 1. The spurious
+free wrapped the sequencer's lag count of context 0 to 7, and the context's
+next block never started. That stimulus is shorter than the specification
+allows, so no bench run uses it, and the mutant is taken as equivalent at
+the ports under the stated reset length.
 
 4 Not Run
 =========

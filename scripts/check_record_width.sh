@@ -2,11 +2,11 @@
 # ============================================================================
 # check_record_width.sh: elaborate traceback at M = 6 to 9
 # ============================================================================
-# A record wider than 128 bits must stop elaboration, so the last case sets a
-# 5-bit margin at M = 9 (144 bits) and must fail.
+# A record wider than 128 bits must stop elaboration, so the last case keeps
+# 6-bit merge values at M = 9 (144 bits) and must fail.
 
 set -u
-out=build/record_width
+out=${RECORD_WIDTH_DIR:-build/record_width}
 rm -rf "$out"
 mkdir -p "$out"
 status=0
@@ -32,16 +32,18 @@ for size in 6 7 8 9; do
 done
 
 # Record of 144 bits
-if elaborate m9_wide 9 "s/(M == 8) ? 5 : 4;/(M == 8) ? 5 : 5;/"; then
-    echo "record width M=9 with 5-bit margins: elaborated, but must be refused"
+wide="s/(M <= 8) ? 6 : 4;/(M <= 8) ? 6 : 6;/"
+if elaborate m9_wide 9 "$wide"; then
+    echo "record width M=9 with 6-bit merge values: elaborated, but must be refused"
     status=1
+elif cmp -s "$out/m9/tdmr_pkg.sv" "$out/m9_wide/tdmr_pkg.sv"; then
+    echo "record width M=9 with 6-bit merge values: the package has no such width rule to change"
+    status=1
+elif grep -qi "record" "$out/m9_wide/lint.log"; then
+    echo "record width M=9 with 6-bit merge values: refused as expected"
 else
-    if grep -qi "record" "$out/m9_wide/lint.log"; then
-        echo "record width M=9 with 5-bit margins: refused as expected"
-    else
-        echo "record width M=9 with 5-bit margins: failed for another reason (see $out/m9_wide/lint.log)"
-        status=1
-    fi
+    echo "record width M=9 with 6-bit merge values: failed for another reason (see $out/m9_wide/lint.log)"
+    status=1
 fi
 
 exit $status

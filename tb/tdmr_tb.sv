@@ -1570,7 +1570,19 @@ module tdmr_tb;
       end
     endfunction
 
-    // Design review R2, merged paths and the soft-output limit
+    // Exact llr_a of one logged step
+    function automatic void expect_llr_a(string name, int step, int expected);
+      logic [31:0] beat;
+      if (!beat_log.exists(step)) begin
+        fail($sformatf("%s: no beat for step %0d", name, step));
+        return;
+      end
+      beat = beat_log[step];
+      if ($signed(beat[5:0]) != expected)
+        fail($sformatf("%s: llr_a at step %0d is %0d, expected %0d", name, step, $signed(beat[5:0]), expected));
+    endfunction
+
+    // Design review R2, merged paths and the soft-output update
     task automatic run_llr_cases();
       bit          a [$];
       bit          b [$];
@@ -1603,6 +1615,10 @@ module tdmr_tb;
       a[201] = 0;
       for (int k = 298; k < 304; k++)
         a[k] = 1;
+      for (int k = 398; k < 405; k++) begin
+        a[k] = 1;
+        b[k] = 1;
+      end
 
       // R2: taps 32 and 32, y[k] = 32 and y[k+1] = 64, so the bit is sure.
       // Merged paths: y[200] = 40 favours the wrong bit by 16 on every path,
@@ -1627,17 +1643,21 @@ module tdmr_tb;
                          $signed(beat[5:0])));
       end
 
-      // Soft output fixed one step after the bit: at step 301 the path with
-      // a[300] and a[301] both flipped ties with the right one, and it loses
-      // by 160 only at step 302, so a[300] is sent as an erasure although the
-      // decision is sure. Reader 1 weighs twice and penalizes single flips.
+      // Soft-output update, both cases in one sector. Limit: the path with
+      // a[300] and a[301] inverted ties at step 301 and loses by 160 at 302,
+      // so bit 300 is sure. Fading lead: the path with a[400] and a[401]
+      // inverted trails by 136 at step 401 and merges only 8 behind at 402.
       beat_log.delete();
       zone_load_idle(6, target_soft, 16'h2020);
       channel_taps = '{'{32, 32, 0, 0}, '{24, -24, 64, 0}};
-      case_words(a, b, '{300, 301}, '{32, 0}, '{-24, 0}, y0, words);
+      case_words(a, b, '{300, 301, 400, 402}, '{32, 0, 36, 0}, '{-24, 0, -24, 40}, y0, words);
       log_record = send_words(words);
       drain();
       print_case("soft-output limit case", 300, a, y0);
+      print_case("fading-lead case", 401, a, y0);
+      expect_llr_a("soft-output limit case", 300, -16);
+      expect_llr_a("fading-lead case", 400, -4);
+      expect_llr_a("fading-lead case", 401, -4);
     endtask
 
   endclass
