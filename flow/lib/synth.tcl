@@ -38,6 +38,14 @@ hierarchy -top $design
 # needs all of them, so they are kept.
 setattr -set keep 1 {t:fakeram7_*}
 
+# Sample-buffer write data
+# smp_split holds one copy of the head word per buffer pair, and the copies
+# have equal inputs. Keep on the wire does not stop opt_merge from folding
+# the four registers into one, so the keep goes on the register cells.
+set copies {smp_split*/w:pair_data %ci1:+[Q] smp_split*/t:$dff %i}
+select -assert-count 4 {*}$copies
+setattr -set keep 1 {*}$copies
+
 # Generic synthesis per unit
 # The units stay separate modules until mapping is done, so logic of the
 # two lanes is never shared.
