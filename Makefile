@@ -234,29 +234,121 @@ feeds: $(BUILD)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 
 VIEWS        := $(BUILD)/views
-VIEW_CORNERS := ss tt ff
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_CHECKS  := $(BUILD)/views_check
+VIEW_THREADS ?= 2
+VIEW_CORNERS := ss ff
+VIEW_MODES   := func shift
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES   := $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(BUILD)/views.sha: FORCE $(BUILD)/6_final.odb
 	$(call stamp,$(BUILD)/6_final.odb flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl \
 	  flow/lib/views_corner.tcl $(CONSTRAINTS) $(PLATFORM)/inputs.sha)
 
-$(BUILD)/handoff.sha: FORCE $(BUILD)/6_final.gds $(BUILD)/views.sha
-	$(call stamp,$(BUILD)/6_final.gds $(BUILD)/views.sha flow/lib/views.tcl flow/stack/cut_stack.tcl)
+$(BUILD)/handoff.sha: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/lib/views.tcl flow/stack/cut_stack.tcl)
 
-# One corner a session, each with its own extraction and timing model;
-# make -j3 views writes the three side by side.
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.sha
+# One corner and mode a session (job, corner, mode)
+define view_session
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=$* openroad -no_init -exit flow/lib/views_corner.tcl > $(BUILD)/views_$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+	VIEW_JOB=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) THREADS=$(VIEW_THREADS) openroad -no_init -exit \
+	  flow/lib/views_corner.tcl > $(BUILD)/views_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/views_$(1)_$(2)_$(3).log; exit 1; }
+endef
 
-views: $(VIEWS)/check.txt
-$(VIEWS)/check.txt: $(BUILD)/handoff.sha $(VIEW_LIBS)
-	@rm -f $@
-	openroad -no_init -exit flow/lib/views.tcl > $(BUILD)/views.log 2>&1 \
-	  || { grep "views:" $(BUILD)/views.log; exit 1; }
-	@cat $@
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/views.sha
+	$(call view_session,spef,$*,func)
+
+$(VIEWS)/$(DESIGN)_func_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	$(call view_session,model,$*,func)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef
+	$(call view_session,model,$*,shift)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_ss.spef
+	$(call view_session,sdc,ss,$*)
+
+# Abstract, netlists, GDS and stack script
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/handoff.sha
+	@mkdir -p $(VIEWS)
+	THREADS=$(VIEW_THREADS) openroad -no_init -exit flow/lib/views.tcl > $(BUILD)/views.log 2>&1 \
+	  || { tail -20 $(BUILD)/views.log; exit 1; }
+
+views: $(VIEW_FILES) views-check
+
+# ----------------------------------------------------------------------------
+# View checks
+# ----------------------------------------------------------------------------
+
+# Each check has a bad input in tests/cases/ that it must reject for the
+# reason named in EXPECT_FAIL.
+VIEW_CHECK  := scripts/run_view_check.sh
+VIEW_OR     := openroad -no_init -exit -threads $(VIEW_THREADS)
+VIEW_STA    := sta -no_init -no_splash -exit
+VIEW_FLAT   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/flat_$(mode)_$(corner).txt))
+
+.PHONY: views-check views-check-bad views-pins views-trial views-timing views-feeds views-sdc views-gds \
+        views-pins-bad views-trial-bad views-timing-bad views-feeds-bad views-sdc-bad
+
+views-check: views-pins views-trial views-timing views-feeds views-sdc views-gds
+views-check-bad: views-pins-bad views-trial-bad views-timing-bad views-feeds-bad views-sdc-bad
+
+OWN_CHECKS += views-check views-check-bad
+
+# Abstract pins against their edges, layers and tracks
+views-pins: $(VIEWS)/$(DESIGN).lef
+	DB_FILE=$(BUILD)/6_final.odb LEF_FILE=$< \
+	  $(VIEW_CHECK) views_pins $(VIEW_CHECKS)/pins.log $(VIEW_OR) scripts/views_pins.tcl
+views-pins-bad: $(VIEWS)/$(DESIGN).lef
+	DB_FILE=$(BUILD)/6_final.odb LEF_FILE=$< CASE_FILE=tests/cases/views_pins_bad.tcl EXPECT_FAIL="pin det_clk" \
+	  $(VIEW_CHECK) views_pins $(VIEW_CHECKS)/pins_bad.log $(VIEW_OR) scripts/views_pins.tcl
+
+# Abstract placed twice in a test outline
+views-trial: $(VIEWS)/$(DESIGN).lef
+	LEF_FILE=$< $(VIEW_CHECK) views_trial $(VIEW_CHECKS)/trial.log $(VIEW_OR) scripts/views_trial.tcl
+views-trial-bad: $(VIEWS)/$(DESIGN).lef
+	LEF_FILE=$< CASE_FILE=tests/cases/views_trial_bad.tcl EXPECT_FAIL="unreachable" \
+	  $(VIEW_CHECK) views_trial $(VIEW_CHECKS)/trial_bad.log $(VIEW_OR) scripts/views_trial.tcl
+
+# Static timing of the netlist and SPEF, then each model against it
+$(VIEW_CHECKS)/flat_%.txt: $(VIEW_FILES) scripts/views_flat.tcl scripts/views_ports.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) TABLE_FILE=$@.new \
+	  $(VIEW_CHECK) views_flat $(VIEW_CHECKS)/flat_$*.log $(VIEW_STA) scripts/views_flat.tcl
+	@mv $@.new $@
+views-timing: $(VIEW_FLAT)
+	@status=0; for table in $^; do \
+	  run=$$(basename $$table .txt); \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$(echo $$run | cut -d_ -f2) VIEW_CORNER=$$(echo $$run | cut -d_ -f3) \
+	  TABLE_FILE=$$table $(VIEW_CHECK) views_model $(VIEW_CHECKS)/model_$${run#flat_}.log \
+	    $(VIEW_STA) scripts/views_model.tcl || status=1; \
+	done; exit $$status
+views-timing-bad: $(VIEW_CHECKS)/flat_shift_ss.txt
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=shift VIEW_CORNER=ss TABLE_FILE=$< CASE_FILE=tests/cases/views_model_bad.tcl \
+	  EXPECT_FAIL="llr_data[5]" $(VIEW_CHECK) views_model $(VIEW_CHECKS)/model_bad.log $(VIEW_STA) scripts/views_model.tcl
+
+# Feed pattern of the integration notes against the M7 straps
+views-feeds: $(BUILD)/6_final.odb
+	DB_FILE=$< NOTES_FILE=doc/integration.rst SOURCES_FILE=$(SIGNOFF) \
+	  $(VIEW_CHECK) feed_points $(VIEW_CHECKS)/feeds.log $(VIEW_OR) scripts/feed_points.tcl
+views-feeds-bad: $(BUILD)/6_final.odb
+	DB_FILE=$< NOTES_FILE=tests/cases/feed_points_shifted.rst SOURCES_FILE=$(SIGNOFF) EXPECT_FAIL="VSS" \
+	  $(VIEW_CHECK) feed_points $(VIEW_CHECKS)/feeds_bad.log $(VIEW_OR) scripts/feed_points.tcl
+
+# Each SDC stands alone and reads cleanly on the hand-off netlist
+views-sdc: $(VIEW_SDCS) $(VIEWS)/$(DESIGN).lef
+	@status=0; for mode in $(VIEW_MODES); do \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode SDC_FILE=$(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    $(VIEW_CHECK) views_sdc $(VIEW_CHECKS)/sdc_$$mode.log $(VIEW_STA) scripts/views_sdc.tcl || status=1; \
+	done; exit $$status
+views-sdc-bad: $(VIEWS)/$(DESIGN).lef
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=func SDC_FILE=tests/cases/views_sdc_outside.sdc EXPECT_FAIL="source" \
+	  $(VIEW_CHECK) views_sdc $(VIEW_CHECKS)/sdc_bad.log $(VIEW_STA) scripts/views_sdc.tcl
+
+# Layers of the hand-off GDS (its own negative test runs in CI)
+views-gds: $(VIEWS)/$(DESIGN).lef
+	$(PYTHON_EXE) scripts/gds_layers.py $(VIEWS)/$(DESIGN).gds
 
 clean:
 	rm -rf $(BUILD)
