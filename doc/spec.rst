@@ -598,14 +598,100 @@ banks to the east edge have a register at each end.
 7 Power Grid
 ============
 
-The grid keeps the kit's M1 and M2 rails. Straps run on M6 (horizontal) and
-M7 (vertical) alongside signals, and an M5 macro grid joins each SRAM's M4
-pins to M6. The SoC feeds each rail at points on the M7 straps. The VDD points
-form a square array of 40.96 um (640 M7 tracks), and the VSS array is the same
-shifted by (23.04, 20.48) um. M7 straps stand in pairs every 5.12 um with VSS
-2.56 um from VDD, so every feed point lands on a strap of its rail. The limit
-is 2.5% of 0.7 V (17.5 mV) per rail, with each SRAM at 2 mW or more. Straps
-are 0.544 um wide over the SRAM bands and narrower over the ECS.
+The grid keeps the kit's M1 and M2 rails and adds straps on M6 (horizontal)
+and M7 (vertical), alongside signals. The SoC feeds each rail at points on the
+M7 straps. The VDD points form a square array of 40.96 um (640 M7 tracks), and
+the VSS array is the same shifted by (23.04, 20.48) um. The limit is 2.5% of
+0.7 V (17.5 mV) per rail, with each SRAM at 2 mW or more.
+
+7.1 Structure
+-------------
+
+The layers of the grid are listed below.
+
+=======  ===========  ============================  ======================================
+Layer    Width (um)   Pitch per net (um)            Joins
+=======  ===========  ============================  ======================================
+M1, M2   0.018        0.54 (every row boundary)     each other along the rail
+M5       0.12         2.4, over each SRAM only      the SRAM's M4 supply pins, M6
+M6       0.288        3.78 (14 rows), 1.89 in the   rails of its net at every M7 crossing,
+                      SRAM bands                    M5 and M7 straps of its net
+M7       0.544        5.12, VSS 2.56 east of VDD    rails through stacked vias, M6
+=======  ===========  ============================  ======================================
+
+M7 straps stand in pairs every 5.12 um, so every feed point lands on a strap of
+its rail. Each M6 strap is centred on a rail of its own net and runs the full
+width of the core, over the SRAMs too, so that every M7 strap reaches a feed
+point through the mesh. Half the pitch is an odd number of rows (seven), so
+the VSS strap half a pitch above a VDD strap lies on a VSS rail. A rail that
+runs under an M6 strap of the other net could not reach M7, and a strap wider
+than 0.288 um would come within spacing of the other net's via stacks one row
+away. Every rail joins each M7 strap of its net that it crosses through a
+stack of vias from M2 to M7, which under an M6 strap of its net lands on that
+strap.
+
+The SRAM bands carry a second M6 strap of each net four rows (1.08 um) above
+the first. Their corners and pin channels lie farthest from the VSS feed
+points, and no candidate bus crosses them.
+
+7.2 Drop budget
+---------------
+
+The current per rail is 130 mA: 90.8 mW of the workload estimate at 0.7 V,
+of which the 21 SRAMs take 50.9 mW at their Liberty power (2.42 mW each).
+Over the 250.07 x 166.59 um core that is 3.1 uA/um2 on average, 1.7 uA/um2
+in the logic rows and about 8 uA/um2 over an SRAM. One feed point serves one
+40.96 um square, 5.2 mA at the average density. The drop shares below use the
+kit's sheet and via resistances (M1 1.27, M2 0.83, M6 0.38, M7 0.40 ohm per
+square; 17.2 ohm per V1 to V3 cut, 11.8 per V4 and V5 cut, 8.2 per V6 cut).
+
+=================  ============================================================  =========
+Share              Derivation                                                    Drop (mV)
+=================  ============================================================  =========
+Rail               M1 and M2 in parallel, 28 ohm/um. A rail carries 0.27 um            0.1
+                   of rows at twice the logic density (0.92 uA/um) and is
+                   joined to M7 every 5.12 um, so i R L^2 / 8
+Via stack          M2 to M7 under a 0.544 um strap, about 20 ohm (the single           0.1
+                   V5 cut is 11.8), carrying 4.7 uA
+SRAM grid          3.5 mA through at least 40 M5 to M6 crossings of six V5 cuts        0.3
+                   per net, and M5 straps at most 1.9 um long
+Straps             resistor mesh of one feed point's square, M7 0.544 um at           12.0
+                   5.12 um and M6 0.288 um at 3.78 um, average density, worst
+                   offset of the feed point from the M6 straps
+Margin             uneven density: SRAM bands, and corners and channels far            5.0
+                   from the VSS points
+Total                                                                                 17.5
+=================  ============================================================  =========
+
+The strap share sets the widths and the M6 pitch. The same mesh estimate for
+other choices is given below. With 0.288 um M7 straps over the ECS the strap
+share alone would reach 18 mV, so M7 is 0.544 um over the whole core. An M6
+pitch of 2.70 um would gain 2 mV for a third more M6 tracks over the ECS.
+
+==========================  ===============  ===============
+M6 pitch per net            M7 0.288 um      M7 0.544 um
+==========================  ===============  ===============
+none                        42.1 mV          38.8 mV
+2.70 um (10 rows)           15.5 mV          10.1 mV
+3.78 um (14 rows)           18.2 mV          12.0 mV
+4.86 um (18 rows)           20.6 mV          13.7 mV
+5.94 um (22 rows)           23.3 mV          15.7 mV
+==========================  ===============  ===============
+
+7.3 Routing tracks over the ECS
+-------------------------------
+
+The candidate buses of the ECS are wire-bound on M6 and M7. Over the ECS
+region (x from 96.16 to 199.73 um, the full core height) the straps take the
+tracks listed below. A track is taken where a minimum-width wire on it would
+come within the wide-wire spacing (0.072 um) of a strap.
+
+=====  ======  ==============  ==============  =======
+Layer  Straps  Tracks taken    Tracks in all   Share
+=====  ======  ==============  ==============  =======
+M6     88      637             2,603           24.5%
+M7     40      440             1,618           27.2%
+=====  ======  ==============  ==============  =======
 
 8 Timing Budgets
 ================

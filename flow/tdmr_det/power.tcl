@@ -35,30 +35,19 @@ set feed_x0  [expr {$east_vdd - $strap_pitch * floor(($east_vdd - $core_x0 - 0.5
 set feed_y0  [expr {$core_y0 + 1.0}]
 
 # Core grid
-# The rails join the M7 straps through via stacks. M6 straps stay over the
-# SRAMs: over the rows they would run along the rails beneath them, both
-# being horizontal, and cut those rails off from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 straps by band
-# The straps are 0.544 um wide over the SRAM bands, whose drop is highest,
-# and 0.288 um over the ECS, where the candidate buses need M7 tracks.
-set sram_west [expr {$core_x0 + $west_band_um + $center_band_um}]
-set sram_east [expr {$core_x1 - $east_band_um}]
-foreach {band_low band_high width} [list $core_x0 $sram_west 0.544 \
-                                         $sram_west $sram_east 0.288 \
-                                         $sram_east $core_x1 0.544] {
-  set first [expr {int(ceil(($band_low + $width / 2 - $feed_x0) / $strap_pitch))}]
-  set last  [expr {int(ceil(($band_high - $feed_x0) / $strap_pitch)) - 1}]
-  if {$band_high >= $core_x1} {
-    set last [expr {int(floor(($core_x1 - $pair_offset - $width / 2 - $feed_x0) / $strap_pitch))}]
-  }
-  add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$pair_offset - $width}] \
-    -pitch $strap_pitch -offset [expr {$feed_x0 + $first * $strap_pitch - $core_x0}] \
-    -number_of_straps [expr {$last - $first + 1}] -starts_with POWER
-}
+# M7 straps
+# 0.544 um over the whole core, the widest strap of the layer; the last VSS
+# strap at the east edge stays inside the core.
+set m7_width 0.544
+set first [expr {int(ceil(($core_x0 + $m7_width / 2 - $feed_x0) / $strap_pitch))}]
+set last  [expr {int(floor(($core_x1 - $pair_offset - $m7_width / 2 - $feed_x0) / $strap_pitch))}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$pair_offset - $m7_width}] \
+  -pitch $strap_pitch -offset [expr {$feed_x0 + $first * $strap_pitch - $core_x0}] \
+  -number_of_straps [expr {$last - $first + 1}] -starts_with POWER
 
 # Grid vias
 # V6 cuts need 45 nm of spacing, wider than pdngen's default array, so every
@@ -67,18 +56,118 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 
 # SRAM grids
-# M5 straps cross each SRAM's M4 supply pins and M6 straps join them to M7.
+# M5 straps cross each SRAM's M4 supply pins; the M6 straps below join them.
 foreach {name orientations} {vertical {R0 R180 MX MY} turned {R90 R270 MXR90 MYR90}} {
   define_pdn_grid -name sram_$name -voltage_domains CORE -macro -orient $orientations \
     -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um] -default
   add_pdn_stripe -grid sram_$name -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.3
-  add_pdn_stripe -grid sram_$name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid sram_$name -layers {M4 M5}
-  add_pdn_connect -grid sram_$name -layers {M5 M6}
-  add_pdn_connect -grid sram_$name -layers {M6 M7} -cut_pitch {0.08 0.08}
 }
 
-pdngen
+# Untrimmed, each SRAM's M5 straps span the whole macro, so M6 straps that
+# cross near its top or bottom edge still land on them.
+pdngen -skip_trim
+
+# M6 straps
+# The straps run east-west over the rows and the SRAMs alike, each centred
+# on a rail of its own net. pdngen cannot draw them: it puts no via between
+# a rail and a strap that runs along it, and it cuts its own straps at every
+# SRAM. So they are drawn here, after the rail stacks, with arrays of single
+# cuts at 80 nm pitch where they cross an M7 strap or an SRAM's M5 strap of
+# their net. Half the pitch is an odd number of rows, so the VSS strap half
+# a pitch above a VDD strap lies on a VSS rail too. At 0.288 um a strap keeps
+# its spacing to the other net's stacks one row away. The SRAM bands get a
+# second strap of each net four rows above the first, because their corners
+# and channels lie farthest from the VSS feed points.
+set m6_width 0.288
+set row_um   0.27
+set m6_pitch [ord::microns_to_dbu [expr {14 * $row_um}]]
+set m6_band  [ord::microns_to_dbu [expr {4 * $row_um}]]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [[$block getCoreArea] yMin]} {
+    set first_orient [$row getOrient]
+  }
+}
+set vdd_rail [expr {[[$block getCoreArea] yMin] + ($first_orient eq "R0" ? [ord::microns_to_dbu $row_um] : 0)}]
+
+set tech      [[ord::get_db] getTech]
+set m6        [$tech findLayer M6]
+set via_m6_m7 [$tech findVia VIA67]
+set via_m5_m6 [$tech findVia VIA56]
+set cut_pitch [ord::microns_to_dbu 0.08]
+set half      [ord::microns_to_dbu [expr {$m6_width / 2}]]
+
+# Places a cut array centred on (x, y), columns by rows
+proc place_cuts {swire via x y columns rows pitch} {
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      odb::dbSBox_create $swire $via [expr {$x + (2 * $column - $columns + 1) * $pitch / 2}] \
+        [expr {$y + (2 * $row - $rows + 1) * $pitch / 2}] STRIPE
+    }
+  }
+}
+
+set x_low     [[$block getCoreArea] xMin]
+set x_high    [[$block getCoreArea] xMax]
+set y_high    [[$block getCoreArea] yMax]
+set west_band [ord::microns_to_dbu [expr {$core_x0 + $west_band_um}]]
+set east_band [ord::microns_to_dbu [expr {$core_x1 - $east_band_um}]]
+foreach net {VDD VSS} start [list $vdd_rail [expr {$vdd_rail + $m6_pitch / 2}]] {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+
+  # Vertical straps of the net, and the rail stacks' M6 to M7 vias
+  set straps {}
+  set stack_tops {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+          lassign [$box getViaXY] x y
+          dict lappend stack_tops $y [list $x $box]
+        }
+      } elseif {[[$box getTechLayer] getName] in {M5 M7} && [$box getDY] > [$box getDX]} {
+        lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Strap list: centre and extent
+  set m6_straps {}
+  for {set y $start} {$y + $half <= $y_high} {incr y $m6_pitch} {
+    lappend m6_straps [list $y $x_low $x_high]
+    if {$y + $m6_band + $half <= $y_high} {
+      lappend m6_straps [list [expr {$y + $m6_band}] $x_low $west_band] \
+                        [list [expr {$y + $m6_band}] $east_band $x_high]
+    }
+  }
+
+  foreach m6_strap $m6_straps {
+    lassign $m6_strap middle start_x end_x
+    odb::dbSBox_create $swire $m6 $start_x [expr {$middle - $half}] $end_x [expr {$middle + $half}] STRIPE
+    foreach strap $straps {
+      lassign $strap layer left bottom right top
+      if {$bottom > $middle - $half || $top < $middle + $half || $left < $start_x || $right > $end_x} {
+        continue
+      }
+      set centre [expr {($left + $right) / 2}]
+      if {$layer eq "M7"} {
+        if {[dict exists $stack_tops $middle]} {
+          foreach top [dict get $stack_tops $middle] {
+            if {[lindex $top 0] >= $left && [lindex $top 0] <= $right} {
+              odb::dbSBox_destroy [lindex $top 1]
+            }
+          }
+        }
+        set columns [expr {int(($right - $left - [ord::microns_to_dbu 0.032]) / $cut_pitch) + 1}]
+        place_cuts $swire $via_m6_m7 $centre $middle $columns 3 $cut_pitch
+      } else {
+        place_cuts $swire $via_m5_m6 $centre $middle 2 3 $cut_pitch
+      }
+    }
+  }
+  puts "power: [llength $m6_straps] $net M6 straps"
+}
 
 # Feed points for sign-off
 # Written from the same pattern as the straps, and each point is checked to
