@@ -10,3 +10,5 @@ route_first,M=6 74731 cells,route,81153,250.07x166.59,50.4,,,,0,9,20977,route_fi
 eco_first,M=6 74731 cells,eco,81153,250.07x166.59,50.4,3.4,0.0,-21.7,,9,20977,route_first.rst
 cts_third,M=6 74731 cells,cts,81230,250.07x166.59,50.3,0.0,0.0,0.0,,,20957,route_first.rst
 grt_second,M=6 74731 cells,grt,82590,250.07x166.59,50.8,0.0,0.0,0.0,0,,21146,route_first.rst
+route_second,M=6 74731 cells,signoff,81616,250.07x166.59,49.7,-2.1,-2.6,-12.8,0,23110,21078,route_second.rst
+views_first,M=6 74731 cells,views,81174,250.07x166.59,,,,,,,,views_first.rst
