@@ -12,3 +12,7 @@ cts_third,M=6 74731 cells,cts,81230,250.07x166.59,50.3,0.0,0.0,0.0,,,20957,route
 grt_second,M=6 74731 cells,grt,82590,250.07x166.59,50.8,0.0,0.0,0.0,0,,21146,route_first.rst
 route_second,M=6 74731 cells,signoff,81616,250.07x166.59,49.7,-2.1,-2.6,-12.8,0,23110,21078,route_second.rst
 views_first,M=6 74731 cells,views,81174,250.07x166.59,,,,,,,,views_first.rst
+misc_frozen,M=6 74731 cells,place,78283,250.07x166.59,49.3,-1.3,-1.3,-0.5,0,,20530,misc_write_copies.rst
+misc_keep_place,M=6 75055 cells (kept copies),place,78613,250.07x166.59,49.4,0.0,0.0,-0.5,0,,20576,misc_write_copies.rst
+misc_keep_cts,M=6 75055 cells (kept copies),cts,81357,250.07x166.59,50.4,0.0,0.0,0.0,,,20993,misc_scan_ports.rst
+misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0,0.0,0,,21234,misc_slew_margin.rst

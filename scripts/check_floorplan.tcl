@@ -179,63 +179,142 @@ foreach net [$block getNets] {
 }
 
 # Scan chains
-# Followed from each scan_in port through SI and QN; each must end at its
-# scan_out buffer, stay in one clock domain, and not end on stage1_q.
-set scan_flops 0
-foreach inst $cells {
-  if {[$inst findITerm SI] ne "NULL"} {
-    incr scan_flops
+# Each chain is followed from its scan_in port through SI and QN, passing
+# port and repair buffers, to its scan_out port. Chains 0 to 6 shift on
+# det_clk and chain 7 on ring_clk, and every scan flop lies on one of them.
+
+# Next scan input or scan_out port downstream of a net, through buffers
+proc chain_next {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [$iterm getInst]]
+    }
   }
-}
-set stitched 0
-set lengths  {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set net    [$block findNet "scan_in\[$chain\]"]
-  set length 0
-  set last   ""
-  set clocks {}
-  while {$net ne "NULL"} {
-    set next NULL
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  if {$depth > 0} {
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-        set next [[$flop findITerm QN] getNet]
-        set last [$flop getName]
-        dict set clocks [[[$flop findITerm CLK] getNet] getName] 1
-        incr length
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set found [chain_next [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        if {[lindex $found 0] ne "none"} {
+          return $found
+        }
       }
     }
-    set net $next
-    if {$length > $scan_flops} {
-      fail "scan: chain $chain loops"
+  }
+  return {none {}}
+}
+
+# Clock port behind a flop, through clock gates, buffers and inverters
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input NULL
+    foreach pin {CLK A} {
+      if {[$driver findITerm $pin] ne "NULL"} {
+        set input [$driver findITerm $pin]
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[$inst findITerm SI] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+set chain_clocks {0 det_clk 1 det_clk 2 det_clk 3 det_clk 4 det_clk 5 det_clk 6 det_clk 7 ring_clk}
+set on_chain {}
+set lengths  {}
+dict for {chain clock} $chain_clocks {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  if {$net eq "NULL"} {
+    fail "scan: scan_in\[$chain\] drives nothing"
+    dict set lengths $chain 0
+    continue
+  }
+  set length  0
+  set last    ""
+  set foreign 0
+  set end     none
+  while {1} {
+    lassign [chain_next $net 16] kind found
+    if {$kind ne "flop"} {
+      set end [expr {$kind eq "port" ? $found : "none"}]
+      break
+    }
+    if {[dict exists $on_chain [$found getName]]} {
+      fail "scan: chain $chain reaches [$found getName] a second time"
+      break
+    }
+    dict set on_chain [$found getName] $chain
+    if {[clock_port $found] ne $clock} {
+      incr foreign
+    }
+    set last [$found getName]
+    set net  [[$found findITerm QN] getNet]
+    incr length
+    if {$net eq "NULL"} {
       break
     }
   }
-  if {$length == 0} {
-    continue
-  }
-  incr stitched $length
   dict set lengths $chain $length
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "scan: chain $chain ends after $length flops at $end, not at scan_out\[$chain\]"
+  }
+  if {$foreign} {
+    fail "scan: chain $chain has flops off $clock ($foreign)"
+  }
   if {[string match *stage1_q* $last]} {
     fail "scan: chain $chain ends on the synchronizer stage $last"
   }
 }
-if {$stitched > 0} {
-  if {$stitched != $scan_flops} {
-    fail "scan: $stitched of $scan_flops scan flops are on chains"
-  }
-  set det_lengths [lmap chain {0 1 2 3 4 5 6} {expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}}]
-  if {[tcl::mathfunc::max {*}$det_lengths] - [tcl::mathfunc::min {*}$det_lengths] > 1} {
-    fail "scan: det_clk chains are unbalanced ($det_lengths)"
-  }
+set stitched [dict size $on_chain]
+if {$stitched != [llength $scan_flops]} {
+  fail "scan: $stitched of [llength $scan_flops] scan flops are on chains"
+}
+set det_lengths [lmap chain {0 1 2 3 4 5 6} {dict get $lengths $chain}]
+if {[tcl::mathfunc::max {*}$det_lengths] - [tcl::mathfunc::min {*}$det_lengths] > 1} {
+  fail "scan: det_clk chains are unbalanced ($det_lengths)"
 }
 
 # Verdict
-foreach failure [lrange $failures 0 39] {
-  puts "FLOORPLAN FAIL $failure"
+# At most ten lines of each kind, so that one broken edge hides nothing else
+set shown {}
+foreach failure $failures {
+  set kind [lindex [split $failure :] 0]
+  dict incr shown $kind
+  if {[dict get $shown $kind] <= 10} {
+    puts "FLOORPLAN FAIL $failure"
+  }
 }
-puts [format "check_floorplan: %d macros, %.1f%% placed, %d scan flops, %d on chains, %d failures" \
-  [llength $macros] [expr {100 * $placed_utilization}] $scan_flops $stitched [llength $failures]]
+puts [format "check_floorplan: %d macros, %.1f%% placed, %d scan flops, %d on chains (%s), %d failures" \
+  [llength $macros] [expr {100 * $placed_utilization}] [llength $scan_flops] $stitched \
+  [join [dict values $lengths] " "] [llength $failures]]
 if {[llength $failures]} {
   exit 1
 }

@@ -13,12 +13,14 @@ source $::env(FLOW_DIR)/lib/route_layers.tcl
 global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 
 # Repair on global route parasitics
-# Slew and load keep 15% of margin, since 570 pins routed from a repair
-# without it were up to 14% over the 320 ps limit once extracted. Setup
-# comes next, then hold at both corners with a small margin for the step
-# to extracted parasitics; each repair is legalized and its nets rerouted.
+# Slew keeps 20% of margin, a 256 ps target. On the first routed block,
+# extraction raised the slew of pins above 200 ps by up to 25% over this
+# estimate (one pin in 15,670 by 30%), and repair leaves thousands of pins
+# just under its target. Setup comes next, then hold at both corners with a
+# small margin for the step to extracted parasitics; each repair is
+# legalized and its nets rerouted.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt

@@ -176,11 +176,14 @@ proc scan_stitch {chains_by_clock buffer_master} {
       if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
         odb::dbInst_destroy $driver
       }
+      # A new buffer is placed at the pin, as the input buffer is. Placed at
+      # the chain's last flop it drove up to 190 um of wire to the south edge.
       if {$load eq "NULL"} {
         set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
         [$buffer findITerm Y] connect $sink
         set load [$buffer findITerm A]
-        $buffer setLocation {*}[[lindex $chain end] getLocation]
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
         $buffer setPlacementStatus PLACED
       }
       $load disconnect

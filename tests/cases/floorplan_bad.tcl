@@ -25,3 +25,29 @@ set max_layer M8
 
 # Die grown by one site
 $block setDieArea [odb::new_Rect 0 0 [expr {[$die xMax] + 54}] [$die yMax]]
+
+# Scan input downstream of a net, through the port buffer
+proc next_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      return [next_scan_input [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  error "floorplan_bad: no scan input after [$net getName]"
+}
+
+# Chain 2 cut after 100 flops
+set input [next_scan_input [[$block findBTerm "scan_in\[2\]"] getNet]]
+for {set step 0} {$step < 100} {incr step} {
+  set input [next_scan_input [[[$input getInst] findITerm QN] getNet]]
+}
+$input disconnect
+
+# First flop of chain 5 clocked by ring_clk
+set input [next_scan_input [[$block findBTerm "scan_in\[5\]"] getNet]]
+[[$input getInst] findITerm CLK] connect [$block findNet ring_clk]
