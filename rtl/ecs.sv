@@ -312,21 +312,23 @@ module ecs
 
   // Everything from here on reads the loop registers and never feeds them.
 
-  logic [CAND-1:0] second;
+  logic [15:0]     second;
   logic [MW-1:0]   group_delta  [4];
   logic [PW-1:0]   group_parent [4];
   logic [PW-1:0]   group_origin [4];
 
   // Second best of a group among the extensions of slots 0 to 3
   // An extension of slot 4 or 5 repeats a path that already merged into a
-  // group best, so it never counts as the competitor.
+  // group best, so it never counts as the competitor. It never wins its group
+  // either, since it trails the extension of its own state's group best, so
+  // both selects below look at slots 0 to 3 only.
   always_comb begin
     logic [3:0] beaters;
-    for (int j = 0; j < CAND; j++) begin
+    for (int j = 0; j < 16; j++) begin
       for (int i = 0; i < 4; i++) begin
         beaters[i] = beaten_by[j][4*i+j%4];
       end
-      second[j] = (j < 16) && (beaters != '0) && ((beaters & (beaters - 1'b1)) == '0);
+      second[j] = (beaters != '0) && ((beaters & (beaters - 1'b1)) == '0);
     end
   end
 
@@ -339,7 +341,7 @@ module ecs
       second_metric   = '0;
       group_parent[d] = '0;
       group_origin[d] = '0;
-      for (int i = 0; i < M; i++) begin
+      for (int i = 0; i < 4; i++) begin
         best_metric     = best_metric | ({PM_W{group_best[4*i+d]}} & candidate_b[4*i+d]);
         second_metric   = second_metric | ({PM_W{second[4*i+d]}} & candidate_b[4*i+d]);
         group_parent[d] = group_parent[d] | ({PW{second[4*i+d]}} & PW'(i));
@@ -440,7 +442,9 @@ module ecs
       end
     end
 
-    assign merge_vector[t] = thread_merge;
+    for (genvar r = 0; r < M; r++) begin : g_slot
+      assign merge_vector[t][r] = thread_merge[r];
+    end
   end
 
   // ==========================================================================

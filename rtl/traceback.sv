@@ -518,10 +518,15 @@ module traceback
   // Row register
   // ==========================================================================
 
+  // A thread's reads are at least two cycles apart, so its previous row has
+  // left the backward pass by the time the next row is read out. The node
+  // and vector are therefore chosen here, a cycle ahead of their use.
+  logic [PW-1:0]      path_survivor [2];
+  logic [M*MW-1:0]    path_vector   [2];
+
   logic               row_valid;
   logic               row_thread;
-  logic               row_first;
-  logic [PW-1:0]      row_survivor;
+  logic [PW-1:0]      row_node;
   logic [M*MW-1:0]    row_vector;
   logic [TAG_W-1:0]   row_tag;
   logic [REC_W-1:0]   row_record;
@@ -535,34 +540,25 @@ module traceback
   end
 
   always_ff @(posedge clk) begin
-    row_thread   <= out_thread;
-    row_first    <= out_first;
-    row_survivor <= out_survivor;
-    row_vector   <= out_vector;
-    row_tag      <= out_tag;
-    row_record   <= read_data[out_bank][REC_W-1:0];
+    row_thread <= out_thread;
+    row_node   <= out_first ? out_survivor : path_survivor[out_thread];
+    row_vector <= out_first ? out_vector : path_vector[out_thread];
+    row_tag    <= out_tag;
+    row_record <= read_data[out_bank][REC_W-1:0];
   end
 
   // ==========================================================================
   // Backward pass
   // ==========================================================================
 
-  // A thread's rows come at least two cycles apart, and each row's vector is
-  // ready one cycle after it, so the recurrence needs no bypass.
-  logic [PW-1:0]        path_survivor [2];
-  logic [M*MW-1:0]      path_vector   [2];
-  logic [PW-1:0]        node;
-  logic [M*MW-1:0]      vector;
   logic [M*M-1:0]       order;
   logic [SURV_BITS-1:0] path_entry;
   logic [MW-1:0]        margin_a;
   logic [MW-1:0]        margin_b;
   logic [M*MW-1:0]      next_vector;
 
-  assign node       = row_first ? row_survivor : path_survivor[row_thread];
-  assign vector     = row_first ? row_vector : path_vector[row_thread];
-  assign order      = gap_order(vector);
-  assign path_entry = row_record[32'(node)*SURV_BITS +: SURV_BITS];
+  assign order      = gap_order(row_vector);
+  assign path_entry = row_record[32'(row_node)*SURV_BITS +: SURV_BITS];
 
   // Margins against the survivors with the other value of each bit
   always_comb begin
@@ -572,8 +568,8 @@ module traceback
       other_a[i] = row_record[i*SURV_BITS+REC_D+1] != path_entry[REC_D+1];
       other_b[i] = row_record[i*SURV_BITS+REC_D] != path_entry[REC_D];
     end
-    margin_a = smallest_gap(other_a, vector, order);
-    margin_b = smallest_gap(other_b, vector, order);
+    margin_a = smallest_gap(other_a, row_vector, order);
+    margin_b = smallest_gap(other_b, row_vector, order);
   end
 
   // Vector over the previous step: through the parents, then the merge into the path
@@ -584,7 +580,7 @@ module traceback
       for (int i = 0; i < M; i++) begin
         children[i] = row_record[i*SURV_BITS+REC_P +: PW] == PW'(p);
       end
-      inherited = smallest_gap(children, vector, order);
+      inherited = smallest_gap(children, row_vector, order);
       if (path_entry[REC_Q +: PW] == PW'(p) && path_entry[REC_DELTA +: MW] < inherited) begin
         next_vector[p*MW +: MW] = path_entry[REC_DELTA +: MW];
       end else begin
