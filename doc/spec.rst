@@ -733,6 +733,11 @@ coef_load     1       764     700
 Total                 74,803  about 51,000
 ============  ======  ======  ===============================
 
+The soft-output update of section 3.4 added the merge values, window
+vectors and backward pass, and the synthesis of that RTL gave 82,504 cells
+(ecs 15,212 each, traceback 6,334 and 6,312), so the planned size is now
+about 83,000 cells.
+
 The branch-metric units, with 32 exact 8 x 10 predictor products per step
 each, take the largest share. The size limit in the sign-off configuration is
 102,000 cells, and synthesis may give 1.5 times that.

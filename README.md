@@ -10,7 +10,7 @@ a hard-disk-drive SoC between the equalizer (west) and the decoder (east).
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block (run `route_first`): sample buffers in
+The picture shows the routed block of run `route_first`: sample buffers in
 the west band, the predictor table at the center-west, the history banks in
 the east band, the ECS and branch-metric logic between them. It is drawn
 from build/tdmr_det/6_final.gds by `make picture`.
@@ -18,80 +18,93 @@ from build/tdmr_det/6_final.gds by `make picture`.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. The RTL and bench figures come from the RTL and bench of commit
-`4581080`. The layout figures come from flow run `route_first` and the
-sign-off runs on its final database and GDS, made with the flow as it
-stood before the changes listed as not yet run under Open. The records in
-runs/ give each run's details. Figures that rest on the SRAMs' abstract,
-typical-only views (timing through the macros, power, IR drop) are
-estimates.
+figures. RTL and bench figures come from the CI run of commit `COMMIT_CI`
+(RTL of commit `4bd156f`). Layout figures come from flow run
+`route_second` (the frozen netlist of commit `2edc869` through the flow of
+commit `d2aea4b`, then `signoff run` and the project's own checks), except
+where another run is named. The records in runs/ give each run's details.
+Figures that rest on the SRAMs' abstract, typical-only views (timing
+through the macros, power, IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | bench workload run (`bench_first`) |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 29 s | `bench_first` |
-| Gate-level bench runs | all pass | 24 of 24 (placed netlist) | `bench_first` |
-| Line / branch coverage | >= 90% | 99.4% / 99.4% | `bench_first` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `bench_first` |
-| Cells | about 51,000 (size limit 102,000) | 74,731 synthesized, 81,153 routed | `route_first` |
-| Setup at SS, placed | WNS within about -60 ps | -4.2 ps | `place_third` |
-| Setup at SS, routed, extracted | >= 0 | +3.4 ps (func), +535.5 ps (shift) | `route_first` |
-| Hold at SS / FF, routed | >= 0 | +5.7 / -0.2 ps (one endpoint) | `route_first` |
-| det_clk insertion at SS | <= 350 ps | 202 to 317 ps | `route_first`, clock_insertion script |
-| SLVT share | <= 25% | 0.6% | `route_first`, slvt_share script |
-| Utilization at floorplan / routed | 46% / under the 62% density | 46% / 49.7% | `route_first`, utilization script |
-| Scan chains | 8, balanced, shift through each | 7 x 1,378 to 1,379 on det_clk, 407 on ring_clk, all shift | `route_first`, scan_shift script |
-| No shape on M8, M9, V7, V8 | none | none | `route_first`, gds_layers script |
-| DRC and LVS | clean | clean | `route_first` |
-| Routing markers | none | 9 | `route_first` |
-| Static IR drop | <= 2.5% per rail | 20.4% VDD, 22.1% VSS | `route_first` |
-| Clock-pin slew at TT | <= 60 ps | 75.7 ps at 10 pins | `route_first` |
-| Net slew at SS | <= 320 ps | 569 pins over, worst 364.7 ps | `route_first` |
+| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | CI bench, workload run |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12 | CI bench |
+| Line / branch coverage | >= 90% | 99.5% / 99.4% | CI coverage |
+| Mutants caught | 85% of all, 70% of control | 26 of 30 (2 more equivalent), 19 of 20 | CI mutants |
+| Record width at M = 6 to 9 | at most 128 bits | 84, 98, 112, 126 | record width script |
+| LLR update depth | longer than the window at which fewer than 1% of LLRs change | 33 to 64 steps against 11 | `soft_window` |
+| Cells | about 51,000 (size limit 102,000) | 82,504 synthesized (RTL `4bd156f`); frozen netlist 74,731, routed 81,616 | `soft_rtl` synthesis, `route_second` |
+| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `route_second` |
+| Setup at SS, routed, extracted | >= 0 | -2.1 ps (func, 3 endpoints) | `route_second` |
+| Hold at SS / FF, routed | >= 0 | -12.8 / -9.8 ps (scan inputs) | `route_second` |
+| det_clk insertion at SS | <= 350 ps | 212 to 305 ps | `route_second`, clock_insertion script |
+| SLVT share | <= 25% | 0.5% | `route_second`, slvt_share script |
+| Utilization at placement | under the 62% density | 49.7% | `route_second`, utilization script |
+| Scan chains | 8, balanced, shift through each | 7 x 1,378 to 1,379 on det_clk, 407 on ring_clk, all shift | `route_second`, scan_shift script |
+| No shape on M8, M9, V7, V8 | none | none | `route_second`, gds_layers script |
+| Clock-pin slew at TT | <= 60 ps | met | `route_second` |
+| Net slew at SS | <= 320 ps | 2 pins over, worst 347.8 ps | `route_second` |
+| Routing markers | none | 2 from the router; thousands in the final database (patches dropped) | `route_second` |
+| DRC and LVS | clean | fail, same cause | `route_second` |
+| Static IR drop | <= 2.5% per rail | 19.7% / 22.6%; 1.70% / 2.33% with the M6 grid | `route_second`; `grid_m6` |
 
 ## What is closed and what is open
 
-The block is not signed off: the sign-off command has not given SIGNOFF
-PASS. Every failing item stands in signoff/pending with its figure.
+The block is not signed off. `make signoff` has not been run from a clean
+checkout in one go, and the last full sign-off run (`route_second`) ended
+SIGNOFF FAIL. Every failing item stands in signoff/pending with its
+figure.
 
 Closed:
 - Specification, interface, review table and integration notes (doc/).
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
   self-checking bench (tb/) passing all twelve runs against the model, and
   coverage and mutants above their bars in CI.
-- Flow from synthesis to GDS with the floorplan, power grid, scan chains,
-  clock tree, routing, fill, ECO stage and hand-off views; CI through
-  global placement with the floorplan check and `signoff --early`.
+- Soft output updated over the decision depth (specification, section
+  3.4): every LLR is compared with each path that merges into the decided
+  path over 33 to 64 steps and with the list at the job's start, at one
+  history read per pair. The bench asserts the directed cases of the
+  specification, which fail on the previous RTL.
+- Power grid with M6 straps over the whole core (specification, section
+  7): 1.70% and 2.33% drop on a copy of the first routed database.
+- Sample-buffer write-data copies kept in synthesis.
+- Hand-off views (`make views`) and five view checks, each rejecting its
+  bad input.
 - The project's own checks: scan shift, four-state reset simulation,
-  SLVT share, det_clk insertion, utilization, GDS layers and record width.
+  SLVT share, det_clk insertion, utilization, GDS layers, record width
+  and the floorplan and scan check at global placement.
 
 Open:
-- IR drop (20.4% and 22.1% against 2.5%): the core grid has no horizontal
-  strap layer above M2, so current between the M7 feed straps crosses on
-  the rails, and the east history column has no feed strap.
-- Nine routing markers, a 0.2 ps hold miss at FF, clock-pin slew on one
-  gated branch, net slew on 569 pins and two scan ports without a port
-  buffer. The flow now spaces the history banks, keeps slew margin at
-  global route and buffers the scan ports, but those changes have not yet
-  been run to GDS.
-- `make views` fails its own check on this database, because the det_clk
-  pin stands 0.12 um outside the die edge; the floorplan now pushes the pin
-  inside, and that has not been run to GDS either.
-- Synthesis merges the four write-data copies that smp_split keeps for the
-  sample-buffer pairs, since the keep attribute on the wire does not stop
-  Yosys from merging equal registers.
-- The soft-output margin update over the decision depth (specification,
-  section 10).
-- The planned size: 74,731 cells at M = 6 against the estimated 51,000
+- No run of the current RTL and flow has reached detailed routing. The
+  current RTL reached global route once (`integ_first`) with the earlier
+  clock script, and its det_clk insertion there exceeds 350 ps.
+- The ECO stage extracted parasitics before it wrote its database, which
+  dropped the router's patches in `route_second` (DRC, LVS and routing
+  failures). A stage that repairs and reroutes only the changed nets is
+  being written and has not been run to GDS.
+- Hold at the scan inputs (-12.8 ps at SS, -9.8 ps at FF), 3 setup
+  endpoints (-2.1 ps) and 2 slew pins in `route_second`.
+- The clock tree rework (gated subtrees and port registers balanced to the
+  mean, register skew target) is not yet in the flow.
+- `make views` fails its timing-model check: the func models' scan_out
+  arcs are 5 to 16 ps fast, and the shift models time no scan path.
+- Four mutants survive the draw of all modules: a margin bit of slot 4
+  and the table's chip enable are invisible at the ports, and two in the
+  ECS merge logic (a window-vector bit and one bit of a competitor metric)
+  have no test yet. The pending-free count survivor of the control draw is
+  invisible with every reset of the specified minimum length
+  (runs/bench_first.rst).
+- The planned size: 82,504 cells at M = 6 against the estimated 51,000
   (specification, section 9).
-- Three mutants survive (runs/bench_first.rst). Two are shown to be
-  invisible at the ports; why the third is not seen is not settled.
 
 ## RTL freeze
 
-The RTL is frozen at commit `2edc869` (the last RTL change). At 46%
-utilization of the frozen netlist and 1.5:1 the core is 250.07 x 166.59 um
-and the die 254.39 x 170.91 um (43,478 um2). Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit `2edc869`, and the outline with it (core
+250.07 x 166.59 um, die 254.394 x 170.91 um, 43,478 um2). The soft-output
+update changed the RTL again (commits `e8f9a90` and `4bd156f`); the new
+freeze is commit `4bd156f`, and the outline stays. Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -130,6 +143,9 @@ unconnected supplies), the floorplan check and its negative test, and
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
 (scripts/checks.mk). `make views` writes the hand-off views under
-build/tdmr_det/views. The stages can also be run one at a time: `make
+build/tdmr_det/views and runs their checks (`make views-check`), and
+`make views-check-bad` runs each check on its bad input. `make
+soft-window` runs the window study of the soft-output update on the
+reference model. The stages can also be run one at a time: `make
 synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `fill`,
 `eco`, `final`, `gds`.
