@@ -38,8 +38,7 @@ in the working tree no longer match the frozen netlist.
 3 Fixes
 =======
 
-The M6 straps are drawn by the script after pdngen, for three reasons met
-in turn.
+Three faults were met in turn.
 
 1. pdngen puts no via between a rail and an M6 strap that runs along it.
    With the straps in the core grid, every rail under a strap of its own net
@@ -52,23 +51,23 @@ in turn.
       [ERROR PDN-0179] Unable to repair all channels.
 
    pdngen now lays the rails, the M7 straps and the stacks from every rail
-   to every M7 strap of its net, and the script then adds the M6 straps
+   to every M7 strap of its net, and the script then draws the M6 straps
    over those stacks, replacing each stack's single row of V6 cuts with a
    three-row array.
 
 2. With the SRAM grids drawing M6 straps of their own, pdngen cut the core
    straps at every SRAM. The M7 straps over the west history column then
-   reached the mesh only beyond the column's ends, and VDD fell apart at
-   the output register column:
+   reached the mesh only beyond the column's ends:
 
    .. code-block:: text
 
       fail drop/VSS: 14.635 % (at most 2.5), 102 mV at u_trace1.u_history_0_lo.u_macro (208.154, 13.416)
-      error drop/VDD: VDD is not in one piece; see the check grid
-      [WARNING PSM-0038] Unconnected shape on net VDD at (249.264um, 2.421um) - (252.234um, 2.439um), layer: M1.
 
-   The SRAM grids keep only their M5 straps, and the core M6 straps run on
-   over the SRAMs and join them.
+   The SRAM grids keep only their M5 straps, and the M6 straps run on over
+   the SRAMs and join them. In the same run VDD was not in one piece, since
+   an interim copy step skipped the output column's rails, over which the
+   first VDD M7 strap only partly lies (PSM-0038 at x = 249.264 um); drawing
+   the straps after pdngen's own stacks removed that step.
 
 3. With M6 at 3.78 um over the whole core, VSS still missed at the far
    corners of the west band, 26 um from the nearest VSS feed point:
@@ -78,9 +77,11 @@ in turn.
       fail drop/VSS: 2.7833 % (at most 2.5), 19.5 mV at clock_sram_u_split_u_buffer_0_u_macro (12.15, 168.48)
 
    The SRAM bands get a second M6 strap of each net, 1.08 um above the
-   first. M7 is 0.544 um wide over the whole core, since the mesh estimate
-   in the specification gives 18 mV for the strap share alone with 0.288 um
-   straps over the ECS.
+   first.
+
+M7 has been 0.544 um wide over the whole core since the second fix, because
+the mesh estimate in the specification gives 18 mV for the strap share
+alone with 0.288 um straps over the ECS.
 
 4 Results
 =========
@@ -88,13 +89,15 @@ in turn.
 The table gives the drop of each grid. Power is the sign-off workload's
 estimate, with the SRAMs at their Liberty power (2.42 mW each).
 
-=====================  =================  ==================  ===============  ===============
-Figure                 route_first        SRAM grids on M6    M6 over SRAMs    Final grid
-=====================  =================  ==================  ===============  ===============
-Power                  90.8 mW            90.7 mW             90.6 mW          90.6 mW
-VDD drop               20.4% (142.8 mV)   not in one piece    2.05% (14.3 mV)  1.70% (11.9 mV)
-VSS drop               22.1% (154.5 mV)   14.6% (102.4 mV)    2.78% (19.5 mV)  2.33% (16.3 mV)
-=====================  =================  ==================  ===============  ===============
+================  ================  ================  ===============  ======================
+Figure            route_first       SRAM grids on M6  M6 over SRAMs    Final grid
+================  ================  ================  ===============  ======================
+M7 over the ECS   0.288 um          0.288 um          0.544 um         0.544 um
+M6 pitch per net  none in rows      3.78 um in rows   3.78 um          3.78 um, 1.89 in bands
+Power             90.8 mW           90.7 mW           90.6 mW          90.6 mW
+VDD drop          20.4% (142.8 mV)  not in one piece  2.05% (14.3 mV)  1.70% (11.9 mV)
+VSS drop          22.1% (154.5 mV)  14.6% (102.4 mV)  2.78% (19.5 mV)  2.33% (16.3 mV)
+================  ================  ================  ===============  ======================
 
 The worst instances of the final grid are listed below.
 
@@ -118,13 +121,45 @@ macro's own figure. The darkest spots are the feed points.
 =================================
 
 The flow ran from the floorplan to global route in its own build folder on
-the frozen netlist of ``route_first``, 4 threads. Over the ECS region the
-straps take 637 of 2,603 M6 tracks (24.5%, none before) and 440 of 1,618 M7
-tracks (27.2%, 17.6% before). pdngen gave no warning.
+the frozen netlist of ``route_first``, 4 threads. pdngen gave no warning.
+Over the ECS region the straps take 637 of 2,603 M6 tracks (24.5%, none
+before) and 440 of 1,618 M7 tracks (27.2%, 17.6% before). The global route
+had no overflow on any layer, before repair and after the incremental
+reroutes of the slew, setup and hold repair:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              906367        335344           37.00%             0 /  0 /  0
+   M3              991975        360250           36.32%             0 /  0 /  0
+   M4              921961        190423           20.65%             0 /  0 /  0
+   M5              823247        109126           13.26%             0 /  0 /  0
+   M6              606616         68611           11.31%             0 /  0 /  0
+   M7              620271          9303            1.50%             0 /  0 /  0
+   Total          4870437       1073057           22.03%             0 /  0 /  0
+
+Repair at global route inserted 1,632 slew buffers, 7 setup buffers and 99
+hold buffers, and ended with setup met at SS (worst +0.5 ps) and hold met.
+The run had 82,125 cells at 50.8% utilization. This floorplan predates the
+last edit of the grid script, which removes a rail stack's single row of V6
+cuts where the first VDD M7 strap overhangs the output column's rails (70
+places) before the three-row array goes in; the drop figures above come from
+the edited script.
 
 6 Not Checked
 =============
 
-The drop on the grid's own detailed route has not been run. Only the power
-and drop checks ran on the copies, and the grid and macro checks on the
-placed database of the new flow.
+The drop on a detailed route made with this grid has not been run, so the
+figures rest on the placement of ``route_first``, and on the SRAMs' Liberty
+power, and are estimates. Only the power and drop checks ran on the copies,
+and the placement, grid and macro checks on the placed database of the new
+flow. Detailed routing, DRC and LVS of the new straps and cut arrays have
+not been run.
+
+7 Generators
+============
+
+The drop map is drawn by scripts/ir_drop_map.py from the sign-off run's
+ir folder (``$PYTHON_EXE scripts/ir_drop_map.py OUT/ir runs/grid_m6_drop.png``),
+and the strap shares of the specification's mesh table come from
+scripts/grid_mesh_estimate.py.

@@ -16,3 +16,4 @@ misc_frozen,M=6 74731 cells,place,78283,250.07x166.59,49.3,-1.3,-1.3,-0.5,0,,205
 misc_keep_place,M=6 75055 cells (kept copies),place,78613,250.07x166.59,49.4,0.0,0.0,-0.5,0,,20576,misc_write_copies.rst
 misc_keep_cts,M=6 75055 cells (kept copies),cts,81357,250.07x166.59,50.4,0.0,0.0,0.0,,,20993,misc_scan_ports.rst
 misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0,0.0,0,,21234,misc_slew_margin.rst
+grid_m6,M=6 74731 cells,grt,82125,250.07x166.59,50.8,0.5,0.0,0.0,0,,21153,grid_m6.rst
