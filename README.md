@@ -77,8 +77,9 @@ Closed:
 
 Open:
 - No run of the current RTL and flow has reached detailed routing. The
-  current RTL reached global route once (`integ_first`) with the earlier
-  clock script, and its det_clk insertion there exceeds 350 ps.
+  soft-output RTL reached global route once (`integ_first`, setup -0.1 ps,
+  no overflow, 54.8% utilization) with the earlier grid and clock scripts,
+  and needed 2,122 hold buffers at the clock stage.
 - The ECO stage extracted parasitics before it wrote its database, which
   dropped the router's patches in `route_second` (DRC, LVS and routing
   failures). A stage that repairs and reroutes only the changed nets is
