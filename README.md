@@ -18,8 +18,8 @@ from build/tdmr_det/6_final.gds by `make picture`.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. RTL and bench figures come from the CI run of commit `COMMIT_CI`
-(RTL of commit `4bd156f`). Layout figures come from flow run
+figures. RTL and bench figures come from `make ci` on a fresh clone of
+commit `2c18db1` (RTL of commit `4bd156f`). Layout figures come from flow run
 `route_second` (the frozen netlist of commit `2edc869` through the flow of
 commit `d2aea4b`, then `signoff run` and the project's own checks), except
 where another run is named. The records in runs/ give each run's details.
@@ -29,9 +29,9 @@ through the macros, power, IR drop) are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | CI bench, workload run |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12 | CI bench |
-| Line / branch coverage | >= 90% | 99.5% / 99.4% | CI coverage |
-| Mutants caught | 85% of all, 70% of control | 26 of 30 (2 more equivalent), 19 of 20 | CI mutants |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 6.3 s of simulation | CI bench |
+| Line / branch coverage | >= 90% | 99.46% / 99.36% | CI coverage |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (2 more equivalent), 19 of 20 | CI mutants |
 | Record width at M = 6 to 9 | at most 128 bits | 84, 98, 112, 126 | record width script |
 | LLR update depth | longer than the window at which fewer than 1% of LLRs change | 33 to 64 steps against 11 | `soft_window` |
 | Cells | about 51,000 (size limit 102,000) | 82,504 synthesized (RTL `4bd156f`); frozen netlist 74,731, routed 81,616 | `soft_rtl` synthesis, `route_second` |
@@ -90,12 +90,11 @@ Open:
   mean, register skew target) is not yet in the flow.
 - `make views` fails its timing-model check: the func models' scan_out
   arcs are 5 to 16 ps fast, and the shift models time no scan path.
-- Four mutants survive the draw of all modules: a margin bit of slot 4
-  and the table's chip enable are invisible at the ports, and two in the
-  ECS merge logic (a window-vector bit and one bit of a competitor metric)
-  have no test yet. The pending-free count survivor of the control draw is
-  invisible with every reset of the specified minimum length
-  (runs/bench_first.rst).
+- Three mutants survive the draw of all modules. A merge-value bit of
+  slot 4 (never read) and the table's chip enable are invisible at the
+  ports; a window-vector bit of the ECS (entry 5 stuck high) has no test
+  yet. The pending-free count survivor of the control draw is invisible
+  with every reset of the specified minimum length (runs/bench_first.rst).
 - The planned size: 82,504 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
@@ -139,7 +138,8 @@ the record width check, the four-state reset simulation, the GDS layer
 check's negative test, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check and its negative test, and
-`signoff run --early` on the placed database. It takes about 8 minutes.
+`signoff run --early` on the placed database. It took 10 minutes on a
+fresh clone of commit `2c18db1`.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
