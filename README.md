@@ -82,12 +82,14 @@ Open:
   and needed 2,122 hold buffers at the clock stage.
 - The ECO stage extracted parasitics before it wrote its database, which
   dropped the router's patches in `route_second` (DRC, LVS and routing
-  failures). A stage that repairs and reroutes only the changed nets is
-  being written and has not been run to GDS.
+  failures). A stage that repairs the routed database before fill and
+  reroutes only the changed nets has not yet converged, and the committed
+  stage still reports only.
 - Hold at the scan inputs (-12.8 ps at SS, -9.8 ps at FF), 3 setup
   endpoints (-2.1 ps) and 2 slew pins in `route_second`.
 - The clock tree rework (gated subtrees and port registers balanced to the
-  mean, register skew target) is not yet in the flow.
+  mean, a register skew target in the specification) is not yet in the
+  flow, and the port-register spread at SS and FF is not yet reported.
 - `make views` fails its timing-model check: the func models' scan_out
   arcs are 5 to 16 ps fast, and the shift models time no scan path.
 - Three mutants survive the draw of all modules. A merge-value bit of
@@ -95,6 +97,12 @@ Open:
   ports; a window-vector bit of the ECS (entry 5 stuck high) has no test
   yet. The pending-free count survivor of the control draw is invisible
   with every reset of the specified minimum length (runs/bench_first.rst).
+- The M6 grid has not been detail-routed, so its DRC and its drop on its
+  own routing are not measured. The M3 marker of the first route comes from
+  the full M2 to M7 via stack under the wide M7 straps (run record
+  misc_m3_marker) and is not fixed.
+- `make signoff` has not been run from a clean checkout in one go, and no
+  release has been made. The layout picture is still that of `route_first`.
 - The planned size: 82,504 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
