@@ -10,6 +10,11 @@ open_stage $out_dir/5_3_fill.odb
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/lib/route_layers.tcl
 
+# Routed database first
+# extract_parasitics drops the router's patches from the database in
+# memory, so the database goes on before any extraction.
+write_db $out_dir/5_4_eco.odb
+
 # Extracted parasitics
 extract_both_corners $out_dir/eco_before.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -43,8 +48,8 @@ if {$edits && ($setup_before < 0 || $hold_before < 0)} {
   filler_placement $filler_cells
   check_placement -verbose
   global_connect
+  write_db $out_dir/5_4_eco.odb
 }
-write_db $out_dir/5_4_eco.odb
 
 # Reports
 extract_both_corners $out_dir/eco_after.spef
