@@ -82,9 +82,10 @@ Open:
   and needed 2,122 hold buffers at the clock stage.
 - The ECO stage extracted parasitics before it wrote its database, which
   dropped the router's patches in `route_second` (DRC, LVS and routing
-  failures). A stage that repairs the routed database before fill and
-  reroutes only the changed nets has not yet converged, and the committed
-  stage still reports only.
+  failures). It now writes the database first, which keeps the patches,
+  but final, GDS and sign-off have not been rerun on it. A stage that
+  repairs the routed database before fill and reroutes only the changed
+  nets has not yet converged, and the committed stage still reports only.
 - Hold at the scan inputs (-12.8 ps at SS, -9.8 ps at FF), 3 setup
   endpoints (-2.1 ps) and 2 slew pins in `route_second`.
 - The clock tree rework (gated subtrees and port registers balanced to the
