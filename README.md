@@ -104,6 +104,11 @@ Open:
   misc_m3_marker) and is not fixed.
 - `make signoff` has not been run from a clean checkout in one go, and no
   release has been made. The layout picture is still that of `route_first`.
+- Suspected by reasoning, not simulated: sectors too short to give a
+  block still take a sector number, so with about fifteen of them between
+  two short sectors the 4-bit sector tag could repeat while both are in
+  flight, and the bound of twelve blocks in flight (specification, section
+  3.5) may count one state too few per context.
 - The planned size: 82,504 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
