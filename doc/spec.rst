@@ -710,7 +710,18 @@ East outputs         646 ps        output registers in the east column
 Crossings            1.176 ns      maximum delay, hold false
 det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
                                    and above, SRAM clock pins on the register tree
+Register skew        58.8 ps (SS)  spread of register clock arrivals
 ===================  ============  ================================================
+
+The register skew target is 5% of the period. Setup pays the whole skew on
+the worst pair, and 58.8 ps is half of the margin that the ECS stages keep
+over their logic estimates. Hold pays it on short paths at FF, where the
+skew scales to about 40 ps. A hop with no logic between two flops (a scan
+shift) has about 30 ps of clock to output at FF, against 8 ps of hold
+uncertainty, about 5 ps of hold time and the 10 ps margin that repair
+keeps, so only hops between distant leaves take hold buffers. The input
+ports have no minimum delay outside the block and take their hold buffers
+in any case, with a repair margin of 20 ps.
 
 9 Size
 ======

@@ -1,10 +1,10 @@
 #!/bin/bash
 # ============================================================================
-# clock_insertion.sh: det_clk insertion delay limit after clock tree synthesis
+# clock_insertion.sh: det_clk insertion limit, skew and port spread
 # ============================================================================
 
 set -u
-usage="usage: scripts/clock_insertion.sh DATABASE.odb [SS.spef] [LIMIT_PS]   (default limit 350 ps)"
+usage="usage: [CORNER=SS|TT|FF] scripts/clock_insertion.sh DATABASE.odb [CORNER.spef] [LIMIT_PS]   (default SS, 350 ps)"
 if [ $# -lt 1 ] || [ $# -gt 3 ]; then
     echo "$usage"
     echo "FAIL clock_insertion bad arguments"
@@ -12,7 +12,7 @@ if [ $# -lt 1 ] || [ $# -gt 3 ]; then
 fi
 out_dir=build/checks/clock_insertion
 mkdir -p "$out_dir"
-log=$out_dir/$(basename "$1" .odb).log
+log=$out_dir/$(basename "$1" .odb)_${CORNER:-SS}.log
 
 fail() {
     echo "FAIL clock_insertion $*"

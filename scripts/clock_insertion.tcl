@@ -1,30 +1,35 @@
 # ============================================================================
-# clock_insertion.tcl: det_clk insertion delay at SS at every sink
+# clock_insertion.tcl: det_clk insertion, skew and port register spread
 # ============================================================================
 
 # Usage: openroad -no_init -exit scripts/clock_insertion.tcl with DB_FILE set,
-# and optionally SPEF_FILE (SS parasitics), LIMIT_PS (default 350) and
-# PLATFORM_DIR (default build/platform, for the wire RC estimate).
+# and optionally CORNER (SS, the default, TT or FF), SPEF_FILE (parasitics of
+# that corner), LIMIT_PS (default 350) and PLATFORM_DIR (default
+# build/platform, for the wire RC estimate).
 set db_file  $::env(DB_FILE)
 set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 350.0}]
 set spef     [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform"}]
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 proc finish {verdict message} {
   puts "$verdict clock_insertion $message"
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-# Slow corner views
+# Corner views
 # Every threshold voltage is read, so any swap made by repair is timed; the
 # SRAMs have one typical view.
+if {$corner ni {SS TT FF}} {
+  finish FAIL "unknown corner $corner"
+}
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 suppress_message STA 1212
 set libs {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                 INVBUF_%s_SS_nldm_220122.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    set lib [file join $lib_dir asap7sc7p5t_[format $group $vt]]
+  foreach group {AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                 INVBUF_%s_%s_nldm_220122.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    set lib [file join $lib_dir asap7sc7p5t_[format $group $vt $corner]]
     if {![file exists $lib]} {
       finish FAIL "missing Liberty $lib"
     }
@@ -151,7 +156,54 @@ foreach item $arrivals {
 }
 puts [format "clock_insertion: SRAM clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 
-set figure [format "max %.1f ps, min %.1f ps, limit %.0f ps, %d sinks" $maximum $minimum $limit_ps [llength $arrivals]]
+# Register skew and port registers
+# The west and east neighbours budget from the mean register arrival, so
+# the registers on paths from and to their ports are given against it.
+set registers {}
+foreach item $arrivals {
+  if {[string match */CLK [lindex $item 0]]} {
+    dict set registers [lindex $item 0] [lindex $item 1]
+  }
+}
+set times [dict values $registers]
+set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "clock_insertion: %s registers %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $corner \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
+  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+set west_east_inputs  [get_ports {smp_valid smp_first smp_last smp_data[*] llr_ready[*]}]
+set west_east_outputs [get_ports {smp_ready llr_valid[*] llr_data[*]}]
+set_input_delay  0 -clock det_clk $west_east_inputs
+set_output_delay 0 -clock det_clk $west_east_outputs
+set edge_pins {}
+foreach path [find_timing_paths -from $west_east_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  lappend edge_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to $west_east_outputs -group_path_count 100000 -endpoint_path_count 100 \
+                -unique_paths_to_endpoint] {
+  lappend edge_pins [get_property $path startpoint]
+}
+set port_offsets {}
+foreach pin $edge_pins {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell]} {
+    continue
+  }
+  set clock_pin [get_full_name $cell]/CLK
+  if {[dict exists $registers $clock_pin]} {
+    dict set port_offsets $clock_pin [expr {[dict get $registers $clock_pin] - $mean}]
+  }
+}
+if {![dict size $port_offsets]} {
+  finish FAIL "no registers found on the west and east port paths"
+}
+set offsets [lsort -real -stride 2 -index 1 $port_offsets]
+puts [format "clock_insertion: %s port registers %d, %+.1f to %+.1f ps from the mean" $corner \
+  [dict size $port_offsets] [lindex $offsets 1] [lindex $offsets end]]
+foreach {pin offset} [concat [lrange $offsets 0 5] [lrange $offsets end-5 end]] {
+  puts [format "clock_insertion:   %+8.1f ps  %s" $offset $pin]
+}
+
+set figure [format "%s max %.1f ps, min %.1f ps, limit %.0f ps, %d sinks" $corner $maximum $minimum $limit_ps [llength $arrivals]]
 if {$over} {
   finish FAIL "$figure, $over over the limit"
 }

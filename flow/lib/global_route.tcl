@@ -16,9 +16,10 @@ global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 # Slew keeps 20% of margin, a 256 ps target. On the first routed block,
 # extraction raised the slew of pins above 200 ps by up to 25% over this
 # estimate (one pin in 15,670 by 30%), and repair leaves thousands of pins
-# just under its target. Setup comes next, then hold at both corners with a
-# small margin for the step to extracted parasitics; each repair is
-# legalized and its nets rerouted.
+# just under its target. Setup comes next with 5 ps of margin, since the
+# second routed block came out 2.1 ps short at three endpoints that global
+# route had met, then hold at both corners with a small margin for the step
+# to extracted parasitics; each repair is legalized and its nets rerouted.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
@@ -26,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 50
+repair_timing -setup -setup_margin 5 -repair_tns 50
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

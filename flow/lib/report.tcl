@@ -71,8 +71,9 @@ proc report_clock_latency_spread {stage} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set line [format "%-8s registers %5d  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $times] \
-      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    set line [format "%-8s registers %5d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f ps" $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     puts $channel $line
     puts "$stage: $line"
   }
