@@ -18,3 +18,4 @@ misc_keep_cts,M=6 75055 cells (kept copies),cts,81357,250.07x166.59,50.4,0.0,0.0
 misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0,0.0,0,,21234,misc_slew_margin.rst
 grid_m6,M=6 74731 cells,grt,82125,250.07x166.59,50.8,0.5,0.0,0.0,0,,21153,grid_m6.rst
 integ_first,M=6 82925 cells (RTL e8f9a90),grt,92339,250.07x166.59,54.8,-0.1,-0.1,0.0,0,,22809,integ_first.rst
+eco_held,M=6 74731 cells,eco,,250.07x166.59,,,,,,47,,eco_held.rst
