@@ -19,3 +19,6 @@ misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0
 grid_m6,M=6 74731 cells,grt,82125,250.07x166.59,50.8,0.5,0.0,0.0,0,,21153,grid_m6.rst
 integ_first,M=6 82925 cells (RTL e8f9a90),grt,92339,250.07x166.59,54.8,-0.1,-0.1,0.0,0,,22809,integ_first.rst
 eco_held,M=6 74731 cells,eco,,250.07x166.59,,,,,,47,,eco_held.rst
+clk_base,M=6 74731 cells,grt,81803,250.07x166.59,,-5.8,-38.5,,0,,,clock_tree.rst
+clk,M=6 74731 cells,grt,81734,250.07x166.59,,-0.1,-0.1,,0,,,clock_tree.rst
+clk_soft,M=6 RTL 4bd156f,grt,92449,250.07x166.59,54.9,0.0,0.0,0.0,0,,22851,clock_tree.rst
