@@ -21,7 +21,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
-.PHONY: all platform synth floorplan global place cts grt route fill eco final gds views signoff feeds-match own-checks picture \
+.PHONY: all platform synth floorplan global place cts grt route fill eco final gds views signoff feeds-match own-checks picture clock-picture \
         ci flow-ci check check-floorplan check-floorplan-bad early feeds soft-window clean FORCE
 
 all: gds
@@ -223,6 +223,14 @@ own-checks:
 # Layout picture of the routed block for the README
 picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/6_final.gds doc/layout.png
+
+# Clock tree picture after the clock stage, for the run records
+clock-picture: $(BUILD)/4_cts.odb
+	DB_FILE=$(BUILD)/4_cts.odb SVG_FILE=$(BUILD)/clock_tree.svg \
+	  openroad -no_init -exit -threads 2 scripts/clock_tree_picture.tcl > $(BUILD)/clock_tree.log 2>&1 \
+	  || { tail -5 $(BUILD)/clock_tree.log; exit 1; }
+	grep "^PASS clock_tree_picture" $(BUILD)/clock_tree.log
+	convert -density 96 $(BUILD)/clock_tree.svg -resize 1400x runs/clock_tree.png
 
 # Supply feed points for the sign-off drop analysis, written by the grid
 feeds: $(BUILD)/2_floorplan.odb

@@ -131,7 +131,7 @@ The picture shows the tree after the clock stage of run ``clk``: the
 upper tree in black and each register coloured by its arrival at SS
 against the mean (blue 30 ps early, green at the mean, red 30 ps late).
 
-.. image:: clock_tree.png
+.. image:: clock_tree_clk.png
 
 5 Open After the Frozen-Netlist Runs
 ====================================
