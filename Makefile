@@ -253,7 +253,7 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(BUILD)/views.sha: FORCE $(BUILD)/6_final.odb
 	$(call stamp,$(BUILD)/6_final.odb flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl \
-	  flow/lib/views_corner.tcl $(CONSTRAINTS) $(PLATFORM)/inputs.sha)
+	  flow/lib/views_corner.tcl flow/lib/gate_liberty.tcl $(CONSTRAINTS) $(PLATFORM)/inputs.sha)
 
 $(BUILD)/handoff.sha: FORCE $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/lib/views.tcl flow/stack/cut_stack.tcl)
@@ -321,7 +321,7 @@ views-trial-bad: $(VIEWS)/$(DESIGN).lef
 	  $(VIEW_CHECK) views_trial $(VIEW_CHECKS)/trial_bad.log $(VIEW_OR) scripts/views_trial.tcl
 
 # Static timing of the netlist and SPEF, then each model against it
-$(VIEW_CHECKS)/flat_%.txt: $(VIEW_FILES) scripts/views_flat.tcl scripts/views_ports.tcl
+$(VIEW_CHECKS)/flat_%.txt: $(VIEW_FILES) scripts/views_flat.tcl scripts/views_ports.tcl flow/lib/gate_liberty.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) TABLE_FILE=$@.new \
 	  $(VIEW_CHECK) views_flat $(VIEW_CHECKS)/flat_$*.log $(VIEW_STA) scripts/views_flat.tcl
 	@mv $@.new $@

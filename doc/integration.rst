@@ -241,13 +241,16 @@ drivers or derates, since the SoC applies its own. Each model carries the
 late clock to output of every output, so it is optimistic for hold at the
 outputs. The SoC must check hold at the neighbors against the earliest
 output arrivals of section 4, or time the block flat with its netlist and
-SPEF. On run ``route_first`` two faults remain, so views-timing fails
-there. The functional models give every scan_out 5 to 16 ps earlier than
-the netlist does, on port nets whose slew is over the limit. The shift
-models have no arc at the scan outputs and at scan_in[2] and scan_in[7],
-whose registers sit behind clock gates with the test enable held at 1,
-which the timer leaves unclocked. Until those are mended the SoC must time
-scan shift at these ports on the netlist and SPEF.
+SPEF. The models and the netlist check read a copy of the cell Liberty in
+which a clock gate with its test enable held at 1 still passes the rising
+edge, so the shift models time the registers behind
+the gates. On run ``route_first`` views-timing still fails at the eight
+scan outputs. Their port nets are long, and the models give them 5 to
+16 ps earlier than the netlist at a 4 fF load, since the timing model takes
+the effect of the load from the port buffer alone and leaves out the
+resistance of the net. The model is exact only with no load on those
+ports. Until the port nets are shortened the SoC must time the scan
+outputs on the netlist and SPEF.
 
 The checks below run with ``make views`` and ``make signoff``. Each is
 also run on a bad input kept in tests/cases/ (``make views-check-bad``)

@@ -7,11 +7,16 @@
 # compares the model with.
 source flow/tdmr_det/setup.tcl
 source flow/lib/platform.tcl
+source flow/lib/gate_liberty.tcl
 source scripts/views_ports.tcl
 set views_dir $::env(VIEWS_DIR)
+set work_dir  [file dirname $::env(TABLE_FILE)]
 
 suppress_msg 1212 1140
-foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
+
+# Cell views as the models read them
+set libs [gate_liberty [cell_libs [string toupper $corner]] $work_dir/liberty_${mode}_$corner]
+foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 read_verilog $views_dir/$design.v

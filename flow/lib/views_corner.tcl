@@ -4,6 +4,7 @@
 
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/gate_liberty.tcl
 set out_dir   $::env(OUT_DIR)
 set views_dir $out_dir/views
 set work_dir  $out_dir/views_work
@@ -19,7 +20,12 @@ set mode   $::env(VIEW_MODE)
 set job    $::env(VIEW_JOB)
 suppress_message STA 1212
 suppress_message STA 1140
-foreach lib [concat [cell_libs [string toupper $corner]] $macro_libs] {
+
+# Cell views
+# In these copies a clock gate held open by scan_en passes its rising edge,
+# so the shift model and its port budgets keep the registers behind the gates.
+set libs [gate_liberty [cell_libs [string toupper $corner]] $work_dir/liberty_${job}_${corner}_$mode]
+foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 read_db $out_dir/6_final.odb
@@ -59,7 +65,7 @@ set environment [lsearch -all -regexp $lines {^\s*source\s+constraints/environme
 if {[llength $environment] != 1} {
   error "views: $mode_sdc sources environment.sdc [llength $environment] times, expected once"
 }
-set model_sdc $work_dir/${design}_${mode}_model.sdc
+set model_sdc $work_dir/${design}_${mode}_${corner}_model.sdc
 set channel [open $model_sdc w]
 puts $channel [join [lreplace $lines $environment $environment] "\n"]
 close $channel
