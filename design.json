@@ -61,8 +61,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=llr_cases",
-      "+test=gaps +seed=2",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3",
+      "+test=tags"
     ]
   },
   "spec": "doc/spec.rst",

@@ -417,9 +417,15 @@ favours a 0 bit. A scale of 32 maps the full margin range onto the full LLR
 range. Each lane sends its pairs on its own channel with a tag:
 the sector number, the block within the sector and the block step k. Pairs of
 one chunk leave in descending step order. The two threads of a lane may
-interleave on the channel, and the two channels are independent. At most
-twelve blocks are in flight (per context one running, one buffered and one
-being decoded), so the 4-bit sector number never aliases.
+interleave on the channel, and the two channels are independent. The
+4-bit sector number assumes at most twelve blocks in flight (per context
+one running, one buffered and one being decoded). That bound does not hold
+for the frozen RTL. Sectors too short to give a block still take a number,
+and with the channels held the traceback's job queues and output buffers
+hold several short blocks per context, so a number can repeat while the
+earlier sector still has beats to come (design review, case S9). The
+decoder must not rely on the sector number to tell sectors apart until the
+splitter holds a new sector back while its number is still in flight.
 
 **Directed cases.** Two streams check the update over the decision depth.
 Both run in one sector of 480 steps in zone 6 with scale_a = scale_b = 32.

@@ -133,6 +133,7 @@ module tdmr_tb;
     int          steps;
     int          blocks;
     int          remaining;
+    longint      first_word;
     bit          two_variants;
     int          variant;
     logic [31:0] expected   [int];
@@ -140,7 +141,8 @@ module tdmr_tb;
     longint      block_done [int];
 
     function new();
-      variant = -1;
+      variant    = -1;
+      first_word = -1;
     endfunction
   endclass
 
@@ -160,6 +162,15 @@ module tdmr_tb;
   int           sector_count = 0;
   sector_record log_record;
   logic [31:0]  beat_log [int];
+
+  // Sector numbers in flight
+  bit           tag_watch        = 1'b0;
+  int           tag_span_max     = 0;
+  int           tag_blocks_max   = 0;
+  int           tag_aliases      = 0;
+  bit           tag_reported     = 1'b0;
+  longint       tag_held_cycles  = 0;
+  longint       tag_span_cycle   = 0;
 
   // Chunk order per context
   int           context_block [4];
@@ -423,6 +434,24 @@ module tdmr_tb;
         if (record == null && sectors[i].tag == tag && sectors[i].remaining > 0)
           record = sectors[i];
       end
+
+      // A later sector with the same number while this one still has beats to come
+      foreach (sectors[i]) begin
+        if (record != null && sectors[i] != record && sectors[i].tag == tag && sectors[i].remaining > 0
+            && sectors[i].expected.exists(key0)) begin
+          tag_aliases++;
+          if (!tag_reported && record.expected.exists(key0))
+            fail($sformatf("lane %0d: sector number %0d repeats, beat %s fits both sector %0d and sector %0d",
+                           lane, tag, beat_text(data), record.id, sectors[i].id));
+          else if (!tag_reported)
+            fail($sformatf("lane %0d: sector number %0d repeats, beat %s of sector %0d, sector %0d has %0d to come",
+                           lane, tag, beat_text(data), sectors[i].id, record.id, record.remaining));
+          tag_reported = 1'b1;
+          if (!record.expected.exists(key0))
+            record = sectors[i];
+          break;
+        end
+      end
       if (record == null) begin
         fail($sformatf("lane %0d: unexpected beat %s", lane, beat_text(data)));
         return;
@@ -472,6 +501,32 @@ module tdmr_tb;
         model_alt.det_reset();
       reset_contexts();
       smp_queue.delete();
+    endfunction
+
+    // Sector numbers from the oldest sector with beats to come to the newest opened
+    function automatic void watch_tags();
+      int oldest = -1;
+      int newest = -1;
+      int blocks = 0;
+      foreach (sectors[i]) begin
+        if (sectors[i].first_word >= 0 && sectors[i].first_word < words_taken) begin
+          newest = sectors[i].id;
+          if (sectors[i].remaining > 0) begin
+            if (oldest < 0)
+              oldest = sectors[i].id;
+            foreach (sectors[i].block_left[b])
+              blocks += (sectors[i].block_left[b] > 0 && sectors[i].first_word + 224 * b < words_taken);
+          end
+        end
+      end
+      if (oldest >= 0 && newest - oldest + 1 > tag_span_max) begin
+        tag_span_max   = newest - oldest + 1;
+        tag_span_cycle = det_cycle;
+      end
+      if (blocks > tag_blocks_max)
+        tag_blocks_max = blocks;
+      if (llr_valid != 2'b00 && (llr_valid & llr_ready) == 2'b00)
+        tag_held_cycles++;
     endfunction
 
     function automatic void check_llr_channels();
@@ -757,6 +812,7 @@ module tdmr_tb;
     // Queues a sector; a word inside it may carry a second smp_first
     function automatic sector_record send_words(logic [31:0] words [$], int inner_first = -1);
       sector_record record = expect_sector(words);
+      record.first_word = words_taken + smp_queue.size();
       push_words(words, 0, words.size(), inner_first);
       return record;
     endfunction
@@ -1049,6 +1105,65 @@ module tdmr_tb;
       void'(send_sector(512));
       void'(send_sector(34));
       drain();
+    endtask
+
+    // Sector numbers across sectors without blocks and short sectors
+    task automatic run_tags();
+      bring_up();
+      tag_watch       = 1'b1;
+      smp_gap_percent = 0;
+      ready_percent   = '{100, 100};
+
+      // Fifteen one-word sectors between two one-block sectors, so the
+      // second sector runs on the other lane, first with llr_ready high
+      void'(send_sector(200));
+      repeat (15)
+        void'(send_sector(2));
+      void'(send_sector(200));
+      drain();
+
+      // Same with both channels held
+      ready_low_until = '{det_cycle + 3000, det_cycle + 3000};
+      tag_reported    = 1'b0;
+      void'(send_sector(200));
+      repeat (15)
+        void'(send_sector(2));
+      void'(send_sector(200));
+      drain();
+
+      // Sectors of 32 steps give no block either. One more block moves the
+      // repeated number to the first sector's lane, whose channel is held.
+      ready_low_until[model.next_block % 2] = det_cycle + 3000;
+      tag_reported = 1'b0;
+      void'(send_sector(200));
+      void'(send_sector(200));
+      repeat (14)
+        void'(send_sector(32));
+      void'(send_sector(200));
+      drain();
+
+      // Shortest sectors with a block, back to back, both channels held
+      ready_low_until = '{det_cycle + 8000, det_cycle + 8000};
+      tag_reported    = 1'b0;
+      repeat (48)
+        void'(send_sector(34));
+      drain();
+
+      $display("tags: at most %0d sector numbers in flight (cycle %0d) and %0d blocks", tag_span_max, tag_span_cycle,
+               tag_blocks_max);
+      $display("tags: %0d beats under a repeated sector number, beats waiting in %0d cycles", tag_aliases,
+               tag_held_cycles);
+      tag_watch = 1'b0;
+
+      // Beats must have waited at the port, or nothing was in flight
+      if (tag_held_cycles < 5000)
+        fail($sformatf("tags: beats waited at the port in only %0d cycles", tag_held_cycles));
+
+      // The input register and the four-word buffer may hold the first
+      // words of one block more than the detector holds.
+      if (tag_blocks_max > 13)
+        fail($sformatf("tags: %0d blocks had beats to come at once, against the specification's twelve",
+                       tag_blocks_max));
     endtask
 
     // Registers, table rows, busy and overrun, hops and unlisted addresses
@@ -1693,6 +1808,8 @@ module tdmr_tb;
       det_reset_seen = 1'b0;
       if (det_checks) begin
         bench.check_llr_channels();
+        if (tag_watch)
+          bench.watch_tags();
         if (smp_valid && smp_ready && smp_queue.size() > 0) begin
           void'(smp_queue.pop_front());
           words_taken++;
@@ -1826,6 +1943,7 @@ module tdmr_tb;
       "ring_reset":   bench.run_ring_reset();
       "both_resets":  bench.run_both_resets();
       "llr_cases":    bench.run_llr_cases();
+      "tags":         bench.run_tags();
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -59,8 +59,9 @@ figure.
 Closed:
 - Specification, interface, review table and integration notes (doc/).
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
-  self-checking bench (tb/) passing all twelve runs against the model, and
-  coverage and mutants above their bars in CI.
+  self-checking bench (tb/) checking every beat against the model. Eleven
+  of its twelve runs pass, and coverage and mutants were above their bars
+  in CI until the run tags was added (open, below).
 - Soft output updated over the decision depth (specification, section
   3.4): every LLR is compared with each path that merges into the decided
   path over 33 to 64 steps and with the list at the job's start, at one
@@ -95,8 +96,9 @@ Open:
   arcs are 5 to 16 ps fast, and the shift models time no scan path.
 - Three mutants survive the draw of all modules. A merge-value bit of
   slot 4 (never read) and the table's chip enable are invisible at the
-  ports; a window-vector bit of the ECS (entry 5 stuck high) has no test
-  yet. The pending-free count survivor of the control draw is invisible
+  ports, and so is a window-vector bit of the ECS (entry 5 stuck high),
+  because no merge names slot 4 or 5 (run record bench_tags). The
+  pending-free count survivor of the control draw is invisible
   with every reset of the specified minimum length (runs/bench_first.rst).
 - The M6 grid has not been detail-routed, so its DRC and its drop on its
   own routing are not measured. The M3 marker of the first route comes from
@@ -104,11 +106,16 @@ Open:
   misc_m3_marker) and is not fixed.
 - `make signoff` has not been run from a clean checkout in one go, and no
   release has been made. The layout picture is still that of `route_first`.
-- Suspected by reasoning, not simulated: sectors too short to give a
-  block still take a sector number, so with about fifteen of them between
-  two short sectors the 4-bit sector tag could repeat while both are in
-  flight, and the bound of twelve blocks in flight (specification, section
-  3.5) may count one state too few per context.
+- The sector number repeats while both sectors have beats to come (bench
+  run tags, run record bench_tags). Sectors of 32 steps or fewer take a
+  number and give no block, so 15 of them between two one-block sectors
+  are enough, even with llr_ready high. Sectors of 34 steps alone put up to 29 blocks in flight with
+  both channels held, against the twelve of the specification (section
+  3.5), because the job queues and output buffers of the traceback hold
+  more blocks than the one per context that the bound counts. The LLRs
+  and their order match the model. The RTL is frozen, and the run stays in
+  the bench as an open item, so coverage and mutants are not measured
+  while it fails.
 - The planned size: 82,504 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
