@@ -633,8 +633,10 @@ the VSS strap half a pitch above a VDD strap lies on a VSS rail. A rail that
 runs under an M6 strap of the other net could not reach M7, and a strap wider
 than 0.288 um would come within spacing of the other net's via stacks one row
 away. Every rail joins each M7 strap of its net that it crosses through a
-stack of vias from M2 to M7, which under an M6 strap of its net lands on that
-strap.
+stack of vias from M2 to M7, two cuts wide at every level but V5, which under an M6
+strap of its net lands on that strap. A stack as wide as the strap would
+leave an M3 bar across fourteen vertical tracks, beside which a signal's
+line end cannot meet the M3 spacing.
 
 The SRAM bands carry a second M6 strap of each net four rows (1.08 um) above
 the first. Their corners and pin channels lie farthest from the VSS feed
@@ -657,14 +659,14 @@ Share              Derivation                                                   
 Rail               M1 and M2 in parallel, 28 ohm/um. A rail carries 0.27 um            0.1
                    of rows at twice the logic density (0.92 uA/um) and is
                    joined to M7 every 5.12 um, so i R L^2 / 8
-Via stack          M2 to M7 under a 0.544 um strap, about 20 ohm (the single           0.1
-                   V5 cut is 11.8), carrying 4.7 uA
+Via stack          M2 to M7 under a 0.544 um strap, two cuts a level and one          0.2
+                   at V5, about 40 ohm, carrying 4.7 uA
 SRAM grid          3.5 mA through at least 40 M5 to M6 crossings of six V5 cuts        0.3
                    per net, and M5 straps at most 1.9 um long
 Straps             resistor mesh of one feed point's square, M7 0.544 um at           12.0
                    5.12 um and M6 0.288 um at 3.78 um, average density, worst
                    offset of the feed point from the M6 straps
-Margin             uneven density: SRAM bands, and corners and channels far            5.0
+Margin             uneven density: SRAM bands, and corners and channels far            4.9
                    from the VSS points
 Total                                                                                 17.5
 =================  ============================================================  =========

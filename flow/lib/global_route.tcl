@@ -12,14 +12,34 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/lib/route_layers.tcl
 global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 
+# Clock leaves
+# Sign-off holds register clock pins to 60 ps at TT. Slew at SS on global
+# route is taken to the same figure, which leaves about a fifth for SS over
+# TT and a fifth for the step to extraction.
+source $::env(FLOW_DIR)/lib/clock_leaves.tcl
+detailed_placement
+estimate_parasitics -global_routing
+for {set round 0} {$round < 2} {incr round} {
+  if {![split_slow_leaves grt_$round 60.0 BUFx12f_ASAP7_75t_L]} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Repair on global route parasitics
 # Slew keeps 20% of margin, a 256 ps target. On the first routed block,
 # extraction raised the slew of pins above 200 ps by up to 25% over this
 # estimate (one pin in 15,670 by 30%), and repair leaves thousands of pins
-# just under its target. Setup comes next with 5 ps of margin, since the
-# second routed block came out 2.1 ps short at three endpoints that global
-# route had met, then hold at both corners with a small margin for the step
-# to extracted parasitics; each repair is legalized and its nets rerouted.
+# just under its target. Setup and hold come next, each repair legalized
+# and its nets rerouted.
+#
+# The margins cover the step to extracted parasitics measured on run
+# clean_first. Setup lost up to 5.9 ps there, and hold between registers up
+# to 11.3 ps at FF. Input paths lost up to 31.8 ps (scan_in[4] at SS), so
+# they get a margin of their own.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
@@ -27,11 +47,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 50
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 50
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_timing.rpt
+
+# Port hold margin
+source $::env(FLOW_DIR)/lib/port_hold.tcl
+repair_port_hold grt 35 {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # Antennas
 # The ASAP7 technology LEF states no antenna rule, so check_antennas has

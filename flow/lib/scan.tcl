@@ -261,20 +261,29 @@ proc scan_order_by_clock {chain_count} {
     set tail_net $net
 
     # Chain output: the first load past the last flop toward scan_out
+    # The walk back from the port stops at a buffer that also drives other
+    # loads. Such a buffer was put on the last flop's output by repair and
+    # serves its functional fanout, so it must stay on that flop.
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set load    [lindex [$out_net getBTerms] 0]
     set to_port 1
     while {1} {
       set driver [scan_driver $out_net]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+          [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] != 2} {
         break
       }
       set load    [$driver findITerm A]
       set out_net [$load getNet]
       set to_port 0
     }
-    if {$out_net ne $tail_net} {
-      error "scan: chain $index does not end at scan_out\[$index\]"
+    set reached $out_net
+    while {$reached ne $tail_net} {
+      set driver [scan_driver $reached]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan: chain $index does not end at scan_out\[$index\]"
+      }
+      set reached [[$driver findITerm A] getNet]
     }
 
     # Groups by leaf net, latest arrival first

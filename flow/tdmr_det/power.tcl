@@ -51,9 +51,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$pair_offse
 
 # Grid vias
 # V6 cuts need 45 nm of spacing, wider than pdngen's default array, so every
-# connection that reaches M7 gets a cut pitch of 80 nm.
+# connection that reaches M7 gets a cut pitch of 80 nm. The rail stacks keep
+# two cuts a level, because a stack as wide as the M7 strap leaves an M3 bar
+# across fourteen tracks, and a signal's line end beside one stayed a
+# spacing marker after detailed route. The M6 straps have arrays of their own.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 
 # SRAM grids
 # M5 straps cross each SRAM's M4 supply pins; the M6 straps below join them.

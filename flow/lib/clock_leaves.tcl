@@ -1,0 +1,78 @@
+# ============================================================================
+# clock_leaves.tcl: split clock leaves whose routed slew is too high
+# ============================================================================
+
+# The tree is built on placement estimates with M5 wire, but leaf nets come
+# down to M1 at every register and may detour. A leaf whose worst sink slew
+# on global-route parasitics exceeds the limit is split in two halves along
+# its longer side, each driven by a buffer at the centre of its half.
+proc split_slow_leaves {stage limit_ps buffer_cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set split  {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          ![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+        lappend sinks $iterm
+        set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $sinks] >= 2 && $worst > $limit_ps} {
+      lappend split [list $net $sinks $worst]
+    }
+  }
+
+  set index 0
+  foreach item $split {
+    lassign $item net sinks worst
+    set placed {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm $x $y]
+    }
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half   [expr {[llength $placed] / 2}]
+    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item $part {
+        lassign $item iterm x y
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name ${stage}_clock_split_$index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name $name -net_name ${name}_net
+      # insert_buffer appends a number to the names, so the buffer is found
+      # as the new driver of the part's first sink
+      set buffer NULL
+      foreach driver [[[lindex $part 0 0] getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $buffer_cell} {
+        error "$stage: clock split buffer $name was not inserted"
+      }
+      $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $buffer setPlacementStatus PLACED
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr index
+    }
+    puts [format "%s: clock leaf %s split, worst sink slew %.1f ps" $stage [$net getName] $worst]
+  }
+  return [llength $split]
+}
