@@ -199,9 +199,11 @@ soft-window:
 # Both always run, and the target fails if either fails.
 include scripts/checks.mk
 
+# RECORD=1 renews runs/signoff.csv from this run, after a change that moves
+# the main figures
 signoff: gds feeds-match
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
