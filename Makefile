@@ -222,9 +222,12 @@ own-checks:
 # Hand-off pieces
 # ----------------------------------------------------------------------------
 
-# Layout picture of the routed block for the README
-picture: $(BUILD)/6_final.gds
-	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/6_final.gds doc/layout.png
+# Picture of the routed block for the README: units, SRAMs and pin sides
+picture: $(BUILD)/6_final.odb
+	DB_FILE=$(BUILD)/6_final.odb SVG_FILE=$(BUILD)/layout.svg \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	grep "^PASS picture" $(BUILD)/picture.log
+	convert $(BUILD)/layout.svg -resize 1000x doc/layout.png
 
 # Clock tree picture after the clock stage, for the run records
 clock-picture: $(BUILD)/4_cts.odb
