@@ -227,7 +227,7 @@ picture: $(BUILD)/6_final.odb
 	DB_FILE=$(BUILD)/6_final.odb SVG_FILE=$(BUILD)/layout.svg \
 	  openroad -no_init -exit flow/lib/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	grep "^PASS picture" $(BUILD)/picture.log
-	convert $(BUILD)/layout.svg -resize 1000x doc/layout.png
+	convert $(BUILD)/layout.svg -resize 1000x -colors 32 PNG8:doc/layout.png
 
 # Clock tree picture after the clock stage, for the run records
 clock-picture: $(BUILD)/4_cts.odb
@@ -235,7 +235,7 @@ clock-picture: $(BUILD)/4_cts.odb
 	  openroad -no_init -exit -threads 2 scripts/clock_tree_picture.tcl > $(BUILD)/clock_tree.log 2>&1 \
 	  || { tail -5 $(BUILD)/clock_tree.log; exit 1; }
 	grep "^PASS clock_tree_picture" $(BUILD)/clock_tree.log
-	convert -density 96 $(BUILD)/clock_tree.svg -resize 1400x runs/clock_tree.png
+	convert -density 96 $(BUILD)/clock_tree.svg -resize 1400x -colors 64 PNG8:runs/clock_tree.png
 
 # Supply feed points for the sign-off drop analysis, written by the grid
 feeds: $(BUILD)/2_floorplan.odb
