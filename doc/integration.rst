@@ -16,7 +16,7 @@ typical-only views are marked as estimates.
 =========================
 
 The outline is fixed from the frozen netlist and given below (run
-``route_first``, which has this outline).
+``clean_second``, which has this outline).
 
 ==================  =========================================
 Item                Value
@@ -42,8 +42,8 @@ Pins are on M4 on the west and east edges and on M5 on the north and south
 edges, each on a routing track and touching the die edge. The table gives
 each port group with its span along the edge (x for the north and south
 edges, y for the west and east edges, at the pin centers). The abstract LEF
-holds every pin exactly. The spans are those of run ``route_first``, except
-det_clk, which the floorplan now places on the M5 track at 127.212 um.
+holds every pin exactly. The spans are those of the abstract of run
+``clean_second``.
 
 =====  ==============  =====  ===  =====================  ====
 Edge   Port            Layer  Dir  Span (um)              Pins
@@ -63,10 +63,10 @@ North  ring_in_data    M5     in   x 89.916 to 95.868     32
 North  ring_out_valid  M5     out  x 91.068               1
 North  ring_out_data   M5     out  x 89.820 to 96.156     32
 South  det_clk         M5     in   x 127.212 (middle)     1
-South  det_rst_n       M5     in   x 126.684              1
-South  scan_en         M5     in   x 127.644              1
+South  det_rst_n       M5     in   x 127.644              1
+South  scan_en         M5     in   x 127.548              1
 South  scan_in         M5     in   x 97.212 to 97.884     8
-South  scan_out        M5     out  x 126.780 to 127.548   8
+South  scan_out        M5     out  x 126.780 to 127.452   8
 =====  ==============  =====  ===  =====================  ====
 
 Lane 0 (llr_data[31:0], llr_valid[0], llr_ready[0]) lies in the upper part
@@ -108,21 +108,22 @@ The equalizer and the decoder exchange data with the block unretimed, so
 each must balance its own tree to the det_clk arrival at the block's port
 registers. The arrivals below are measured from an ideal edge at the
 det_clk pin, without derate, on the hand-off netlist and SPEF of run
-``route_first``, and ``make views`` prints them again for every build
+``clean_second``, and ``make views`` prints them again for every build
 (views_flat). Early and late are the two arrivals at each register's clock
 pin, and the mean is taken over both.
 
 =====  ======  =========  ==============  ==============  =========
 Edge   Corner  Registers  Early (ps)      Late (ps)       Mean (ps)
 =====  ======  =========  ==============  ==============  =========
-West   SS      36         260.0 to 294.7  275.1 to 316.4  301.7
-East   SS      68         255.3 to 269.1  270.6 to 285.6  270.3
-West   FF      36         174.2 to 209.9  183.8 to 226.1  214.4
-East   FF      68         170.9 to 182.2  180.3 to 192.8  181.8
+West   SS      36         264.8 to 268.4  282.2 to 287.0  275.1
+East   SS      68         264.6 to 279.5  281.0 to 297.5  283.9
+West   FF      36         179.3 to 183.0  190.4 to 195.9  186.9
+East   FF      68         177.9 to 189.7  188.1 to 201.6  191.2
 =====  ======  =========  ==============  ==============  =========
 
-The det_clk pin presents 17.9 fF at SS and 18.8 fF at FF, most of it the
-wire from the pin to the first clock buffer.
+The det_clk pin presents 15.7 fF at SS and 16.6 fF at FF in the timing
+models of the same run, most of it the wire from the pin to the first
+clock buffer.
 
 The earliest change at each edge's outputs, counted from the same ideal
 edge with the 4 fF port load, is listed below for the neighbors' hold
@@ -131,9 +132,10 @@ checks (same run and script).
 =====  =================  =================  ==================
 Edge   SS (ps)            FF (ps)            Port
 =====  =================  =================  ==================
-West   416.2              270.8              smp_ready
-East   362.1              227.4              llr_data[45]
-North  236.7              142.6              ring_out_data[27]
+West   385.2              240.3              smp_ready
+East   371.2              234.1              llr_data[19]
+North  238.5              143.4              ring_out_data[26]
+South  439.4              263.4              scan_out[7]
 =====  =================  =================  ==================
 
 5 Power Feed
@@ -156,10 +158,11 @@ VSS    26.576      23.640      40.96     6        4
 The static IR-drop limit of the block is 2.5% of 0.7 V (17.5 mV) per rail,
 fed at these points. The SoC's own drop to the feed points adds to the
 block's, so the SoC must keep its share of the total budget below the
-remainder. Run ``route_first`` reads 20.4% (143 mV) on VDD and 22.1%
-(155 mV) on VSS, far over the block's share, and that item is open. These
-figures are estimates, because each SRAM is counted from its abstract
-view.
+remainder. Run ``clean_second`` reads 1.76% (12.3 mV) on VDD and 2.50%
+(17.5 mV, 2.5034%) on VSS, the latter just over the block's share at the
+top-left corner of the die, so the SoC must count the block's full 2.5% on
+both rails. These figures are estimates, because each SRAM is counted from
+its abstract view.
 
 6 Resets
 ========
@@ -190,12 +193,12 @@ executed again after it, which is harmless for every command.
 
 Scan uses eight chains, shifted at 100 MHz on both clocks with scan_en
 high. The chains invert, because the scan flop has only an inverted
-output. The lengths below are those of run ``route_first``.
+output. The lengths below are those of run ``clean_second``.
 
 =======  ===================  ===========  ========
 Chain    Ports                Clock        Length
 =======  ===================  ===========  ========
-0 to 6   scan_in/out[0 to 6]  det_clk      1,378 to 1,379 flops each
+0 to 6   scan_in/out[0 to 6]  det_clk      1,712 to 1,713 flops each
 7        scan_in/out[7]       ring_clk     407 flops
 =======  ===================  ===========  ========
 
@@ -207,8 +210,9 @@ domains and carries a budget against each clock.
 
 All 21 macros are the kit's fakeram7 abstracts with typical-only timing
 views. Power and IR drop count each SRAM at 2 mW or more. Its Liberty view
-gives 2.42 to 2.43 mW with the clock running, which run ``route_first``
-uses, for a block total of 90.8 mW. The following figures rest on the
+gives 2.42 to 2.43 mW with the clock running. Run ``clean_second`` counts
+50.9 mW in the SRAMs for a block total of 95.4 mW on the workload at TT.
+The following figures rest on the
 abstracts and are therefore estimates: every path through an SRAM (carried
 with a 10% derate), the block's power and the IR drop.
 
@@ -244,13 +248,10 @@ output arrivals of section 4, or time the block flat with its netlist and
 SPEF. The models and the netlist check read a copy of the cell Liberty in
 which a clock gate with its test enable held at 1 still passes the rising
 edge, so the shift models time the registers behind
-the gates. On run ``route_first`` views-timing still fails at the eight
-scan outputs. Their port nets are long, and the models give them 5 to
-16 ps earlier than the netlist at a 4 fF load, since the timing model takes
-the effect of the load from the port buffer alone and leaves out the
-resistance of the net. The model is exact only with no load on those
-ports. Until the port nets are shortened the SoC must time the scan
-outputs on the netlist and SPEF.
+the gates. On run ``clean_second``, whose scan outputs have a buffer beside
+each pin, every model agrees with the netlist and SPEF within 2 ps at all
+266 port checks of each corner and mode (largest difference 0.72 ps at
+llr_data[56], SS).
 
 The checks below run with ``make views`` and ``make signoff``. Each is
 also run on a bad input kept in tests/cases/ (``make views-check-bad``)

@@ -85,10 +85,13 @@ corners, reads 1.76%.
 The RTL comparison proved every output, register, clock, reset and macro
 input, and then found 24 differences in its random runs, all in cycle 0
 and all at bits 13, 27, 41 and 55 of the write data of the six lo history
-macros (write_record bits 13, 27, 41 and 55, the top bit of each of the
-first four survivor fields). These registers have no reset. The cause was
-not found; the same differences appeared when only the
-reordered clock-stage database of run ``clean_first`` was compared.
+macros. They are write_record bits 13, 27, 41 and 55, the top bit of the
+competitor field Q of slots 0 to 3. These registers have no reset, and the
+bit is 0 from the first clock edge on, because competitors come from slots
+0 to 3 only, so a difference can last only until that edge. Which side of
+the comparison starts the register differently was not traced. The same
+differences appeared when only the reordered clock-stage database of run
+``clean_first`` was compared.
 
 5 Not Checked
 =============

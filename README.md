@@ -10,113 +10,110 @@ a hard-disk-drive SoC between the equalizer (west) and the decoder (east).
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `route_first`: sample buffers in
-the west band, the predictor table at the center-west, the history banks in
-the east band, the ECS and branch-metric logic between them. It is drawn
-from build/tdmr_det/6_final.gds by `make picture`.
+The picture shows the routed block of run `clean_second`, drawn from its
+final database by `make picture`. Registers are coloured by unit and other
+cells are grey. The sample buffers stand in the west band and the history
+banks in the east band, with the predictor table at the center-west.
+
+**The block is not signed off.** The release run (`make signoff` from a
+clean checkout of commit `02ecfe1`, run `clean_second`) ended SIGNOFF FAIL:
+static IR drop on VSS reads 2.5034% against 2.5%, the RTL comparison finds
+24 cycle-0 differences at history-macro write data, and the bench run tags
+shows the 4-bit sector number repeating while the earlier sector still has
+beats in flight. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. RTL and bench figures come from `make ci` on a fresh clone of
-commit `2c18db1` (RTL of commit `4bd156f`). Layout figures come from flow run
-`route_second` (the frozen netlist of commit `2edc869` through the flow of
-commit `d2aea4b`, then `signoff run` and the project's own checks), except
-where another run is named. The records in runs/ give each run's details.
-Figures that rest on the SRAMs' abstract, typical-only views (timing
-through the macros, power, IR drop) are estimates.
+The table compares the specification's targets with run `clean_second`
+(commit `02ecfe1`, RTL of commit `4bd156f`): `make signoff RECORD=1` on a
+fresh clone, which ran `signoff run` and the project's own checks. Bench,
+coverage and mutant figures without the run tags come from the scratch
+configuration of run record bench_tags. Figures that rest on the SRAMs'
+abstract, typical-only views (timing through the macros, power, IR drop)
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | CI bench, workload run |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 6.3 s of simulation | CI bench |
-| Line / branch coverage | >= 90% | 99.46% / 99.36% | CI coverage |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (2 more equivalent), 19 of 20 | CI mutants |
-| Record width at M = 6 to 9 | at most 128 bits | 84, 98, 112, 126 | record width script |
+| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | `clean_second`, workload run |
+| Bench runs on the RTL | all pass, under 40 s | 11 of 12 (tags fails), 7.4 s of simulation | `clean_second` |
+| Line / branch coverage | >= 90% | not measured while tags fails; 99.46% / 99.36% without it | `clean_second`; bench_tags |
+| Mutants caught | 85% of all, 70% of control | not drawn while tags fails; 27 of 30, 19 of 20 without it | `clean_second`; bench_tags |
+| Record width at M = 6 to 9 | at most 128 bits | 84, 98, 112, 126 | record width script (CI) |
 | LLR update depth | longer than the window at which fewer than 1% of LLRs change | 33 to 64 steps against 11 | `soft_window` |
-| Cells | about 51,000 (size limit 102,000) | 82,504 synthesized (RTL `4bd156f`); frozen netlist 74,731, routed 81,616 | `soft_rtl` synthesis, `route_second` |
-| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `route_second` |
-| Setup at SS, routed, extracted | >= 0 | -2.1 ps (func, 3 endpoints) | `route_second` |
-| Hold at SS / FF, routed | >= 0 | -12.8 / -9.8 ps (scan inputs) | `route_second` |
-| det_clk insertion at SS | <= 350 ps | 212 to 305 ps | `route_second`, clock_insertion script |
-| SLVT share | <= 25% | 0.5% | `route_second`, slvt_share script |
-| Utilization at placement | under the 62% density | 49.7% | `route_second`, utilization script |
-| Scan chains | 8, balanced, shift through each | 7 x 1,378 to 1,379 on det_clk, 407 on ring_clk, all shift | `route_second`, scan_shift script |
-| No shape on M8, M9, V7, V8 | none | none | `route_second`, gds_layers script |
-| Clock-pin slew at TT | <= 60 ps | met | `route_second` |
-| Net slew at SS | <= 320 ps | 2 pins over, worst 347.8 ps | `route_second` |
-| Routing markers | none | 2 from the router; thousands in the final database (patches dropped) | `route_second` |
-| DRC and LVS | clean | fail, same cause | `route_second` |
-| Static IR drop | <= 2.5% per rail | 19.7% / 22.6%; 1.70% / 2.33% with the M6 grid | `route_second`; `grid_m6` |
+| Cells | about 51,000 (size limit 102,000) | 82,520 synthesized, 92,757 placed | `clean_second` |
+| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `clean_second` |
+| Setup at SS, routed, extracted | >= 0 | +3.1 ps (func) | `clean_second` |
+| Hold at SS / TT / FF | >= 0 | +24.4 / +15.0 / +3.5 ps | `clean_second` |
+| Port skew at det_clk registers | <= 58.8 ps | 43.6 ps (SS) | `clean_second` |
+| Register skew | 58.8 ps (specification, section 8) | 84.1 ps | `clean_second` |
+| det_clk insertion at SS | <= 350 ps | 220.7 to 316.8 ps | `clean_second`, clock_insertion script |
+| Clock-pin slew at TT | <= 60 ps | 47.9 ps | `clean_second` |
+| Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 289.2 ps) | `clean_second` |
+| SLVT share | <= 25% | 0.53% | `clean_second`, slvt_share script |
+| Utilization | under the 62% density | 53.35% (script), 55.2% (sign-off) | `clean_second`, utilization script |
+| Scan chains | 8, balanced, shift through each | 7 x 1,712 to 1,713 on det_clk, 407 on ring_clk, all shift | `clean_second`, scan_shift script |
+| Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_second` |
+| Equivalence with synthesis | proved | pass | `clean_second` |
+| RTL against the final netlist | proved, random runs equal | all proved; 24 cycle-0 differences in random runs | `clean_second` |
+| Static IR drop | <= 2.5% per rail | VDD 1.76%, VSS 2.5034% | `clean_second` |
+| Power, workload at TT | reported | 95.4 mW (50.9 mW in the SRAMs) | `clean_second` |
+| No shape on M8, M9, V7, V8 | none | none, in 6_final.gds and the view GDS | `clean_second`, gds_layers script |
+| Hand-off views | all built, checks pass | all built; pins, trial, timing (models within 0.72 ps), feeds, SDC and GDS pass, each bad input rejected | `clean_second`, views checks |
 
 ## What is closed and what is open
-
-The block is not signed off. `make signoff` has not been run from a clean
-checkout in one go, and the last full sign-off run (`route_second`) ended
-SIGNOFF FAIL. Every failing item stands in signoff/pending with its
-figure.
 
 Closed:
 - Specification, interface, review table and integration notes (doc/).
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
-  self-checking bench (tb/) checking every beat against the model. Eleven
-  of its twelve runs pass, and coverage and mutants were above their bars
-  in CI until the run tags was added (open, below).
+  self-checking bench (tb/) checking every beat against the model.
 - Soft output updated over the decision depth (specification, section
   3.4): every LLR is compared with each path that merges into the decided
   path over 33 to 64 steps and with the list at the job's start, at one
   history read per pair. The bench asserts the directed cases of the
   specification, which fail on the previous RTL.
+- Timing at every corner and mode, slew and capacitance, clock-pin slew,
+  port skew, routing, DRC, LVS, equivalence with synthesis and gate
+  simulation of every passing run, in run `clean_second`.
 - Power grid with M6 straps over the whole core (specification, section
-  7): 1.70% and 2.33% drop on a copy of the first routed database.
-- Sample-buffer write-data copies kept in synthesis.
-- Hand-off views (`make views`) and five view checks, each rejecting its
-  bad input.
+  7), with VDD at 1.76%.
+- Scan chains stitched at global placement and reordered by clock arrival
+  after the tree, keeping each chain's functional buffers in place.
 - The project's own checks: scan shift, four-state reset simulation,
-  SLVT share, det_clk insertion, utilization, GDS layers, record width
-  and the floorplan and scan check at global placement.
+  SLVT share, det_clk insertion, utilization, GDS layers, record width,
+  the floorplan and scan check at global placement, and the view checks.
 
-Open:
-- No run of the current RTL and flow has reached detailed routing. The
-  soft-output RTL reached global route once (`integ_first`, setup -0.1 ps,
-  no overflow, 54.8% utilization) with the earlier grid and clock scripts,
-  and needed 2,122 hold buffers at the clock stage.
-- The ECO stage extracted parasitics before it wrote its database, which
-  dropped the router's patches in `route_second` (DRC, LVS and routing
-  failures). It now writes the database first, which keeps the patches,
-  but final, GDS and sign-off have not been rerun on it. A stage that
-  repairs the routed database before fill and reroutes only the changed
-  nets has not yet converged, and the committed stage still reports only.
-- Hold at the scan inputs (-12.8 ps at SS, -9.8 ps at FF), 3 setup
-  endpoints (-2.1 ps) and 2 slew pins in `route_second`.
-- The clock tree rework (gated subtrees and port registers balanced to the
-  mean, a register skew target in the specification) is not yet in the
-  flow, and the port-register spread at SS and FF is not yet reported.
-- `make views` fails its timing-model check: the func models' scan_out
-  arcs are 5 to 16 ps fast, and the shift models time no scan path.
-- Three mutants survive the draw of all modules. A merge-value bit of
-  slot 4 (never read) and the table's chip enable are invisible at the
-  ports, and so is a window-vector bit of the ECS (entry 5 stuck high),
-  because no merge names slot 4 or 5 (run record bench_tags). The
-  pending-free count survivor of the control draw is invisible
-  with every reset of the specified minimum length (runs/bench_first.rst).
-- The M6 grid has not been detail-routed, so its DRC and its drop on its
-  own routing are not measured. The M3 marker of the first route comes from
-  the full M2 to M7 via stack under the wide M7 straps (run record
-  misc_m3_marker) and is not fixed.
-- `make signoff` has not been run from a clean checkout in one go, and no
-  release has been made. The layout picture is still that of `route_first`.
-- The sector number repeats while both sectors have beats to come (bench
-  run tags, run record bench_tags). Sectors of 32 steps or fewer take a
-  number and give no block, so 15 of them between two one-block sectors
-  are enough, even with llr_ready high. Sectors of 34 steps alone put up to 29 blocks in flight with
-  both channels held, against the twelve of the specification (section
-  3.5), because the job queues and output buffers of the traceback hold
-  more blocks than the one per context that the bound counts. The LLRs
-  and their order match the model. The RTL is frozen, and the run stays in
-  the bench as an open item, so coverage and mutants are not measured
-  while it fails.
-- The planned size: 82,504 cells at M = 6 against the estimated 51,000
+Open (each in signoff/pending unless marked as the project's own):
+- Sector number in flight (design review, case S9). Sectors of 32 steps or
+  fewer take a number and give no block, and the traceback's job queues
+  and output buffers hold several short blocks per context, so the 4-bit
+  number repeats while the earlier sector still has beats to come (bench
+  run tags, first at det cycle 2011 with llr_ready high). The RTL is
+  frozen, so the run fails, and coverage, mutants and the run's gate
+  simulation are not judged while it does. The fix named in the review is
+  to hold smp_ready low at smp_first while the next number is still in
+  flight.
+- Static IR drop on VSS: 2.5034% at the top-left corner of the die, in the
+  SRAM band farthest from the VSS feed points (run record clean_second).
+- RTL comparison: 24 differences in cycle 0 of the random runs, at
+  write-data bits 13, 27, 41 and 55 of the six lo history macros. They are
+  the top bit of the competitor field of slots 0 to 3, held in registers
+  without reset, and 0 from the first clock edge on. Which side of the
+  comparison starts them differently was not traced.
+- Register skew is 84.1 ps against the specification's 58.8 ps target. A
+  balancing of gates and port leaves to the mean was tried on the frozen
+  and the soft-output netlists and widened every spread on the latter
+  (run record clock_tree); the flow keeps the tree builder's own tree
+  (project's own target).
+- The ECO stage reads the routed slack and passes the database on. An ECO
+  that reroutes only the changed nets did not converge (run record
+  eco_held); the last violations were instead closed by margins at global
+  route, derived from run `clean_first`.
+- Two survivors of the default mutant draw are invisible at the ports (a
+  slot-4 merge bit and the table's chip enable), a window-vector bit of the
+  ECS is shown equivalent (run record bench_tags), and the pending-free
+  count survivor of the control draw is invisible with every reset of the
+  specified minimum length (run record bench_first).
+- The planned size: 82,520 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
 ## RTL freeze
@@ -148,8 +145,9 @@ a reason from a report, a review or a failing test.
 The project needs the `signoff` command of this machine, which is the
 project's sign-off: only its verdict SIGNOFF PASS signs the block off. It
 also uses Yosys (with read_slang), Verilator, Icarus Verilog, OpenROAD,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
-`build/` holds every generated file and may be a link to a cache folder.
+KLayout, ImageMagick (for the pictures) and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every generated
+file and may be a link to a cache folder.
 
 ## Commands
 
@@ -159,15 +157,55 @@ the record width check, the four-state reset simulation, the GDS layer
 check's negative test, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check and its negative test, and
-`signoff run --early` on the placed database. It took 10 minutes on a
-fresh clone of commit `2c18db1`.
+`signoff run --early` on the placed database. It took 7 min 37 s on a
+fresh clone of commit `ed8cca5` with an empty HOME, and ends with the
+bench, coverage and mutants groups OPEN on the listed run tags.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
-(scripts/checks.mk). `make views` writes the hand-off views under
-build/tdmr_det/views and runs their checks (`make views-check`), and
-`make views-check-bad` runs each check on its bad input. `make
+(scripts/checks.mk). `make signoff RECORD=1` also renews runs/signoff.csv,
+after a change that moves the recorded figures. The stages can also be run
+one at a time: `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`,
+`route`, `fill`, `eco`, `final`, `gds`. `make picture` draws doc/layout.png
+and `make clock-picture` runs/clock_tree.png from the build, and `make
 soft-window` runs the window study of the soft-output update on the
-reference model. The stages can also be run one at a time: `make
-synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`, `fill`,
-`eco`, `final`, `gds`.
+reference model.
+
+## Views
+
+`make views` writes the hand-off views under build/tdmr_det/views from the
+final database and runs their checks (`make views-check`); `make
+views-check-bad` runs each check on its bad input. The views are the GDS,
+the netlists with and without physical cells and the power-aware one, the
+abstract LEF, Liberty timing models and SPEF at SS and FF, standalone SDC
+for func and shift, and the stack-cut script. doc/integration.rst describes
+them and gives the pin, clock, power and scan figures that the SoC needs.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its flow, constraints,
+RTL and configuration are those of commit `02ecfe1`, at which `make signoff
+RECORD=1` ran once from a clean checkout (run `clean_second`, run record
+runs/clean_second.rst); the later commits change documents, run records,
+the pictures, signoff/pending and the picture script only.
+
+- Verdict: SIGNOFF FAIL, with 22 groups passed, rtl and ir failed, and
+  bench, coverage, mutants and gatesim open on the listed run tags. The
+  project's own checks all passed, and each check with a bad input
+  rejected it. The whole run took 1 h 55 min.
+- Open items, exactly as signoff/pending lists them:
+
+  - `tdmr_det:bench:run/test=tags`: bench run tags: a sector number repeats while the earlier sector still has beats to come (first at det cycle 2011, with llr_ready high), after 15 sectors of 32 steps or fewer, which take a number but give no block, and with one-block sectors of 34 steps, which put 29 blocks in flight against the twelve of the specification (design review, case S9; the RTL is frozen)
+  - `tdmr_det:coverage:run`: bench run tags fails on the RTL, so coverage is not measured; without that run the bench covers 99.46% of lines and 99.36% of branches (run record bench_tags)
+  - `tdmr_det:mutants:run`: bench run tags fails on the RTL, so no mutant is drawn; without that run the bench catches 27 of 30 and 19 of 20 (run record bench_tags)
+  - `tdmr_det:gatesim:synth/test=tags`: bench run tags fails on the synthesized netlist as on the RTL (design review, case S9)
+  - `tdmr_det:gatesim:final/test=tags`: bench run tags fails on the final netlist as on the RTL (design review, case S9)
+  - `tdmr_det:ir:drop/VSS`: clean_second: 2.5034% (17.5 mV) at clock_sram_u_split_u_buffer_0_u_macro (12.15, 168.48), the top-left corner of the die in the SRAM band, 22 um above the last row of VSS feed points; limit 2.5%; VDD 1.76%
+  - `tdmr_det:rtl:random`: clean_second: 24 differences in the random runs, all in cycle 0, at write-data bits 13, 27, 41 and 55 of the six lo history macros, which are the top bit of the competitor field Q of slots 0 to 3 (write_record, no reset); that bit is 0 after the first clock edge, since competitors come from slots 0 to 3 only, and every output, register, clock, reset and macro input is proved equal; which side of the comparison starts it differently was not traced
+
+- Not run: `signoff run --release`, since not every check passes. The
+  views were built and checked from the database of run `clean_second` as
+  part of its own checks.
+
+The block is not signed off, and the release goes on from the routed
+database of run `clean_second`, the best so far.
