@@ -82,7 +82,8 @@ Closed:
   SLVT share, det_clk insertion, utilization, GDS layers, record width,
   the floorplan and scan check at global placement, and the view checks.
 
-Open (each in signoff/pending unless marked as the project's own):
+Open (the first three stand in signoff/pending; the rest are targets that
+sign-off does not judge, and known weaknesses):
 - Sector number in flight (design review, case S9). Sectors of 32 steps or
   fewer take a number and give no block, and the traceback's job queues
   and output buffers hold several short blocks per context, so the 4-bit
@@ -102,8 +103,7 @@ Open (each in signoff/pending unless marked as the project's own):
 - Register skew is 84.1 ps against the specification's 58.8 ps target. A
   balancing of gates and port leaves to the mean was tried on the frozen
   and the soft-output netlists and widened every spread on the latter
-  (run record clock_tree); the flow keeps the tree builder's own tree
-  (project's own target).
+  (run record clock_tree); the flow keeps the tree builder's own tree.
 - The ECO stage reads the routed slack and passes the database on. An ECO
   that reroutes only the changed nets did not converge (run record
   eco_held); the last violations were instead closed by margins at global
