@@ -157,9 +157,9 @@ the record width check, the four-state reset simulation, the GDS layer
 check's negative test, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check and its negative test, and
-`signoff run --early` on the placed database. It took 7 min 37 s on a
-fresh clone of commit `ed8cca5` with an empty HOME, and ends with the
-bench, coverage and mutants groups OPEN on the listed run tags.
+`signoff run --early` on the placed database. It took 6 min on a fresh
+clone of commit `4f936ad` with an empty HOME, and ends with the bench,
+coverage and mutants groups OPEN on the listed run tags.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
