@@ -183,7 +183,7 @@ them and gives the pin, clock, power and scan figures that the SoC needs.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its flow, constraints,
+Release 1.0 is the commit tagged v1.0. Its flow, constraints,
 RTL and configuration are those of commit `02ecfe1`, at which `make signoff
 RECORD=1` ran once from a clean checkout (run `clean_second`, run record
 runs/clean_second.rst); the later commits change documents, run records,
