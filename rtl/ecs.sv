@@ -27,6 +27,11 @@ module ecs
   localparam int EXTRA   = M - 4;
   localparam int SPLIT   = (PM_W - 1) / 2;
 
+  // Competitors come from slots 0 to 3, so the registered slot number
+  // takes two bits whatever M is. Its upper bits are zero outside the
+  // register, so they match a netlist that drops them from any start state.
+  localparam int QW      = 2;
+
   // Position of the pair (low, high), low < high, in the compare vector
   function automatic int pair_index(int low, int high);
     return low * CAND - low * (low + 1) / 2 + high - low - 1;
@@ -456,6 +461,7 @@ module ecs
   logic            vector_flush;
   logic [M*MW-1:0] vector_gap;
   logic [M*PW-1:0] vector_origin;
+  logic [QW-1:0]   competitor [4];
 
   clk_gate u_vector_gate (
     .clk         (clk),
@@ -468,12 +474,18 @@ module ecs
     vector_thread <= step_out.thread;
     vector_flush  <= step_out.flush;
     for (int r = 0; r < 4; r++) begin
-      surv_delta[r*MW +: MW]      <= slot_delta[r];
-      surv_competitor[r*PW +: PW] <= slot_parent[r];
+      surv_delta[r*MW +: MW] <= slot_delta[r];
+      competitor[r]          <= slot_parent[r][QW-1:0];
     end
     for (int s = 0; s < M; s++) begin
       vector_gap[s*MW +: MW]    <= gap[s];
       vector_origin[s*PW +: PW] <= current_trace[s];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      surv_competitor[r*PW +: PW] = PW'(competitor[r]);
     end
   end
 

@@ -163,7 +163,11 @@ module traceback
   logic [M*2-1:0]  held_pair       [2];
   logic [M*PW-1:0] held_parent     [2];
   logic [4*MW-1:0] held_delta      [2];
-  logic [4*PW-1:0] held_competitor [2];
+
+  // Packed, so that each bit keeps one name from RTL to netlist. The top bit
+  // of every competitor field is 0 after its first load, and registers that
+  // behave alike can only be matched by name in the netlist comparison.
+  logic [1:0][4*PW-1:0] held_competitor;
 
   always_ff @(posedge clk) begin
     if (in_ecs_step) begin
