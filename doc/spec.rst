@@ -671,6 +671,13 @@ Margin             uneven density: SRAM bands, and corners and channels far     
 Total                                                                                 17.5
 =================  ============================================================  =========
 
+The buffer at each SRAM clock pin (BUFx12f, 16 uW or 23 uA in the workload)
+draws the largest current in its channel. Set at the pin, it ended a rail
+segment whose one stack of each net stood 4.2 um away, which added 4.5 mV at
+that cell (run record clean_second). The clock stage therefore centres each
+of these buffers between a VDD and a VSS M7 strap, within 1.3 um of a stack
+of both rails.
+
 The strap share sets the widths and the M6 pitch. The same mesh estimate for
 other choices is given below. With 0.288 um M7 straps over the ECS the strap
 share alone would reach 18 mV, so M7 is 0.544 um over the whole core. An M6

@@ -96,6 +96,28 @@ proc ancestor_buffers {net depth} {
   return $found
 }
 
+# Centre of the VDD and VSS strap pair nearest x whose rail stacks both
+# lie in the row segment at y, or x itself where no pair does
+proc stack_pair_centre {block pairs x y} {
+  set best -1
+  set centre $x
+  foreach pair $pairs {
+    lassign $pair low high
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$y < [$box yMin] || $y >= [$box yMax] || $low < [$box xMin] || $high > [$box xMax]} {
+        continue
+      }
+      set distance [expr {abs(($low + $high) / 2 - $x)}]
+      if {$best < 0 || $distance < $best} {
+        set best   $distance
+        set centre [expr {($low + $high) / 2}]
+      }
+    }
+  }
+  return $centre
+}
+
 proc distance_um {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [ord::dbu_to_microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
@@ -117,6 +139,32 @@ estimate_parasitics -placement
 # tree would delay every register below it.
 set sram_lead_ps 40.0
 set tap_reach_um 60.0
+
+# SRAM clock buffers between rail stacks
+# A buffer set at its clock pin ends a short rail segment in the channel
+# beside the SRAM, and its supply current then runs along the M1 and M2
+# rails to the segment's one stack of each net (4.5 mV of VSS drop in run
+# clean_second). Each buffer is centred between the nearest VDD and VSS M7
+# straps instead, whose rail stacks are then 1.3 um from it.
+set strap_centres {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        dict lappend strap_centres $net [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set strap_pairs {}
+set pair_span [ord::microns_to_dbu 2.56]
+foreach vdd [dict get $strap_centres VDD] {
+  foreach vss [dict get $strap_centres VSS] {
+    if {abs($vss - $vdd) == $pair_span} {
+      lappend strap_pairs [list [expr {min($vdd, $vss)}] [expr {max($vdd, $vss)}]]
+    }
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf* [$inst getName]] && [ungated_buffer $inst]} {
@@ -142,7 +190,9 @@ foreach pin $sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  set width  [[$buffer getMaster] getWidth]
+  set centre [stack_pair_centre $block $strap_pairs [expr {round($x)}] [expr {round($y)}]]
+  $buffer setLocation [expr {$centre - $width / 2}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set local [pin_arrival $nearest Y]
   set taps {}
