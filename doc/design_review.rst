@@ -67,7 +67,7 @@ The cases of the second review, each of which held for the plan, are listed
 below, followed by one case (S7) that a unit run of the traceback found in the
 specification's first free rule, and one case (S8) from the review of the
 soft-output update over the decision depth. Case S9 was found by a
-directed bench run after RTL freeze, and it is open.
+directed bench run after RTL freeze.
 
 ====  ========  ========================================  ==========================================  ==================================
 ID    Severity  Failing case                              Fix                                         Covered by
@@ -113,15 +113,15 @@ S8    serious   In the zone of the directed cases (h1b =  The competitor j2 is t
                 leaves at -31. The fading-lead -4 comes
                 from the list at the job start, not from
                 DELTA.
-S9    serious   A sector number repeats while the         Open. The splitter must hold smp_ready      bench tags (fails on the frozen
-                earlier sector still has beats to come.   low at smp_first while the next number      RTL, first at det cycle 2011)
-                Sectors of 32 steps or fewer take a       still has beats to come, for example by a
-                number and give no block, so 15 of them   count of undelivered blocks per sector
-                between two one-block sectors suffice,    number; the twelve-block bound of R5 does
-                even with llr_ready high. With both       not hold.
-                channels held, sectors of 34 steps put
-                29 blocks in flight, because the
-                traceback's job queues and output
-                buffers hold more than one block per
-                context.
+S9    serious   A sector number repeats while the         The splitter counts each context's blocks   bench tags (fails on the RTL
+                earlier sector still has beats to come.   in flight with their sector numbers, from   before the fix, first at det
+                Sectors of 32 steps or fewer take a       the first word until traceback reports the  cycle 1697)
+                number and give no block, so 15 of them   last beat taken at the port. A block opens
+                between two one-block sectors suffice,    only while its context has fewer than
+                even with llr_ready high. With both       three, so at most twelve are in flight.
+                channels held, sectors of 34 steps put    While no sector is open at the port,
+                29 blocks in flight, because the          smp_ready is low as long as a block in
+                traceback's job queues and output         flight carries the next number. Both holds
+                buffers hold more than one block per      wait only for closed blocks, which need no
+                context.                                  input.
 ====  ========  ========================================  ==========================================  ==================================

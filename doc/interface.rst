@@ -53,6 +53,21 @@ carry both flags. smp_first may arrive while the blocks of earlier sectors are
 still being detected or decoded. The new sector then takes the next sector
 number and its blocks follow in the context rotation.
 
+A block is in flight from the cycle in which its first word leaves the
+four-word input buffer until its last beat is taken on llr_data. At most
+twelve blocks are in flight, and the input register and buffer may hold the
+first word of one more. To keep to these limits, smp_ready also falls in the
+cases below.
+
+- While no sector is open, smp_ready stays low as long as a block in flight
+  carries the next sector number. The first word of that sector waits at the
+  port until every beat of the earlier sector with that number has been taken,
+  and smp_ready rises within eight det_clk cycles after that beat.
+- smp_ready is low for one cycle after a word that carries both smp_first and
+  smp_last.
+- A word that opens a block waits in the input buffer while three blocks of
+  the same context are in flight, and the buffer then fills.
+
 2.2 LLR beats
 -------------
 
@@ -79,7 +94,9 @@ one beat. A sector's beats leave as follows.
 - The channels are independent of each other.
 
 The decoder must therefore place beats by their tags. A sector of S steps
-gives S - 32 beats, and no beat lies past the sector's last step.
+gives S - 32 beats, and no beat lies past the sector's last step. No beat of a
+sector leaves while an earlier sector with the same number still has a beat to
+come, so the number identifies the sector of every beat.
 
 3 Register Ring
 ===============
@@ -174,7 +191,9 @@ ZONE_LOAD while a sector is open              The sector continues. After its sm
                                               the old zone.
 Table write or read against a zone-load read  Cannot meet: commands are serialized by busy.
 ZONE_LOAD against LLR scaling                 Pairs decoded before the load use the old scales.
-smp_first while blocks are in flight          Accepted; blocks follow in rotation.
+smp_first while blocks are in flight          Accepted once no block in flight carries the new
+                                              sector's number; until then smp_ready is low.
+                                              Blocks follow in rotation.
 det_rst_n during a command                    The command is executed again after the reset,
                                               31 det_clk cycles after it ends.
 ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled;

@@ -133,7 +133,8 @@ Wrappers                            sram_*,       both
 
 An input beat is one 32-bit word that holds two consecutive steps for both
 readers. Beats pass an input register and a four-word buffer. smp_ready is
-registered and is high while that buffer can take two more words.
+registered. It is high while that buffer can take two more words, unless a new
+sector must wait for its number (below) or for a zone load (section 3.6).
 
 A sector opens at a beat with smp_first when no sector is open, and closes at
 the beat with smp_last (the same beat is allowed). A beat taken while no
@@ -152,6 +153,21 @@ word while any buffer that the word needs still holds a block whose steps have
 not all been issued. A block opens at its first word and closes when its
 256th word is written or its sector closes. At a sector's close, a block of 32
 or fewer steps is discarded and its number is given to the next block.
+
+A block is in flight from the cycle in which its first word leaves the buffer
+until traceback reports that its last beat has been taken at the port (section
+3.5). A discarded block leaves the count when its sector closes. The splitter
+counts the blocks in flight of each context and keeps their sector numbers,
+oldest first, and holds the input in two cases:
+
+- A word that opens a block is not taken while the block's context has three
+  blocks in flight.
+- The splitter follows the sector framing at the port as well, ahead of the
+  buffer. While no sector is open there, smp_ready is low as long as a block
+  in flight carries the next sector number, so the first beat of that sector
+  waits at the port. After a beat that opens and closes a sector by itself,
+  smp_ready is low for one cycle, because the new number reaches the check
+  only then.
 
 The sequencer issues one slot per lane per cycle for the thread that owns the
 cycle. A context issues a step when its block is closed and, at the first step
@@ -417,15 +433,28 @@ favours a 0 bit. A scale of 32 maps the full margin range onto the full LLR
 range. Each lane sends its pairs on its own channel with a tag:
 the sector number, the block within the sector and the block step k. Pairs of
 one chunk leave in descending step order. The two threads of a lane may
-interleave on the channel, and the two channels are independent. The
-4-bit sector number assumes at most twelve blocks in flight (per context
-one running, one buffered and one being decoded). That bound does not hold
-for the frozen RTL. Sectors too short to give a block still take a number,
-and with the channels held the traceback's job queues and output buffers
-hold several short blocks per context, so a number can repeat while the
-earlier sector still has beats to come (design review, case S9). The
-decoder must not rely on the sector number to tell sectors apart until the
-splitter holds a new sector back while its number is still in flight.
+interleave on the channel, and the two channels are independent.
+
+Traceback marks the last beat of each block and reports to the splitter, per
+thread, the cycle after that beat is taken at the port. With the holds of
+section 3.1, at most twelve blocks are in flight (per context one being
+decoded, one running and one buffered), and no sector number is given to a
+new sector while an earlier sector with that number still has a beat to come.
+The decoder can therefore tell sectors apart by their numbers. Sectors too
+short to give a block take a number but hold no block, which is why the
+numbers need their own hold.
+
+Neither hold can stop the detector, because each waits only for blocks that
+have closed. The block hold waits for earlier blocks of the same context,
+which close before a later block of that context opens. The number hold waits
+for blocks of the sector sixteen numbers back, which closed at least fifteen
+sectors earlier. A closed block runs, is decoded and is sent without further
+input, given llr_ready. Neither hold acts in steady state. At the peak input
+rate a block opens when the block two before it in its context has issued its
+last step, about 1,024 cycles after the block three before it did, and that
+block's last chunk is decoded about two chunks (128 cycles) after its last
+step. The number hold acts only when sixteen sectors open while one block is
+in flight, which takes sectors much shorter than a block.
 
 **Directed cases.** Two streams check the update over the decision depth.
 Both run in one sector of 480 steps in zone 6 with scale_a = scale_b = 32.

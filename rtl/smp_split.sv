@@ -20,10 +20,12 @@ module smp_split
   output step_t                lane0_step,
   output logic [31:0]          lane0_samples,
   input  logic [1:0]           lane0_chunk_free,
+  input  logic [1:0]           lane0_block_sent,
 
   output step_t                lane1_step,
   output logic [31:0]          lane1_samples,
-  input  logic [1:0]           lane1_chunk_free
+  input  logic [1:0]           lane1_chunk_free,
+  input  logic [1:0]           lane1_block_sent
 );
 
   // Buffer states
@@ -42,6 +44,9 @@ module smp_split
   // Sequencer limits
   localparam logic [2:0] LAG_LIMIT    = 3'd4;
   localparam logic [3:0] DRAIN_CYCLES = 4'd15;
+
+  // Blocks in flight per context: decoded, running and buffered
+  localparam logic [1:0] FLIGHT_LIMIT = 2'd3;
 
   // Buffer of a block number
   function automatic logic [2:0] buffer_of(input logic [2:0] block_number);
@@ -165,13 +170,22 @@ module smp_split
   logic        close_newest;
   logic        discard_newest;
 
+  logic [3:0]  sent_q;
+  logic [1:0]  flight_count  [4];
+  logic [3:0]  flight_sector [4][3];
+  logic [3:0]  flight_push;
+  logic [3:0]  flight_drop;
+  logic        open_room;
+
   // Word acceptance
-  // No new sector opens while a zone load holds the detector.
+  // No new sector opens while a zone load holds the detector, and no block
+  // opens while its context already has three blocks in flight.
   assign hold        = load_hold & ~sector_open;
   assign opening     = sector_open ? (fill_addr == SPLIT_ADDR) : head_first;
   assign open_buffer = buffer_of(next_block);
   assign open_free   = buffer_state[open_buffer] == BUFFER_FREE;
-  assign pop         = head_valid & ~hold & (~opening | open_free);
+  assign open_room   = flight_count[next_block[1:0]] != FLIGHT_LIMIT;
+  assign pop         = head_valid & ~hold & (~opening | (open_free & open_room));
   assign take        = pop & (sector_open | head_first);
 
   // Word placement
@@ -228,6 +242,55 @@ module smp_split
     if (take) begin
       newest_index <= word_newest_index;
       older_index  <= word_older_index;
+    end
+  end
+
+  // ==========================================================================
+  // Blocks in flight
+  // ==========================================================================
+
+  // Block sent
+  // Context 2t + l is thread t of lane l, as for the chunk frees. A block
+  // leaves the count when its last beat is taken at the port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= '0;
+    end else begin
+      sent_q <= {lane1_block_sent[1], lane0_block_sent[1], lane1_block_sent[0], lane0_block_sent[0]};
+    end
+  end
+
+  // A block counts from its first word. One that its sector discards leaves
+  // the count at once, and one that opens on its sector's last word never
+  // enters it.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      flight_push[c] = take & opening & ~head_last & (next_block[1:0] == 2'(c));
+      flight_drop[c] = take & close_newest & discard_newest & ~opening & (newest_block[1:0] == 2'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst) begin
+        flight_count[c] <= '0;
+      end else begin
+        flight_count[c] <= flight_count[c] + 2'(flight_push[c]) - 2'(sent_q[c]) - 2'(flight_drop[c]);
+      end
+    end
+  end
+
+  // Sector numbers in flight, oldest first
+  // A context sends its blocks in order, so a sent block is always entry 0.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (flight_push[c] & (flight_count[c] - 2'(sent_q[c]) == 2'(i))) begin
+          flight_sector[c][i] <= word_sector;
+        end else if (sent_q[c] & (i < 2)) begin
+          flight_sector[c][i] <= flight_sector[c][(i + 1) % 3];
+        end
+      end
     end
   end
 
@@ -601,12 +664,53 @@ module smp_split
 
   logic [3:0] drain_count;
   logic       buffers_free;
+  logic       accept;
+  logic       port_open;
+  logic       port_open_next;
+  logic [3:0] port_number;
+  logic       number_busy;
+  logic       single_word;
+
+  // Port framing
+  // The framing is followed at the port as well, ahead of the word buffer, so
+  // that smp_ready is already low when the first word of a sector arrives
+  // whose number an earlier sector still holds in flight.
+  assign accept         = smp_valid & smp_ready;
+  assign port_open_next = accept ? (port_open | smp_first) & ~smp_last : port_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_open   <= 1'b0;
+      port_number <= '1;
+    end else begin
+      port_open <= port_open_next;
+      if (accept & smp_first & ~port_open) begin
+        port_number <= port_number + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    number_busy = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        if ((flight_count[c] > 2'(i)) & (flight_sector[c][i] == port_number + 4'd1)) begin
+          number_busy = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A one-word sector moves the number on before number_busy can see it, so
+  // ready falls for one cycle after it.
+  assign single_word = accept & smp_first & smp_last & ~port_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (fifo_count_next <= 3'd2) & ~(load_hold & ~sector_open_next);
+      ready_q <= (fifo_count_next <= 3'd2) & ~(load_hold & ~sector_open_next)
+                 & ~(~port_open_next & number_busy) & ~single_word;
     end
   end
 

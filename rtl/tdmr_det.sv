@@ -43,6 +43,7 @@ module tdmr_det
   step_t                split_step    [2];
   logic [31:0]          split_samples [2];
   logic [1:0]           chunk_free    [2];
+  logic [1:0]           block_sent    [2];
   logic                 split_idle;
   logic [1:0]           trace_idle;
   logic                 load_hold;
@@ -113,9 +114,11 @@ module tdmr_det
     .lane0_step       (split_step[0]),
     .lane0_samples    (split_samples[0]),
     .lane0_chunk_free (chunk_free[0]),
+    .lane0_block_sent (block_sent[0]),
     .lane1_step       (split_step[1]),
     .lane1_samples    (split_samples[1]),
-    .lane1_chunk_free (chunk_free[1])
+    .lane1_chunk_free (chunk_free[1]),
+    .lane1_block_sent (block_sent[1])
   );
 
   // ==========================================================================
@@ -165,6 +168,7 @@ module tdmr_det
     .start_vector    (start_vector[0]),
     .scale           (scale),
     .chunk_free      (chunk_free[0]),
+    .block_sent      (block_sent[0]),
     .idle            (trace_idle[0]),
     .llr_valid       (llr_valid[0]),
     .llr_ready       (llr_ready[0]),
@@ -218,6 +222,7 @@ module tdmr_det
     .start_vector    (start_vector[1]),
     .scale           (scale),
     .chunk_free      (chunk_free[1]),
+    .block_sent      (block_sent[1]),
     .idle            (trace_idle[1]),
     .llr_valid       (llr_valid[1]),
     .llr_ready       (llr_ready[1]),

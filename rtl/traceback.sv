@@ -20,6 +20,7 @@ module traceback
   input  logic [15:0]          scale,
 
   output logic [1:0]           chunk_free,
+  output logic [1:0]           block_sent,
   output logic                 idle,
 
   output logic                 llr_valid,
@@ -48,6 +49,7 @@ module traceback
   localparam int PRODUCT_W  = MW + SCALE_W;
   localparam int TAG_W      = 4 + 7 + CHUNK_W + ROW_W;
   localparam int BEAT_W     = 32;
+  localparam int ENTRY_W    = BEAT_W + 2;
 
   localparam logic [MAG_W-1:0]  MAG_MAX    = '1;
   localparam logic [ROW_W-1:0]  LAST_ROW   = '1;
@@ -233,6 +235,7 @@ module traceback
   typedef struct packed {
     logic               rows;
     logic               tail_free;
+    logic               block_end;
     logic [M*MW-1:0]    vector;
     logic [PW-1:0]      survivor;
     logic [ROW_W-1:0]   row;
@@ -254,6 +257,7 @@ module traceback
 
   assign new_job.rows      = in_decode;
   assign new_job.tail_free = in_step.last && !in_step.final_kept;
+  assign new_job.block_end = in_flush || new_job.tail_free;
   assign new_job.vector    = start_vector;
   assign new_job.survivor  = in_flush ? '0 : in_trace;
   assign new_job.row       = in_flush ? in_step.step[4:0] : LAST_ROW;
@@ -481,6 +485,7 @@ module traceback
   logic [BANK_W-1:0]  access_bank;
   logic               access_thread;
   logic               access_first;
+  logic               access_block_end;
   logic [PW-1:0]      access_survivor;
   logic [M*MW-1:0]    access_vector;
   logic [TAG_W-1:0]   access_tag;
@@ -489,6 +494,7 @@ module traceback
   logic [BANK_W-1:0]  out_bank;
   logic               out_thread;
   logic               out_first;
+  logic               out_block_end;
   logic [PW-1:0]      out_survivor;
   logic [M*MW-1:0]    out_vector;
   logic [TAG_W-1:0]   out_tag;
@@ -504,18 +510,20 @@ module traceback
   end
 
   always_ff @(posedge clk) begin
-    access_bank     <= bank_of(candidate.slot);
-    access_thread   <= read_thread;
-    access_first    <= !candidate_started;
-    access_survivor <= candidate.survivor;
-    access_vector   <= candidate.vector;
-    access_tag      <= {candidate.sector, candidate.block, candidate.chunk, candidate_row};
-    out_bank        <= access_bank;
-    out_thread      <= access_thread;
-    out_first       <= access_first;
-    out_survivor    <= access_survivor;
-    out_vector      <= access_vector;
-    out_tag         <= access_tag;
+    access_bank      <= bank_of(candidate.slot);
+    access_thread    <= read_thread;
+    access_first     <= !candidate_started;
+    access_block_end <= candidate.block_end && candidate_last;
+    access_survivor  <= candidate.survivor;
+    access_vector    <= candidate.vector;
+    access_tag       <= {candidate.sector, candidate.block, candidate.chunk, candidate_row};
+    out_bank         <= access_bank;
+    out_thread       <= access_thread;
+    out_first        <= access_first;
+    out_block_end    <= access_block_end;
+    out_survivor     <= access_survivor;
+    out_vector       <= access_vector;
+    out_tag          <= access_tag;
   end
 
   // ==========================================================================
@@ -530,6 +538,7 @@ module traceback
 
   logic               row_valid;
   logic               row_thread;
+  logic               row_block_end;
   logic [PW-1:0]      row_node;
   logic [M*MW-1:0]    row_vector;
   logic [TAG_W-1:0]   row_tag;
@@ -544,11 +553,12 @@ module traceback
   end
 
   always_ff @(posedge clk) begin
-    row_thread <= out_thread;
-    row_node   <= out_first ? out_survivor : path_survivor[out_thread];
-    row_vector <= out_first ? out_vector : path_vector[out_thread];
-    row_tag    <= out_tag;
-    row_record <= read_data[out_bank][REC_W-1:0];
+    row_thread    <= out_thread;
+    row_block_end <= out_block_end;
+    row_node      <= out_first ? out_survivor : path_survivor[out_thread];
+    row_vector    <= out_first ? out_vector : path_vector[out_thread];
+    row_tag       <= out_tag;
+    row_record    <= read_data[out_bank][REC_W-1:0];
   end
 
   // ==========================================================================
@@ -601,6 +611,8 @@ module traceback
   end
 
   logic             pick_valid;
+  logic             pick_thread;
+  logic             pick_block_end;
   logic [1:0]       pick_pair;
   logic [MW-1:0]    pick_margin_a;
   logic [MW-1:0]    pick_margin_b;
@@ -615,10 +627,12 @@ module traceback
   end
 
   always_ff @(posedge clk) begin
-    pick_pair     <= path_entry[REC_D +: 2];
-    pick_margin_a <= margin_a;
-    pick_margin_b <= margin_b;
-    pick_tag      <= row_tag;
+    pick_thread    <= row_thread;
+    pick_block_end <= row_block_end;
+    pick_pair      <= path_entry[REC_D +: 2];
+    pick_margin_a  <= margin_a;
+    pick_margin_b  <= margin_b;
+    pick_tag       <= row_tag;
   end
 
   // ==========================================================================
@@ -628,7 +642,7 @@ module traceback
   logic [PRODUCT_W-1:0] product_a;
   logic [PRODUCT_W-1:0] product_b;
   logic                 beat_valid;
-  logic [BEAT_W-1:0]    beat;
+  logic [ENTRY_W-1:0]   beat;
 
   assign product_a = PRODUCT_W'(pick_margin_a) * PRODUCT_W'(scale[7:0]);
   assign product_b = PRODUCT_W'(pick_margin_b) * PRODUCT_W'(scale[15:8]);
@@ -641,29 +655,33 @@ module traceback
     end
   end
 
-  // Signs are applied after the FIFO, beside the port register
+  // Signs are applied after the FIFO, beside the port register. The two bits
+  // above the beat mark the last beat of a block and its thread.
   always_ff @(posedge clk) begin
-    beat <= {pick_tag, pick_pair[0], magnitude(product_b), pick_pair[1], magnitude(product_a)};
+    beat <= {pick_thread, pick_block_end, pick_tag, pick_pair[0], magnitude(product_b), pick_pair[1],
+             magnitude(product_a)};
   end
 
   // ==========================================================================
   // Output FIFO and port register
   // ==========================================================================
 
-  logic [BEAT_W-1:0]     fifo_entry [FIFO_DEPTH];
+  logic [ENTRY_W-1:0]    fifo_entry [FIFO_DEPTH];
   logic [FIFO_PTR_W-1:0] fifo_write_pointer;
   logic [FIFO_PTR_W-1:0] fifo_read_pointer;
   logic [FIFO_PTR_W:0]   fifo_count;
-  logic [BEAT_W-1:0]     fifo_head;
+  logic [ENTRY_W-1:0]    fifo_head;
   logic                  port_load;
+  logic                  port_block_end;
+  logic                  port_thread;
   logic                  credit_return;
 
   assign fifo_head = fifo_entry[fifo_read_pointer];
   assign port_load = (fifo_count != '0) && (!llr_valid || llr_ready);
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo_entry
-    logic              entry_clk;
-    logic [BEAT_W-1:0] entry;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry;
 
     clk_gate u_gate (
       .clk         (clk),
@@ -706,6 +724,23 @@ module traceback
                     signed_llr(fifo_head[LLR_W-1], fifo_head[0 +: MAG_W])};
     end else if (llr_ready) begin
       llr_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_block_end <= fifo_head[BEAT_W];
+      port_thread    <= fifo_head[BEAT_W+1];
+    end
+  end
+
+  // Block sent, for the splitter's count of blocks in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_sent <= '0;
+    end else begin
+      block_sent[0] <= llr_valid && llr_ready && port_block_end && !port_thread;
+      block_sent[1] <= llr_valid && llr_ready && port_block_end && port_thread;
     end
   end
 

@@ -26,6 +26,12 @@ module tdmr_tb;
   localparam int          SWEEP_SPAN    = 72;
   localparam logic [31:0] ID_VALUE      = 32'h7D3E_0100;
 
+  // Longest wait of a word at the port where no hold applies, and of a first
+  // word after its number is free. Traceback reports a block's last beat the
+  // cycle after it is taken, and smp_ready is registered, so a few cycles of
+  // splitter registers fit well inside it.
+  localparam int WAIT_LIMIT = 8;
+
   // Ring register addresses
   localparam int REG_ID      = 0;
   localparam int REG_STATUS  = 1;
@@ -134,6 +140,7 @@ module tdmr_tb;
     int          blocks;
     int          remaining;
     longint      first_word;
+    longint      last_beat;
     bit          two_variants;
     int          variant;
     logic [31:0] expected   [int];
@@ -143,6 +150,7 @@ module tdmr_tb;
     function new();
       variant    = -1;
       first_word = -1;
+      last_beat  = -1;
     endfunction
   endclass
 
@@ -171,6 +179,10 @@ module tdmr_tb;
   bit           tag_reported     = 1'b0;
   longint       tag_held_cycles  = 0;
   longint       tag_span_cycle   = 0;
+  bit           input_strict     = 1'b0;
+  bit           wait_reported    = 1'b0;
+  int           number_waits     = 0;
+  longint       number_wait_max  = 0;
 
   // Chunk order per context
   int           context_block [4];
@@ -435,9 +447,11 @@ module tdmr_tb;
           record = sectors[i];
       end
 
-      // A later sector with the same number while this one still has beats to come
+      // A later sector with the same number, opened at the port while this one
+      // still has beats to come
       foreach (sectors[i]) begin
         if (record != null && sectors[i] != record && sectors[i].tag == tag && sectors[i].remaining > 0
+            && sectors[i].first_word >= 0 && sectors[i].first_word < words_taken
             && sectors[i].expected.exists(key0)) begin
           tag_aliases++;
           if (!tag_reported && record.expected.exists(key0))
@@ -482,6 +496,8 @@ module tdmr_tb;
       if (record.two_variants)
         record.expected.delete(key1);
       record.remaining--;
+      if (record.remaining == 0)
+        record.last_beat = det_cycle;
       record.block_left[block]--;
       if (record.block_left[block] == 0)
         record.block_done[block] = det_cycle;
@@ -527,6 +543,73 @@ module tdmr_tb;
         tag_blocks_max = blocks;
       if (llr_valid != 2'b00 && (llr_valid & llr_ready) == 2'b00)
         tag_held_cycles++;
+    endfunction
+
+    // Sector whose first word is the next word at the port, if any
+    function automatic sector_record sector_at_port();
+      foreach (sectors[i])
+        if (sectors[i].first_word == words_taken)
+          return sectors[i];
+      return null;
+    endfunction
+
+    // Cycle from which no earlier sector with the record's number has a beat to come
+    function automatic longint number_free(sector_record record);
+      longint free_cycle = 0;
+      foreach (sectors[i]) begin
+        if (sectors[i].id < record.id && sectors[i].tag == record.tag) begin
+          if (sectors[i].remaining > 0)
+            free_cycle = det_cycle;
+          else if (sectors[i].last_beat > free_cycle)
+            free_cycle = sectors[i].last_beat;
+        end
+      end
+      return free_cycle;
+    endfunction
+
+    // A sector opens only once every beat of the earlier sector with its
+    // number is taken; a first word that waited for it is counted
+    function automatic void check_opening();
+      sector_record record;
+      longint       free_cycle;
+      record = sector_at_port();
+      if (record == null)
+        return;
+      foreach (sectors[i]) begin
+        if (sectors[i].id < record.id && sectors[i].tag == record.tag && sectors[i].remaining > 0) begin
+          fail($sformatf("sector %0d opens under number %0d while sector %0d has %0d beats to come", record.id,
+                         record.tag, sectors[i].id, sectors[i].remaining));
+          return;
+        end
+      end
+      free_cycle = number_free(record);
+      if (stall_run > 0 && free_cycle > det_cycle - stall_run) begin
+        number_waits++;
+        if (det_cycle - free_cycle > number_wait_max)
+          number_wait_max = det_cycle - free_cycle;
+      end
+    endfunction
+
+    // Where no block can wait for a buffer or a context, a word waits at the
+    // port only while its sector's number is in flight
+    function automatic void check_input_wait();
+      sector_record record;
+      longint       free_cycle;
+      if (wait_reported || stall_run <= WAIT_LIMIT)
+        return;
+      record = sector_at_port();
+      if (record == null) begin
+        fail($sformatf("smp_ready low for %0d cycles inside a sector (word %0d), with no block waiting",
+                       stall_run, words_taken));
+        wait_reported = 1'b1;
+        return;
+      end
+      free_cycle = number_free(record);
+      if (det_cycle - free_cycle > WAIT_LIMIT) begin
+        fail($sformatf("sector %0d (number %0d) still waits at the port %0d cycles after its number was free",
+                       record.id, record.tag, det_cycle - free_cycle));
+        wait_reported = 1'b1;
+      end
     endfunction
 
     function automatic void check_llr_channels();
@@ -1111,6 +1194,7 @@ module tdmr_tb;
     task automatic run_tags();
       bring_up();
       tag_watch       = 1'b1;
+      input_strict    = 1'b1;
       smp_gap_percent = 0;
       ready_percent   = '{100, 100};
 
@@ -1142,6 +1226,21 @@ module tdmr_tb;
       void'(send_sector(200));
       drain();
 
+      // Two blocks in each context, both channels held. The older block's
+      // number comes back first, while the sector before it is still open.
+      ready_low_until = '{det_cycle + 3000, det_cycle + 3000};
+      tag_reported    = 1'b0;
+      repeat (4)
+        void'(send_sector(200));
+      repeat (8)
+        void'(send_sector(2));
+      repeat (4)
+        void'(send_sector(200));
+      repeat (4)
+        void'(send_sector(2));
+      drain();
+      input_strict = 1'b0;
+
       // Shortest sectors with a block, back to back, both channels held
       ready_low_until = '{det_cycle + 8000, det_cycle + 8000};
       tag_reported    = 1'b0;
@@ -1153,7 +1252,13 @@ module tdmr_tb;
                tag_blocks_max);
       $display("tags: %0d beats under a repeated sector number, beats waiting in %0d cycles", tag_aliases,
                tag_held_cycles);
+      $display("tags: %0d first words waited for their number, at most %0d cycles past its last beat",
+               number_waits, number_wait_max);
       tag_watch = 1'b0;
+
+      // The number hold must have acted in each group with a repeated number
+      if (number_waits < 4)
+        fail($sformatf("tags: only %0d first words waited for their number", number_waits));
 
       // Beats must have waited at the port, or nothing was in flight
       if (tag_held_cycles < 5000)
@@ -1811,6 +1916,7 @@ module tdmr_tb;
         if (tag_watch)
           bench.watch_tags();
         if (smp_valid && smp_ready && smp_queue.size() > 0) begin
+          bench.check_opening();
           void'(smp_queue.pop_front());
           words_taken++;
           if (first_word_cycle < 0)
@@ -1821,8 +1927,11 @@ module tdmr_tb;
           stall_run++;
           if (stall_run > longest_stall)
             longest_stall = stall_run;
+          if (input_strict && smp_queue.size() > 0)
+            bench.check_input_wait();
         end else begin
-          stall_run = 0;
+          stall_run     = 0;
+          wait_reported = 1'b0;
         end
       end
     end
