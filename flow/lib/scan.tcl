@@ -231,6 +231,25 @@ proc scan_next_input {net depth} {
 proc scan_order_by_clock {chain_count} {
   set block [ord::get_db_block]
   set reordered 0
+
+  # Mean register arrival of each clock
+  set clock_of {}
+  foreach clock [all_clocks] {
+    set sum   0.0
+    set count 0
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [string match fakeram* $master]} {
+        continue
+      }
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+      dict set clock_of [get_full_name $pin] [get_name $clock]
+    }
+    if {$count} {
+      dict set mean_of [get_name $clock] [expr {$sum / $count}]
+    }
+  }
   for {set index 0} {$index < $chain_count} {incr index} {
     set head [[$block findBTerm "scan_in\[$index\]"] getNet]
     while {[scan_next_input $head 0] eq "NULL"} {
@@ -309,6 +328,36 @@ proc scan_order_by_clock {chain_count} {
     }
     set ordered [concat [lreplace $ordered $tail $tail] [list [lindex $ordered $tail]]]
 
+    # Head near the mean arrival
+    # A chain's first flop is a port register of scan_in, whose skew to the
+    # mean is limited as for the data ports, but latest first it sat on the
+    # latest leaf (71 ps over the mean at SS in run clean_third). The flop
+    # nearest scan_in within 5 ps of the mean leads instead, and hold repair
+    # pads its shift path to the late flop that follows.
+    set port   [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+    set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
+    set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
+    set best  -1
+    set first 0
+    set near  -1
+    for {set position 0} {$position < [llength $ordered] - 1} {incr position} {
+      set inst [lindex $ordered $position]
+      set pin  [get_pins [$inst getName]/CLK]
+      set name [get_full_name $pin]
+      if {![dict exists $clock_of $name]} {
+        continue
+      }
+      set offset [expr {abs([get_property $pin arrival_max_rise] - [dict get $mean_of [dict get $clock_of $name]])}]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || ($offset <= 5.0 && ($best > 5.0 || $distance < $near)) || ($best > 5.0 && $offset < $best)} {
+        set best  $offset
+        set first $position
+        set near  $distance
+      }
+    }
+    set ordered [linsert [lreplace $ordered $first $first] 0 [lindex $ordered $first]]
+
     # Stitch
     set previous $head
     foreach inst $ordered {
@@ -322,7 +371,8 @@ proc scan_order_by_clock {chain_count} {
     }
     $load connect $previous
     incr reordered [llength $ordered]
-    puts "scan: chain $index reordered by clock, [llength $ordered] flops in [dict size $groups] leaf groups"
+    puts [format "scan: chain %d reordered by clock, %d flops in %d leaf groups, head %.1f ps from the mean" \
+      $index [llength $ordered] [dict size $groups] $best]
   }
 
   # Repair buffers left without a load
