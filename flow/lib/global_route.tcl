@@ -62,6 +62,28 @@ repair_port_hold grt 35 {
   estimate_parasitics -global_routing
 }
 
+# SRAM input hold margin
+# The SRAM clock taps reach into the channels between the SRAMs, and those
+# wires came out later at sign-off than estimated here. Hold at an SRAM
+# input read -7.0 ps at FF with 15 ps kept (run clean_fourth), so the SRAM
+# inputs keep 35 ps, as the input ports do.
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend sram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+repair_port_hold grt_sram 35 {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} $sram_inputs
+
 # Antennas
 # The ASAP7 technology LEF states no antenna rule, so check_antennas has
 # nothing to hold the wires to and no diode is inserted; the check still

@@ -5,13 +5,18 @@
 # Inputs are timed from the mean register arrival with no minimum delay, so
 # their hold moves with every change of the capturing leaf. Each round puts
 # one BUFx2 at every register pin still under the margin whose setup slack
-# can pay for it, then runs the given update of the parasitics.
-proc repair_port_hold {stage margin update} {
-  set inputs [get_ports {smp_* llr_ready* ring_in_* scan_in*}]
+# can pay for it, then runs the given update of the parasitics. With a list
+# of endpoints, the paths to those pins are repaired instead.
+proc repair_port_hold {stage margin update {endpoints {}}} {
+  if {[llength $endpoints]} {
+    set select [list -to $endpoints]
+  } else {
+    set select [list -from [get_ports {smp_* llr_ready* ring_in_* scan_in*}]]
+  }
   for {set round 0} {$round < 6} {incr round} {
     # A new path search frees the paths of the last one
     set pins {}
-    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000 \
+    foreach path [find_timing_paths {*}$select -path_delay min -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       lappend pins [get_property $path endpoint]
     }
