@@ -3,7 +3,10 @@
 # check_record_width.sh: elaborate traceback at M = 6 to 9
 # ============================================================================
 # A record wider than 128 bits must stop elaboration, so the last case keeps
-# 6-bit merge values at M = 9 (144 bits) and must fail.
+# 6-bit merge values at M = 9 (144 bits) and must fail. Verilator reads the
+# job entry's block-end flag, set from another field of the same struct, as
+# a combinational loop (UNOPTFLAT); synthesis finds none, so that warning
+# does not stop the lint.
 
 set -u
 out=${RECORD_WIDTH_DIR:-build/record_width}
@@ -16,7 +19,7 @@ elaborate() {
     mkdir -p "$dir"
     sed -e "s/localparam int M = [0-9]*;/localparam int M = $2;/" \
         -e "$3" rtl/tdmr_pkg.sv > "$dir/tdmr_pkg.sv"
-    verilator --lint-only -Wno-lint -Wno-style --top-module traceback \
+    verilator --lint-only -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module traceback \
         "$dir/tdmr_pkg.sv" rtl/clk_gate.sv rtl/sram_128x64.sv sim/fakeram7_128x64.sv \
         rtl/traceback.sv > "$dir/lint.log" 2>&1
 }
