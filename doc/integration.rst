@@ -16,7 +16,7 @@ typical-only views are marked as estimates.
 =========================
 
 The outline is fixed from the frozen netlist and given below (run
-``clean_second``, which has this outline).
+``clean_fifth`` of commit ``c46c288``, which has this outline).
 
 ==================  =========================================
 Item                Value
@@ -43,7 +43,7 @@ edges, each on a routing track and touching the die edge. The table gives
 each port group with its span along the edge (x for the north and south
 edges, y for the west and east edges, at the pin centers). The abstract LEF
 holds every pin exactly. The spans are those of the abstract of run
-``clean_second``.
+``clean_fifth``.
 
 =====  ==============  =====  ===  =====================  ====
 Edge   Port            Layer  Dir  Span (um)              Pins
@@ -85,16 +85,16 @@ ring_clk arrival at the block's registers. In the block's constraints each
 port delay names the register whose arrival is nearest that mean at every
 corner, so the written SDC holds it as a -reference_pin.
 
-=====================  ==========  =================  =========================
-Ports                  Clock       Budget outside     Constrained with
-=====================  ==========  =================  =========================
-smp_*                  det_clk     470 ps in and out  BUFx2 driver, 4 fF load
-llr_*                  det_clk     530 ps in and out  BUFx2 driver, 4 fF load
-ring_*                 ring_clk    4.5 ns in and out  BUFx2 driver, 4 fF load
-scan_in, scan_out      own chain   45% of the period  BUFx2 driver, 4 fF load
-scan_en                both        45% of the period  BUFx2 driver
-det_rst_n, ring_rst_n  own clock   one det_clk period maximum delay, no hold
-=====================  ==========  =================  =========================
+=====================  ==========  ==================  =========================
+Ports                  Clock       Budget outside      Constrained with
+=====================  ==========  ==================  =========================
+smp_*                  det_clk     470 ps in and out   BUFx2 driver, 4 fF load
+llr_*                  det_clk     530 ps in and out   BUFx2 driver, 4 fF load
+ring_*                 ring_clk    4.5 ns in and out   BUFx2 driver, 4 fF load
+scan_in, scan_out      own chain   45% of the period   BUFx2 driver, 4 fF load
+scan_en                both        45% of the period   BUFx2 driver
+det_rst_n, ring_rst_n  own clock   one det_clk period  maximum delay, no hold
+=====================  ==========  ==================  =========================
 
 The functional mode holds scan_en at 0 and runs det_clk at 1.176 ns and
 ring_clk at 10 ns. Scan shift holds scan_en at 1 and runs both clocks at
@@ -108,20 +108,20 @@ The equalizer and the decoder exchange data with the block unretimed, so
 each must balance its own tree to the det_clk arrival at the block's port
 registers. The arrivals below are measured from an ideal edge at the
 det_clk pin, without derate, on the hand-off netlist and SPEF of run
-``clean_second``, and ``make views`` prints them again for every build
+``clean_fifth``, and ``make views`` prints them again for every build
 (views_flat). Early and late are the two arrivals at each register's clock
 pin, and the mean is taken over both.
 
 =====  ======  =========  ==============  ==============  =========
 Edge   Corner  Registers  Early (ps)      Late (ps)       Mean (ps)
 =====  ======  =========  ==============  ==============  =========
-West   SS      36         264.8 to 268.4  282.2 to 287.0  275.1
-East   SS      68         264.6 to 279.5  281.0 to 297.5  283.9
-West   FF      36         179.3 to 183.0  190.4 to 195.9  186.9
-East   FF      68         177.9 to 189.7  188.1 to 201.6  191.2
+West   SS      36         260.3 to 276.1  276.5 to 292.7  271.5
+East   SS      68         259.3 to 278.1  274.7 to 295.7  277.1
+West   FF      36         175.1 to 189.2  184.9 to 200.7  184.0
+East   FF      68         174.5 to 189.2  184.4 to 201.0  187.4
 =====  ======  =========  ==============  ==============  =========
 
-The det_clk pin presents 15.7 fF at SS and 16.6 fF at FF in the timing
+The det_clk pin presents 15.6 fF at SS and 16.5 fF at FF in the timing
 models of the same run, most of it the wire from the pin to the first
 clock buffer.
 
@@ -129,14 +129,14 @@ The earliest change at each edge's outputs, counted from the same ideal
 edge with the 4 fF port load, is listed below for the neighbors' hold
 checks (same run and script).
 
-=====  =================  =================  ==================
-Edge   SS (ps)            FF (ps)            Port
-=====  =================  =================  ==================
-West   385.2              240.3              smp_ready
-East   371.2              234.1              llr_data[19]
-North  238.5              143.4              ring_out_data[26]
-South  439.4              263.4              scan_out[7]
-=====  =================  =================  ==================
+=====  =======  =======  =============================================
+Edge   SS (ps)  FF (ps)  Port
+=====  =======  =======  =============================================
+West   380.4    236.8    smp_ready
+East   363.8    229.2    llr_data[26]
+North  238.7    143.4    ring_out_data[2] (SS), ring_out_data[22] (FF)
+South  422.7    257.6    scan_out[3]
+=====  =======  =======  =============================================
 
 5 Power Feed
 ============
@@ -158,11 +158,11 @@ VSS    26.576      23.640      40.96     6        4
 The static IR-drop limit of the block is 2.5% of 0.7 V (17.5 mV) per rail,
 fed at these points. The SoC's own drop to the feed points adds to the
 block's, so the SoC must keep its share of the total budget below the
-remainder. Run ``clean_second`` reads 1.76% (12.3 mV) on VDD and 2.50%
-(17.5 mV, 2.5034%) on VSS, the latter just over the block's share at the
-top-left corner of the die, so the SoC must count the block's full 2.5% on
-both rails. These figures are estimates, because each SRAM is counted from
-its abstract view.
+remainder. Run ``clean_fifth`` reads 1.85% (12.9 mV) on VDD and 2.26%
+(15.8 mV) on VSS, both within the block's share. The larger drop, on VSS,
+lies in the east SRAM band at the top edge of the die. These figures are
+estimates, because each SRAM is counted from its abstract view, so the SoC
+should still count the block's full 2.5% on both rails.
 
 6 Resets
 ========
@@ -173,17 +173,17 @@ acts three clock edges after the pin changes. The minimum low times below
 hold with both clocks running, and the resets may be asserted together, in
 any order and overlap.
 
-==========  ================  ===========================================
-Reset       Minimum low time  Effect when asserted alone
-==========  ================  ===========================================
-det_rst_n   8 det_clk cycles  Every sector, block, decode and zone load
-                              ends, and smp_ready and llr_valid stay low.
-                              Coefficients, scales and SRAMs keep their
-                              contents.
-ring_rst_n  8 ring_clk cycles The ring node's frame state, request,
-                              overrun bit and output clear, and ring
-                              frames are ignored. The detector runs on.
-==========  ================  ===========================================
+==========  =================  ===========================================
+Reset       Minimum low time   Effect when asserted alone
+==========  =================  ===========================================
+det_rst_n   8 det_clk cycles   Every sector, block, decode and zone load
+                               ends, and smp_ready and llr_valid stay low.
+                               Coefficients, scales and SRAMs keep their
+                               contents.
+ring_rst_n  8 ring_clk cycles  The ring node's frame state, request,
+                               overrun bit and output clear, and ring
+                               frames are ignored. The detector runs on.
+==========  =================  ===========================================
 
 A command that the ring node still requests during a det_rst_n reset is
 executed again after it, which is harmless for every command.
@@ -192,15 +192,19 @@ executed again after it, which is harmless for every command.
 ======
 
 Scan uses eight chains, shifted at 100 MHz on both clocks with scan_en
-high. The chains invert, because the scan flop has only an inverted
-output. The lengths below are those of run ``clean_second``.
+high. The scan flop has only an inverted output, so whether a chain
+inverts from scan_in to scan_out depends on its length and stitching. The
+lengths and polarities below are those of run ``clean_fifth``.
 
-=======  ===================  ===========  ========
-Chain    Ports                Clock        Length
-=======  ===================  ===========  ========
-0 to 6   scan_in/out[0 to 6]  det_clk      1,712 to 1,713 flops each
-7        scan_in/out[7]       ring_clk     407 flops
-=======  ===================  ===========  ========
+=======  ===================  ===========  ===========  ========
+Chain    Ports                Clock        Length       Inverts
+=======  ===================  ===========  ===========  ========
+0 to 2   scan_in/out[0 to 2]  det_clk      1,732 flops  no
+3        scan_in/out[3]       det_clk      1,733 flops  yes
+4, 5     scan_in/out[4, 5]    det_clk      1,732 flops  no
+6        scan_in/out[6]       det_clk      1,733 flops  yes
+7        scan_in/out[7]       ring_clk     407 flops    yes
+=======  ===================  ===========  ===========  ========
 
 scan_en reaches the scan flops and the clock gates' test enables of both
 domains and carries a budget against each clock.
@@ -210,8 +214,8 @@ domains and carries a budget against each clock.
 
 All 21 macros are the kit's fakeram7 abstracts with typical-only timing
 views. Power and IR drop count each SRAM at 2 mW or more. Its Liberty view
-gives 2.42 to 2.43 mW with the clock running. Run ``clean_second`` counts
-50.9 mW in the SRAMs for a block total of 95.4 mW on the workload at TT.
+gives 2.42 to 2.43 mW with the clock running. Run ``clean_fifth`` counts
+50.9 mW in the SRAMs for a block total of 96.0 mW on the workload at TT.
 The following figures rest on the
 abstracts and are therefore estimates: every path through an SRAM (carried
 with a 10% derate), the block's power and the IR drop.
@@ -248,10 +252,10 @@ output arrivals of section 4, or time the block flat with its netlist and
 SPEF. The models and the netlist check read a copy of the cell Liberty in
 which a clock gate with its test enable held at 1 still passes the rising
 edge, so the shift models time the registers behind
-the gates. On run ``clean_second``, whose scan outputs have a buffer beside
+the gates. On run ``clean_fifth``, whose scan outputs have a buffer beside
 each pin, every model agrees with the netlist and SPEF within 2 ps at all
-266 port checks of each corner and mode (largest difference 0.72 ps at
-llr_data[56], SS).
+266 port checks of each corner and mode (largest difference 1.06 ps at
+llr_valid[1], SS).
 
 The checks below run with ``make views`` and ``make signoff``. Each is
 also run on a bad input kept in tests/cases/ (``make views-check-bad``)

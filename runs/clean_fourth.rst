@@ -28,8 +28,11 @@ other runs sharing the machine. The flow took 1 h 27 min to the GDS, with
 
 Every other group passed, the bench with all 16 items, coverage, mutants,
 gate simulation of every run, the RTL comparison, the drop (2.2734%) and
-port skew (44.9 ps). The project's own checks passed, with det_clk
-insertion from 219.6 to 322.0 ps at SS.
+port skew (44.9 ps). Of the project's own checks, the record width check
+failed: Verilator's lint stopped at every M on an UNOPTFLAT warning for the
+job entry's new block-end flag, which is set from another field of the
+same struct (fixed in the check, commit 6afc9b7). The others passed, with
+det_clk insertion from 219.6 to 322.0 ps at SS.
 
 3 Cause
 =======

@@ -2,9 +2,9 @@
 .. rtl_random.rst: cycle-0 differences of the RTL comparison
 .. ============================================================================
 
-===================================================
+=====================================================
 Run Record: Cycle-0 Differences of the RTL Comparison
-===================================================
+=====================================================
 
 1 Cause
 =======
