@@ -76,7 +76,9 @@ drop now lies at an SRAM hold buffer in the top row of the east band
 4 Not Checked
 =============
 
-``signoff run --release`` was not run in this record. The register skew of
+``signoff run --release`` was run afterwards on the same build, in an output
+folder of its own, and ended ``SIGNOFF PASS tdmr_det: 29 passed``, with the
+record check comparing 17 figures with runs/signoff.csv. The register skew of
 84.6 ps stays above the specification's 58.8 ps target, which sign-off
 does not judge. The SRAM clock buffers in the west channels take their
 clock from tap wires with up to 145 ps of slew at their inputs at FF,

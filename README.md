@@ -10,55 +10,52 @@ a hard-disk-drive SoC between the equalizer (west) and the decoder (east).
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `clean_second`, drawn from its
+The picture shows the routed block of run `clean_fifth`, drawn from its
 final database by `make picture`. Registers are coloured by unit and other
 cells are grey. The sample buffers stand in the west band and the history
 banks in the east band, with the predictor table at the center-west.
 
-**The block is not signed off.** The release run (`make signoff` from a
-clean checkout of commit `02ecfe1`, run `clean_second`) ended SIGNOFF FAIL:
-static IR drop on VSS reads 2.5034% against 2.5%, the RTL comparison finds
-24 cycle-0 differences at history-macro write data, and the bench run tags
-shows the 4-bit sector number repeating while the earlier sector still has
-beats in flight. signoff/pending lists every open item with its figure.
+**The block is signed off.** The release run (`make signoff RECORD=1` from
+a clean checkout of commit `c46c288`, run `clean_fifth`) ended SIGNOFF PASS,
+with all 28 groups passed and nothing in signoff/pending, and the
+project's own checks passed (run record runs/clean_fifth.rst).
 
 ## Targets and results
 
-The table compares the specification's targets with run `clean_second`
-(commit `02ecfe1`, RTL of commit `4bd156f`): `make signoff RECORD=1` on a
-fresh clone, which ran `signoff run` and the project's own checks. Bench,
-coverage and mutant figures without the run tags come from the scratch
-configuration of run record bench_tags. Figures that rest on the SRAMs'
-abstract, typical-only views (timing through the macros, power, IR drop)
-are estimates.
+The table compares the specification's targets with run `clean_fifth`:
+`make signoff RECORD=1` on a fresh clone of commit `c46c288`, which ran
+`signoff run` and the project's own checks (run record
+runs/clean_fifth.rst). Figures that rest on the SRAMs' abstract,
+typical-only views (timing through the macros, power, IR drop) are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | `clean_second`, workload run |
-| Bench runs on the RTL | all pass, under 40 s | 11 of 12 (tags fails), 7.4 s of simulation | `clean_second` |
-| Line / branch coverage | >= 90% | not measured while tags fails; 99.46% / 99.36% without it | `clean_second`; bench_tags |
-| Mutants caught | 85% of all, 70% of control | not drawn while tags fails; 27 of 30, 19 of 20 without it | `clean_second`; bench_tags |
+| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | `clean_fifth`, workload run |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 7.8 s of simulation | `clean_fifth` |
+| Line / branch coverage | >= 90% | 99.49% / 99.40% | `clean_fifth` |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (2 more equivalent), 19 of 20 | `clean_fifth` |
 | Record width at M = 6 to 9 | at most 128 bits | 84, 98, 112, 126 | record width script (CI) |
 | LLR update depth | longer than the window at which fewer than 1% of LLRs change | 33 to 64 steps against 11 | `soft_window` |
-| Cells | about 51,000 (size limit 102,000) | 82,520 synthesized, 92,757 placed | `clean_second` |
-| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `clean_second` |
-| Setup at SS, routed, extracted | >= 0 | +3.1 ps (func) | `clean_second` |
-| Hold at SS / TT / FF | >= 0 | +24.4 / +15.0 / +3.5 ps | `clean_second` |
-| Port skew at det_clk registers | <= 58.8 ps | 43.6 ps (SS) | `clean_second` |
-| Register skew | 58.8 ps (specification, section 8) | 84.1 ps | `clean_second` |
-| det_clk insertion at SS | <= 350 ps | 220.7 to 316.8 ps | `clean_second`, clock_insertion script |
-| Clock-pin slew at TT | <= 60 ps | 47.9 ps | `clean_second` |
-| Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 289.2 ps) | `clean_second` |
-| SLVT share | <= 25% | 0.53% | `clean_second`, slvt_share script |
-| Utilization | under the 62% density | 53.35% (script), 55.2% (sign-off) | `clean_second`, utilization script |
-| Scan chains | 8, balanced, shift through each | 7 x 1,712 to 1,713 on det_clk, 407 on ring_clk, all shift | `clean_second`, scan_shift script |
-| Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_second` |
-| Equivalence with synthesis | proved | pass | `clean_second` |
-| RTL against the final netlist | proved, random runs equal | all proved; 24 cycle-0 differences in random runs | `clean_second` |
-| Static IR drop | <= 2.5% per rail | VDD 1.76%, VSS 2.5034% | `clean_second` |
-| Power, workload at TT | reported | 95.4 mW (50.9 mW in the SRAMs) | `clean_second` |
-| No shape on M8, M9, V7, V8 | none | none, in 6_final.gds and the view GDS | `clean_second`, gds_layers script |
-| Hand-off views | all built, checks pass | all built; pins, trial, timing (models within 0.72 ps), feeds, SDC and GDS pass, each bad input rejected | `clean_second`, views checks |
+| Cells | about 51,000 (size limit 102,000) | 83,433 synthesized, 94,971 placed | `clean_fifth` |
+| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `clean_fifth` |
+| Setup at SS, routed, extracted | >= 0 | +3.9 ps (func), +602.6 ps (shift) | `clean_fifth` |
+| Hold at SS / TT / FF | >= 0 | +22.2 / +11.3 / +1.4 ps | `clean_fifth` |
+| Port skew at det_clk registers | <= 58.8 ps | 40.4 ps (SS) | `clean_fifth` |
+| Register skew | 58.8 ps (specification, section 8) | 84.6 ps | `clean_fifth` |
+| det_clk insertion at SS | <= 350 ps | 216.9 to 318.0 ps | `clean_fifth`, clock_insertion script |
+| Clock-pin slew at TT | <= 60 ps | 58.7 ps | `clean_fifth` |
+| Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 283.8 ps) | `clean_fifth` |
+| SLVT share | <= 25% | 0.59% | `clean_fifth`, slvt_share script |
+| Utilization | under the 62% density | 53.82% (script), 55.9% (sign-off) | `clean_fifth`, utilization script |
+| Scan chains | 8, balanced, shift through each | 7 x 1,732 to 1,733 on det_clk, 407 on ring_clk, all shift | `clean_fifth`, scan_shift script |
+| Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_fifth` |
+| Equivalence with synthesis | proved | pass | `clean_fifth` |
+| RTL against the final netlist | proved, random runs equal | pass; 0 differences in 64 random runs | `clean_fifth` |
+| Static IR drop | <= 2.5% per rail | VDD 1.85%, VSS 2.26% | `clean_fifth` |
+| Power, workload at TT | reported | 96.0 mW (50.9 mW in the SRAMs) | `clean_fifth` |
+| No shape on M8, M9, V7, V8 | none | none, in 6_final.gds and the view GDS | `clean_fifth`, gds_layers script |
+| Hand-off views | all built, checks pass | all built; pins, trial, timing (models within 1.06 ps), feeds, SDC and GDS pass, each bad input rejected | `clean_fifth`, views checks |
 
 ## What is closed and what is open
 
@@ -67,62 +64,66 @@ Closed:
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
   self-checking bench (tb/) checking every beat against the model.
 - Soft output updated over the decision depth (specification, section
-  3.4): every LLR is compared with each path that merges into the decided
-  path over 33 to 64 steps and with the list at the job's start, at one
-  history read per pair. The bench asserts the directed cases of the
-  specification, which fail on the previous RTL.
-- Timing at every corner and mode, slew and capacitance, clock-pin slew,
-  port skew, routing, DRC, LVS, equivalence with synthesis and gate
-  simulation of every passing run, in run `clean_second`.
-- Power grid with M6 straps over the whole core (specification, section
-  7), with VDD at 1.76%.
+  3.4), with the directed cases of the specification asserted in the bench.
+- Sector numbers and blocks in flight (design review, case S9). The
+  splitter holds a block while its context has three blocks in flight and
+  a new sector while a block in flight carries its number, so at most
+  twelve blocks are in flight and a number never repeats while its earlier
+  sector has beats to come (run record sector_hold).
+- Static IR drop on both rails, after the SRAM clock buffers were centred
+  between supply straps (run record ir_buffers).
+- RTL comparison, random runs included, after the competitor slot was
+  registered in two bits and the held competitors packed (run record
+  rtl_random).
 - Scan chains stitched at global placement and reordered by clock arrival
-  after the tree, keeping each chain's functional buffers in place.
+  after the tree, each starting on a flop near the mean arrival so that
+  its scan_in register keeps to the port skew limit (run record
+  clean_third).
+- Hold at the SRAM inputs, with 35 ps kept on global route (run record
+  clean_fourth).
+- Power grid with M6 straps over the whole core (specification, section 7).
 - The project's own checks: scan shift, four-state reset simulation,
   SLVT share, det_clk insertion, utilization, GDS layers, record width,
   the floorplan and scan check at global placement, and the view checks.
 
-Open (the first three stand in signoff/pending; the rest are targets that
-sign-off does not judge, and known weaknesses):
-- Sector number in flight (design review, case S9). Sectors of 32 steps or
-  fewer take a number and give no block, and the traceback's job queues
-  and output buffers hold several short blocks per context, so the 4-bit
-  number repeats while the earlier sector still has beats to come (bench
-  run tags, first at det cycle 2011 with llr_ready high). The RTL is
-  frozen, so the run fails, and coverage, mutants and the run's gate
-  simulation are not judged while it does. The fix named in the review is
-  to hold smp_ready low at smp_first while the next number is still in
-  flight.
-- Static IR drop on VSS: 2.5034% at the top-left corner of the die, in the
-  SRAM band farthest from the VSS feed points (run record clean_second).
-- RTL comparison: 24 differences in cycle 0 of the random runs, at
-  write-data bits 13, 27, 41 and 55 of the six lo history macros. They are
-  the top bit of the competitor field of slots 0 to 3, held in registers
-  without reset, and 0 from the first clock edge on. Which side of the
-  comparison starts them differently was not traced.
-- Register skew is 84.1 ps against the specification's 58.8 ps target. A
-  balancing of gates and port leaves to the mean was tried on the frozen
-  and the soft-output netlists and widened every spread on the latter
-  (run record clock_tree); the flow keeps the tree builder's own tree.
-- The ECO stage reads the routed slack and passes the database on. An ECO
-  that reroutes only the changed nets did not converge (run record
-  eco_held); the last violations were instead closed by margins at global
-  route, derived from run `clean_first`.
-- Two survivors of the default mutant draw are invisible at the ports (a
-  slot-4 merge bit and the table's chip enable), a window-vector bit of the
-  ECS is shown equivalent (run record bench_tags), and the pending-free
-  count survivor of the control draw is invisible with every reset of the
-  specified minimum length (run record bench_first).
-- The planned size: 82,520 cells at M = 6 against the estimated 51,000
+Open (none stands in signoff/pending, since sign-off judges none of them;
+these are targets of the specification and known weaknesses):
+- Register skew is 84.6 ps against the specification's 58.8 ps target. A
+  balancing of gates and port leaves to the mean widened every spread on
+  the soft-output netlist (run record clock_tree), so the flow keeps the
+  tree builder's own tree and holds the port registers to the mean.
+- The thinnest margins of run `clean_fifth` are hold at FF (+1.4 ps) and
+  the clock-pin slew at TT (58.7 ps against 60 ps).
+- The SRAM clock buffers in the west channels take their clock from tap
+  wires with up to 145 ps of slew at their inputs at FF (run record
+  clean_fourth). No limit of the block covers that pin, and the SRAM
+  inputs keep their own hold margin for it.
+- The ECO stage reads the routed slack and passes the database on. A trial
+  that reroutes only the changed nets found why the earlier ones failed
+  (extraction in the routing session) and routed 80 hold buffers to zero
+  markers in 25 minutes, but left two recreated nets unrouted (run record
+  eco_routed). The trial's scripts are not in the flow, and margins at
+  global route close the last violations.
+- Survivors of the mutant draws: write_record bit 65 and the table's chip
+  enable are invisible at the ports, an ECS window-vector bit is shown
+  equivalent (run record bench_tags), and the pending-free count survivor
+  of the control draw is invisible with every reset of the specified
+  minimum length (run record bench_first).
+- The bench's release bound for a held sector number (eight det_clk
+  cycles, interface specification, section 2.1) is the bench's own limit;
+  the RTL took at most four.
+- The planned size: 83,433 cells at M = 6 against the estimated 51,000
   (specification, section 9).
 
 ## RTL freeze
 
 The RTL was frozen at commit `2edc869`, and the outline with it (core
 250.07 x 166.59 um, die 254.394 x 170.91 um, 43,478 um2). The soft-output
-update changed the RTL again (commits `e8f9a90` and `4bd156f`); the new
-freeze is commit `4bd156f`, and the outline stays. Later RTL changes need
-a reason from a report, a review or a failing test.
+update changed it at commits `e8f9a90` and `4bd156f`. Two failing checks
+changed it again: the RTL comparison's cycle-0 differences (commit
+`ab9e3e9`) and the bench run tags of design review case S9 (commit
+`9b8256b`). The freeze is now commit `9b8256b`, and the outline stays.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -157,9 +158,8 @@ the record width check, the four-state reset simulation, the GDS layer
 check's negative test, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check and its negative test, and
-`signoff run --early` on the placed database. It took 6 min on a fresh
-clone of commit `4f936ad` with an empty HOME, and ends with the bench,
-coverage and mutants groups OPEN on the listed run tags.
+`signoff run --early` on the placed database. It took 8 min (481 s) on a fresh clone of commit `b815318` with
+an empty HOME, with every group and check passing.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
@@ -181,31 +181,17 @@ abstract LEF, Liberty timing models and SPEF at SS and FF, standalone SDC
 for func and shift, and the stack-cut script. doc/integration.rst describes
 them and gives the pin, clock, power and scan figures that the SoC needs.
 
-## Release 1.0
+## Release
 
-Release 1.0 is the commit tagged v1.0. Its flow, constraints,
-RTL and configuration are those of commit `02ecfe1`, at which `make signoff
-RECORD=1` ran once from a clean checkout (run `clean_second`, run record
-runs/clean_second.rst); the later commits change documents, run records,
-the pictures, signoff/pending and the picture script only.
+Release 1.0 (tag v1.0) was the routed block of run `clean_second`, which
+was not signed off. The signed-off block is that of run `clean_fifth`:
+its flow, constraints, RTL and configuration are those of commit
+`c46c288`, with the record width script of commit `6afc9b7`. The later
+commits change documents, run records, the pictures and that script only.
 
-- Verdict: SIGNOFF FAIL, with 22 groups passed, rtl and ir failed, and
-  bench, coverage, mutants and gatesim open on the listed run tags. The
-  project's own checks all passed, and each check with a bad input
-  rejected it. The whole run took 1 h 55 min.
-- Open items, exactly as signoff/pending lists them:
-
-  - `tdmr_det:bench:run/test=tags`: bench run tags: a sector number repeats while the earlier sector still has beats to come (first at det cycle 2011, with llr_ready high), after 15 sectors of 32 steps or fewer, which take a number but give no block, and with one-block sectors of 34 steps, which put 29 blocks in flight against the twelve of the specification (design review, case S9; the RTL is frozen)
-  - `tdmr_det:coverage:run`: bench run tags fails on the RTL, so coverage is not measured; without that run the bench covers 99.46% of lines and 99.36% of branches (run record bench_tags)
-  - `tdmr_det:mutants:run`: bench run tags fails on the RTL, so no mutant is drawn; without that run the bench catches 27 of 30 and 19 of 20 (run record bench_tags)
-  - `tdmr_det:gatesim:synth/test=tags`: bench run tags fails on the synthesized netlist as on the RTL (design review, case S9)
-  - `tdmr_det:gatesim:final/test=tags`: bench run tags fails on the final netlist as on the RTL (design review, case S9)
-  - `tdmr_det:ir:drop/VSS`: clean_second: 2.5034% (17.5 mV) at clock_sram_u_split_u_buffer_0_u_macro (12.15, 168.48), the top-left corner of the die in the SRAM band, 22 um above the last row of VSS feed points; limit 2.5%; VDD 1.76%
-  - `tdmr_det:rtl:random`: clean_second: 24 differences in the random runs, all in cycle 0, at write-data bits 13, 27, 41 and 55 of the six lo history macros, which are the top bit of the competitor field Q of slots 0 to 3 (write_record, no reset); that bit is 0 after the first clock edge, since competitors come from slots 0 to 3 only, and every output, register, clock, reset and macro input is proved equal; which side of the comparison starts it differently was not traced
-
-- Not run: `signoff run --release`, since not every check passes. The
-  views were built and checked from the database of run `clean_second` as
-  part of its own checks.
-
-The block is not signed off, and the release goes on from the routed
-database of run `clean_second`, the best so far.
+- Verdict: SIGNOFF PASS, 28 groups passed, nothing open. The project's
+  own checks all passed, and each check with a bad input rejected it.
+- `signoff run --release` on the build of run `clean_fifth` ended SIGNOFF
+  PASS with 29 groups passed, its record check among them (17 figures
+  equal to runs/signoff.csv).
+- Release 1.1 is the commit tagged v1.1.
