@@ -23,3 +23,6 @@ set_clock_uncertainty -hold  $hold_margin [get_clocks det_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup $ring_setup  [get_clocks ring_clk]
 set_clock_uncertainty -hold  $hold_margin [get_clocks ring_clk]
+
+# Clock-path slew limit of the specification, at every corner
+set_max_transition -clock_path 85 [all_clocks]

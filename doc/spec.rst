@@ -755,6 +755,7 @@ Crossings            1.176 ns      maximum delay, hold false
 det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
                                    and above, SRAM clock pins on the register tree
 Register skew        58.8 ps (SS)  spread of register clock arrivals
+Clock-path slew      85 ps (SS)    every pin from the clock pins to the sinks
 ===================  ============  ================================================
 
 The register skew target is 5% of the period. Setup pays the whole skew on
@@ -766,6 +767,20 @@ uncertainty, about 5 ps of hold time and the 10 ps margin that repair
 keeps, so only hops between distant leaves take hold buffers. The input
 ports have no minimum delay outside the block and take their hold buffers
 in any case, with a repair margin of 20 ps.
+
+The clock-path slew limit applies to every pin of both clock trees, from
+the clock pins through the tree buffers, clock gates and SRAM clock
+buffers to the register and SRAM clock pins. It is the 60 ps that sign-off
+allows at register clock pins at TT, scaled by the SS to TT ratio of the
+tree buffers' output rise transition. For BUFx16f and BUFx12f at 50 ps of
+input slew and the tree's loads of 16 fF (a typical leaf net) to 46 fF
+(the upper nets), the kit's Liberty gives 1.38 to 1.45. The limit takes
+1.41, the ratio of BUFx16f (nearly every tree buffer) at 46 fF, and
+rounds 60 ps times 1.41 to the nearest 5 ps. At SS a DFFHQNx1 takes about 1.5 ps
+more clock to output for every 10 ps of clock slew, while its setup time
+falls, so the limit costs a stage less than 4 ps against a 60 ps edge.
+A pin whose slew comes from its wire is as slow at FF as at SS, because
+the kit has one wire RC, so the limit is held at every corner.
 
 9 Size
 ======
