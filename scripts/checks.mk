@@ -4,13 +4,14 @@
 
 FINAL_DB  ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
-SS_SPEF   ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+SPEF_DIR  ?= build/signoff/$(DESIGN)/parasitics
+SS_SPEF   ?= $(SPEF_DIR)/SS.spef
 
 # Placement density of the flow, as a percentage
 UTIL_LIMIT := 62
 
 OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-utilization \
-              check-gds-layers check-gds-layers-bad check-record-width
+              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -39,3 +40,12 @@ check-gds-layers-bad:
 
 check-record-width:
 	scripts/check_record_width.sh
+
+# Clock network slew in both modes at SS, TT and FF, on the sign-off SPEFs
+check-clock-slew:
+	scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
+
+# An SRAM clock buffer at the smallest drive must fail at its SRAM clock pin
+check-clock-slew-bad:
+	MODES=func CORNERS=SS CASE_FILE=tests/cases/clock_slew_sram_buffer.tcl EXPECT_FAIL="u_split.u_buffer_2.u_macro/clk" \
+	  scripts/run_view_check.sh clock_slew build/checks/clock_slew/bad.log scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
