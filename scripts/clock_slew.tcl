@@ -126,6 +126,23 @@ if {[info exists ::env(LIMIT_PS)] && $::env(LIMIT_PS) ne ""} {
 # (buffers, inverters, gate CLK to GCLK, any other logic) and stops at the
 # clock pins of registers and SRAMs.
 sta::worst_slack_cmd max
+
+# An SRAM clock buffer is one whose output reaches an SRAM pin.
+proc drives_sram {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc pin_class {pin} {
   set inst [$pin instance]
   set cell [$inst liberty_cell]
@@ -138,7 +155,7 @@ proc pin_class {pin} {
     return [expr {$port eq "GCLK" ? "gate_gclk" : "gate_clk"}]
   }
   if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
-    set group [expr {[string match clock_sram_* [get_full_name $inst]] ? "sram" : "tree"}]
+    set group [expr {[drives_sram [sta::sta_to_db_inst $inst]] ? "sram" : "tree"}]
     return ${group}_[expr {[sta::pin_direction $pin] eq "output" ? "output" : "input"}]
   }
   set edges [[lindex [$pin vertices] 0] out_edge_iterator]
