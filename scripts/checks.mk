@@ -9,7 +9,7 @@ SS_SPEF   ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 # Placement density of the flow, as a percentage
 UTIL_LIMIT := 62
 
-OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-utilization \
+OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
               check-gds-layers check-gds-layers-bad check-record-width
 
 .PHONY: $(OWN_CHECKS)
@@ -23,10 +23,22 @@ check-x:
 check-slvt:
 	scripts/slvt_share.sh $(FINAL_DB)
 
-# The sign-off run's SS parasitics, when that run has written them
+# On the sign-off run's SS parasitics. Without them the check fails, since
+# a placement estimate is no sign-off figure.
 check-insertion:
-	if [ -f $(SS_SPEF) ]; then scripts/clock_insertion.sh $(FINAL_DB) $(SS_SPEF); \
-	else scripts/clock_insertion.sh $(FINAL_DB); fi
+	scripts/clock_insertion.sh $(FINAL_DB) $(SS_SPEF)
+
+# The same check with a missing SPEF must fail for that reason
+MISSING_SPEF := build/checks/clock_insertion/missing_SS.spef
+check-insertion-bad:
+	@mkdir -p build/checks
+	@rm -f $(MISSING_SPEF)
+	@if scripts/clock_insertion.sh $(FINAL_DB) $(MISSING_SPEF) > build/checks/clock_insertion_bad.log 2>&1; then \
+	  echo "clock_insertion passed without parasitics"; exit 1; \
+	fi
+	@grep -qxF "FAIL clock_insertion missing SPEF $(MISSING_SPEF)" build/checks/clock_insertion_bad.log \
+	  || { echo "clock_insertion: the missing SPEF was not judged"; tail -3 build/checks/clock_insertion_bad.log; exit 1; }
+	@echo "clock_insertion: missing SPEF rejected"
 
 check-utilization:
 	scripts/utilization.sh $(BUILD)/3_place.odb $(UTIL_LIMIT)
