@@ -71,7 +71,10 @@ Power (workload, TT)          95.4 mW         95.8 mW         96.0 mW
 The hold at FF and the clock-pin slew at TT (limit 60 ps, at
 u_ring.g_stage[5].word_q[9]_reg) are the thinnest margins. The worst VSS
 drop now lies at an SRAM hold buffer in the top row of the east band
-(217.81, 168.48).
+(217.81, 168.48). The drop map below is drawn from this run's ir folder by
+scripts/ir_drop_map.py.
+
+.. image:: ir_drop.png
 
 4 Not Checked
 =============

@@ -74,13 +74,12 @@ Cell area                        14,063 um2            14,117 um2
 The VSS drop exceeds the limit by 0.0034 points at the top-left corner of
 the die, over the clock buffer of sample buffer 0. That corner lies 22 um
 above the last row of VSS feed points and 14 um west of the first column,
-in the SRAM band, and the drop map (ir_drop.png) shows it as the one red
-spot of the VSS panel. The rail stacks went from seven to two cuts a level
+in the SRAM band, and this run's drop map showed it as the one red spot of
+the VSS panel. That map was not kept, and ir_drop.png now shows run
+``clean_fifth``. The rail stacks went from seven to two cuts a level
 in this run; the specification's budget counts their share at 0.2 mV,
 which was not measured separately. VDD, whose feed points reach the die's
 corners, reads 1.76%.
-
-.. image:: ir_drop.png
 
 The RTL comparison proved every output, register, clock, reset and macro
 input, and then found 24 differences in its random runs, all in cycle 0
