@@ -1,27 +1,27 @@
-run,netlist,stage,cells,core_um,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,record
-grid_rails,trial,floorplan,,238.52x159.03,,,,,,,17447,grid_rails.rst
-place_first,M=6 74803 cells,place,78392,250.18x166.86,49.2,-3.1,-3.5,-6.6,0,,20549,place_first.rst
-place_second,M=6 74733 cells,place,78191,250.13x166.86,49.2,-2.0,-3.1,-5.7,0,,20528,cts_first.rst
-cts_first,M=6 74733 cells,cts,87284,250.13x166.86,51.1,1.4,0.0,0.0,,,21316,cts_first.rst
-place_third,M=6 74731 cells,place,78199,250.07x166.59,49.2,-4.2,-7.9,-5.0,0,,20516,cts_second.rst
-cts_second,M=6 74731 cells,cts,80584,250.07x166.59,50.2,0.0,0.0,0.0,,,20906,cts_second.rst
-grt_first,M=6 74731 cells,grt,81153,250.07x166.59,50.4,0.0,0.0,0.0,0,,20977,route_first.rst
-route_first,M=6 74731 cells,route,81153,250.07x166.59,50.4,,,,0,9,20977,route_first.rst
-eco_first,M=6 74731 cells,eco,81153,250.07x166.59,50.4,3.4,0.0,-21.7,,9,20977,route_first.rst
-cts_third,M=6 74731 cells,cts,81230,250.07x166.59,50.3,0.0,0.0,0.0,,,20957,route_first.rst
-grt_second,M=6 74731 cells,grt,82590,250.07x166.59,50.8,0.0,0.0,0.0,0,,21146,route_first.rst
-route_second,M=6 74731 cells,signoff,81616,250.07x166.59,49.7,-2.1,-2.6,-12.8,0,23110,21078,route_second.rst
+run,netlist,stage,cells,core_um,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,record
+grid_rails,trial,floorplan,,238.52x159.03,,,,,,,8748,grid_rails.rst
+place_first,M=6 74803 cells,place,78392,250.18x166.86,49.2,-3.1,-3.5,-6.6,0,,11850,place_first.rst
+place_second,M=6 74733 cells,place,78191,250.13x166.86,49.2,-2.0,-3.1,-5.7,0,,11829,cts_first.rst
+cts_first,M=6 74733 cells,cts,87284,250.13x166.86,51.1,1.4,0.0,0.0,,,12617,cts_first.rst
+place_third,M=6 74731 cells,place,78199,250.07x166.59,49.2,-4.2,-7.9,-5.0,0,,11817,cts_second.rst
+cts_second,M=6 74731 cells,cts,80584,250.07x166.59,50.2,0.0,0.0,0.0,,,12207,cts_second.rst
+grt_first,M=6 74731 cells,grt,81153,250.07x166.59,50.4,0.0,0.0,0.0,0,,12278,route_first.rst
+route_first,M=6 74731 cells,route,81153,250.07x166.59,50.4,,,,0,9,12278,route_first.rst
+eco_first,M=6 74731 cells,eco,81153,250.07x166.59,50.4,3.4,0.0,-21.7,,9,12278,route_first.rst
+cts_third,M=6 74731 cells,cts,81230,250.07x166.59,50.3,0.0,0.0,0.0,,,12258,route_first.rst
+grt_second,M=6 74731 cells,grt,82590,250.07x166.59,50.8,0.0,0.0,0.0,0,,12447,route_first.rst
+route_second,M=6 74731 cells,signoff,81616,250.07x166.59,49.7,-2.1,-2.6,-12.8,0,23110,12379,route_second.rst
 views_first,M=6 74731 cells,views,81174,250.07x166.59,,,,,,,,views_first.rst
-misc_frozen,M=6 74731 cells,place,78283,250.07x166.59,49.3,-1.3,-1.3,-0.5,0,,20530,misc_write_copies.rst
-misc_keep_place,M=6 75055 cells (kept copies),place,78613,250.07x166.59,49.4,0.0,0.0,-0.5,0,,20576,misc_write_copies.rst
-misc_keep_cts,M=6 75055 cells (kept copies),cts,81357,250.07x166.59,50.4,0.0,0.0,0.0,,,20993,misc_scan_ports.rst
-misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0,0.0,0,,21234,misc_slew_margin.rst
-grid_m6,M=6 74731 cells,grt,82125,250.07x166.59,50.8,0.5,0.0,0.0,0,,21153,grid_m6.rst
-integ_first,M=6 82925 cells (RTL e8f9a90),grt,92339,250.07x166.59,54.8,-0.1,-0.1,0.0,0,,22809,integ_first.rst
+misc_frozen,M=6 74731 cells,place,78283,250.07x166.59,49.3,-1.3,-1.3,-0.5,0,,11831,misc_write_copies.rst
+misc_keep_place,M=6 75055 cells (kept copies),place,78613,250.07x166.59,49.4,0.0,0.0,-0.5,0,,11877,misc_write_copies.rst
+misc_keep_cts,M=6 75055 cells (kept copies),cts,81357,250.07x166.59,50.4,0.0,0.0,0.0,,,12294,misc_scan_ports.rst
+misc_keep_grt,M=6 75055 cells (kept copies),grt,83195,250.07x166.59,51.0,0.0,0.0,0.0,0,,12535,misc_slew_margin.rst
+grid_m6,M=6 74731 cells,grt,82125,250.07x166.59,50.8,0.5,0.0,0.0,0,,12454,grid_m6.rst
+integ_first,M=6 82925 cells (RTL e8f9a90),grt,92339,250.07x166.59,54.8,-0.1,-0.1,0.0,0,,14110,integ_first.rst
 eco_held,M=6 74731 cells,eco,,250.07x166.59,,,,,,47,,eco_held.rst
 clk_base,M=6 74731 cells,grt,81803,250.07x166.59,,-5.8,-38.5,,0,,,clock_tree.rst
 clk,M=6 74731 cells,grt,81734,250.07x166.59,,-0.1,-0.1,,0,,,clock_tree.rst
-clk_soft,M=6 RTL 4bd156f,grt,92449,250.07x166.59,54.9,0.0,0.0,0.0,0,,22851,clock_tree.rst
+clk_soft,M=6 RTL 4bd156f,grt,92449,250.07x166.59,54.9,0.0,0.0,0.0,0,,14152,clock_tree.rst
 views_second,M=6 74731 cells,views,81174,250.07x166.59,,,,,,,,views_second.rst
 clean_first,M=6 RTL 4bd156f,signoff,91962,250.07x166.59,55.1,-0.9,-0.9,-5.7,0,0,14063,clean_first.rst
 clean_second,M=6 RTL 4bd156f,signoff,92757,250.07x166.59,55.2,3.1,0.0,3.5,0,0,14117,clean_second.rst
