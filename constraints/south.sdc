@@ -22,11 +22,19 @@ set_output_delay {*}$ring_scan_clock -min 0                 [get_ports {scan_out
 
 # Scan enable
 # scan_en reaches the scan flops and clock gates of both domains, so it
-# carries a budget against each clock.
+# carries a budget against each clock, and the SoC meets both at once.
 set_input_delay {*}$det_scan_clock  -max $det_scan_budget  [get_ports scan_en]
 set_input_delay {*}$det_scan_clock  -min 0                 [get_ports scan_en]
 set_input_delay {*}$ring_scan_clock -max $ring_scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$ring_scan_clock -min 0                 [get_ports scan_en] -add_delay
+
+# Each edge of scan_en lies inside both budgets, so the hold check of every
+# register against its own clock's budget covers it. Taken from the other
+# clock's mean arrival, the same edge only gains the offset between the two
+# trees (ring_clk about 90 ps earlier at SS), so those hold checks are cut.
+# Their setup checks stay as the bound on the paths between the clocks.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks det_clk]
+set_false_path -hold -from [get_clocks det_clk]  -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Reset pins
 # Both resets are asynchronous at the pin and pass a two-stage synchronizer,

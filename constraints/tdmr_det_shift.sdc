@@ -6,8 +6,9 @@ set sdc_mode shift
 
 source constraints/clocks.sdc
 
-# Scan enable is high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free. Shift, capture and the scan_en edges between
+# them all run at the shift period, so this mode times each of them, scan_en
+# to every SE and clock gate TE pin included.
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl

@@ -97,8 +97,9 @@ det_rst_n, ring_rst_n  own clock   one det_clk period  maximum delay, no hold
 =====================  ==========  ==================  =========================
 
 The functional mode holds scan_en at 0 and runs det_clk at 1.176 ns and
-ring_clk at 10 ns. Scan shift holds scan_en at 1 and runs both clocks at
-10 ns. Setup uncertainty is 35 ps on det_clk (300 ps in shift) and 300 ps
+ring_clk at 10 ns. The shift mode runs both clocks at 10 ns and leaves
+scan_en free, so it times shift, capture and the scan_en edges between
+them. Setup uncertainty is 35 ps on det_clk (300 ps in shift) and 300 ps
 on ring_clk, hold uncertainty 8 ps, with 5% on-chip variation.
 
 4 Clock Insertion at the Port Registers
@@ -207,7 +208,9 @@ Chain    Ports                Clock        Length       Inverts
 =======  ===================  ===========  ===========  ========
 
 scan_en reaches the scan flops and the clock gates' test enables of both
-domains and carries a budget against each clock.
+domains and carries a budget against each clock. The SoC must meet both
+budgets at once, and may change scan_en only while both clocks run at the
+shift period.
 
 8 SRAMs and Estimates
 =====================

@@ -594,12 +594,46 @@ Both resets may be asserted together, in any order and overlap.
 5.3 Modes
 ---------
 
-The signed-off modes are func (scan_en = 0) and shift (scan_en = 1, both
-clocks at 100 MHz). Clock gates are the kit's integrated gates, with their
-test enable driven by scan_en. Scan uses eight chains, chains 0 to 6 on
-det_clk and chain 7 on ring_clk, balanced within each domain and stitched in
-placement order. No chain ends on a synchronizer's first stage. Chains invert,
-because the scan flop has only an inverted output.
+The signed-off modes are func and shift. In func, scan_en is held at 0 and
+the clocks run at their functional periods. In shift, both clocks run at
+100 MHz and scan_en is left free, so the one mode times the shift cycles
+(scan_en = 1), the capture cycles (scan_en = 0) and every path from scan_en
+to a scan flop's SE pin or a clock gate's test enable. Clock gates are the
+kit's integrated gates, with their test enable driven by scan_en. Scan uses
+eight chains, chains 0 to 6 on det_clk and chain 7 on ring_clk, balanced
+within each domain and stitched in placement order. No chain ends on a
+synchronizer's first stage. Chains invert, because the scan flop has only an
+inverted output.
+
+scan_en changes only between shift and capture, with both clocks
+at the shift period, and capture is not at speed. An edge of scan_en
+therefore has one shift period to reach every SE and test enable pin. Its
+budget outside the block is 45% of the period against each clock, counted
+from that clock's mean arrival at the registers, and the SoC meets both
+budgets at once. The time left inside the block is derived below.
+
+==========================  =======  ============================================
+Constraint                  Inside   Derivation
+==========================  =======  ============================================
+shift mode (signed off)     5.2 ns   10 ns less 4.5 ns budget, 300 ps uncertainty
+flow, multicycle of 4       4.14 ns  4 x 1.176 ns less 529 ps budget, 35 ps
+                                     uncertainty
+==========================  =======  ============================================
+
+Each edge of scan_en lies inside both budgets, so the hold check of every
+register against its own clock's budget covers it, and the hold checks from
+one clock's budget to the other clock's registers are false. Timed from the
+other clock's mean arrival, the same edge only gains the offset between the
+two trees (ring_clk about 90 ps earlier at SS). The setup checks between the
+clocks stay and bound those paths.
+
+The flow's own SDC also leaves scan_en free, but at the functional periods,
+so that placement and repair see its paths. The two clocks then have
+unrelated periods, whose edges the timer pairs as little as 8 ps apart
+although scan_en never changes at those periods, so the setup paths between
+the clocks are cut there as well. The paths within det_clk get four det_clk
+periods of setup, which leaves less time inside the block than the shift
+mode does, so a path that meets the flow also meets sign-off.
 
 6 Floorplan
 ===========

@@ -71,6 +71,12 @@ modes  = ["func"]
 reason = "reset pins are asynchronous; each passes a two-stage synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["det_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "shift leaves scan_en free for capture, where each reset pin passes the same two-stage synchronizer; scan adds no reset bypass"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.cmd_req*"]
 reason = "command request from ring_clk, synchronized on det_clk"
