@@ -358,6 +358,8 @@ views-sdc: $(VIEW_SDCS) $(VIEWS)/$(DESIGN).lef
 views-sdc-bad: $(VIEWS)/$(DESIGN).lef
 	VIEWS_DIR=$(VIEWS) VIEW_MODE=func SDC_FILE=tests/cases/views_sdc_outside.sdc EXPECT_FAIL="source" \
 	  $(VIEW_CHECK) views_sdc $(VIEW_CHECKS)/sdc_bad.log $(VIEW_STA) scripts/views_sdc.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=shift SDC_FILE=tests/cases/views_sdc_shift_held.sdc EXPECT_FAIL="scan_en is held" \
+	  $(VIEW_CHECK) views_sdc $(VIEW_CHECKS)/sdc_held_bad.log $(VIEW_STA) scripts/views_sdc.tcl
 
 # Layers of the hand-off GDS (its own negative test runs in CI)
 views-gds: $(VIEWS)/$(DESIGN).lef

@@ -252,13 +252,16 @@ drivers or derates, since the SoC applies its own. Each model carries the
 late clock to output of every output, so it is optimistic for hold at the
 outputs. The SoC must check hold at the neighbors against the earliest
 output arrivals of section 4, or time the block flat with its netlist and
-SPEF. The models and the netlist check read a copy of the cell Liberty in
-which a clock gate with its test enable held at 1 still passes the rising
-edge, so the shift models time the registers behind
-the gates. On run ``clean_fifth``, whose scan outputs have a buffer beside
-each pin, every model agrees with the netlist and SPEF within 2 ps at all
-266 port checks of each corner and mode (largest difference 1.06 ps at
-llr_valid[1], SS).
+SPEF. The shift SDC and models leave scan_en free, so the shift models
+carry its setup and hold arcs against both clocks and time the registers
+behind the clock gates. The models and the netlist check read a copy of the
+cell Liberty in which a clock gate with its test enable held at 1 still
+passes the rising edge. On run ``clean_fifth``, whose scan outputs have a
+buffer beside each pin, every model agrees with the netlist and SPEF within
+2 ps at all 266 port checks of each corner and mode (largest difference
+1.06 ps at llr_valid[1], SS). The shift models and SDC written with scan_en
+free on the same layout agree as closely (1.06 ps at SS, 0.88 ps at FF,
+run record "Scan Enable Timed in Shift").
 
 The checks below run with ``make views`` and ``make signoff``. Each is
 also run on a bad input kept in tests/cases/ (``make views-check-bad``)
@@ -277,6 +280,8 @@ views-timing    Model slack equals netlist and SPEF slack within 2 ps at
                 every port has a timed path.
 views-feeds     The feed table above lands on the M7 straps and equals the
                 sign-off feed points.
-views-sdc       Each SDC reads on the netlist with no reference outside it.
+views-sdc       Each SDC reads on the netlist with no reference outside it,
+                func holds scan_en at 0, and shift leaves it free with an
+                input delay.
 views-gds       The GDS has no shape on M8, M9, V7 or V8.
 ==============  ==============================================================

@@ -109,7 +109,33 @@ buffers, 1.74 ns from the port to u_bm0.g_row[0].bank[36]_reg/SE, and
 the shortest ends 41 ps clear of hold at u_ecs1.beat_b[87]_reg/SE behind
 three hold buffers at the port.
 
-4 Not Checked
+4 Hand-off Views
+================
+
+The shift SDC and timing models were written again from the same layout
+with the new constraints, by the views stage's own sessions
+(flow/lib/views_corner.tcl, jobs sdc and model at SS and FF), beside the
+hand-off netlist and SPEF of run ``clean_fifth``. The shift SDC now gives
+scan_en its input delays and no case analysis, and the shift models carry
+setup and hold arcs from scan_en to both clocks (at SS 1.36 ns of setup
+and 162 ps of hold against det_clk), where the earlier models had none.
+The SDC check now requires scan_en held at 0 in func and free, with an
+input delay, in shift. It rejects the earlier shift SDC and a small held
+case (tests/cases/views_sdc_shift_held.sdc):
+
+.. code-block:: text
+
+   views_sdc: tdmr_det_shift.sdc, 50833 lines, clocks det_clk, ring_clk, scan_en free
+   PASS views_sdc
+   FAIL views_sdc scan_en is held at 1, not free
+   views_sdc: bad input rejected, 1 failures
+   views_model: shift ss, 266 port checks compared within 2.0 ps
+   views_model: largest setup and clock to output difference +1.06 ps at llr_valid[1]
+   views_model: largest setup and clock to output difference +0.88 ps at llr_valid[1]
+
+The func views, the LEF, netlists and GDS were not written again.
+
+5 Not Checked
 =============
 
 Only the timing and crossings groups ran, on a layout that was built with

@@ -22,7 +22,9 @@ proc constrain_ports {} {
   create_clock -name det_clk  -period $::det_period  [get_ports det_clk]
   create_clock -name ring_clk -period $::ring_period [get_ports ring_clk]
   set_propagated_clock [all_clocks]
-  set_case_analysis [expr {$::mode eq "shift"}] [get_ports scan_en]
+  if {$::mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_load $::port_load [all_outputs]
 
   # The reset pins have no hold check in the block's own SDC either,

@@ -46,14 +46,30 @@ foreach line [split $output "\n"] {
   }
 }
 
-# Clocks and scan enable of the mode
+# Clocks of the mode
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {$clocks ne {det_clk ring_clk}} {
   fail "clocks are '$clocks', not det_clk and ring_clk"
 }
-set scan_value [expr {$mode eq "shift" ? 1 : 0}]
-if {![regexp "set_case_analysis\\s+$scan_value\\s+\\\[get_ports \\{?scan_en\\}?\\\]" [join $lines "\n"]]} {
-  fail "scan_en is not held at $scan_value"
+
+# Scan enable of the mode
+# Shift leaves scan_en free, so that its edges before and after capture are
+# timed, and must give it an input delay instead.
+set text [join $lines "\n"]
+set scan_port {\[get_ports \{?scan_en\}?\]}
+set held [regexp "set_case_analysis\\s+(\\S+)\\s+$scan_port" $text -> scan_value]
+if {$mode eq "func"} {
+  if {!$held || $scan_value ne "0"} {
+    fail "scan_en is not held at 0"
+  }
+} else {
+  if {$held} {
+    fail "scan_en is held at $scan_value, not free"
+  } elseif {![regexp "set_input_delay\[^\n\]*$scan_port" $text]} {
+    fail "scan_en is free but has no input delay"
+  } else {
+    set scan_value free
+  }
 }
 puts "views_sdc: [file tail $sdc_file], [llength $lines] lines, clocks [join $clocks {, }], scan_en $scan_value"
 
