@@ -142,5 +142,8 @@ Only the timing and crossings groups ran, on a layout that was built with
 the earlier flow SDC. The flow has not been run with the new multicycle of
 four periods and the cut setup paths between the clocks, and since every
 constraint file is an input of the floorplan stage, the next ``make
-signoff`` rebuilds the block from the floorplan on. The early check of CI
-(``signoff run --early``) and the record check were not run.
+signoff`` rebuilds the block from the floorplan on. On the globally placed
+database of run ``clean_fifth``, the CI constraint check (flow/lib/check.tcl
+with the flow SDC) passed, and ``signoff run --early`` passed lock,
+placement, constrained, sdc and exceptions. The record check was not run,
+and runs/signoff.csv was edited by hand with the three figures above.
