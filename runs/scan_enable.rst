@@ -41,14 +41,16 @@ shift mode:
            fail hold/shift/TT: -0.037183 ns (at least 0), scan_en to u_ecs1.beat_b[87]_reg/SE; 39 of 38423 endpoints miss, by 0.8493 ns in all
            fail hold/shift/FF: -0.031819 ns (at least 0), scan_en to u_det_reset.stage1_q_reg/SE; 46 of 38423 endpoints miss, by 0.8434 ns in all
 
-Every failing path in the hold reports starts at scan_en as an input
-clocked by ring_clk and ends at a det_clk register. Its launch is the
-ring_clk mean arrival (0.200 ns at SS), about 90 ps ahead of det_clk's,
-and its capture a det_clk register at 0.328 ns. The same edge timed from
-the det_clk budget passes. The flow SDC had cut these paths between the
-clocks, so hold repair never saw them. The SoC meets both scan_en budgets
-at once, so every edge lies inside each of them, and the hold check
-against a register's own clock covers it.
+Each of the five worst hold paths reported at each corner starts at scan_en
+as an input clocked by ring_clk and ends at a det_clk register. Its launch
+is the ring_clk mean arrival (0.200 ns at SS), about 90 ps ahead of
+det_clk's, and its capture a det_clk register at 0.328 ns. The same edge
+timed from the det_clk budget passes. The flow SDC had cut these paths
+between the clocks, so hold repair never saw them. The SoC meets both
+scan_en budgets at once, so every edge lies inside each of them, and the
+hold check against a register's own clock covers it. The exceptions check
+of this run also failed, on two reset pin lines whose comments it looked up
+after south.sdc had been edited for the next run, so that item is void.
 
 Run ``shift_cut`` moved the flow SDC's two false paths through scan_en into
 the scan port constraints, where the shift mode reads them, and gave the
