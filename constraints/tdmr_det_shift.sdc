@@ -7,8 +7,8 @@ set sdc_mode shift
 source constraints/clocks.sdc
 
 # Scan enable is left free. Shift, capture and the scan_en edges between
-# them all run at the shift period, so this mode times each of them, scan_en
-# to every SE and clock gate TE pin included.
+# them all run at the shift period, so this mode times each of them, up to
+# the SE pin of every scan flop and clock gate.
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl

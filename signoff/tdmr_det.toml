@@ -74,7 +74,7 @@ reason = "reset pins are asynchronous; each passes a two-stage synchronizer in i
 scheme = "reset"
 from   = ["det_rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "shift leaves scan_en free for capture, where each reset pin passes the same two-stage synchronizer; scan adds no reset bypass"
+reason = "shift leaves scan_en free for capture, where each reset pin passes the same two-stage synchronizer, and scan adds no reset bypass"
 
 [[crossing]]
 scheme = "synchroniser"
