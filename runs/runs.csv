@@ -32,3 +32,4 @@ clean_fifth,M=6 RTL 9b8256b,signoff,94971,250.07x166.59,55.9,3.9,0.0,1.4,0,0,143
 shift_free,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,-42.5,,,14388,scan_enable.rst
 shift_cut,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
 shift_hold,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
+shift_final,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst

@@ -84,6 +84,10 @@ Every group that ran passed:
    figures: period_ns=1.176 setup_slack_ns=0.003877 hold_slack_ns=0.00138 timed_endpoints=65266 exceptions=11 excepted_endpoints=15340 max_delays_ns=1.176
    SIGNOFF PARTIAL tdmr_det (not signed off): 9 passed
 
+Run ``shift_final`` repeated it on the committed files, whose only later
+changes are the wording of a comment and of a [[crossing]] reason, with
+the same groups passing and the same figures.
+
 3 Figures
 =========
 
