@@ -21,8 +21,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
-.PHONY: all platform synth floorplan global place cts grt route fill eco final gds views signoff feeds-match own-checks picture clock-picture \
-        ci flow-ci check check-floorplan check-floorplan-bad early feeds soft-window clean FORCE
+.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff feeds-match own-checks picture clock-picture \
+        ci flow-ci check check-floorplan check-floorplan-bad check-route-bad early feeds soft-window clean FORCE
 
 all: gds
 
@@ -66,15 +66,15 @@ $(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb
 $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb $(COMMON) flow/lib/route.tcl flow/lib/route_layers.tcl)
 
-$(BUILD)/fill.sha: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb $(COMMON) flow/lib/fill.tcl flow/lib/filler_cells.tcl)
-
-$(BUILD)/eco.sha: FORCE $(BUILD)/5_3_fill.odb
-	$(call stamp,$(BUILD)/5_3_fill.odb $(COMMON) flow/lib/eco.tcl flow/lib/filler_cells.tcl flow/lib/report.tcl flow/lib/extract.tcl \
+$(BUILD)/eco.sha: FORCE $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb $(COMMON) flow/lib/eco_extract.tcl flow/lib/eco.tcl \
 	  flow/$(DESIGN)/eco.tcl flow/lib/route_layers.tcl $(CONSTRAINTS))
 
-$(BUILD)/final.sha: FORCE $(BUILD)/5_4_eco.odb
-	$(call stamp,$(BUILD)/5_4_eco.odb $(COMMON) flow/lib/final.tcl flow/lib/report.tcl flow/lib/extract.tcl \
+$(BUILD)/fill.sha: FORCE $(BUILD)/5_3_eco.odb
+	$(call stamp,$(BUILD)/5_3_eco.odb $(COMMON) flow/lib/fill.tcl flow/lib/filler_cells.tcl)
+
+$(BUILD)/final.sha: FORCE $(BUILD)/5_4_fill.odb
+	$(call stamp,$(BUILD)/5_4_fill.odb $(COMMON) flow/lib/final.tcl flow/lib/report.tcl flow/lib/extract.tcl \
 	  $(CONSTRAINTS))
 
 $(BUILD)/gds.sha: FORCE $(BUILD)/6_final.odb
@@ -117,15 +117,17 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sha
 	openroad -no_init -exit flow/lib/route.tcl > $(BUILD)/5_2_route.log 2>&1
 
-fill: $(BUILD)/5_3_fill.odb
-$(BUILD)/5_3_fill.odb: $(BUILD)/fill.sha
-	openroad -no_init -exit flow/lib/fill.tcl > $(BUILD)/5_3_fill.log 2>&1
+# Repair on the routed parasitics, extracted in a session of their own
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
+	openroad -no_init -exit flow/lib/eco_extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/5_3_eco_extract.log; exit 1; }
+	openroad -no_init -exit flow/lib/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/5_3_eco.log
 
-# ECO_EDITS=1 lets the ECO stage repair and reroute; by default it reports
-ECO_EDITS ?= 0
-eco: $(BUILD)/5_4_eco.odb
-$(BUILD)/5_4_eco.odb: $(BUILD)/eco.sha
-	ECO_EDITS=$(ECO_EDITS) openroad -no_init -exit flow/lib/eco.tcl > $(BUILD)/5_4_eco.log 2>&1
+fill: $(BUILD)/5_4_fill.odb
+$(BUILD)/5_4_fill.odb: $(BUILD)/fill.sha
+	openroad -no_init -exit flow/lib/fill.tcl > $(BUILD)/5_4_fill.log 2>&1
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/final.sha
@@ -169,6 +171,18 @@ check-floorplan-bad: $(BUILD)/3_1_global.odb
 	@grep -q "FLOORPLAN FAIL outline" $(BUILD)/check_floorplan_bad.log \
 	  || { echo "check_floorplan: the broken floorplan was not judged"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@grep -c "FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log | xargs echo "check_floorplan: broken floorplan rejected, failures:"
+
+# The route check of the ECO stage must reject a marker and a removed wire
+check-route-bad: $(BUILD)/5_2_route.odb
+	@if DB_FILE=$< openroad -no_init -exit -threads 2 tests/cases/route_check_bad.tcl \
+	    > $(BUILD)/route_check_bad.log 2>&1; then \
+	  echo "route_check: a database with a removed wire passed"; exit 1; \
+	fi
+	@grep -q "route_check_good: 0 markers, 0 unrouted nets" $(BUILD)/route_check_bad.log \
+	  && grep -q "route_check_marker: route ends with 1 markers" $(BUILD)/route_check_bad.log \
+	  && grep -q "route_check_unrouted: route ends with 0 markers and 1 unrouted" $(BUILD)/route_check_bad.log \
+	  || { echo "route_check: the bad cases were not judged"; tail -5 $(BUILD)/route_check_bad.log; exit 1; }
+	@echo "route_check: marker and removed wire rejected, routed database passed"
 
 # Constraints and taps before routing
 early: $(BUILD)/3_1_global.odb
@@ -308,7 +322,7 @@ VIEW_FLAT   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 views-check: views-pins views-trial views-timing views-feeds views-sdc views-gds
 views-check-bad: views-pins-bad views-trial-bad views-timing-bad views-feeds-bad views-sdc-bad
 
-OWN_CHECKS += views-check views-check-bad
+OWN_CHECKS += views-check views-check-bad check-route-bad
 
 # Abstract pins against their edges, layers and tracks
 views-pins: $(VIEWS)/$(DESIGN).lef

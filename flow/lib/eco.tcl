@@ -3,54 +3,207 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/open.tcl
-source $::env(FLOW_DIR)/lib/report.tcl
-source $::env(FLOW_DIR)/lib/extract.tcl
 set ::clock_tree_built 1
-open_stage $out_dir/5_3_fill.odb
+open_stage $out_dir/5_2_route.odb
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/lib/route_layers.tcl
 
-# Routed database first
-# extract_parasitics drops the router's patches from the database in
-# memory, so the database goes on before any extraction.
-write_db $out_dir/5_4_eco.odb
+# Routed parasitics
+# The SPEF comes from a session of its own (eco_extract.tcl), so the
+# router's patches in this session stay intact. Placement estimates are
+# made first, so that every net that repair changes is timed on a fresh
+# estimate and never on its old extracted wire. Without them, slew buffers
+# on the traceback's SRAM write data went unseen by hold repair, and hold
+# there fell by 38 ps once routed.
+estimate_parasitics -placement
+read_spef -corner ss $out_dir/eco_routed.spef
+read_spef -corner ff $out_dir/eco_routed.spef
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Extracted parasitics
-extract_both_corners $out_dir/eco_before.spef
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-
-# Edits
-# The block's edits are made with the fillers out and the global route
-# open, so that every net they touch is rerouted. The router still took
-# the whole block up again on the first round (2 million markers at 60% of
-# its first pass, stopped there), so edits run only when asked for with
-# ECO_EDITS=1; otherwise the stage reports the routed slack and passes the
-# database on unchanged.
-set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS)}]
-if {$edits && ($setup_before < 0 || $hold_before < 0)} {
-  remove_fillers
-  global_route -start_incremental
-  set changed_nets [source $::env(BLOCK_DIR)/eco.tcl]
-  foreach net $changed_nets {
-    set db_net [[ord::get_db_block] findNet $net]
-    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$db_net getWire]
-    }
+# Cells and pins before the edits
+set block [ord::get_db_block]
+proc cell_key {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc           $out_dir/eco_drc.rpt \
-    -verbose 1
-
-  source $::env(FLOW_DIR)/lib/filler_cells.tcl
-  filler_placement $filler_cells
-  check_placement -verbose
-  global_connect
-  write_db $out_dir/5_4_eco.odb
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_key $inst]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
-# Reports
-extract_both_corners $out_dir/eco_after.spef
-report_stage eco
+# Repairs
+global_route -start_incremental
+source $::env(BLOCK_DIR)/eco.tcl
+
+set edited 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
+    incr edited
+  }
+}
+if {$edited == 0 && [llength [$block getInsts]] == [dict size $cells_before]} {
+  global_route -end_incremental
+  file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+  puts "eco: nothing to repair, routed database passed on unchanged"
+  exit
+}
+
+# Legalization of the new and resized cells
+# Every unchanged cell is LOCKED, so that only the edited cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute
+# A net is rerouted when a cell on it is new, resized or moved, when its
+# pins changed, or when it has no wire. Hold repair can create a net again
+# under its old name with its old pins and no wire.
+set reroute {}
+set edited_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
+    continue
+  }
+  lappend edited_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [$net getWire] eq "NULL"} {
+    dict set reroute $name 1
+  }
+}
+puts "eco: [llength $edited_cells] cells new, resized or moved, [dict size $reroute] nets to reroute"
+
+# Edited cells and rerouted nets, for the record
+set channel [open $out_dir/eco_edits.txt w]
+foreach inst $edited_cells {
+  set box [$inst getBBox]
+  puts $channel [format "cell %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+foreach name [dict keys $reroute] {
+  puts $channel "net $name"
+}
+close $channel
+
+# Incremental global route
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires [dict keys $reroute]
+global_route -end_incremental
+
+# A net without guides would be left unrouted. Reconnecting one of its pins
+# inside a second incremental round makes the global router take it up.
+set unguided {}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $net
+  }
+}
+if {[llength $unguided] > 0} {
+  puts "eco: [llength $unguided] nets without guides, routed again globally"
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  foreach net $unguided {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco: net [$net getName] has no guides"
+    }
+  }
+}
+
+# Detailed route
+# The router can stop in pin access (DRT-1231) on a pin of a net that was
+# not edited. That net's wire is destroyed as well, and the route is run
+# again.
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  if {[catch {
+    detailed_route \
+      -output_drc           $out_dir/eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -verbose 1
+  } message]} {
+    set access_nets {}
+    foreach {match name} [regexp -all -inline {on net (\S+?)\.?(?:\s|$)} $message] {
+      lappend access_nets $name
+    }
+    foreach {match pin} [regexp -all -inline {(?:PIN/|Pin |for )(\S+/\S+?)\.?(?:\s|$)} $message] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend access_nets [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $access_nets] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    puts "eco: pin access failed on [join $access_nets], wires destroyed, route run again"
+    destroy_wires $access_nets
+  } else {
+    set routed 1
+  }
+}
+if {!$routed} {
+  error "eco: detailed route did not finish"
+}
+
+# Route checks
+# A marker or an unrouted net stops the flow here, so that no broken
+# database reaches fill.
+source $::env(FLOW_DIR)/lib/route_check.tcl
+check_route eco $out_dir/eco_drc.rpt
+write_db $out_dir/5_3_eco.odb

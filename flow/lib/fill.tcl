@@ -4,9 +4,9 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/filler_cells.tcl
-open_stage $out_dir/5_2_route.odb
+open_stage $out_dir/5_3_eco.odb
 
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-write_db $out_dir/5_3_fill.odb
+write_db $out_dir/5_4_fill.odb

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 set ::clock_tree_built 1
-open_stage $out_dir/5_4_eco.odb
+open_stage $out_dir/5_4_fill.odb
 set_propagated_clock [all_clocks]
 
 # Views

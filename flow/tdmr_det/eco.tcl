@@ -1,34 +1,26 @@
 # ============================================================================
-# eco.tcl: tdmr_det edits on the routed database
+# eco.tcl: tdmr_det repairs on the routed parasitics
 # ============================================================================
 
-# The edits are repair on extracted parasitics: setup at SS first, then
-# hold at SS and FF, with 5 ps of hold margin for the difference to the
-# sign-off extraction. The nets on every new, resized or moved cell are
-# returned for rerouting.
-set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Slew, capacitance and setup
+# repair_design runs only when the extracted wires break a limit. It judges
+# long wires on its own estimate, and on clean_fifth it buffered seven SRAM
+# write-data nets that met slew by 36 ps or more, which cut their hold by
+# up to 38 ps once routed.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                      + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical slew, capacitance and fanout violations"
+if {$electrical > 0} {
+  repair_design
 }
-
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
-    }
-  }
+# Hold
+# The flow's extraction reads hold at FF more optimistic than sign-off
+# does on the same layout, so repair keeps the margin derived in the
+# specification, section 8. ECO_HOLD_MARGIN sets another for a trial.
+set hold_margin_ps 3
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin_ps $::env(ECO_HOLD_MARGIN)
 }
-puts "eco: [dict size $changed] nets on changed cells"
-return [dict keys $changed]
+repair_timing -hold -hold_margin $hold_margin_ps
