@@ -51,14 +51,27 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source $::env(BLOCK_DIR)/eco.tcl
 
-set edited 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
-    incr edited
+# Edits
+# Pin swaps change nets without changing a cell, so both are compared.
+proc edited_cells {cells_before} {
+  set edited {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_key $inst]} {
+      lappend edited $inst
+    }
+  }
+  return $edited
+}
+set rewired {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    lappend rewired $name
   }
 }
-if {$edited == 0 && [llength [$block getInsts]] == [dict size $cells_before]} {
+if {[llength [edited_cells $cells_before]] == 0 && [llength $rewired] == 0
+    && [llength [$block getInsts]] == [dict size $cells_before]} {
   global_route -end_incremental
   file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
   puts "eco: nothing to repair, routed database passed on unchanged"
@@ -87,13 +100,8 @@ check_placement -verbose
 # pins changed, or when it has no wire. Hold repair can create a net again
 # under its old name with its old pins and no wire.
 set reroute {}
-set edited_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst]} {
-    continue
-  }
-  lappend edited_cells $inst
+set edited_cells [edited_cells $cells_before]
+foreach inst $edited_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -101,17 +109,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $rewired {
+  dict set reroute $name 1
+}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set pins [net_pins $net]
-  if {[llength $pins] < 2} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [$net getWire] eq "NULL"} {
-    dict set reroute $name 1
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [net_pins $net]] >= 2} {
+    dict set reroute [$net getName] 1
   }
 }
 puts "eco: [llength $edited_cells] cells new, resized or moved, [dict size $reroute] nets to reroute"

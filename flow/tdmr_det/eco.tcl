@@ -7,9 +7,10 @@
 # long wires on its own estimate, and on clean_fifth it buffered seven SRAM
 # write-data nets that met slew by 36 ps or more, which cut their hold by
 # up to 38 ps once routed.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                      + [sta::max_fanout_violation_count]}]
-puts "eco: $electrical slew, capacitance and fanout violations"
+# The fanout count is left out, since sta::max_fanout_violation_count stops
+# this OpenROAD build with signal 11.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
 if {$electrical > 0} {
   repair_design
 }
@@ -19,7 +20,7 @@ repair_timing -setup -repair_tns 100
 # The flow's extraction reads hold at FF more optimistic than sign-off
 # does on the same layout, so repair keeps the margin derived in the
 # specification, section 8. ECO_HOLD_MARGIN sets another for a trial.
-set hold_margin_ps 3
+set hold_margin_ps 4
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin_ps $::env(ECO_HOLD_MARGIN)
 }
