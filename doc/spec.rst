@@ -755,6 +755,7 @@ Crossings            1.176 ns      maximum delay, hold false
 det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
                                    and above, SRAM clock pins on the register tree
 Register skew        58.8 ps (SS)  spread of register clock arrivals
+ECO hold margin      4 ps at FF    hold repair on the flow's extraction after route
 ===================  ============  ================================================
 
 The register skew target is 5% of the period. Setup pays the whole skew on
@@ -766,6 +767,19 @@ uncertainty, about 5 ps of hold time and the 10 ps margin that repair
 keeps, so only hops between distant leaves take hold buffers. The input
 ports have no minimum delay outside the block and take their hold buffers
 in any case, with a repair margin of 20 ps.
+
+The ECO stage repairs hold on the flow's own extraction of the routed block,
+with a margin of 4 ps at FF. On run clean_fifth that extraction and the
+sign-off extraction gave the same hold slack at FF, to 0.001 ps, at all
+38,531 hold endpoints when both were timed with the flow's constraints. The
+sign-off timing of that layout differed from the flow's at 517 endpoints,
+all but one on paths from or to a port. The flow read up to 8.0 ps more hold
+there (at the ring inputs), and those endpoints keep 19.9 ps of hold or more
+at sign-off. The margin therefore covers only what a repaired path loses
+once its nets are routed again. In the ECO trial with a 12 ps margin (run
+record "ECO Stage on the Routed Block"), a repaired endpoint lost up to 3.0
+ps from repair to the extraction of the rerouted block, and an endpoint
+beside the edits lost up to 2.1 ps. Rounded up, 4 ps covers both.
 
 9 Size
 ======
