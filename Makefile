@@ -67,7 +67,7 @@ $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb $(COMMON) flow/lib/route.tcl flow/lib/route_layers.tcl)
 
 $(BUILD)/eco.sha: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb $(COMMON) flow/lib/eco_extract.tcl flow/lib/eco.tcl \
+	$(call stamp,$(BUILD)/5_2_route.odb $(COMMON) flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/route_check.tcl \
 	  flow/$(DESIGN)/eco.tcl flow/lib/route_layers.tcl $(CONSTRAINTS))
 
 $(BUILD)/fill.sha: FORCE $(BUILD)/5_3_eco.odb

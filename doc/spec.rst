@@ -777,8 +777,8 @@ all but one on paths from or to a port. The flow read up to 8.0 ps more hold
 there (at the ring inputs), and those endpoints keep 19.9 ps of hold or more
 at sign-off. The margin therefore covers only what a repaired path loses
 once its nets are routed again. In the ECO trial with a 12 ps margin (run
-record "ECO Stage on the Routed Block"), a repaired endpoint lost up to 3.0
-ps from repair to the extraction of the rerouted block, and an endpoint
+record "ECO Stage on the Routed Block"), a repaired endpoint lost up to
+3.0 ps from repair to the extraction of the rerouted block, and an endpoint
 beside the edits lost up to 2.1 ps. Rounded up, 4 ps covers both.
 
 9 Size
