@@ -146,7 +146,36 @@ The repaired endpoint u_trace1.held_competitor[21]_reg/D ended 3.0 ps
 under the 12.05 ps that repair reported, and u_bm0.offset[78]_reg/D, not
 repaired, went from 12.55 to 10.50 ps. These two figures set the flow's
 margin. The write-data pin wd_in[1] of three u_trace1 history banks lost up to
-11.3 ps and kept 33.9 ps or more. Fill and the final stage ran on the result.
+11.3 ps and kept 33.9 ps or more.
+
+Fill, the final stage and the GDS then ran on the result (``make gds``),
+and ``signoff run signoff/tdmr_det.toml --only timing,routing -D
+build=build/trial2`` judged it in 12 min 50 s (8.5 GB, 4 cores):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 472 s
+   PASS  routing      7 of 7 items passed, 651 s
+   PASS  clocks       16 of 16 items passed, 767 s
+   SIGNOFF PARTIAL tdmr_det (not signed off): 9 passed; not run: lock, ...
+
+Sign-off read the same hold at FF as the flow's extraction. Its figures
+are listed below against run clean_fifth.
+
+========================================  ================  ================
+Figure                                    clean_fifth       trial_second
+========================================  ================  ================
+Setup at SS (func)                        +3.9 ps           +2.1 ps
+Hold at FF (func and shift)               +1.4 ps           +9.0 ps
+Hold at SS / TT                           +22.2 / +11.3 ps  +34.6 / +21.8 ps
+Clock-pin slew at TT                      58.7 ps           58.7 ps
+Port skew at SS (det_clk)                 40.4 ps           40.3 ps
+Router markers (sign-off routing check)   0                 0
+Wire length                               690,316 um        690,389 um
+========================================  ================  ================
+
+Setup at SS fell by 1.8 ps and stayed positive. The routing check found
+no open, short or rule violation.
 
 6 No Edit
 =========
@@ -195,6 +224,21 @@ two router iterations cover the whole die however few nets are open. The
 worst hold left (+4.99 ps at u_split.g_lane[1].read_q[24]_reg/D) is an
 endpoint that was above the margin and did not move.
 
+The same sign-off groups judged the flow run's GDS build in 13 min 50 s,
+and all 9 passed:
+
+========================================  ================  ================
+Figure                                    clean_fifth       flow
+========================================  ================  ================
+Setup at SS (func)                        +3.9 ps           +3.9 ps
+Hold at FF (func and shift)               +1.4 ps           +5.0 ps
+Hold at SS / TT                           +22.2 / +11.3 ps  +30.2 / +20.1 ps
+Clock-pin slew at TT                      58.7 ps           58.7 ps
+Port skew at SS (det_clk)                 40.4 ps           40.4 ps
+Router markers (sign-off routing check)   0                 0
+Wire length                               690,316 um        690,321 um
+========================================  ================  ================
+
 An earlier attempt of this run failed after a clean route (0 markers). OpenSTA's source command reads a script line by
 line as it runs, and flow/lib/eco.tcl had been edited during the route,
 so the session read a broken last line ("invalid command name marker")
@@ -205,7 +249,17 @@ as it must. The run above started after the edit.
 =============
 
 - No pin access failure (DRT-1231) occurred in any run, so the branch that
-  destroys such a net's wire and reroutes has not run.
-- Nets recreated without wire or guides did not occur, so the second
-  incremental global route for them has not run.
-- Setup after the stage was not read from an own extraction. 
+  destroys such a net's wire and runs the router again has not run.
+- No rerouted net was left without guides, so the second incremental
+  global route for such nets has not run.
+- The margin rests on one set of forced edits (51 buffers). A repair with
+  other edits, or with setup or slew repair, may lose more on the reroute.
+- Only the timing and routing groups of sign-off ran (on trial_second and
+  the flow run). DRC, LVS, antennas, IR drop, equivalence
+  and the own checks were not run on any ECO result.
+- The hold at the SRAM inputs rests on typical-only SRAM views and is an
+  estimate.
+- The per-net wire comparison and the marker distances came from short
+  scripts in the build folder (a hash of each net's routed DEF statements,
+  and the distance of each marker box from the nearest new cell's box),
+  which are not kept in the repository.

@@ -29,3 +29,5 @@ eco_routed,M=6 RTL 4bd156f,eco,92837,250.07x166.59,54.8,3.1,0.0,-25.5,,0,14123,e
 clean_third,M=6 RTL ab9e3e9,signoff,93965,250.07x166.59,55.5,0.2,0.0,0.7,0,0,14228,clean_third.rst
 clean_fourth,M=6 RTL 9b8256b,signoff,94276,250.07x166.59,55.8,12.5,0.0,-7.0,0,0,14339,clean_fourth.rst
 clean_fifth,M=6 RTL 9b8256b,signoff,94971,250.07x166.59,55.9,3.9,0.0,1.4,0,0,14388,clean_fifth.rst
+eco_trial_second,M=6 RTL 9b8256b,eco,95022,250.07x166.59,55.9,2.1,0.0,9.0,,0,14392,eco_stage.rst
+eco_flow,M=6 RTL 9b8256b,eco,94973,250.07x166.59,55.9,3.9,0.0,5.0,,0,14388,eco_stage.rst
