@@ -78,8 +78,9 @@ after iterations 0 to 3), and the stage took 15 min 1 s at a peak of
 
 The 7 nets were traceback write data (u_trace0 wdata[1], [21], [28],
 [38], [52], [57] and [58]), which each feed three history banks. The new
-buffers took two banks off each net, so the hold chain into the first bank
-drove a lighter load. Hold at its wd_in pins fell from between 34.6 and
+buffers took two banks off each net, so the net's driver saw a lighter
+load and the path through the hold buffers into the first bank became
+faster. Hold at its wd_in pins fell from between 34.6 and
 48.9 ps to between 1.5 and 10.7 ps once extracted:
 
 .. code-block:: text
@@ -88,12 +89,15 @@ drove a lighter load. Hold at its wd_in pins fell from between 34.6 and
    u_trace0.u_history_0_lo.u_macro/wd_in[38]   before 43.78   after  5.87
    u_trace0.u_history_0_lo.u_macro/wd_in[28]   before 48.88   after 10.69
 
-Hold repair did not see it, because the changed nets had no parasitics at
-all (EST-0027, "no estimated parasitics. Using wire load models"). Two
+Hold repair did not see it, because the changed nets had no estimate
+(EST-0027, "no estimated parasitics. Using wire load models"). Two
 changes followed. The stage now makes placement estimates before it reads
 the SPEF, so each net that repair changes is timed on a fresh estimate,
 and repair_design runs only when the timer counts a slew or capacitance
-violation on the extracted wires. A guard that also counted fanout
+violation on the extracted wires. In a run with the estimates and
+repair_design still unconditional, stopped during hold repair, hold repair
+saw wd_in[52] at -1.3 ps after the same 14 buffers, and EST-0027 no
+longer appears. A guard that also counted fanout
 stopped the session with signal 11 in sta::CheckFanouts, so fanout is left
 to sign-off.
 
