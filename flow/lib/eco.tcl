@@ -185,8 +185,8 @@ for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
     foreach {match name} [regexp -all -inline {on net (\S+?)\.?(?:\s|$)} $message] {
       lappend access_nets $name
     }
-    foreach {match pin} [regexp -all -inline {(?:PIN/|Pin |for )(\S+/\S+?)\.?(?:\s|$)} $message] {
-      set iterm [$block findITerm $pin]
+    foreach {match pin} [regexp -all -inline {(?:PIN/|Pin |for )(?:PIN/)?([^\s/]+/[^\s/]+)} $message] {
+      set iterm [$block findITerm [string trimright $pin .]]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend access_nets [[$iterm getNet] getName]
       }
