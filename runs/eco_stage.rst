@@ -18,23 +18,24 @@ into build folders of its own, on 8 threads. The runs are listed below.
 Run            Hold margin     Purpose
 =============  ==============  ==================================================
 trial_first    12 ps (trial)   forced edits, repair_design run unconditionally
-trial_second   12 ps (trial)   forced edits, the stage as committed in 1231f28
-no_edit        0 ps (trial)    nothing to repair
-flow           4 ps            ``make gds`` from the route, as the release run
+trial_second   12 ps (trial)   forced edits, repairs and route of commit 1231f28
+no_edit        0 ps (trial)    nothing to repair, commit 1231f28
+flow           4 ps            ``make gds`` from the route, commit 1231f28
 =============  ==============  ==================================================
 
 The trial margins were given by ECO_HOLD_MARGIN, which only trials set.
 The 4 ps of the flow are derived in the specification, section 8, from the
-figures below. trial_second ran the stage before its no-edit test also
-compared net pins. That change was run up to the router on the same edits
-(51 buffers, 102 nets, as in trial_second) with detailed_route replaced
-by a stop.
+figures below. trial_second ran before the stage's no-edit test also
+compared net pins. The stage with that change was run up to the router on
+the same edits (51 buffers, 102 nets, as in trial_second), with
+detailed_route replaced by a stop. A later commit (f55536c) changed only
+the handling of a pin access failure, which no run met.
 
 2 Stage
 =======
 
 The stage runs two sessions. The first extracts the routed database with
-the kit's rules and writes its SPEF (39 to 41 s, 0.9 GB). The second makes
+the kit's rules and writes its SPEF (39 to 54 s, 0.9 GB). The second makes
 placement estimates, reads that SPEF at SS and FF over them, and records
 every cell and every net's pins. It opens the global route for incremental
 use and runs the block's repairs: repair_design when the timer counts a
