@@ -3,12 +3,11 @@
 # ============================================================================
 
 # Slew, capacitance and setup
-# repair_design runs only when the extracted wires break a limit. It judges
-# long wires on its own estimate, and on clean_fifth it buffered seven SRAM
-# write-data nets that met slew by 36 ps or more, which cut their hold by
-# up to 38 ps once routed.
-# The fanout count is left out, since sta::max_fanout_violation_count stops
-# this OpenROAD build with signal 11.
+# repair_design runs only when the extracted wires break a limit, since it
+# judges long wires on its own estimate. On clean_fifth it buffered seven
+# SRAM write-data nets that met slew, and cut their hold by up to 38 ps.
+# Fanout is not counted, because sta::max_fanout_violation_count stops this
+# OpenROAD build with signal 11.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
 if {$electrical > 0} {
@@ -17,9 +16,9 @@ if {$electrical > 0} {
 repair_timing -setup -repair_tns 100
 
 # Hold
-# The flow's extraction reads hold at FF more optimistic than sign-off
-# does on the same layout, so repair keeps the margin derived in the
-# specification, section 8. ECO_HOLD_MARGIN sets another for a trial.
+# A repaired path loses up to 3 ps of hold at FF once its nets are routed
+# again, so repair keeps the margin derived in the specification, section
+# 8. ECO_HOLD_MARGIN sets another margin for a trial.
 set hold_margin_ps 4
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin_ps $::env(ECO_HOLD_MARGIN)
