@@ -33,3 +33,5 @@ shift_free,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,
 shift_cut,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
 shift_hold,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
 shift_final,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
+eco_trial_second,M=6 RTL 9b8256b,eco,95022,250.07x166.59,55.9,2.1,0.0,9.0,,0,14392,eco_stage.rst
+eco_flow,M=6 RTL 9b8256b,eco,94973,250.07x166.59,55.9,3.9,0.0,5.0,,0,14388,eco_stage.rst
