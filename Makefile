@@ -56,7 +56,7 @@ $(BUILD)/place.sha: FORCE $(BUILD)/3_1_global.odb
 	  flow/lib/route_layers.tcl $(CONSTRAINTS))
 
 $(BUILD)/cts.sha: FORCE $(BUILD)/3_place.odb
-	$(call stamp,$(BUILD)/3_place.odb $(COMMON) flow/lib/cts.tcl flow/lib/port_hold.tcl flow/lib/scan.tcl flow/lib/report.tcl \
+	$(call stamp,$(BUILD)/3_place.odb $(COMMON) flow/lib/cts.tcl flow/lib/port_hold.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/clock_leaves.tcl \
 	  flow/$(DESIGN)/clock.tcl $(CONSTRAINTS))
 
 $(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb

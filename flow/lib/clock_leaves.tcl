@@ -1,12 +1,14 @@
 # ============================================================================
-# clock_leaves.tcl: split clock leaves whose routed slew is too high
+# clock_leaves.tcl: split clock nets whose slew is too high
 # ============================================================================
 
 # The tree is built on placement estimates with M5 wire, but leaf nets come
-# down to M1 at every register and may detour. A leaf whose worst sink slew
-# on global-route parasitics exceeds the limit is split in two halves along
-# its longer side, each driven by a buffer at the centre of its half.
-proc split_slow_leaves {stage limit_ps buffer_cell} {
+# down to M1 at every register and may detour. A clock net whose worst
+# register pin exceeds the register limit, or whose worst other pin (tree
+# buffer, clock gate or SRAM clock buffer input) exceeds the tree limit, is
+# split in two halves along its longer side, each driven by a buffer at the
+# centre of its half. A net with one load gets a buffer halfway instead.
+proc split_slow_leaves {stage limit_ps buffer_cell {tree_limit_ps 75.0}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set split  {}
@@ -15,17 +17,23 @@ proc split_slow_leaves {stage limit_ps buffer_cell} {
       continue
     }
     set sinks {}
+    set over 0
     set worst 0.0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-          ![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
-        lappend sinks $iterm
-        set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
-        set worst [expr {max($worst, $slew)}]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin  [[$iterm getMTerm] getName]
+      set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+      set limit [expr {$pin eq "CLK" && ![string match ICG* [[$inst getMaster] getName]] ? $limit_ps : $tree_limit_ps}]
+      lappend sinks $iterm
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        set over 1
       }
     }
-    if {[llength $sinks] >= 2 && $worst > $limit_ps} {
+    if {[llength $sinks] && $over} {
       lappend split [list $net $sinks $worst]
     }
   }
@@ -44,13 +52,24 @@ proc split_slow_leaves {stage limit_ps buffer_cell} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set placed [lsort -integer -index $axis $placed]
     set half   [expr {[llength $placed] / 2}]
-    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+    set parts  [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+    if {[llength $placed] == 1} {
+      set parts [list $placed]
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [[$driver getInst] getLocation] driver_x driver_y
+          lassign [lindex $placed 0] iterm x y
+          set parts [list [list [list $iterm [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]]]
+        }
+      }
+    }
+    foreach part $parts {
       set pins {}
       set sum_x 0
       set sum_y 0
       foreach item $part {
         lassign $item iterm x y
-        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         incr sum_x $x
         incr sum_y $y
       }

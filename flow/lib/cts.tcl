@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/clock_leaves.tcl
 open_stage $out_dir/3_place.odb
 estimate_parasitics -placement
 

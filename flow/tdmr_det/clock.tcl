@@ -1,21 +1,93 @@
 # ============================================================================
-# clock.tcl: tdmr_det clock tree, trunk and SRAM clock taps
+# clock.tcl: tdmr_det clock trunk, region trees and SRAM clocks
 # ============================================================================
 
 # Wire model
-# The tree is estimated and routed on M5 and above, whose resistance is a
-# third of the platform's default clock wire.
+# Region trees are estimated on M5, and the trunk and upper tree are routed
+# on the clock layers above the signal tracks.
 set_wire_rc -clock -layer M5
-set_routing_layers -clock M5-M7
 
 set block [ord::get_db_block]
-set clock_root_cell  BUFx16f_ASAP7_75t_L
-set clock_buffers    {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sram_clock_cell  BUFx12f_ASAP7_75t_L
+set trunk_cell   BUFx16f_ASAP7_75t_L
+set pad_cell     BUFx4f_ASAP7_75t_L
+set chain_cell   BUFx8_ASAP7_75t_L
+set sram_cell    BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {$input_net ne "NULL"} {
+    [$inst findITerm A] connect $input_net
+  }
+  [$inst findITerm Y] connect $net
+  place_at $inst $x $y
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc pin_arrival_fast {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_min_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Register clock pins on a net, through clock gates
+proc gated_sinks {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found {*}[gated_sinks [output_net $inst]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
 
 # SRAM clock pins
-# Each SRAM clock pin loads 25 fF. The pins leave the net while the tree is
-# built and later get a buffer each, tapped from the register tree.
+# The pins leave the net while the trees are built and later get a buffer
+# chain each from their region's root.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,69 +97,232 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trunk
-# The det_clk pin drives one wire north to the root buffers, which the
-# tree builder places at the center of the sinks; the wire is the trunk and
-# is estimated and routed on M5 and above. A buffer at the pin would add
-# about 35 ps to every sink.
+# Clock gates by their leaves
+# Each gate stands at the centre of the registers it clocks, so that its
+# gated net is as short as an ungated leaf of the same region.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set leaves [gated_sinks [output_net $inst]]
+    lassign [centroid $leaves] x y
+    place_at $inst $x $y
+    lappend gated_nets [output_net $inst]
+  }
+}
 
-# Tree
-# Leaf clusters of up to 25 registers within 40 um. Larger clusters left
-# the last level of the tree driving up to 17 leaves over 400 um of wire,
-# 120 ps slower at the far leaves.
+# Regions
+# The four bands west to east as the floorplan places them, the ECS band in
+# two columns, each split at the centreline into the lane 0 (north) and
+# lane 1 (south) halves.
+set core [$block getCoreArea]
+set west_edge   [expr {[$core xMin] + [ord::microns_to_dbu $west_band_um]}]
+set centre_edge [expr {$west_edge + [ord::microns_to_dbu $center_band_um]}]
+set east_edge   [expr {[$core xMax] - [ord::microns_to_dbu $east_band_um]}]
+set ecs_middle  [expr {($centre_edge + $east_edge) / 2}]
+set centre_y    [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc region_of {x y} {
+  global west_edge centre_edge ecs_middle east_edge centre_y
+  if {$x < $west_edge} {
+    set band west
+  } elseif {$x < $centre_edge} {
+    set band centre_west
+  } elseif {$x < $ecs_middle} {
+    set band ecs_west
+  } elseif {$x < $east_edge} {
+    set band ecs_east
+  } else {
+    set band east
+  }
+  return ${band}_[expr {$y >= $centre_y ? "north" : "south"}]
+}
+
+set clock_net [$block findNet det_clk]
+set region_sinks {}
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend region_sinks [region_of $x $y] $iterm
+}
+
+# Trunk
+# The det_clk pin drives a buffer beside it and one at the core centre.
+# That hub drives one matched branch buffer per region, all placed at the
+# hub, and each branch runs to its region's root at the centre of the
+# region's sinks.
+set pin_box [[lindex [[$block findBTerm det_clk] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
+set trunk_pin [new_buffer $trunk_cell clock_trunk_pin $clock_net $pin_x [expr {[$core yMin] + 2000}]]
+
+# ring_clk pin buffer
+# The pin's own net stays short, so that the edge into the tree is sharp.
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_net [$block findNet ring_clk]
+set ring_buffer [new_buffer $trunk_cell clock_trunk_ring NULL \
+  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {[$core yMax] - 2000}]]
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm getInst] ne $ring_buffer} {
+    $iterm disconnect
+    $iterm connect [output_net $ring_buffer]
+  }
+}
+[$ring_buffer findITerm A] connect $ring_net
+set trunk_hub [new_buffer $trunk_cell clock_trunk_hub [output_net $trunk_pin] $hub_x $centre_y]
+set roots {}
+dict for {region sinks} $region_sinks {
+  set branch [new_buffer $trunk_cell clock_branch_$region [output_net $trunk_hub] $hub_x $centre_y]
+  lassign [centroid $sinks] x y
+  set root [new_buffer $trunk_cell clock_root_$region [output_net $branch] $x $y]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [output_net $root]
+  }
+  dict set roots $region $root
+}
+
+# Region trees
+# The tree builder builds below each root and each clock gate, with leaf
+# clusters of up to 25 registers within 40 um.
+set tree_nets [lmap root [dict values $roots] {output_net $root}]
+lappend tree_nets [output_net $ring_buffer] {*}$gated_nets
 clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_cell \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -buf_list $tree_buffers \
+  -root_buf $trunk_cell \
   -sink_clustering_enable \
   -sink_clustering_size 25 \
   -sink_clustering_max_diameter 40 \
-  -balance_levels \
   -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Ungated tree buffers
-# A buffer qualifies when it reaches the det_clk pin through buffers alone;
-# a net behind a clock gate would stop the SRAM's clock with the gate.
-proc ungated_buffer {inst} {
-  for {set depth 0} {$depth < 24} {incr depth} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
+# Slow nets
+# Nets that the builder left over the register or tree slew target are
+# split before any balancing, which then counts their buffers.
+split_slow_leaves cts 60.0 BUFx12f_ASAP7_75t_L 75.0
+estimate_parasitics -placement
+
+# Register clock pins below a net, through buffers and gates
+proc gated_sinks_deep_all {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    set net [[$inst findITerm A] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match BUF* $master] || [string match INV* $master]} {
+      lappend found {*}[gated_sinks_deep_all [output_net $inst]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Region balance
+# Each branch takes zero to five pad buffers ahead of its root, whichever
+# brings the mean arrival of its region's ungated registers nearest the
+# latest region's. The gates are balanced to the same means next.
+# Ungated register clock pins below a root
+proc ungated_pins {root} {
+  set found {}
+  set nets [list [output_net $root]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     if {$net eq "NULL"} {
-      return 0
+      continue
     }
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "det_clk"}]
-    }
-    set inst NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [output_net $inst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend found $iterm
       }
     }
-    if {$inst eq "NULL"} {
-      return 0
-    }
   }
-  return 0
+  return $found
 }
 
-# Tree navigation
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
+proc region_mean {root} {
+  return [mean [lmap iterm [ungated_pins $root] {pin_arrival [$iterm getInst] CLK}]]
 }
 
-# Buffers above a clock net, nearest first; each one's input net is a tap
-proc ancestor_buffers {net depth} {
+set pads {}
+dict for {region root} $roots {
+  lassign [$root getLocation] x y
+  set input [$root findITerm A]
+  set branch_net [$input getNet]
+  set chain {}
+  for {set count 0} {$count < 5} {incr count} {
+    set pad [new_buffer $pad_cell clock_pad_${region}_$count $branch_net $x [expr {$y + ($count + 1) * 1080}]]
+    lappend chain $pad
+    set branch_net [output_net $pad]
+  }
+  dict set pads $region [list $input [$input getNet] $chain]
+}
+set choices {}
+for {set count 0} {$count <= 5} {incr count} {
+  dict for {region item} $pads {
+    lassign $item input branch_net chain
+    $input disconnect
+    if {$count == 0} {
+      $input connect $branch_net
+    } else {
+      $input connect [output_net [lindex $chain [expr {$count - 1}]]]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {region root} $roots {
+    dict set choices $region $count [region_mean $root]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap region [dict keys $roots] {dict get $choices $region 0}]]
+dict for {region item} $pads {
+  lassign $item input branch_net chain
+  puts "clock: region $region means by pad count [lmap {count time} [dict get $choices $region] {format %.1f $time}]"
+  set best -1
+  dict for {count time} [dict get $choices $region] {
+    if {$best < 0 || abs($latest - $time) < $best} {
+      set best [expr {abs($latest - $time)}]
+      set used $count
+    }
+  }
+  $input disconnect
+  if {$used == 0} {
+    $input connect $branch_net
+  } else {
+    $input connect [output_net [lindex $chain [expr {$used - 1}]]]
+  }
+  foreach pad [lrange $chain $used end] {
+    odb::dbNet_destroy [output_net $pad]
+    odb::dbInst_destroy $pad
+  }
+  puts [format "clock: region %s with %d pads, mean %.1f ps against %.1f ps" $region $used \
+    [dict get $choices $region $used] $latest]
+}
+estimate_parasitics -placement
+
+# Buffers above a clock net up to a given instance, nearest first
+proc tree_ancestors {net stop} {
   set found {}
-  for {set level 0} {$level < $depth} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || $driver eq $stop} {
       break
     }
     lappend found $driver
@@ -96,51 +331,94 @@ proc ancestor_buffers {net depth} {
   return $found
 }
 
-# Centre of the VDD and VSS strap pair nearest x whose rail stacks both
-# lie in the row segment at y, or x itself where no pair does
-proc stack_pair_centre {block pairs x y} {
+# Gated leaves
+# A gate's registers arrive later than the ungated registers of its region
+# by the gate and its own tree. Each gate is moved up its region's tree to
+# the net that brings its registers nearest the region's ungated mean.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set region [region_of $x $y]
+  if {![dict exists $roots $region] || [clock_root $inst] ne "det_clk"} {
+    continue
+  }
+  set candidates [list [[$inst findITerm CLK] getNet]]
+  foreach ancestor [tree_ancestors [[$inst findITerm CLK] getNet] [dict get $roots $region]] {
+    lappend candidates [[$ancestor findITerm A] getNet]
+  }
+  lappend candidates [[[dict get $roots $region] findITerm A] getNet]
+  dict set gates [$inst getName] [list $inst $region $candidates]
+}
+
+set targets {}
+dict for {region root} $roots {
+  set times [lmap iterm [ungated_pins $root] {pin_arrival [$iterm getInst] CLK}]
+  dict set targets $region [mean $times]
+}
+
+set offsets {}
+for {set level 0} {$level < 6} {incr level} {
+  dict for {name item} $gates {
+    lassign $item inst region candidates
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+  }
+  estimate_parasitics -placement
+  dict for {name item} $gates {
+    lassign $item inst region candidates
+    set times [lmap iterm [gated_sinks_deep_all [output_net $inst]] {pin_arrival [$iterm getInst] CLK}]
+    dict set offsets $name $level [expr {[mean $times] - [dict get $targets $region]}]
+  }
+}
+dict for {name item} $gates {
+  lassign $item inst region candidates
   set best -1
-  set centre $x
-  foreach pair $pairs {
-    lassign $pair low high
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {$y < [$box yMin] || $y >= [$box yMax] || $low < [$box xMin] || $high > [$box xMax]} {
-        continue
-      }
-      set distance [expr {abs(($low + $high) / 2 - $x)}]
-      if {$best < 0 || $distance < $best} {
-        set best   $distance
-        set centre [expr {($low + $high) / 2}]
+  dict for {level offset} [dict get $offsets $name] {
+    if {$best < 0 || abs($offset) < $best} {
+      set best   [expr {abs($offset)}]
+      set chosen $level
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $candidates [expr {min($chosen, [llength $candidates] - 1)}]]
+  puts [format "clock: gate %s in %s on level %d, %+.1f ps from the ungated mean" $name $region $chosen \
+    [dict get $offsets $name $chosen]]
+}
+estimate_parasitics -placement
+
+# SRAM clocks
+# Each SRAM clock is a chain of buffers from its region's root to a buffer
+# at the clock pin, with the count that sets it nearest the lead at FF
+# below the mean arrival of the registers that its read data enters.
+set sram_lead_ps 40.0
+
+# Registers reached from a net through at most four gates
+proc reading_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend found {*}[reading_registers [$other getNet] [expr {$depth - 1}]]
+        }
       }
     }
   }
-  return $centre
+  return $found
 }
 
-proc distance_um {inst x y} {
-  lassign [$inst getLocation] inst_x inst_y
-  return [ord::dbu_to_microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
-}
-
-proc pin_arrival {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# SRAM clock taps
-# Each SRAM clock is set about 40 ps ahead of the leaf of the register tree
-# nearest its clock pin, which covers most of the macro's 50 ps input hold.
-# Its buffer stands at the clock pin, and the tap is the net one to five
-# levels above that leaf that gives the lead nearest 40 ps. Only nets that
-# pass within 60 um are tapped, since a long branch on a net high in the
-# tree would delay every register below it.
-set sram_lead_ps 40.0
-set tap_reach_um 60.0
-
-# SRAM clock buffers between rail stacks
+# Strap pairs for the SRAM clock buffers
 # A buffer set at its clock pin ends a short rail segment in the channel
 # beside the SRAM, and its supply current then runs along the M1 and M2
 # rails to the segment's one stack of each net (4.5 mV of VSS drop in run
@@ -165,77 +443,121 @@ foreach vdd [dict get $strap_centres VDD] {
     }
   }
 }
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf* [$inst getName]] && [ungated_buffer $inst]} {
-    lappend leaves $inst
+
+proc stack_pair_centre {block pairs x y} {
+  set best -1
+  set centre $x
+  foreach pair $pairs {
+    lassign $pair low high
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$y < [$box yMin] || $y >= [$box yMax] || $low < [$box xMin] || $high > [$box xMax]} {
+        continue
+      }
+      set distance [expr {abs(($low + $high) / 2 - $x)}]
+      if {$best < 0 || $distance < $best} {
+        set best   $distance
+        set centre [expr {($low + $high) / 2}]
+      }
+    }
   }
+  return $centre
 }
-set sram_taps {}
+
+
+set chains {}
 foreach pin $sram_clock_pins {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found x y
-  set best -1
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best < 0 || $distance < $best} {
-      set best    $distance
-      set nearest $leaf
+  set root [dict get $roots [region_of $x $y]]
+  set readers {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend readers {*}[reading_registers [$iterm getNet] 4]
     }
+  }
+  set readers [lsort -unique $readers]
+  if {![llength $readers]} {
+    error "clock: no register reads [$sram getName]"
   }
   set name   [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] clock_sram_$name]
-  set net    [odb::dbNet_create $block det_clk_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set width  [[$buffer getMaster] getWidth]
-  set centre [stack_pair_centre $block $strap_pairs [expr {round($x)}] [expr {round($y)}]]
-  $buffer setLocation [expr {$centre - $width / 2}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  set local [pin_arrival $nearest Y]
-  set taps {}
-  foreach ancestor [ancestor_buffers [[$nearest findITerm Y] getNet] 5] {
-    if {[llength $taps] && [distance_um $ancestor $x $y] > $tap_reach_um} {
-      break
-    }
-    lappend taps [[$ancestor findITerm A] getNet]
+  set pin_x  [stack_pair_centre $block $strap_pairs [expr {round($x)}] [expr {round($y)}]]
+  set buffer [new_buffer $sram_cell clock_sram_$name [output_net $root] $pin_x $y]
+  $pin connect [output_net $buffer]
+  set stages {}
+  for {set count 1} {$count <= 4} {incr count} {
+    lappend stages [new_buffer $chain_cell clock_sram_${name}_$count [output_net $root] $pin_x $y]
   }
-  lappend sram_taps [list $sram $buffer $local $taps]
+  dict set chains [$sram getName] [list $sram $root $buffer $stages $readers]
 }
 
-# Each level is tried for every SRAM at once, and the best kept.
-set leads {}
-for {set level 0} {$level < 5} {incr level} {
-  foreach item $sram_taps {
-    lassign $item sram buffer local taps
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $taps [expr {min($level, [llength $taps] - 1)}]]
+# Chain of count stages spaced evenly from a net at the root to the pin
+# buffer. The root's input net serves where the root itself is too late.
+proc set_chain {root buffer stages source count} {
+  lassign [$root getLocation] root_x root_y
+  lassign [$buffer getLocation] pin_x pin_y
+  foreach stage $stages {
+    [$stage findITerm A] disconnect
   }
-  estimate_parasitics -placement
-  foreach item $sram_taps {
-    lassign $item sram buffer local taps
-    dict set leads [$sram getName] $level [expr {$local - [pin_arrival $sram clk]}]
-  }
-}
-foreach item $sram_taps {
-  lassign $item sram buffer local taps
-  set best -1
-  dict for {level lead} [dict get $leads [$sram getName]] {
-    if {$best < 0 || abs($lead - $sram_lead_ps) < $best} {
-      set best   [expr {abs($lead - $sram_lead_ps)}]
-      set chosen $level
-    }
+  set net [expr {$source eq "input" ? [[$root findITerm A] getNet] : [output_net $root]}]
+  set index 1
+  foreach stage [lrange $stages 0 [expr {$count - 1}]] {
+    set fraction [expr {double($index) / ($count + 1)}]
+    place_at $stage [expr {$root_x + ($pin_x - $root_x) * $fraction}] [expr {$root_y + ($pin_y - $root_y) * $fraction}]
+    [$stage findITerm A] connect $net
+    set net [output_net $stage]
+    incr index
   }
   set input [$buffer findITerm A]
   $input disconnect
-  $input connect [lindex $taps [expr {min($chosen, [llength $taps] - 1)}]]
-  puts [format "clock: %s tapped %d levels above its leaf, %.1f ps ahead" [$sram getName] [expr {$chosen + 1}] \
-    [dict get $leads [$sram getName] $chosen]]
+  $input connect $net
+}
+
+set options {}
+foreach count {0 1 2 3 4} {
+  lappend options [list output $count]
+}
+foreach count {0 1} {
+  lappend options [list input $count]
+}
+set leads {}
+foreach option $options {
+  dict for {name item} $chains {
+    lassign $item sram root buffer stages readers
+    set_chain $root $buffer $stages {*}$option
+  }
+  estimate_parasitics -placement
+  dict for {name item} $chains {
+    lassign $item sram root buffer stages readers
+    set times [lmap inst $readers {pin_arrival_fast $inst CLK}]
+    dict set leads $name $option [expr {[mean $times] - [pin_arrival_fast $sram clk]}]
+  }
+}
+dict for {name item} $chains {
+  lassign $item sram root buffer stages readers
+  set best -1
+  dict for {option lead} [dict get $leads $name] {
+    if {$best < 0 || abs($lead - $sram_lead_ps) < $best} {
+      set best [expr {abs($lead - $sram_lead_ps)}]
+      set used $option
+    }
+  }
+  set_chain $root $buffer $stages {*}$used
+  set count [lindex $used 1]
+  foreach stage [lrange $stages $count end] {
+    odb::dbNet_destroy [output_net $stage]
+    odb::dbInst_destroy $stage
+  }
+  puts [format "clock: %s on a chain of %d buffers from the root %s, %.1f ps ahead of its %d reading registers at FF" \
+    $name [expr {$count + 1}] [lindex $used 0] [dict get $leads $name $used] [llength $readers]]
 }
 estimate_parasitics -placement
+
+# Trunk and roots
+dict for {region root} $roots {
+  puts [format "clock: root %s at %.1f ps, %d registers" $region [pin_arrival $root A] \
+    [llength [gated_sinks_deep_all [output_net $root]]]]
+}
 
 # Port registers
 # The port budgets count from the mean register arrival, so the registers
@@ -296,7 +618,8 @@ foreach inst [dict values $port_registers] {
   lappend spread $offset
   lappend offsets [list $offset [$inst getName] [[$inst findITerm CLK] getNet]]
 }
-foreach item [lrange [lsort -real -decreasing -index 0 $offsets] 0 4] {
+set sorted [lsort -real -decreasing -index 0 $offsets]
+foreach item [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
   lassign $item offset name net
   puts [format "clock: port register %s %+.1f ps on %s" $name $offset [$net getName]]
 }
