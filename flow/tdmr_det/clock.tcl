@@ -10,6 +10,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set trunk_cell   BUFx16f_ASAP7_75t_L
 set pad_cell     BUFx4f_ASAP7_75t_L
+global pad_cell
 set chain_cell   BUFx8_ASAP7_75t_L
 set sram_cell    BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -153,38 +154,60 @@ set pin_box [[lindex [[$block findBTerm det_clk] getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
 set trunk_pin [new_buffer $trunk_cell clock_trunk_pin $clock_net $pin_x [expr {[$core yMin] + 2000}]]
-
-# ring_clk pin buffer
-# The pin's own net stays short, so that the edge into the tree is sharp.
-set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
-set ring_net [$block findNet ring_clk]
-set ring_buffer [new_buffer $trunk_cell clock_trunk_ring NULL \
-  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {[$core yMax] - 2000}]]
-foreach iterm [$ring_net getITerms] {
-  if {[$iterm getInst] ne $ring_buffer} {
-    $iterm disconnect
-    $iterm connect [output_net $ring_buffer]
-  }
-}
-[$ring_buffer findITerm A] connect $ring_net
 set trunk_hub [new_buffer $trunk_cell clock_trunk_hub [output_net $trunk_pin] $hub_x $centre_y]
 set roots {}
 dict for {region sinks} $region_sinks {
   set branch [new_buffer $trunk_cell clock_branch_$region [output_net $trunk_hub] $hub_x $centre_y]
   lassign [centroid $sinks] x y
-  set root [new_buffer $trunk_cell clock_root_$region [output_net $branch] $x $y]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect [output_net $root]
-  }
-  dict set roots $region $root
+  dict set roots $region [new_buffer $trunk_cell clock_root_$region [output_net $branch] $x $y]
 }
 
-# Region trees
-# The tree builder builds below each root and each clock gate, with leaf
-# clusters of up to 25 registers within 40 um.
-set tree_nets [lmap root [dict values $roots] {output_net $root}]
-lappend tree_nets [output_net $ring_buffer] {*}$gated_nets
+# ring_clk pin buffer
+# The pin's own net stays short, so that the edge into the tree is sharp.
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_net [$block findNet ring_clk]
+set ring_root [new_buffer $trunk_cell clock_root_ring NULL \
+  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {[$core yMax] - 2000}]]
+dict set region_sinks ring [$ring_net getITerms]
+[$ring_root findITerm A] connect $ring_net
+
+# Register and gate trees
+# Each root drives two buffers beside it. One carries the region's ungated
+# registers, the other its clock gates, and the tree builder builds below
+# both and below each gate.
+set heads {}
+dict for {region sinks} $region_sinks {
+  set root [expr {$region eq "ring" ? $ring_root : [dict get $roots $region]}]
+  lassign [$root getLocation] x y
+  set registers [new_buffer $trunk_cell clock_registers_$region [output_net $root] $x $y]
+  set gates     [new_buffer $trunk_cell clock_gates_$region [output_net $root] $x $y]
+  set gate_count 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect [output_net $gates]
+      incr gate_count
+    } else {
+      $iterm connect [output_net $registers]
+    }
+  }
+  if {!$gate_count} {
+    odb::dbNet_destroy [output_net $gates]
+    odb::dbInst_destroy $gates
+    set gates NULL
+  }
+  dict set heads $region [list $root $registers $gates]
+}
+
+set tree_nets {}
+dict for {region item} $heads {
+  lassign $item root registers gates
+  lappend tree_nets [output_net $registers]
+  if {$gates ne "NULL"} {
+    lappend tree_nets [output_net $gates]
+  }
+}
+lappend tree_nets {*}$gated_nets
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list $tree_buffers \
@@ -223,171 +246,120 @@ proc gated_sinks_deep_all {net} {
   return $found
 }
 
-# Region balance
-# Each branch takes zero to five pad buffers ahead of its root, whichever
-# brings the mean arrival of its region's ungated registers nearest the
-# latest region's. The gates are balanced to the same means next.
-# Ungated register clock pins below a root
-proc ungated_pins {root} {
-  set found {}
-  set nets [list [output_net $root]]
-  while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [output_net $inst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
+proc sink_mean {net} {
+  return [mean [lmap iterm [gated_sinks_deep_all $net] {pin_arrival [$iterm getInst] CLK}]]
 }
 
-proc region_mean {root} {
-  return [mean [lmap iterm [ungated_pins $root] {pin_arrival [$iterm getInst] CLK}]]
+# Pad chains
+# A chain of pads stands ahead of an input pin, and the pin takes its
+# clock from the net before the chain or from the output of any pad.
+proc pad_chain {iterm length name} {
+  global pad_cell
+  lassign [[$iterm getInst] getLocation] x y
+  set source [$iterm getNet]
+  set pads {}
+  set net $source
+  for {set count 0} {$count < $length} {incr count} {
+    set pad [new_buffer $pad_cell ${name}_$count $net $x [expr {$y + ($count + 1) * 1080}]]
+    lappend pads $pad
+    set net [output_net $pad]
+  }
+  return [list $iterm $source $pads]
 }
 
-set pads {}
-dict for {region root} $roots {
-  lassign [$root getLocation] x y
-  set input [$root findITerm A]
-  set branch_net [$input getNet]
-  set chain {}
-  for {set count 0} {$count < 5} {incr count} {
-    set pad [new_buffer $pad_cell clock_pad_${region}_$count $branch_net $x [expr {$y + ($count + 1) * 1080}]]
-    lappend chain $pad
-    set branch_net [output_net $pad]
-  }
-  dict set pads $region [list $input [$input getNet] $chain]
+proc use_pads {chain count} {
+  lassign $chain iterm source pads
+  $iterm disconnect
+  $iterm connect [expr {$count ? [output_net [lindex $pads [expr {$count - 1}]]] : $source}]
 }
-set choices {}
-for {set count 0} {$count <= 5} {incr count} {
-  dict for {region item} $pads {
-    lassign $item input branch_net chain
-    $input disconnect
-    if {$count == 0} {
-      $input connect $branch_net
-    } else {
-      $input connect [output_net [lindex $chain [expr {$count - 1}]]]
-    }
-  }
-  estimate_parasitics -placement
-  dict for {region root} $roots {
-    dict set choices $region $count [region_mean $root]
-  }
-}
-set latest [tcl::mathfunc::max {*}[lmap region [dict keys $roots] {dict get $choices $region 0}]]
-dict for {region item} $pads {
-  lassign $item input branch_net chain
-  puts "clock: region $region means by pad count [lmap {count time} [dict get $choices $region] {format %.1f $time}]"
-  set best -1
-  dict for {count time} [dict get $choices $region] {
-    if {$best < 0 || abs($latest - $time) < $best} {
-      set best [expr {abs($latest - $time)}]
-      set used $count
-    }
-  }
-  $input disconnect
-  if {$used == 0} {
-    $input connect $branch_net
-  } else {
-    $input connect [output_net [lindex $chain [expr {$used - 1}]]]
-  }
-  foreach pad [lrange $chain $used end] {
+
+proc keep_pads {chain count} {
+  use_pads $chain $count
+  lassign $chain iterm source pads
+  foreach pad [lrange $pads $count end] {
     odb::dbNet_destroy [output_net $pad]
     odb::dbInst_destroy $pad
   }
-  puts [format "clock: region %s with %d pads, mean %.1f ps against %.1f ps" $region $used \
-    [dict get $choices $region $used] $latest]
+}
+
+proc nearest {choices target} {
+  set best -1
+  dict for {count time} $choices {
+    if {$best < 0 || abs($time - $target) < $best} {
+      set best [expr {abs($time - $target)}]
+      set chosen $count
+    }
+  }
+  return $chosen
+}
+
+# Gated and ungated leaves
+# Within a region the ungated registers and each gate's registers take
+# zero to five pads, whichever brings their mean arrival nearest the
+# latest of them without pads.
+set chains {}
+dict for {region item} $heads {
+  lassign $item root registers gates
+  dict set chains $region registers [list [output_net $registers] \
+    [pad_chain [$registers findITerm A] 5 clock_pad_registers_$region]]
+  if {$gates ne "NULL"} {
+    foreach iterm [[output_net $gates] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal]} {
+        set name [string map [list . _ "\\" "" "\[" _ "\]" _] [$inst getName]]
+        dict set chains $region $name [list [output_net $inst] [pad_chain $iterm 5 clock_pad_$name]]
+      }
+    }
+  }
+}
+set arrivals {}
+for {set count 0} {$count <= 5} {incr count} {
+  dict for {region groups} $chains {
+    dict for {group item} $groups {
+      use_pads [lindex $item 1] $count
+    }
+  }
+  estimate_parasitics -placement
+  dict for {region groups} $chains {
+    dict for {group item} $groups {
+      dict set arrivals $region $group $count [sink_mean [lindex $item 0]]
+    }
+  }
+}
+dict for {region groups} $chains {
+  set target [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {dict get $arrivals $region $group 0}]]
+  dict for {group item} $groups {
+    set used [nearest [dict get $arrivals $region $group] $target]
+    keep_pads [lindex $item 1] $used
+    puts [format "clock: %s %s with %d pads, %.1f ps against %.1f ps" $region $group $used \
+      [dict get $arrivals $region $group $used] $target]
+  }
 }
 estimate_parasitics -placement
 
-# Buffers above a clock net up to a given instance, nearest first
-proc tree_ancestors {net stop} {
-  set found {}
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || $driver eq $stop} {
-      break
-    }
-    lappend found $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  return $found
-}
-
-# Gated leaves
-# A gate's registers arrive later than the ungated registers of its region
-# by the gate and its own tree. Each gate is moved up its region's tree to
-# the net that brings its registers nearest the region's ungated mean.
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set region [region_of $x $y]
-  if {![dict exists $roots $region] || [clock_root $inst] ne "det_clk"} {
-    continue
-  }
-  set candidates [list [[$inst findITerm CLK] getNet]]
-  foreach ancestor [tree_ancestors [[$inst findITerm CLK] getNet] [dict get $roots $region]] {
-    lappend candidates [[$ancestor findITerm A] getNet]
-  }
-  lappend candidates [[[dict get $roots $region] findITerm A] getNet]
-  dict set gates [$inst getName] [list $inst $region $candidates]
-}
-
-set targets {}
+# Region balance
+# Each branch takes zero to five pads ahead of its root, whichever brings
+# its region's mean arrival nearest the latest region's.
+set region_chains {}
 dict for {region root} $roots {
-  set times [lmap iterm [ungated_pins $root] {pin_arrival [$iterm getInst] CLK}]
-  dict set targets $region [mean $times]
+  dict set region_chains $region [pad_chain [$root findITerm A] 5 clock_pad_$region]
 }
-
-set offsets {}
-for {set level 0} {$level < 6} {incr level} {
-  dict for {name item} $gates {
-    lassign $item inst region candidates
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+set means {}
+for {set count 0} {$count <= 5} {incr count} {
+  dict for {region chain} $region_chains {
+    use_pads $chain $count
   }
   estimate_parasitics -placement
-  dict for {name item} $gates {
-    lassign $item inst region candidates
-    set times [lmap iterm [gated_sinks_deep_all [output_net $inst]] {pin_arrival [$iterm getInst] CLK}]
-    dict set offsets $name $level [expr {[mean $times] - [dict get $targets $region]}]
+  dict for {region root} $roots {
+    dict set means $region $count [sink_mean [output_net $root]]
   }
 }
-dict for {name item} $gates {
-  lassign $item inst region candidates
-  set best -1
-  dict for {level offset} [dict get $offsets $name] {
-    if {$best < 0 || abs($offset) < $best} {
-      set best   [expr {abs($offset)}]
-      set chosen $level
-    }
-  }
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $candidates [expr {min($chosen, [llength $candidates] - 1)}]]
-  puts [format "clock: gate %s in %s on level %d, %+.1f ps from the ungated mean" $name $region $chosen \
-    [dict get $offsets $name $chosen]]
+set latest [tcl::mathfunc::max {*}[lmap region [dict keys $roots] {dict get $means $region 0}]]
+dict for {region chain} $region_chains {
+  set used [nearest [dict get $means $region] $latest]
+  keep_pads $chain $used
+  puts [format "clock: region %s with %d pads, mean %.1f ps against %.1f ps" $region $used \
+    [dict get $means $region $used] $latest]
 }
 estimate_parasitics -placement
 
