@@ -553,6 +553,43 @@ acknowledge) or data held stable while the synchronized request or
 acknowledge qualifies it. Every crossing path and both reset inputs are
 bounded by a maximum delay of one det_clk period with clock latency ignored.
 
+det_clk is distributed by a trunk to ten region trees. The pin drives a
+buffer beside it, and that buffer drives a hub buffer at the core centre.
+The hub drives one branch buffer for each region, all of one cell and all
+placed at the hub, and each branch runs on the clock layers to its region's
+root at the centre of the region's clock sinks. The regions follow the
+bands of section 6, the middle band in two columns, and each band is split
+at the centreline into its lane 0 and lane 1 halves.
+
+==================  ====================================================
+Region              Contents
+==================  ====================================================
+west                splitter, sample buffers, west input registers
+centre_west         predictor table, coefficient copies, branch metrics
+ecs_west, ecs_east  each lane's ECS and the branch-metric products
+east                traceback, history banks, output registers
+==================  ====================================================
+
+Each root drives two buffers beside it. One heads the tree of the region's
+ungated registers and the other the tree of its clock gates, and each clock
+gate stands at the centre of the registers that it gates and heads their
+tree. The tree builder builds below these heads and below each gate. The
+ungated tree and each gate then take up to six pad buffers at their head,
+so that every group of registers in a region arrives with the latest group
+of that region, and each branch takes up to five pads ahead of its root, so
+that every region arrives with the latest region. ring_clk has the same
+register and gate heads below a buffer beside its pin.
+
+Each SRAM clock pin is driven by a buffer centred between a VDD and a VSS
+M7 strap beside the pin, fed from its region's root by a chain of up to
+four buffers. The chain length is chosen so that the SRAM clock leads, at
+FF, the mean arrival of the registers that take its read data by 40 ps.
+The lead covers the macro's 50 ps input hold and the 8 ps hold uncertainty,
+less the 29 ps minimum clock to output of the scan flop at FF, with the
+10 ps margin that hold repair keeps (39 ps, rounded to 40 ps). It costs the
+paths into the SRAM 40 ps at FF (about 70 ps at SS) of a full period, and
+gives the same to the read path out of it.
+
 5.2 Resets
 ----------
 
@@ -752,8 +789,9 @@ SRAM read            1 cycle       derated clock to output, register beside macr
 West inputs          706 ps        input registers within 20 um of the pins
 East outputs         646 ps        output registers in the east column
 Crossings            1.176 ns      maximum delay, hold false
-det_clk insertion    350 ps at SS  trunk from the south pin, balanced tree on M5
-                                   and above, SRAM clock pins on the register tree
+det_clk insertion    350 ps at SS  trunk from the south pin to ten region roots,
+                                   region trees on M5 and above (section 5.1)
+SRAM clock lead      40 ps at FF   chain from the region root (section 5.1)
 Register skew        58.8 ps (SS)  spread of register clock arrivals
 ===================  ============  ================================================
 

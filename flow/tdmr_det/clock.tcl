@@ -9,8 +9,6 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set trunk_cell   BUFx16f_ASAP7_75t_L
-set pad_cell     BUFx4f_ASAP7_75t_L
-global pad_cell
 set chain_cell   BUFx8_ASAP7_75t_L
 set sram_cell    BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -253,14 +251,13 @@ proc sink_mean {net} {
 # Pad chains
 # A chain of pads stands ahead of an input pin, and the pin takes its
 # clock from the net before the chain or from the output of any pad.
-proc pad_chain {iterm length name} {
-  global pad_cell
+proc pad_chain {iterm length name {cell BUFx4f_ASAP7_75t_L}} {
   lassign [[$iterm getInst] getLocation] x y
   set source [$iterm getNet]
   set pads {}
   set net $source
   for {set count 0} {$count < $length} {incr count} {
-    set pad [new_buffer $pad_cell ${name}_$count $net $x [expr {$y + ($count + 1) * 1080}]]
+    set pad [new_buffer $cell ${name}_$count $net $x [expr {$y + ($count + 1) * 1080}]]
     lappend pads $pad
     set net [output_net $pad]
   }
@@ -295,25 +292,25 @@ proc nearest {choices target} {
 
 # Gated and ungated leaves
 # Within a region the ungated registers and each gate's registers take
-# zero to five pads, whichever brings their mean arrival nearest the
+# zero to six pads, whichever brings their mean arrival nearest the
 # latest of them without pads.
 set chains {}
 dict for {region item} $heads {
   lassign $item root registers gates
   dict set chains $region registers [list [output_net $registers] \
-    [pad_chain [$registers findITerm A] 5 clock_pad_registers_$region]]
+    [pad_chain [$registers findITerm A] 6 clock_pad_registers_$region]]
   if {$gates ne "NULL"} {
     foreach iterm [[output_net $gates] getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal]} {
         set name [string map [list . _ "\\" "" "\[" _ "\]" _] [$inst getName]]
-        dict set chains $region $name [list [output_net $inst] [pad_chain $iterm 5 clock_pad_$name]]
+        dict set chains $region $name [list [output_net $inst] [pad_chain $iterm 6 clock_pad_$name]]
       }
     }
   }
 }
 set arrivals {}
-for {set count 0} {$count <= 5} {incr count} {
+for {set count 0} {$count <= 6} {incr count} {
   dict for {region groups} $chains {
     dict for {group item} $groups {
       use_pads [lindex $item 1] $count
@@ -339,10 +336,11 @@ estimate_parasitics -placement
 
 # Region balance
 # Each branch takes zero to five pads ahead of its root, whichever brings
-# its region's mean arrival nearest the latest region's.
+# its region's mean arrival nearest the latest region's. The pads are
+# strong, since the SRAM chains of a region may hang on the last one.
 set region_chains {}
 dict for {region root} $roots {
-  dict set region_chains $region [pad_chain [$root findITerm A] 5 clock_pad_$region]
+  dict set region_chains $region [pad_chain [$root findITerm A] 5 clock_pad_$region BUFx12f_ASAP7_75t_L]
 }
 set means {}
 for {set count 0} {$count <= 5} {incr count} {
