@@ -4,13 +4,14 @@
 
 FINAL_DB  ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
-SS_SPEF   ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+SPEF_DIR  ?= build/signoff/$(DESIGN)/parasitics
+SS_SPEF   ?= $(SPEF_DIR)/SS.spef
 
 # Placement density of the flow, as a percentage
 UTIL_LIMIT := 62
 
-OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-utilization \
-              check-gds-layers check-gds-layers-bad check-record-width
+OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
+              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -23,10 +24,22 @@ check-x:
 check-slvt:
 	scripts/slvt_share.sh $(FINAL_DB)
 
-# The sign-off run's SS parasitics, when that run has written them
+# On the sign-off run's SS parasitics. Without them the check fails, since
+# a placement estimate is no sign-off figure.
 check-insertion:
-	if [ -f $(SS_SPEF) ]; then scripts/clock_insertion.sh $(FINAL_DB) $(SS_SPEF); \
-	else scripts/clock_insertion.sh $(FINAL_DB); fi
+	scripts/clock_insertion.sh $(FINAL_DB) $(SS_SPEF)
+
+# The same check with a missing SPEF must fail for that reason
+MISSING_SPEF := build/checks/clock_insertion/missing_SS.spef
+check-insertion-bad:
+	@mkdir -p build/checks
+	@rm -f $(MISSING_SPEF)
+	@if scripts/clock_insertion.sh $(FINAL_DB) $(MISSING_SPEF) > build/checks/clock_insertion_bad.log 2>&1; then \
+	  echo "clock_insertion passed without parasitics"; exit 1; \
+	fi
+	@grep -qxF "FAIL clock_insertion missing SPEF $(MISSING_SPEF)" build/checks/clock_insertion_bad.log \
+	  || { echo "clock_insertion: the missing SPEF was not judged"; tail -3 build/checks/clock_insertion_bad.log; exit 1; }
+	@echo "clock_insertion: missing SPEF rejected"
 
 check-utilization:
 	scripts/utilization.sh $(BUILD)/3_place.odb $(UTIL_LIMIT)
@@ -39,3 +52,12 @@ check-gds-layers-bad:
 
 check-record-width:
 	scripts/check_record_width.sh
+
+# Clock network slew in both modes at SS, TT and FF, on the sign-off SPEFs
+check-clock-slew:
+	scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
+
+# An SRAM clock buffer at the smallest drive must fail at its SRAM clock pin
+check-clock-slew-bad:
+	MODES=func CORNERS=SS CASE_FILE=tests/cases/clock_slew_sram_buffer.tcl EXPECT_FAIL="u_split.u_buffer_2.u_macro/clk" \
+	  scripts/run_view_check.sh clock_slew build/checks/clock_slew/bad.log scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
