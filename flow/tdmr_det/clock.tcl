@@ -461,8 +461,9 @@ foreach pin $sram_clock_pins {
   dict set chains [$sram getName] [list $sram $root $buffer $stages $readers]
 }
 
-# Chain of count stages spaced evenly from a net at the root to the pin
-# buffer. The root's input net serves where the root itself is too late.
+# Chain of count stages from a net at the root to the pin buffer, the first
+# beside the root so that the root's nets stay short. The root's input net
+# serves where the root itself is too late.
 proc set_chain {root buffer stages source count} {
   lassign [$root getLocation] root_x root_y
   lassign [$buffer getLocation] pin_x pin_y
@@ -472,7 +473,7 @@ proc set_chain {root buffer stages source count} {
   set net [expr {$source eq "input" ? [[$root findITerm A] getNet] : [output_net $root]}]
   set index 1
   foreach stage [lrange $stages 0 [expr {$count - 1}]] {
-    set fraction [expr {double($index) / ($count + 1)}]
+    set fraction [expr {double($index - 1) / $count}]
     place_at $stage [expr {$root_x + ($pin_x - $root_x) * $fraction}] [expr {$root_y + ($pin_y - $root_y) * $fraction}]
     [$stage findITerm A] connect $net
     set net [output_net $stage]
