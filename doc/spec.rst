@@ -554,10 +554,10 @@ acknowledge qualifies it. Every crossing path and both reset inputs are
 bounded by a maximum delay of one det_clk period with clock latency ignored.
 
 det_clk is distributed by a trunk to ten region trees. The pin drives a
-buffer beside it, and that buffer drives a hub buffer at the core centre.
-The hub drives one branch buffer for each region, all of one cell and all
-placed at the hub, and each branch runs on the clock layers to its region's
-root at the centre of the region's clock sinks. The regions follow the
+buffer beside it, and that buffer drives one branch buffer for each
+region, all of one cell and all placed at the core centre. Each branch
+runs on the clock layers to its region's root at the centre of the
+region's clock sinks. The regions follow the
 bands of section 6, the middle band in two columns, and each band is split
 at the centreline into its lane 0 and lane 1 halves.
 

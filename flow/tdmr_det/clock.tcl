@@ -144,18 +144,16 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Trunk
-# The det_clk pin drives a buffer beside it and one at the core centre.
-# That hub drives one matched branch buffer per region, all placed at the
-# hub, and each branch runs to its region's root at the centre of the
-# region's sinks.
+# The det_clk pin drives a buffer beside it, which drives one branch buffer
+# per region, all of one cell and all placed at the core centre. Each
+# branch runs to its region's root at the centre of the region's sinks.
 set pin_box [[lindex [[$block findBTerm det_clk] getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
 set trunk_pin [new_buffer $trunk_cell clock_trunk_pin $clock_net $pin_x [expr {[$core yMin] + 2000}]]
-set trunk_hub [new_buffer $trunk_cell clock_trunk_hub [output_net $trunk_pin] $hub_x $centre_y]
 set roots {}
 dict for {region sinks} $region_sinks {
-  set branch [new_buffer $trunk_cell clock_branch_$region [output_net $trunk_hub] $hub_x $centre_y]
+  set branch [new_buffer $trunk_cell clock_branch_$region [output_net $trunk_pin] $hub_x $centre_y]
   lassign [centroid $sinks] x y
   dict set roots $region [new_buffer $trunk_cell clock_root_$region [output_net $branch] $x $y]
 }
