@@ -571,9 +571,10 @@ east                traceback, history banks, output registers
 ==================  ====================================================
 
 Each root drives two buffers beside it. One heads the tree of the region's
-ungated registers and the other the tree of its clock gates, and each clock
-gate stands at the centre of the registers that it gates and heads their
-tree. The tree builder builds below these heads and below each gate. The
+ungated registers and the other drives the region's clock gates directly.
+Each clock gate stands at the centre of the registers that it gates and
+heads their tree. The tree builder builds below the register heads and
+below each gate. The
 ungated tree and each gate then take up to six pad buffers at their head,
 so that every group of registers in a region arrives with the latest group
 of that region, and each branch takes up to five pads ahead of its root, so

@@ -169,8 +169,10 @@ dict set region_sinks ring [$ring_net getITerms]
 
 # Register and gate trees
 # Each root drives two buffers beside it. One carries the region's ungated
-# registers, the other its clock gates, and the tree builder builds below
-# both and below each gate.
+# registers and the other drives its clock gates directly. The tree builder
+# builds below the first and below each gate. A tree above the gates as
+# well put two more levels ahead of every gated register, and every other
+# group was padded to match (trial a7, 66.7 ps of skew against 42.3 ps).
 set heads {}
 dict for {region sinks} $region_sinks {
   set root [expr {$region eq "ring" ? $ring_root : [dict get $roots $region]}]
@@ -199,9 +201,6 @@ set tree_nets {}
 dict for {region item} $heads {
   lassign $item root registers gates
   lappend tree_nets [output_net $registers]
-  if {$gates ne "NULL"} {
-    lappend tree_nets [output_net $gates]
-  }
 }
 lappend tree_nets {*}$gated_nets
 clock_tree_synthesis \

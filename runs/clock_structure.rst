@@ -1,0 +1,159 @@
+.. ============================================================================
+.. clock_structure.rst: det_clk trunk, region trees and SRAM clock chains
+.. ============================================================================
+
+====================================================
+Run Record: Clock Structure from the Floorplan
+====================================================
+
+1 Runs
+======
+
+Every trial starts from the placed database of run ``clean_fifth``
+(netlist of commit ``9b8256b``, 3_place.odb) and runs the clock stage
+(flow/lib/cts.tcl) on 4 threads, 6 for trial a6, and some go on through
+global route. Trials a2 to a5 and a7 use the clock script at the commits
+below, trial b2 the tree builder's own tree with the additions of
+section 4, and the column clean_fifth is that run's own clock stage.
+Trials a5 to a8 ran with the constraints of the merged scan enable and
+clock slew changes, the others with those of clean_fifth. The release run
+of these scripts is recorded in clean_sixth.
+
+Two kinds of figures are given. "Flow" figures are the stage's own lines
+(report_clock_latency_spread): SS, the flow's SDC with its driving cell
+and 5% derates, placement estimates with M5 clock wires. "Script" figures
+come from the clock_insertion script on the database (ideal edge at the
+det_clk pin, no derate, placement estimates), the measure that the
+project's insertion check applies to the sign-off SS parasitics. On run
+clean_fifth the script read 239.1 to 328.5 ps on the clock stage's
+database and sign-off's parasitics gave 216.9 to 318.0 ps.
+
+2 Structure
+===========
+
+The specification, section 5.1, describes the structure. The det_clk
+pin drives a buffer beside it, which drives one branch buffer per region
+at the core centre. Each branch runs to its region's root at the centre
+of the region's sinks. The ten regions are the bands of the floorplan
+(west, centre-west, the ECS band in two columns, east), each split at the
+centreline. Each root drives a head for the ungated registers and a head
+for the clock gates, each gate stands at the centre of its registers, and
+the tree builder builds below the heads and the gates
+(clock_tree_synthesis -clk_nets). Pads (BUFx4f) at each head and gate
+bring every group of a region to its latest group, and strong pads
+(BUFx12f) ahead of each root bring every region to the latest region.
+Each SRAM clock is a chain from its region's root to a buffer at its pin,
+of the length that leads the registers taking its read data by 40 ps at
+FF.
+
+.. code-block:: text
+
+   clock: region east_south with 0 pads, mean 364.5 ps against 366.6 ps
+   clock: region ecs_east_north with 0 pads, mean 363.0 ps against 366.6 ps
+   clock: region ecs_west_north with 3 pads, mean 374.4 ps against 366.6 ps
+   clock: u_trace0.u_history_1_lo.u_macro on a chain of 2 buffers from the root output, 41.7 ps ahead ...
+   cts_tree: det_clk  registers 12126  min  323.8  mean  364.6  max  390.4  skew  66.7 ps
+
+3 Trials
+========
+
+The table lists the clock stage of each trial.
+
+===========  ======================================  ===============  ===========  =======  ===========
+Trial        Change                                  det_clk (flow)   Port regs    ring     Hold bufs
+===========  ======================================  ===============  ===========  =======  ===========
+clean_fifth  tree builder's tree, SRAM taps          325.9 to 422.4   -39.4/+30.6  19.8     991
+                                                     (96.5)
+a2           8 roots, gates moved up their trees     271.7 to 405.0   -18.9/+50.0  73.6     1,078
+                                                     (133.4)
+a3           register and gate heads, pads           329.2 to 419.5   -7.5/+44.7   33.8     782
+                                                     (90.3)
+a4           strong region pads, 10 regions          329.2 to 396.0   -10.2/+19.8  33.8     723
+                                                     (66.8)
+a5           first SRAM chain stage at the root      329.2 to 396.0   -9.4/+18.2   33.8     705
+                                                     (66.8)
+a6           no hub and no roots                     315.4 to 402.8   -11.2/+21.9  33.8     1,171
+                                                     (87.5)
+a7           no hub (committed)                      323.8 to 390.4   -9.4/+18.2   33.8     749
+                                                     (66.7)
+b2           tree builder's tree, pin buffers,       291.5 to 405.1   -43.4/+54.7  19.8     904
+             split slow nets                         (113.6)
+===========  ======================================  ===============  ===========  =======  ===========
+
+The script gives these figures at SS on the clock stage's database.
+
+===========  ====================  ===========  =====================
+Trial        Insertion, registers  Skew         Port regs from mean
+===========  ====================  ===========  =====================
+clean_fifth  239.1 to 328.5 ps     89.4 ps      -13.5 to +29.5 ps
+a4           298.2 to 361.8 ps     63.6 ps      -6.0 to +18.8 ps
+a5           298.2 to 361.8 ps     63.6 ps      -5.2 to +14.0 ps
+a6           285.0 to 368.4 ps     83.3 ps      +0.9 to +17.4 ps
+a7           293.1 to 356.6 ps     63.5 ps      -5.3 to +14.1 ps
+===========  ====================  ===========  =====================
+
+4 Causes and Fixes
+==================
+
+- a2 moved each gate up its region's tree to the net that brought its
+  registers to the region's ungated mean. The gates then loaded the upper
+  nets, and the ungated registers of east_south came 70 ps later than
+  when the gates were chosen. Gates tied to a root's input missed the
+  region pads that were added later (the earliest group, 224.7 ps).
+  The gates were therefore given a head of their own with pads instead of
+  taps (a3).
+- a3 put the SRAM chains that needed more lead on the output of the last
+  region pad, a BUFx4f, and the west_north registers came 38 ps late. The
+  region pads became BUFx12f (a4).
+- On global route, a4's west_north root input still carried four chains
+  halfway to their SRAMs, and two rounds of leaf splits put two buffers
+  in series ahead of the whole region (script: 298.2 to 408.8 ps, skew
+  110.6 ps). Each chain now starts beside its root (a5).
+- a5 reached 361.8 ps on the script against the 350 ps insertion target.
+  Taking out the hub buffer (a7) brought it to 356.6 ps. Taking out the
+  roots as well (a6) let the branch wires drive the heads, and the skew
+  rose to 87.5 ps.
+- b2 kept the tree builder's tree and added the clock pin buffers and the
+  slow-net splits that the clock-path slew limit needs. Its skew rose to
+  113.6 ps, since the splits add a level to some branches only.
+
+5 Global Route
+==============
+
+Trial a4 and run clean_fifth went on through global route. Hold repair
+put 539 buffers in against 1,157, and the SRAM inputs took 235 endpoints
+in their first round against 414, since the SRAM clocks now lead their
+registers. Setup and hold were met in both (WNS 0.0 ps).
+
+The worst ECS setup path of clean_fifth runs from u_bm0.step_4[24]_reg to
+u_ecs0.beat_b[53]_reg. On global-route estimates its clock arrivals
+were:
+
+==========================  =============  ========
+Pin                         clean_fifth    a4
+==========================  =============  ========
+u_bm0.step_4[24]_reg/CLK    371.9 ps       382.7 ps
+u_ecs0.beat_b[53]_reg/CLK   381.6 ps       399.0 ps
+Slack of the path           +17.3 ps       +28.3 ps
+==========================  =============  ========
+
+Sign-off's arrivals on the routed clean_fifth were 329.5 and 280.2 ps, so
+the global-route estimate does not show the 49 ps that the path paid
+there. The release run's figures are in clean_sixth.
+
+6 Open
+======
+
+- Register skew stays above the specification's 58.8 ps: 63.5 ps on the
+  script for a7 at the clock stage. Within a region, a large gated group
+  (u_bm0 and u_bm1 row gates, whose registers spread over 180 um, and
+  the u_ecs expand gates with 582 registers) spreads by 30 to 50 ps under
+  its own gate, which pads at the gate cannot correct. Pads come in steps
+  of about 18 ps, which leaves up to 9 ps between groups.
+- Insertion reaches 356.6 ps on the script at the clock stage, close to
+  the 350 ps target, because every group is padded to the latest one.
+- ring_clk skew rose from 19.8 to 33.8 ps. Its gated trees are padded the
+  same way, and hold at its 10 ns period has margin.
+- The trunk and region nets are routed on the clock layers M5 to M7. This
+  OpenROAD sets one clock layer range for every clock net and has no
+  range for a single net, so the trunk is not held to M6 and M7.
