@@ -574,7 +574,8 @@ Each root drives two buffers beside it. One heads the tree of the region's
 ungated registers and the other drives the region's clock gates directly.
 Each clock gate stands at the centre of the registers that it gates and
 heads their tree. The tree builder builds below the register heads and
-below each gate. The
+below each gate. ring_clk's gates, spread over the north strip, keep a
+tree above them. The
 ungated tree and each gate then take up to six pad buffers at their head,
 so that every group of registers in a region arrives with the latest group
 of that region, and each branch takes up to five pads ahead of its root, so
@@ -582,8 +583,8 @@ that every region arrives with the latest region. ring_clk has the same
 register and gate heads below a buffer beside its pin.
 
 Each SRAM clock pin is driven by a buffer centred between a VDD and a VSS
-M7 strap beside the pin, fed from its region's root by a chain of up to
-four buffers. The chain length is chosen so that the SRAM clock leads, at
+M7 strap beside the pin, fed from its region's root by a chain of one to
+four buffers, the first beside the root. The chain length is chosen so that the SRAM clock leads, at
 FF, the mean arrival of the registers that take its read data by 40 ps.
 The lead covers the macro's 50 ps input hold and the 8 ps hold uncertainty,
 less the 29 ps minimum clock to output of the scan flop at FF, with the

@@ -37,9 +37,9 @@ at the core centre. Each branch runs to its region's root at the centre
 of the region's sinks. The ten regions are the bands of the floorplan
 (west, centre-west, the ECS band in two columns, east), each split at the
 centreline. Each root drives a head for the ungated registers and a head
-for the clock gates, each gate stands at the centre of its registers, and
-the tree builder builds below the heads and the gates
-(clock_tree_synthesis -clk_nets). Pads (BUFx4f) at each head and gate
+that drives the clock gates directly, each gate stands at the centre of
+its registers, and the tree builder builds below the register heads and
+the gates (clock_tree_synthesis -clk_nets). Pads (BUFx4f) at each head and gate
 bring every group of a region to its latest group, and strong pads
 (BUFx12f) ahead of each root bring every region to the latest region.
 Each SRAM clock is a chain from its region's root to a buffer at its pin,
@@ -48,11 +48,11 @@ FF.
 
 .. code-block:: text
 
-   clock: region east_south with 0 pads, mean 364.5 ps against 366.6 ps
-   clock: region ecs_east_north with 0 pads, mean 363.0 ps against 366.6 ps
-   clock: region ecs_west_north with 3 pads, mean 374.4 ps against 366.6 ps
-   clock: u_trace0.u_history_1_lo.u_macro on a chain of 2 buffers from the root output, 41.7 ps ahead ...
-   cts_tree: det_clk  registers 12126  min  323.8  mean  364.6  max  390.4  skew  66.7 ps
+   clock: region ecs_east_north with 0 pads, mean 352.2 ps against 352.2 ps
+   clock: region ecs_west_south with 3 pads, mean 358.3 ps against 352.2 ps
+   clock: region east_north with 2 pads, mean 345.1 ps against 352.2 ps
+   clock: 124 port registers, -7.4 to 12.1 ps from the mean of 351.4 ps
+   cts_tree: det_clk  registers 12126  min  332.3  mean  352.5  max  374.7  skew  42.3 ps
 
 3 Trials
 ========
@@ -74,8 +74,10 @@ a5           first SRAM chain stage at the root      329.2 to 396.0   -9.4/+18.2
                                                      (66.8)
 a6           no hub and no roots                     315.4 to 402.8   -11.2/+21.9  33.8     1,171
                                                      (87.5)
-a7           no hub (committed)                      323.8 to 390.4   -9.4/+18.2   33.8     749
+a7           no hub                                  323.8 to 390.4   -9.4/+18.2   33.8     749
                                                      (66.7)
+a8           gates straight from their head          332.3 to 374.7   -7.4/+12.1   28.2     681
+             (committed)                             (42.3)
 b2           tree builder's tree, pin buffers,       291.5 to 405.1   -43.4/+54.7  19.8     904
              split slow nets                         (113.6)
 ===========  ======================================  ===============  ===========  =======  ===========
@@ -90,6 +92,7 @@ a4           298.2 to 361.8 ps     63.6 ps      -6.0 to +18.8 ps
 a5           298.2 to 361.8 ps     63.6 ps      -5.2 to +14.0 ps
 a6           285.0 to 368.4 ps     83.3 ps      +0.9 to +17.4 ps
 a7           293.1 to 356.6 ps     63.5 ps      -5.3 to +14.1 ps
+a8           301.2 to 341.5 ps     40.3 ps      -6.9 to +13.0 ps
 ===========  ====================  ===========  =====================
 
 4 Causes and Fixes
@@ -113,6 +116,12 @@ a7           293.1 to 356.6 ps     63.5 ps      -5.3 to +14.1 ps
   Taking out the hub buffer (a7) brought it to 356.6 ps. Taking out the
   roots as well (a6) let the branch wires drive the heads, and the skew
   rose to 87.5 ps.
+- In a7 the gate head of each region drove a tree of its own, which the
+  tree builder built over the gates, so every gated register passed two
+  more levels than the ungated ones, and every other group was padded to
+  the latest gated group. With the gates driven straight from their head
+  (a8), the skew on the script fell from 63.5 to 40.3 ps and the latest
+  register from 356.6 to 341.5 ps.
 - b2 kept the tree builder's tree and added the clock pin buffers and the
   slow-net splits that the clock-path slew limit needs. Its skew rose to
   113.6 ps, since the splits add a level to some branches only.

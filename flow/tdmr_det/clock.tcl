@@ -173,6 +173,8 @@ dict set region_sinks ring [$ring_net getITerms]
 # builds below the first and below each gate. A tree above the gates as
 # well put two more levels ahead of every gated register, and every other
 # group was padded to match (trial a7, 66.7 ps of skew against 42.3 ps).
+# The ring_clk gates, spread over the north strip, keep a tree of their
+# own, since their head alone left 121 ps of slew at them on global route.
 set heads {}
 dict for {region sinks} $region_sinks {
   set root [expr {$region eq "ring" ? $ring_root : [dict get $roots $region]}]
@@ -201,6 +203,9 @@ set tree_nets {}
 dict for {region item} $heads {
   lassign $item root registers gates
   lappend tree_nets [output_net $registers]
+  if {$region eq "ring" && $gates ne "NULL"} {
+    lappend tree_nets [output_net $gates]
+  }
 }
 lappend tree_nets {*}$gated_nets
 clock_tree_synthesis \
@@ -458,9 +463,9 @@ foreach pin $sram_clock_pins {
   dict set chains [$sram getName] [list $sram $root $buffer $stages $readers]
 }
 
-# Chain of count stages from a net at the root to the pin buffer, the first
-# beside the root so that the root's nets stay short. The root's input net
-# serves where the root itself is too late.
+# Chain of one to four stages from a net at the root to the pin buffer,
+# the first beside the root so that the root's nets stay short. The root's
+# input net serves where the root itself is too late.
 proc set_chain {root buffer stages source count} {
   lassign [$root getLocation] root_x root_y
   lassign [$buffer getLocation] pin_x pin_y
@@ -482,10 +487,10 @@ proc set_chain {root buffer stages source count} {
 }
 
 set options {}
-foreach count {0 1 2 3 4} {
+foreach count {1 2 3 4} {
   lappend options [list output $count]
 }
-foreach count {0 1} {
+foreach count {1 2} {
   lappend options [list input $count]
 }
 set leads {}
