@@ -95,3 +95,89 @@ proc split_slow_leaves {stage limit_ps buffer_cell {tree_limit_ps 75.0}} {
   }
   return [llength $split]
 }
+
+# After the tree is balanced, a slow net is split by a clone of its driver
+# instead, fed from the driver's own input net, so that no register gains a
+# level. A net with one load or a driver other than a buffer is left as it
+# is and reported.
+proc clone_slow_leaves {stage limit_ps tree_limit_ps} {
+  set block [ord::get_db_block]
+  set slow  {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks  {}
+    set driver NULL
+    set over   0
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin  [[$iterm getMTerm] getName]
+      set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+      set limit [expr {$pin eq "CLK" && ![string match ICG* [[$inst getMaster] getName]] ? $limit_ps : $tree_limit_ps}]
+      lappend sinks $iterm
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        set over 1
+      }
+    }
+    if {$over} {
+      lappend slow [list $net $driver $sinks $worst]
+    }
+  }
+
+  set index 0
+  foreach item $slow {
+    lassign $item net driver sinks worst
+    if {[llength $sinks] < 2 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "%s: clock net %s left, %d loads, worst sink slew %.1f ps" $stage [$net getName] [llength $sinks] $worst]
+      continue
+    }
+    set placed {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm $x $y]
+    }
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half   [expr {[llength $placed] / 2}]
+    set first  [lrange $placed 0 [expr {$half - 1}]]
+    set second [lrange $placed $half end]
+
+    set name  ${stage}_clock_clone_$index
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach entry $second {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    foreach part [list $first $second] inst [list $driver $clone] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $part {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $inst setPlacementStatus PLACED
+    }
+    incr index
+    puts [format "%s: clock net %s cloned, worst sink slew %.1f ps" $stage [$net getName] $worst]
+  }
+  return $index
+}

@@ -15,17 +15,24 @@ global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 # Clock leaves
 # Sign-off holds register clock pins to 60 ps at TT. Slew at SS on global
 # route is taken to the same figure, which leaves about a fifth for SS over
-# TT and a fifth for the step to extraction.
+# TT and a fifth for the step to extraction. Other clock pins keep 75 ps
+# against the specification's 85 ps. Splitting with a new buffer put up to
+# two levels ahead of whole regions after the tree was balanced (run
+# record clock_structure), so a slow net is split by a clone of its driver.
 source $::env(FLOW_DIR)/lib/clock_leaves.tcl
 detailed_placement
 estimate_parasitics -global_routing
 for {set round 0} {$round < 2} {incr round} {
-  if {![split_slow_leaves grt_$round 60.0 BUFx12f_ASAP7_75t_L]} {
+  # The clones are made inside the incremental route, which must see them
+  global_route -start_incremental
+  set cloned [clone_slow_leaves grt_$round 60.0 75.0]
+  if {$cloned} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {!$cloned} {
     break
   }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
   estimate_parasitics -global_routing
 }
 
