@@ -16,8 +16,8 @@ global route. Trials a2 to a5 and a7 use the clock script at the commits
 below, trial b2 the tree builder's own tree with the additions of
 section 4, and the column clean_fifth is that run's own clock stage.
 Trials a5 to a8 ran with the constraints of the merged scan enable and
-clock slew changes, the others with those of clean_fifth. The release run
-of these scripts is recorded in clean_sixth.
+clock slew changes, the others with those of clean_fifth. Runs clean_sixth
+and clean_seventh ran the committed scripts from clean checkouts.
 
 Two kinds of figures are given. "Flow" figures are the stage's own lines
 (report_clock_latency_spread): SS, the flow's SDC with its driving cell
@@ -129,26 +129,69 @@ a8           301.2 to 341.5 ps     40.3 ps      -6.9 to +13.0 ps
 5 Global Route
 ==============
 
-Trial a4 and run clean_fifth went on through global route. Hold repair
-put 539 buffers in against 1,157, and the SRAM inputs took 235 endpoints
-in their first round against 414, since the SRAM clocks now lead their
-registers. Setup and hold were met in both (WNS 0.0 ps).
+Trial a4, run clean_fifth and the release run clean_sixth (the clock
+script of trial a9, which starts every SRAM chain beside its root and
+keeps a tree above the ring_clk gates) went on through global route.
+
+==========================  ==============  ==============  ==============
+Figure                      clean_fifth     a4              clean_sixth
+==========================  ==============  ==============  ==============
+Hold buffers, global route  1,157           539             560
+Port hold endpoints, first  117             33              46
+round under 35 ps
+SRAM input endpoints, first 414             235             209
+round under 35 ps
+Setup / hold WNS            0.0 / 0.0 ps    0.0 / 0.0 ps    0.0 / 0.0 ps
+Cells after global route    94,971          92,779          92,701
+Script, SS registers        239.1 to 328.5  298.2 to 408.8  301.2 to 378.7
+Script, SS skew             89.4 ps         110.6 ps        77.5 ps
+Script, port registers      -13.5/+29.5     -9.2/+63.0      -7.3/+37.7
+==========================  ==============  ==============  ==============
+
+The clock stage of clean_sixth read 301.2 to 341.5 ps and 40.3 ps of skew
+on the script. On global route the leaf splits, which insert a buffer
+ahead of the slow half of a net, undid part of that. Two branch nets and
+two trace job leaves were split twice:
+
+.. code-block:: text
+
+   grt_0: clock leaf clock_branch_west_south_net split, worst sink slew 79.2 ps
+   grt_0: clock leaf clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk split, worst sink slew 71.2 ps
+   grt_1: clock leaf grt_0_clock_split_0_net5298 split, worst sink slew 79.2 ps
+   clock_insertion:      378.7 ps  u_trace0.g_job_thread[0].g_job_entry[1].entry[52]_reg/CLK
+   clock_insertion:      +37.7 ps  u_split.in_data_q[0]_reg/CLK
+
+The split of a net with one load (a branch) adds a level to a whole
+region, and a split leaf adds one to its registers. Global route now
+splits a slow net by a clone of its driver, fed from the driver's own
+input net, and leaves a net with one load as it is (commit ``0549b2b``).
+On clean_sixth's clock stage database the clone round ran without
+adding a level:
+
+.. code-block:: text
+
+   grt_0: clock net clock_branch_west_south_net left, 1 loads, worst sink slew 79.2 ps
+   grt_0: clock net clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk cloned, worst sink slew 71.2 ps
+
+The second round listed the same nets with the same slews, so the
+global-route estimate of a cloned net is not renewed within the stage.
+The routed slews are judged by the clock slew check.
 
 The worst ECS setup path of clean_fifth runs from u_bm0.step_4[24]_reg to
 u_ecs0.beat_b[53]_reg. On global-route estimates its clock arrivals
 were:
 
-==========================  =============  ========
-Pin                         clean_fifth    a4
-==========================  =============  ========
-u_bm0.step_4[24]_reg/CLK    371.9 ps       382.7 ps
-u_ecs0.beat_b[53]_reg/CLK   381.6 ps       399.0 ps
-Slack of the path           +17.3 ps       +28.3 ps
-==========================  =============  ========
+==========================  =============  ========  ============
+Pin                         clean_fifth    a4        clean_sixth
+==========================  =============  ========  ============
+u_bm0.step_4[24]_reg/CLK    371.9 ps       382.7 ps  354.7 ps
+u_ecs0.beat_b[53]_reg/CLK   381.6 ps       399.0 ps  346.7 ps
+Slack of the path           +17.3 ps       +28.3 ps  +16.8 ps
+==========================  =============  ========  ============
 
 Sign-off's arrivals on the routed clean_fifth were 329.5 and 280.2 ps, so
 the global-route estimate does not show the 49 ps that the path paid
-there. The release run's figures are in clean_sixth.
+there. The release run's sign-off figures are in its own record.
 
 6 Open
 ======

@@ -98,9 +98,10 @@ proc split_slow_leaves {stage limit_ps buffer_cell {tree_limit_ps 75.0}} {
 
 # After the tree is balanced, a slow net is split by a clone of its driver
 # instead, fed from the driver's own input net, so that no register gains a
-# level. A net with one load or a driver other than a buffer is left as it
-# is and reported.
-proc clone_slow_leaves {stage limit_ps tree_limit_ps} {
+# level. The slow nets are found on the current parasitics, and the clones
+# made afterwards inside an incremental global route. A net with one load
+# or a driver other than a buffer is left as it is and reported.
+proc slow_clock_nets {limit_ps tree_limit_ps} {
   set block [ord::get_db_block]
   set slow  {}
   foreach net [$block getNets] {
@@ -133,7 +134,11 @@ proc clone_slow_leaves {stage limit_ps tree_limit_ps} {
       lappend slow [list $net $driver $sinks $worst]
     }
   }
+  return $slow
+}
 
+proc clone_slow_nets {stage slow} {
+  set block [ord::get_db_block]
   set index 0
   foreach item $slow {
     lassign $item net driver sinks worst

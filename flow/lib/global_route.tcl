@@ -22,19 +22,12 @@ global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 source $::env(FLOW_DIR)/lib/clock_leaves.tcl
 detailed_placement
 estimate_parasitics -global_routing
-for {set round 0} {$round < 2} {incr round} {
-  # The clones are made inside the incremental route, which must see them
-  global_route -start_incremental
-  set cloned [clone_slow_leaves grt_$round 60.0 75.0]
-  if {$cloned} {
-    detailed_placement
-  }
-  global_route -end_incremental
-  if {!$cloned} {
-    break
-  }
-  estimate_parasitics -global_routing
+set slow [slow_clock_nets 60.0 75.0]
+global_route -start_incremental
+if {[clone_slow_nets grt $slow]} {
+  detailed_placement
 }
+global_route -end_incremental
 
 # Repair on global route parasitics
 # Slew keeps 20% of margin, a 256 ps target. On the first routed block,
