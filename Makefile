@@ -60,7 +60,7 @@ $(BUILD)/cts.sha: FORCE $(BUILD)/3_place.odb
 	  flow/$(DESIGN)/clock.tcl $(CONSTRAINTS))
 
 $(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(COMMON) flow/lib/global_route.tcl flow/lib/port_hold.tcl flow/lib/clock_leaves.tcl flow/lib/report.tcl \
+	$(call stamp,$(BUILD)/4_cts.odb $(COMMON) flow/lib/global_route.tcl flow/lib/port_hold.tcl flow/lib/report.tcl \
 	  flow/lib/route_layers.tcl $(CONSTRAINTS))
 
 $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb

@@ -16,8 +16,9 @@ global route. Trials a2 to a5 and a7 use the clock script at the commits
 below, trial b2 the tree builder's own tree with the additions of
 section 4, and the column clean_fifth is that run's own clock stage.
 Trials a5 to a8 ran with the constraints of the merged scan enable and
-clock slew changes, the others with those of clean_fifth. Runs clean_sixth
-and clean_seventh ran the committed scripts from clean checkouts.
+clock slew changes, the others with those of clean_fifth. Runs clean_sixth,
+clean_seventh and clean_eighth ran the scripts of commits ``ab190b5``,
+``0549b2b`` and ``6d389d6`` from clean checkouts.
 
 Two kinds of figures are given. "Flow" figures are the stage's own lines
 (report_clock_latency_spread): SS, the flow's SDC with its driving cell
@@ -164,18 +165,27 @@ two trace job leaves were split twice:
 The split of a net with one load (a branch) adds a level to a whole
 region, and a split leaf adds one to its registers. Global route now
 splits a slow net by a clone of its driver, fed from the driver's own
-input net, and leaves a net with one load as it is (commit ``0549b2b``).
-On clean_sixth's clock stage database the clone round ran without
-adding a level:
+input net, and leaves a net with one load as it is. Run clean_seventh
+(commit ``0549b2b``) made the clones in two rounds and read the second
+round's slews inside the incremental route, where they were those of the
+first round, and its next estimate stopped the stage:
 
 .. code-block:: text
 
-   grt_0: clock net clock_branch_west_south_net left, 1 loads, worst sink slew 79.2 ps
-   grt_0: clock net clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk cloned, worst sink slew 71.2 ps
+   grt_1: clock net clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk cloned, worst sink slew 71.2 ps
+   [ERROR EST-0104] inconsistent parasitics state
 
-The second round listed the same nets with the same slews, so the
-global-route estimate of a cloned net is not renewed within the stage.
-The routed slews are judged by the clock slew check.
+The committed stage (commit ``6d389d6``) finds the slow nets on the
+global-route estimate first and makes the clones in one round inside the
+incremental route. On clean_sixth's clock stage database the two cloned
+trace leaves then read 12.6 and 21.3 ps, and the next two estimates ran
+cleanly:
+
+.. code-block:: text
+
+   grt: clock net clock_branch_west_south_net left, 1 loads, worst sink slew 79.2 ps
+   grt: clock net clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk cloned, worst sink slew 71.2 ps
+   grt: clock net clknet_3_4_0_u_trace0.g_job_thread\[1\].g_job_entry\[0\].entry_clk cloned, worst sink slew 61.8 ps
 
 The worst ECS setup path of clean_fifth runs from u_bm0.step_4[24]_reg to
 u_ecs0.beat_b[53]_reg. On global-route estimates its clock arrivals

@@ -12,22 +12,14 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/lib/route_layers.tcl
 global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
 
-# Clock leaves
-# Sign-off holds register clock pins to 60 ps at TT. Slew at SS on global
-# route is taken to the same figure, which leaves about a fifth for SS over
-# TT and a fifth for the step to extraction. Other clock pins keep 75 ps
-# against the specification's 85 ps. Splitting with a new buffer put up to
-# two levels ahead of whole regions after the tree was balanced (run
-# record clock_structure), so a slow net is split by a clone of its driver.
-source $::env(FLOW_DIR)/lib/clock_leaves.tcl
+# Clock nets
+# The tree is balanced at the clock stage, where nets over the slew targets
+# are split before any balancing. Splitting them again here put up to two
+# levels ahead of whole regions (run record clock_structure), and cloning
+# their drivers inside the incremental route stopped the next estimate
+# (EST-0104), so global route leaves the tree as it is. The clock slew
+# check judges the routed tree.
 detailed_placement
-estimate_parasitics -global_routing
-set slow [slow_clock_nets 60.0 75.0]
-global_route -start_incremental
-if {[clone_slow_nets grt $slow]} {
-  detailed_placement
-}
-global_route -end_incremental
 
 # Repair on global route parasitics
 # Slew keeps 20% of margin, a 256 ps target. On the first routed block,
