@@ -15,10 +15,22 @@ final database by `make picture`. Registers are coloured by unit and other
 cells are grey. The sample buffers stand in the west band and the history
 banks in the east band, with the predictor table at the center-west.
 
-**The block is signed off.** The release run (`make signoff RECORD=1` from
-a clean checkout of commit `c46c288`, run `clean_fifth`) ended SIGNOFF PASS,
-with all 28 groups passed and nothing in signoff/pending, and the
-project's own checks passed (run record runs/clean_fifth.rst).
+**Signed-off block: release 1.1, commit `d8073c3`.** Its release run
+(`make signoff RECORD=1` from a clean checkout of commit `c46c288`, run
+`clean_fifth`) ended SIGNOFF PASS with all 28 groups passed, and the
+project's own checks passed (run record runs/clean_fifth.rst). The targets
+table below gives that run's figures.
+
+**The current commit is not signed off.** It carries the implementation
+changes of release 1.2 (the region clock structure, the clock-path slew
+limit and its check, the ECO stage before fill and scan_en timed in the
+shift mode), and no clean run of it has ended yet. The last complete run,
+`clean_sixth` (commit `ab190b5`), failed the insertion check (365.1 ps
+against 350 ps at SS) and sign-off's RTL comparison (814 registers in
+u_ecs0 undecided or unmatched, while the final netlist was proved equal to
+a synthesized netlist identical to clean_fifth's). Its register skew was
+87.3 ps and its worst clock-path slew 62.8 ps at SS (run records
+clean_sixth and clock_structure).
 
 ## Targets and results
 
@@ -59,7 +71,8 @@ estimates.
 
 ## What is closed and what is open
 
-Closed:
+Closed (the items of release 1.2 are in the current commit but have no
+passing clean run yet):
 - Specification, interface, review table and integration notes (doc/).
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
   self-checking bench (tb/) checking every beat against the model.
@@ -96,7 +109,34 @@ Closed:
 
 Open (listed in signoff/pending where a check judges it; the rest are
 targets of the specification and known weaknesses):
-- OPEN_ITEMS_TBD
+- Release 1.2 has no clean run that passes. Run `clean_sixth` missed the
+  insertion target and failed the RTL comparison (see above), and runs
+  `clean_seventh` and `clean_eighth` stopped at global route on EST-0104
+  after the clock nets were cloned there (run record clock_structure).
+- Register skew: 84.6 ps in the signed-off run against the
+  specification's 58.8 ps. The region structure read 40.3 ps at the clock
+  stage (trial a8), but global-route splits of two branches and two leaves
+  took run clean_sixth to 87.3 ps.
+- Sign-off's electrical check does not judge the SDC's clock-path slew
+  limit; scripts/clock_slew.sh stands in (signoff/pending, a 'tool:' row).
+- The trunk is routed on the clock layers M5 to M7, not on M6 and M7 alone,
+  since this OpenROAD sets one clock layer range for every clock net.
+- The ECO stage's rerun after a pin access failure (DRT-1231) has never
+  run, and its 4 ps margin rests on one set of forced edits (run record
+  eco_stage).
+- Survivors of the mutant draws: write_record bit 65 and the table's chip
+  enable are invisible at the ports, an ECS window-vector bit is shown
+  equivalent (run record bench_tags), and the pending-free count survivor
+  of the control draw is invisible with every reset of the specified
+  minimum length (run record bench_first).
+- The bench's release bound for a held sector number (eight det_clk
+  cycles, interface specification, section 2.1) is the bench's own limit;
+  the RTL took at most four.
+- The planned size: 83,433 cells at M = 6 against the estimated 51,000
+  (specification, section 9).
+- The shift mode's scan_en timing assumes that the SoC meets both scan_en
+  budgets at once and changes scan_en only with both clocks at the shift
+  period (specification, section 5.3).
 
 ## RTL freeze
 
@@ -172,15 +212,11 @@ them and gives the pin, clock, power and scan figures that the SoC needs.
 
 ## Release
 
-Release 1.0 (tag v1.0) was the routed block of run `clean_second`, which
-was not signed off. The signed-off block is that of run `clean_fifth`:
-its flow, constraints, RTL and configuration are those of commit
-`c46c288`, with the record width script of commit `6afc9b7`. The later
-commits change documents, run records, the pictures and that script only.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | `4f936ad` | `clean_second` | routed, not signed off |
+| 1.1 | `d8073c3` | `clean_fifth` (flow of commit `c46c288`, record width script of commit `6afc9b7`) | SIGNOFF PASS, 28 groups; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
+| 1.2 | not yet | none passing | see the status above |
 
-- Verdict: SIGNOFF PASS, 28 groups passed, nothing open. The project's
-  own checks all passed, and each check with a bad input rejected it.
-- `signoff run --release` on the build of run `clean_fifth` ended SIGNOFF
-  PASS with 29 groups passed, its record check among them (17 figures
-  equal to runs/signoff.csv).
-- Release 1.1 is the commit tagged v1.1.
+Release 1.1 stays buildable from its commit: `make signoff` on a clone of
+`d8073c3` rebuilds it.
