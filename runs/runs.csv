@@ -35,3 +35,14 @@ shift_hold,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,
 shift_final,M=6 RTL 9b8256b (clean_fifth layout),timing,94971,250.07x166.59,55.9,3.9,0.0,1.4,,,14388,scan_enable.rst
 eco_trial_second,M=6 RTL 9b8256b,eco,95022,250.07x166.59,55.9,2.1,0.0,9.0,,0,14392,eco_stage.rst
 eco_flow,M=6 RTL 9b8256b,eco,94973,250.07x166.59,55.9,3.9,0.0,5.0,,0,14388,eco_stage.rst
+clk_a2,M=6 RTL 9b8256b,cts,90632,250.07x166.59,54.5,0.0,0.0,0.0,,,14000,clock_structure.rst
+clk_a3,M=6 RTL 9b8256b,cts,90365,250.07x166.59,54.4,0.0,0.0,0.0,,,13982,clock_structure.rst
+clk_a4,M=6 RTL 9b8256b,grt,92779,250.07x166.59,55.1,0.0,0.0,0.0,0,,14247,clock_structure.rst
+clk_a5,M=6 RTL 9b8256b,cts,90292,250.07x166.59,54.4,0.0,0.0,0.0,,,13980,clock_structure.rst
+clk_a6,M=6 RTL 9b8256b,cts,90763,250.07x166.59,54.5,0.0,0.0,0.0,,,14015,clock_structure.rst
+clk_a7,M=6 RTL 9b8256b,cts,90343,250.07x166.59,54.4,-0.2,-0.2,0.0,,,13984,clock_structure.rst
+clk_a8,M=6 RTL 9b8256b,cts,90277,250.07x166.59,54.4,0.0,0.0,0.0,,,13977,clock_structure.rst
+clk_b2,M=6 RTL 9b8256b,grt,94425,250.07x166.59,55.3,-0.1,-0.1,0.0,0,,14357,clock_structure.rst
+clean_sixth,M=6 RTL 9b8256b,signoff,92704,250.07x166.59,55.5,8.2,0.0,5.0,0,0,14245,clean_sixth.rst
+clean_seventh,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
+clean_eighth,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
