@@ -35,8 +35,8 @@ Two checks failed.
   u_ecs0.candidate_b[104]_reg in the netlist). The synthesized netlist
   of this run is byte for byte that of run clean_fifth, whose RTL
   comparison passed, and sign-off's equivalence check proved this run's
-  final netlist equal to it (12,533 of 12,533 registers). The comparison
-  was run again on the same build to see whether it repeats.
+  final netlist equal to it (12,533 of 12,533 registers). Section 4
+  gives the runs that located the failure.
 - The insertion check read 217.7 to 365.1 ps at SS against the 350 ps
   target. Global route split two branch nets and two trace job leaves
   twice each after the tree had been balanced, which put up to two
@@ -76,7 +76,40 @@ five nets to 0 markers:
 The clock slew check passed in both modes and all three corners, with the
 worst pin at 62.8 ps (a tree buffer input at SS) against 85 ps.
 
-4 Fix
+4 RTL Comparison
+================
+
+The comparison was run alone (``signoff run --only rtl``) on databases of
+this run and others, each given as the final layout of a build folder.
+
+========================================  ==========  =======  ==========
+Database                                  AIG         SAT      Result
+========================================  ==========  =======  ==========
+clean_fifth, final                        207 KB      3,000    pass
+clean_sixth, final (rerun)                \-          100      fail, same
+clean_sixth, detailed route               \-          100      fail
+clean_sixth, clock stage                  545 KB      100      fail
+clean_sixth, clock stage, gate pads out   \-          100      fail
+clock stage of the tree builder's tree    \-          3,000    pass
+(trial e3, clean_sixth's placement)
+========================================  ==========  =======  ==========
+
+The failure follows the region clock script and nothing later: it is
+there on the clock stage database, it stays when the pads ahead of the 35
+padded clock gates are taken out, and the same placement with the tree
+builder's own tree passes. The check builds a miter 2.6 times larger on
+the region tree, runs its SAT sweep at 100 conflicts instead of 3,000,
+and leaves registers unmatched whose names are in both designs. The
+clock depth of the failing registers (9 to 12 cells from the pin) lies
+within that of passing ones (7 to 13), so depth alone is not the cause.
+Since sign-off's equivalence check proves the final netlist equal to the
+synthesized one, which is byte for byte the netlist that passed this
+comparison in clean_fifth, the failure is taken as a limit of the check.
+signoff/pending lists it as a 'tool:' row, and scripts/synth_match.sh
+stands in: it fails unless the synthesized netlist is that one, and it
+rejects a copy with one line added.
+
+5 Fix
 =====
 
 Global route no longer touches the clock tree (commit ``4aa8062``). A
