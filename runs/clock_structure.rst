@@ -206,16 +206,21 @@ there. The release run's sign-off figures are in its own record.
 6 Open
 ======
 
-- Register skew stays above the specification's 58.8 ps: 63.5 ps on the
-  script for a7 at the clock stage. Within a region, a large gated group
-  (u_bm0 and u_bm1 row gates, whose registers spread over 180 um, and
-  the u_ecs expand gates with 582 registers) spreads by 30 to 50 ps under
-  its own gate, which pads at the gate cannot correct. Pads come in steps
-  of about 18 ps, which leaves up to 9 ps between groups.
-- Insertion reaches 356.6 ps on the script at the clock stage, close to
-  the 350 ps target, because every group is padded to the latest one.
+- Run clean_ninth (run record clean_ninth) read a register skew of
+  67.7 ps at SS against the specification's 58.8 ps, and 279.1 to
+  347.0 ps of insertion on the script. Within a region a large gated
+  group (the u_bm0 and u_bm1 row gates, whose registers spread over
+  180 um, and the ECS expand gates with 582 registers) spreads by 30 to
+  50 ps under its own gate, which pads at the gate cannot correct. Pads
+  come in steps of about 18 ps, which leaves up to 9 ps between groups.
+  The worst ECS path pays 67 ps, since its two ends are balanced each to
+  its own region's latest group and not to each other.
+- One trace job leaf, left as built on global route, reached 64.8 ps at
+  TT on 7 register pins against sign-off's 60 ps.
 - ring_clk skew rose from 19.8 to 33.8 ps. Its gated trees are padded the
   same way, and hold at its 10 ns period has margin.
 - The trunk and region nets are routed on the clock layers M5 to M7. This
   OpenROAD sets one clock layer range for every clock net and has no
   range for a single net, so the trunk is not held to M6 and M7.
+- The RTL comparison fails on every database of the region tree (run
+  record clean_sixth).

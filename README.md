@@ -10,10 +10,11 @@ a hard-disk-drive SoC between the equalizer (west) and the decoder (east).
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `clean_fifth`, drawn from its
-final database by `make picture`. Registers are coloured by unit and other
-cells are grey. The sample buffers stand in the west band and the history
-banks in the east band, with the predictor table at the center-west.
+The picture shows the routed block of run `clean_ninth` (commit
+`4aa8062`, not signed off), drawn from its final database with
+flow/lib/picture.tcl. Registers are coloured by unit and other cells are
+grey. The sample buffers stand in the west band and the history banks in
+the east band, with the predictor table at the center-west.
 
 **Signed-off block: release 1.1, commit `d8073c3`.** Its release run
 (`make signoff RECORD=1` from a clean checkout of commit `c46c288`, run
@@ -21,16 +22,45 @@ banks in the east band, with the predictor table at the center-west.
 project's own checks passed (run record runs/clean_fifth.rst). The targets
 table below gives that run's figures.
 
-**The current commit is not signed off.** It carries the implementation
-changes of release 1.2 (the region clock structure, the clock-path slew
-limit and its check, the ECO stage before fill and scan_en timed in the
-shift mode), and no clean run of it has ended yet. The last complete run,
-`clean_sixth` (commit `ab190b5`), failed the insertion check (365.1 ps
-against 350 ps at SS) and sign-off's RTL comparison (814 registers in
-u_ecs0 undecided or unmatched, while the final netlist was proved equal to
-a synthesized netlist identical to clean_fifth's). Its register skew was
-87.3 ps and its worst clock-path slew 62.8 ps at SS (run records
-clean_sixth and clock_structure).
+**Release 1.2 is not signed off.** The current commit carries its
+implementation changes: the region clock structure, the clock-path slew
+limit and its check, the ECO stage before fill, and scan_en timed in the
+shift mode. Its clean run `clean_ninth` (`make signoff RECORD=1` from a
+fresh clone of commit `4aa8062`, 8 threads, run record
+runs/clean_ninth.rst) ended SIGNOFF FAIL on two checks, both listed in
+signoff/pending:
+- clocks: 64.8 ps of clock-pin slew at TT against 60 ps on 7 register
+  pins of one trace job leaf;
+- rtl: 814 registers left unmatched or undecided by the RTL comparison,
+  a limit of that check on the region clock tree ('tool:' row; the final
+  netlist is proved equal to the synthesized netlist, which is byte for
+  byte the one whose RTL comparison passed in clean_fifth, and
+  scripts/synth_match.sh stands in).
+
+The project's own checks of clean_ninth that ran passed, insertion and
+clock-path slew among them. The run's own-check pass was stopped by hand
+after the clock slew check, so its view checks and the bad-input runs of
+the clock slew and route checks were not run on it. `signoff run
+--release` was not run on its build.
+
+The table compares run clean_ninth with the signed-off run clean_fifth
+(sign-off's report and the own checks; SRAM leads from a session on each
+final database with sign-off's parasitics).
+
+| Figure | clean_fifth (1.1) | clean_ninth (1.2 candidate) |
+|---|---|---|
+| Register skew at SS (sign-off) | 84.6 ps | 67.7 ps (target 58.8 ps) |
+| Port skew (sign-off) | 40.4 ps | 41.0 ps |
+| det_clk insertion at SS (script) | 216.9 to 318.0 ps | 219.7 to 347.0 ps (limit 350 ps) |
+| Worst clock-path slew at SS, any tree pin | 143.7 ps | 70.4 ps (limit 85 ps) |
+| Register clock-pin slew at TT | 58.7 ps | 64.8 ps (limit 60 ps, 7 pins over) |
+| SRAM clock lead over its reading registers, FF | -20.3 to 41.8 ps | 27.2 to 66.0 ps (target 40 ps) |
+| Hold buffers: clock stage, global route, port, SRAM inputs | 991, 1,157, 180, 783 | 654, 496, 109, 469 |
+| Placed cells | 94,971 | 92,650 |
+| Hold at FF | +1.4 ps | +4.6 ps |
+| Setup at SS (func) | +3.9 ps | +18.0 ps |
+| Power, workload at TT | 96.0 mW | 96.1 mW |
+| Static IR drop, worst rail | 2.26% | 2.31% |
 
 ## Targets and results
 
@@ -71,8 +101,8 @@ estimates.
 
 ## What is closed and what is open
 
-Closed (the items of release 1.2 are in the current commit but have no
-passing clean run yet):
+Closed (the items of release 1.2 are in the current commit and were run
+in clean_ninth, which is not signed off):
 - Specification, interface, review table and integration notes (doc/).
 - Bit-accurate reference model (model/) and full-size RTL (rtl/), with the
   self-checking bench (tb/) checking every beat against the model.
@@ -104,23 +134,30 @@ passing clean run yet):
 - The project's own checks: scan shift, four-state reset simulation, SLVT
   share, det_clk insertion (fails without the sign-off SS parasitics),
   utilization, GDS layers, record width, clock-path slew, route markers,
-  the floorplan and scan check at global placement, and the view checks,
-  each with a bad input that it rejects.
+  the synthesized netlist against the RTL-compared one, the floorplan and
+  scan check at global placement, and the view checks, each with a bad
+  input that it rejects.
 
 Open (listed in signoff/pending where a check judges it; the rest are
 targets of the specification and known weaknesses):
-- Release 1.2 has no clean run that passes. Run `clean_sixth` missed the
-  insertion target and failed the RTL comparison (see above), and runs
-  `clean_seventh` and `clean_eighth` stopped at global route on EST-0104
-  after the clock nets were cloned there (run record clock_structure).
-- Register skew: 84.6 ps in the signed-off run against the
-  specification's 58.8 ps. The region structure read 40.3 ps at the clock
-  stage (trial a8), but global-route splits of two branches and two leaves
-  took run clean_sixth to 87.3 ps.
+- Release 1.2 is not signed off: run `clean_ninth` failed sign-off's
+  clock-pin slew at TT (64.8 ps on 7 pins of the u_trace0 job-entry leaf
+  that global route now leaves as built) and the RTL comparison ('tool:'
+  row). Runs `clean_seventh` and `clean_eighth` cloned slow clock nets on
+  global route and stopped there on EST-0104, and run `clean_sixth`
+  split them, which took insertion to 365.1 ps (run records clean_sixth,
+  clean_ninth and clock_structure).
+- Register skew is 67.7 ps in clean_ninth against the specification's
+  58.8 ps. The worst ECS stage path pays 67 ps of it: its branch-metric
+  launch arrives at 332.5 ps and the ECS expand gate's capture at 265.6 ps
+  (run record clean_ninth, section 4).
+- ring_clk skew rose from 19.8 to 33.8 ps at the clock stage, since its
+  gated trees are padded like det_clk's.
 - Sign-off's electrical check does not judge the SDC's clock-path slew
-  limit; scripts/clock_slew.sh stands in (signoff/pending, a 'tool:' row).
-- The trunk is routed on the clock layers M5 to M7, not on M6 and M7 alone,
-  since this OpenROAD sets one clock layer range for every clock net.
+  limit; scripts/clock_slew.sh stands in ('tool:' row).
+- The trunk is routed on the clock layers M5 to M7, not on M6 and M7
+  alone, since this OpenROAD sets one clock layer range for every clock
+  net.
 - The ECO stage's rerun after a pin access failure (DRT-1231) has never
   run, and its 4 ps margin rests on one set of forced edits (run record
   eco_stage).
@@ -137,6 +174,9 @@ targets of the specification and known weaknesses):
 - The shift mode's scan_en timing assumes that the SoC meets both scan_en
   budgets at once and changes scan_en only with both clocks at the shift
   period (specification, section 5.3).
+- The integration notes give the figures of release 1.1 (run
+  clean_fifth); the shift-mode views in them were rewritten from that
+  layout with scan_en free.
 
 ## RTL freeze
 
@@ -170,7 +210,10 @@ The project needs the `signoff` command of this machine, which is the
 project's sign-off: only its verdict SIGNOFF PASS signs the block off.
 Its electrical check reads the SDC's clock-path slew limit but does not
 hold the clock pins to it, so scripts/clock_slew.sh stands in for that
-limit (signoff/pending, row clock_path_slew). It
+limit (signoff/pending, row clock_path_slew). Its RTL comparison leaves
+registers unmatched on the region clock tree although the final netlist
+is proved equal to the RTL-compared synthesized netlist, so
+scripts/synth_match.sh stands in for it (row tdmr_det:rtl:registers). It
 also uses Yosys (with read_slang), Verilator, Icarus Verilog, OpenROAD,
 KLayout, ImageMagick (for the pictures) and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every generated
@@ -216,7 +259,7 @@ them and gives the pin, clock, power and scan figures that the SoC needs.
 |---|---|---|---|
 | 1.0 | `4f936ad` | `clean_second` | routed, not signed off |
 | 1.1 | `d8073c3` | `clean_fifth` (flow of commit `c46c288`, record width script of commit `6afc9b7`) | SIGNOFF PASS, 28 groups; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
-| 1.2 | not yet | none passing | see the status above |
+| 1.2 | not reached | `clean_ninth` of commit `4aa8062` | SIGNOFF FAIL on clocks (slew at TT) and rtl, see above |
 
 Release 1.1 stays buildable from its commit: `make signoff` on a clone of
 `d8073c3` rebuilds it.
