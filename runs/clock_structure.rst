@@ -175,11 +175,15 @@ first round, and its next estimate stopped the stage:
    grt_1: clock net clknet_3_4_0_u_trace0.g_job_thread\[0\].g_job_entry\[1\].entry_clk cloned, worst sink slew 71.2 ps
    [ERROR EST-0104] inconsistent parasitics state
 
-The committed stage (commit ``6d389d6``) finds the slow nets on the
-global-route estimate first and makes the clones in one round inside the
-incremental route. On clean_sixth's clock stage database the two cloned
-trace leaves then read 12.6 and 21.3 ps, and the next two estimates ran
-cleanly:
+Commit ``6d389d6`` found the slow nets on the global-route estimate
+first and made the clones in one round inside the incremental route. In
+a session of its own on the clock stage database of the same netlist,
+the two cloned trace leaves then read 12.6 and 21.3 ps and the next two
+estimates ran cleanly, on 4 and on 8 threads. In run clean_eighth the
+same steps stopped at the first estimate after the route with EST-0104
+again, for a reason not found, and global route now leaves the clock
+tree as the clock stage built it (commit ``4aa8062``). The trial's
+lines were:
 
 .. code-block:: text
 
