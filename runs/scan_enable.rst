@@ -107,8 +107,9 @@ Timed endpoints                         52,666           65,266
 Exceptions, excepted endpoints          10, 2,740        11, 15,340
 ======================================  ===============  ===============
 
-runs/signoff.csv takes the last three figures of run ``shift_hold``, and
-its other figures are unchanged.
+runs/signoff.csv stays the record of run clean_fifth, so the record check
+of the next release run shows the wider exceptions until that run renews
+it.
 
 The longest scan_en path at SS runs through a string of 24 BUFx24
 buffers, 1.74 ns from the port to u_bm0.g_row[0].bank[36]_reg/SE, and
@@ -151,5 +152,4 @@ constraint file is an input of the floorplan stage, the next ``make
 signoff`` rebuilds the block from the floorplan on. On the globally placed
 database of run ``clean_fifth``, the CI constraint check (flow/lib/check.tcl
 with the flow SDC) passed, and ``signoff run --early`` passed lock,
-placement, constrained, sdc and exceptions. The record check was not run,
-and runs/signoff.csv was edited by hand with the three figures above.
+placement, constrained, sdc and exceptions. The record check was not run.
