@@ -182,8 +182,12 @@ the two cloned trace leaves then read 12.6 and 21.3 ps and the next two
 estimates ran cleanly, on 4 and on 8 threads. In run clean_eighth the
 same steps stopped at the first estimate after the route with EST-0104
 again, for a reason not found, and global route now leaves the clock
-tree as the clock stage built it (commit ``4aa8062``). The trial's
-lines were:
+tree as the clock stage built it (commit ``4aa8062``). A last trial on
+clean_ninth's clock stage database made the clones outside an
+incremental route and routed the block again; the estimate after it
+warned of missing routes to register pins on over a thousand nets
+(EST-0026), and the trial was stopped and not committed. The first
+trial's lines were:
 
 .. code-block:: text
 
