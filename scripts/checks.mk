@@ -11,8 +11,7 @@ SS_SPEF   ?= $(SPEF_DIR)/SS.spef
 UTIL_LIMIT := 62
 
 OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
-              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad \
-              check-synth-match check-synth-match-bad
+              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -62,22 +61,3 @@ check-clock-slew:
 check-clock-slew-bad:
 	MODES=func CORNERS=SS CASE_FILE=tests/cases/clock_slew_sram_buffer.tcl EXPECT_FAIL="u_split.u_buffer_2.u_macro/clk" \
 	  scripts/run_view_check.sh clock_slew build/checks/clock_slew/bad.log scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
-
-# Stands in for sign-off's RTL comparison while that check is pending: the
-# synthesized netlist must be the one whose layout passed it (run
-# clean_fifth), and sign-off's equivalence check ties the final netlist to it.
-SYNTH_REFERENCE := signoff/rtl_compared_netlist.sha256
-check-synth-match:
-	scripts/synth_match.sh $(BUILD)/1_synth.v $(SYNTH_REFERENCE)
-
-# The same check on a netlist with one line added must fail
-check-synth-match-bad:
-	@mkdir -p build/checks/synth_match
-	@cp $(BUILD)/1_synth.v build/checks/synth_match/changed.v
-	@echo "// changed" >> build/checks/synth_match/changed.v
-	@if scripts/synth_match.sh build/checks/synth_match/changed.v $(SYNTH_REFERENCE) > build/checks/synth_match/bad.log 2>&1; then \
-	  echo "synth_match passed a changed netlist"; exit 1; \
-	fi
-	@grep -q "^FAIL synth_match build/checks/synth_match/changed.v is" build/checks/synth_match/bad.log \
-	  || { echo "synth_match: the changed netlist was not judged"; cat build/checks/synth_match/bad.log; exit 1; }
-	@echo "synth_match: changed netlist rejected"

@@ -131,5 +131,55 @@ close $report
 flatten
 opt_clean -purge
 splitnets
+
+# Array shapes
+# This synthesis reads each unpacked array as one flat vector, so a
+# register of thread_merge [6] of 36 bits is named thread_merge[178]. The
+# RTL comparison reads the arrays as memories and names the same register
+# by element and bit, thread_merge[1][34]. A second reading with memories,
+# in a design of its own, gives each array's element width and count. It
+# runs after synthesis, so that it can't change the names and order that
+# synthesis works with.
+design -push
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+read_slang --top $design {*}$::env(RTL_FILES)
+hierarchy -top $design
+yosys proc
+memory_collect
+set array_shapes {}
+set memory {}
+foreach line [split [tee -q -s result.string dump {t:$mem_v2}] "\n"] {
+  if {[regexp {^\s*parameter \\(MEMID|WIDTH|SIZE|OFFSET) (\S+)$} $line -> key value]} {
+    dict set memory $key $value
+  } elseif {[regexp {^\s*end$} $line] && [dict exists $memory MEMID]} {
+    set name [string trimleft [string map {\" ""} [dict get $memory MEMID]] \\]
+    dict set array_shapes $name [list [dict get $memory WIDTH] [dict get $memory SIZE] [dict get $memory OFFSET]]
+    set memory {}
+  }
+}
+design -pop
+puts "synth: [dict size $array_shapes] unpacked arrays read as memories"
+
+# Element-and-bit names
+# Element 0 of a flat array holds its top bits, so flat bit k of an array
+# of SIZE elements of WIDTH bits is bit k % WIDTH of element
+# SIZE - 1 - k / WIDTH (plus the array's first index).
+set renamed 0
+set cells [split [string trim [tee -q -s result.string select -list "$design/c:*_reg"]] "\n"]
+yosys cd $design
+foreach cell $cells {
+  set cell [string range [string trim $cell] [string length $design/] end]
+  if {![regexp {^(.*)\[(\d+)\]_reg$} $cell -> array bit] || ![dict exists $array_shapes $array]} {
+    continue
+  }
+  lassign [dict get $array_shapes $array] width size offset
+  set element [expr {$size - 1 - $bit / $width + $offset}]
+  tee -q rename $cell "$array\[$element\]\[[expr {$bit % $width}]\]_reg"
+  incr renamed
+}
+yosys cd
+puts "synth: $renamed array registers named by element and bit"
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

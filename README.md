@@ -134,7 +134,7 @@ in clean_ninth, which is not signed off):
 - The project's own checks: scan shift, four-state reset simulation, SLVT
   share, det_clk insertion (fails without the sign-off SS parasitics),
   utilization, GDS layers, record width, clock-path slew, route markers,
-  the synthesized netlist against the RTL-compared one, the floorplan and
+  the floorplan and
   scan check at global placement, and the view checks, each with a bad
   input that it rejects.
 
@@ -142,8 +142,11 @@ Open (listed in signoff/pending where a check judges it; the rest are
 targets of the specification and known weaknesses):
 - Release 1.2 is not signed off: run `clean_ninth` failed sign-off's
   clock-pin slew at TT (64.8 ps on 7 pins of the u_trace0 job-entry leaf
-  that global route now leaves as built) and the RTL comparison ('tool:'
-  row). Runs `clean_seventh` and `clean_eighth` cloned slow clock nets on
+  that global route now leaves as built) and the RTL comparison. The
+  comparison's fault was the register names of unpacked arrays, which
+  synthesis now names by element and bit as the RTL reading does; with
+  those names the comparison passed on a copy of clean_ninth's final
+  database (run record register_names). Runs `clean_seventh` and `clean_eighth` cloned slow clock nets on
   global route and stopped there on EST-0104, and run `clean_sixth`
   split them, which took insertion to 365.1 ps (run records clean_sixth,
   clean_ninth and clock_structure).
@@ -210,11 +213,7 @@ The project needs the `signoff` command of this machine, which is the
 project's sign-off: only its verdict SIGNOFF PASS signs the block off.
 Its electrical check reads the SDC's clock-path slew limit but does not
 hold the clock pins to it, so scripts/clock_slew.sh stands in for that
-limit (signoff/pending, row clock_path_slew). Its RTL comparison leaves
-registers unmatched on the region clock tree although the final netlist
-is proved equal to the RTL-compared synthesized netlist, so
-scripts/synth_match.sh stands in for it (row tdmr_det:rtl:registers). It
-also uses Yosys (with read_slang), Verilator, Icarus Verilog, OpenROAD,
+limit (signoff/pending, row clock_path_slew). It also uses Yosys (with read_slang), Verilator, Icarus Verilog, OpenROAD,
 KLayout, ImageMagick (for the pictures) and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every generated
 file and may be a link to a cache folder.
