@@ -95,3 +95,68 @@ proc split_slow_leaves {stage limit_ps buffer_cell {tree_limit_ps 75.0}} {
   }
   return [llength $split]
 }
+
+# The tree builder places a leaf buffer at its branch point, which on a
+# gated net can stand 30 to 40 um from the registers that it drives. A
+# tree buffer whose loads are registers and the builder's dummy loads only
+# moves, with its dummy loads, to the centre of those registers when it
+# stands more than limit_um from it. No level is added, and the balancing
+# that follows counts the new wires.
+proc centre_leaf_drivers {stage limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set moved 0
+  set total 0
+  set worst 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver    NULL
+    set registers {}
+    set dummies   {}
+    set leaf      1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      } else {
+        set leaf 0
+      }
+    }
+    if {$driver eq "NULL" || !$leaf || ![llength $registers] || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    foreach inst [concat [list $driver] $dummies] {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+    incr total $distance
+    set worst [expr {max($worst, $distance)}]
+  }
+  puts [format "%s: %d leaf drivers moved to their registers' centre, %.1f um on average, %.1f um at most" \
+    $stage $moved [expr {$moved ? [ord::dbu_to_microns $total] / $moved : 0.0}] [ord::dbu_to_microns $worst]]
+  return $moved
+}

@@ -217,6 +217,13 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Leaf drivers
+# A leaf buffer more than 10 um from the centre of its registers moves
+# there. In run clean_ninth the tree builder left one u_trace0 job-entry
+# leaf buffer 34.7 um east of its eight registers, which read 71.2 ps at
+# SS on the global-route estimate and 64.8 ps at TT on the final layout.
+centre_leaf_drivers cts 10.0
 estimate_parasitics -placement
 
 # Slow nets
