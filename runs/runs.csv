@@ -47,3 +47,4 @@ clean_sixth,M=6 RTL 9b8256b,signoff,92704,250.07x166.59,55.5,8.2,0.0,5.0,0,0,142
 clean_seventh,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
 clean_eighth,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
 clean_ninth,M=6 RTL 9b8256b,signoff,92650,250.07x166.59,55.5,18.0,0.0,4.6,0,0,14238,clean_ninth.rst
+leaf_r1,M=6 RTL 9b8256b,grt,92454,250.07x166.59,55.0,0.0,0.0,0.0,0,,14222,leaf_drivers.rst
