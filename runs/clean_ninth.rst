@@ -34,8 +34,10 @@ runs/signoff.csv, which was not taken, since the run is not signed off.
   left as built. Cloning the leaf's driver read 12.6 ps on the same
   database, but stopped the stage in runs clean_seventh and clean_eighth.
 - rtl: the same 814 registers of u_ecs0 and u_bm0/1 as in clean_sixth,
-  which is a limit of the check on the region tree (run record
-  clean_sixth, signoff/pending).
+  then taken as a limit of the check on the region tree. A later rerun
+  on this run's final database found the cause in the register names of
+  unpacked arrays, and the check passed on a copy of that database with
+  those registers renamed (run record register_names).
 
 The project's own checks passed, among them scan shift through all 8
 chains, the four-state reset simulation, SLVT share (0.58%), utilization
@@ -140,6 +142,7 @@ that a hop stays within one gate's registers would be tried next.
   an estimate that sees its routed slew, or cloned on global route
   without EST-0104.
 - Register skew is 67.7 ps against the specification's 58.8 ps.
-- The RTL comparison stays a 'tool:' row in signoff/pending.
+- The RTL comparison stayed a 'tool:' row in signoff/pending until its
+  cause was found (run record register_names).
 - ``signoff run --release`` was not run on this build, since the run
   failed.

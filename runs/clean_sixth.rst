@@ -109,6 +109,13 @@ signoff/pending lists it as a 'tool:' row, and scripts/synth_match.sh
 stands in: it fails unless the synthesized netlist is that one, and it
 rejects a copy with one line added.
 
+That reading was wrong. A later rerun on run clean_ninth's final database
+named the unmatched registers: elements of unpacked arrays, which
+synthesis named by flat bit and the check by element and bit. With the
+registers renamed, the check passed on that database; synthesis now names
+them so, and the row and the stand-in are removed (run record
+register_names).
+
 5 Fix
 =====
 
