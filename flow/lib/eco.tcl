@@ -172,33 +172,42 @@ if {[llength $unguided] > 0} {
 # Detailed route
 # The router can stop in pin access (DRT-1231) on a pin of a net that was
 # not edited. That net's wire is destroyed as well, and the route is run
-# again.
+# again. The error that the router raises holds only its code, so the
+# pins are read from the router's log lines, which are copied into a
+# string as they are printed. A pin that fails twice stops the stage.
 set routed 0
+set access_failed {}
 for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-  if {[catch {
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -output_drc           $out_dir/eco_drc.rpt \
       -drc_report_iter_step 1 \
       -verbose 1
-  } message]} {
-    set access_nets {}
-    foreach {match name} [regexp -all -inline {on net (\S+?)\.?(?:\s|$)} $message] {
-      lappend access_nets $name
-    }
-    foreach {match pin} [regexp -all -inline {(?:PIN/|Pin |for )(?:PIN/)?([^\s/]+/[^\s/]+)} $message] {
-      set iterm [$block findITerm [string trimright $pin .]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend access_nets [[$iterm getNet] getName]
-      }
-    }
-    if {[llength $access_nets] == 0} {
-      error "eco: detailed route stopped: $message"
-    }
-    puts "eco: pin access failed on [join $access_nets], wires destroyed, route run again"
-    destroy_wires $access_nets
-  } else {
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
     set routed 1
+    continue
   }
+  set access_nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    if {[dict exists $access_failed $pin]} {
+      error "eco: pin $pin has no access point again after its net was rerouted"
+    }
+    dict set access_failed $pin $attempt
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names pin $pin, which has no net"
+    }
+    lappend access_nets [[$iterm getNet] getName]
+  }
+  if {[llength $access_nets] == 0} {
+    error "eco: detailed route stopped: $message"
+  }
+  set access_nets [lsort -unique $access_nets]
+  puts "eco: pin access failed on [join [dict keys $access_failed]], nets [join $access_nets], wires destroyed, route run again"
+  destroy_wires $access_nets
 }
 if {!$routed} {
   error "eco: detailed route did not finish"
