@@ -250,11 +250,45 @@ so the session read a broken last line ("invalid command name marker")
 and exited with an error before writing the database. make stopped there,
 as it must. The run above started after the edit.
 
-8 Not Checked
+8 Pin Access Rerun
+==================
+
+Run clean_tenth stopped in this stage on DRT-1231 (run record
+clean_tenth): its repair added hold buffers, and the router then found no
+access point on u_bm0.step_4[1]_reg/SE, a pin of a net that the repair
+did not touch. The stage's rerun path could not name the pin, since the
+error that detailed_route raises holds only its code. The stage now reads
+the pins from the router's log, copied into a string as it prints.
+
+The fixed stage ran on a copy of clean_tenth's routed database and
+extraction, on 8 threads:
+
+.. code-block:: text
+
+   eco: routed setup 3.8 ps, hold -7.9 ps
+   eco: 0 slew and capacitance violations
+   eco: 18 cells new, resized or moved, 38 nets to reroute
+   [ERROR DRT-1231] Pin u_bm0.step_4\[1\]_reg/SE does not have access point
+   eco: pin access failed on u_bm0.step_4\[1\]_reg/SE, nets net4559, wires destroyed, route run again
+   [INFO DRT-0199]   Number of violations = 90.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 0 markers, 0 unrouted nets
+
+The second route ended clean; the session took 16 min 45 s and 19.0 GB
+(/usr/bin/time -v). The two markers of iterations 1 and 2 were M2 shorts
+inside the box of the new buffer hold7356 (43.96 to 44.23 um, 63.18 to
+63.45 um). net4559 is a scan-enable branch; the second route reached its
+SE pin once the net's wire was gone. Why the first found no access point
+was not looked into. Timing after this stage was not read in this
+session; the release run that follows reads it.
+
+9 Not Checked
 =============
 
-- No pin access failure (DRT-1231) occurred in any run, so the branch that
-  destroys such a net's wire and runs the router again has not run.
+- The rerun path has run once (above); a pin that fails a second time
+  stops the stage, and that branch has not run.
 - No rerouted net was left without guides, so the second incremental
   global route for such nets has not run.
 - The margin rests on one set of forced edits (51 buffers). A repair with
