@@ -48,3 +48,5 @@ clean_seventh,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
 clean_eighth,M=6 RTL 9b8256b,grt,,250.07x166.59,,,,,,,,clock_structure.rst
 clean_ninth,M=6 RTL 9b8256b,signoff,92650,250.07x166.59,55.5,18.0,0.0,4.6,0,0,14238,clean_ninth.rst
 leaf_r1,M=6 RTL 9b8256b,grt,92454,250.07x166.59,55.0,0.0,0.0,0.0,0,,14222,leaf_drivers.rst
+clean_tenth,M=6 RTL 9b8256b,route,,250.07x166.59,,,,,,0,,clean_tenth.rst
+layers_l1,M=6 RTL 9b8256b,grt,92207,250.07x166.59,,0.0,0.0,0.0,0,,,trunk_layers.rst
