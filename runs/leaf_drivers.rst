@@ -85,6 +85,8 @@ layout's figure is read by scripts/clock_slew.sh in the release run.
 4 Not Done
 ==========
 
-The trial did not route; its final slew and skew figures come from the
-release run that follows it (run record of that run). The session scripts
+The trial did not route. The release run clean_eleventh, which carries the
+change, read 34.9 ps of register clock slew at TT (64.8 ps in clean_ninth),
+55.2 ps of register skew (67.7 ps) and 82.5 ps at the two u_ecs1 clock
+gates at SS (run record clean_eleventh). The session scripts
 that read the nets were not committed.
