@@ -214,9 +214,9 @@ the record width check, the four-state reset simulation, the GDS layer
 check's negative test, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check and its negative test, and
-`signoff run --early` on the placed database. It took 7 min 51 s on a
-fresh clone of commit `4e30547` with an empty HOME, with every group and
-check passing; the later commits change run records and the README only.
+`signoff run --early` on the placed database. It took 6 min 56 s on a
+fresh clone of commit `3c84668` with an empty HOME, with every group and
+check passing and exit status 0; the later commits change the README only.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
