@@ -556,10 +556,14 @@ bounded by a maximum delay of one det_clk period with clock latency ignored.
 det_clk is distributed by a trunk to ten region trees. The pin drives a
 buffer beside it, and that buffer drives one branch buffer for each
 region, all of one cell and all placed at the core centre. Each branch
-runs on the clock layers to its region's root at the centre of the
-region's clock sinks. The regions follow the
-bands of section 6, the middle band in two columns, and each band is split
-at the centreline into its lane 0 and lane 1 halves.
+runs on the clock layers, M6 and M7, to its region's root at the centre of
+the region's clock sinks. The router takes one layer range for every
+clock net, so the region trees run on M6 and M7 too. The regions follow
+the bands of section 6, the middle band in two columns, and each band is
+split at the centreline into its lane 0 and lane 1 halves. A register or
+clock gate of a lane unit (the splitter lanes, branch metrics, ECS and
+traceback) belongs to its lane's half wherever it stands, so that no
+register pair of one lane spans two regions.
 
 ==================  ====================================================
 Region              Contents
@@ -573,14 +577,23 @@ east                traceback, history banks, output registers
 Each root drives two buffers beside it. One heads the tree of the region's
 ungated registers and the other drives the region's clock gates directly.
 Each clock gate stands at the centre of the registers that it gates and
-heads their tree. The tree builder builds below the register heads and
-below each gate. ring_clk's gates, spread over the north strip, keep a
-tree above them. The
-ungated tree and each gate then take up to six pad buffers at their head,
-so that every group of registers in a region arrives with the latest group
-of that region, and each branch takes up to five pads ahead of its root, so
-that every region arrives with the latest region. ring_clk has the same
-register and gate heads below a buffer beside its pin.
+heads their tree. A gate more than 25 um from the gate head takes its
+clock from a head of its own, driven by the root and placed at the centre
+of the distant gates within 20 um of the farthest, so that no gate clock
+pin hangs at the end of a long wire. The tree builder builds below the
+register heads and below each gate. ring_clk's gates, spread over the
+north strip, keep a tree above them. The ungated tree and each gate then
+take up to six pad buffers at their head, so that every group of
+registers in a region arrives with the latest group of that region, and
+each branch takes up to five pads ahead of its root, so that every region
+arrives with the latest region. ring_clk has the same register and gate
+heads below a buffer beside its pin.
+
+The ECS expand gate of each lane is the one exception. Its registers take
+stage A from the branch-metric registers, so the gate hangs on the
+ecs_west region of its lane, whose root the launching registers share, and
+takes the pads that bring its registers' mean arrival nearest the mean
+arrival of the branch-metric registers that launch into them.
 
 Each SRAM clock pin is driven by a buffer centred between a VDD and a VSS
 M7 strap beside the pin, fed from its region's root by a chain of one to
@@ -826,7 +839,7 @@ West inputs          706 ps        input registers within 20 um of the pins
 East outputs         646 ps        output registers in the east column
 Crossings            1.176 ns      maximum delay, hold false
 det_clk insertion    350 ps at SS  trunk from the south pin to ten region roots,
-                                   region trees on M5 and above (section 5.1)
+                                   trunk and trees on M6 and M7 (section 5.1)
 SRAM clock lead      40 ps at FF   chain from the region root (section 5.1)
 Register skew        58.8 ps (SS)  spread of register clock arrivals
 Clock-path slew      85 ps (SS)    every pin from the clock pins to the sinks

@@ -136,11 +136,31 @@ proc region_of {x y} {
   return ${band}_[expr {$y >= $centre_y ? "north" : "south"}]
 }
 
+# Lane units take their lane's half wherever a register stands, so that a
+# register pair of one lane never spans two regions. In run clean_eleventh
+# a splitter issue and read pair straddled the centreline and paid 41 ps of
+# skew at FF between west_north and west_south.
+# Each ECS expand gate clocks the registers that take stage A from the
+# branch-metric products, so it hangs on the west ECS region of its lane and
+# shares that region's root with the registers that launch into it.
+proc sink_region {inst} {
+  set name [string map {"\\" ""} [$inst getName]]
+  lassign [$inst getLocation] x y
+  set region [region_of $x $y]
+  if {[regexp {^u_(?:split\.g_lane\[(\d)\]|bm(\d)|ecs(\d)|trace(\d))\.} $name -> a b c d]} {
+    set band [regsub {_(north|south)$} $region ""]
+    if {[regexp {^u_ecs\d\.u_expand_gate\.} $name]} {
+      set band ecs_west
+    }
+    set region ${band}_[expr {"$a$b$c$d" == 0 ? "north" : "south"}]
+  }
+  return $region
+}
+
 set clock_net [$block findNet det_clk]
 set region_sinks {}
 foreach iterm [$clock_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  dict lappend region_sinks [region_of $x $y] $iterm
+  dict lappend region_sinks [sink_region [$iterm getInst]] $iterm
 }
 
 # Trunk
@@ -197,6 +217,79 @@ dict for {region sinks} $region_sinks {
     set gates NULL
   }
   dict set heads $region [list $root $registers $gates]
+}
+
+# Distant clock gates
+# Gates more than 25 um from their head take their clock from a head of
+# their own, driven by the root and placed at the centre of the distant
+# gates within 20 um of the farthest. In run clean_eleventh two u_ecs1
+# merge-thread gates stood 35 um from their head and read 82.5 ps of clock
+# slew at SS against the 85 ps limit. A repeater below the head instead
+# made them the latest group of their region, 15 ps later (trial far_r1).
+set far_um    25.0
+set group_um  20.0
+set far_heads {}
+dict for {region item} $heads {
+  lassign $item root registers gates
+  if {$region eq "ring" || $gates eq "NULL"} {
+    continue
+  }
+  lassign [$gates getLocation] head_x head_y
+  set far {}
+  foreach iterm [[output_net $gates] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $head_x) + abs($y - $head_y)}]]
+    if {$distance > $far_um} {
+      lappend far [list $distance $iterm]
+    }
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  set count 0
+  while {[llength $far]} {
+    lassign [[lindex $far 0 1] getInst] farthest
+    lassign [$farthest getLocation] far_x far_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign [[lindex $entry 1] getInst] inst
+      lassign [$inst getLocation] x y
+      if {[ord::dbu_to_microns [expr {abs($x - $far_x) + abs($y - $far_y)}]] <= $group_um} {
+        lappend group [lindex $entry 1]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    lassign [centroid $group] x y
+    set repeater [new_buffer $trunk_cell clock_far_gates_${region}_$count [output_net $root] $x $y]
+    dict lappend far_heads $region $repeater
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [output_net $repeater]
+    }
+    puts [format "clock: %s far gates %d on repeater %d" $region [llength $group] $count]
+    incr count
+  }
+}
+
+# Gate clock pins of a region, below its gate head and far-gate heads
+proc gate_inputs {region gates} {
+  set nets [list [output_net $gates]]
+  if {[dict exists $::far_heads $region]} {
+    lappend nets {*}[lmap head [dict get $::far_heads $region] {output_net $head}]
+  }
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
 }
 
 set tree_nets {}
@@ -309,7 +402,7 @@ dict for {region item} $heads {
   dict set chains $region registers [list [output_net $registers] \
     [pad_chain [$registers findITerm A] 6 clock_pad_registers_$region]]
   if {$gates ne "NULL"} {
-    foreach iterm [[output_net $gates] getITerms] {
+    foreach iterm [gate_inputs $region $gates] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal]} {
         set name [string map [list . _ "\\" "" "\[" _ "\]" _] [$inst getName]]
@@ -332,14 +425,54 @@ for {set count 0} {$count <= 6} {incr count} {
     }
   }
 }
+set expand_groups {}
 dict for {region groups} $chains {
   set target [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {dict get $arrivals $region $group 0}]]
   dict for {group item} $groups {
+    if {[string match *_u_expand_gate_* $group]} {
+      dict set expand_groups $group $item
+      continue
+    }
     set used [nearest [dict get $arrivals $region $group] $target]
     keep_pads [lindex $item 1] $used
     puts [format "clock: %s %s with %d pads, %.1f ps against %.1f ps" $region $group $used \
       [dict get $arrivals $region $group $used] $target]
   }
+}
+estimate_parasitics -placement
+
+# Expand gates
+# The registers of an ECS expand gate take stage A from the branch-metric
+# registers, so the gate takes the pads that bring its registers' mean
+# arrival nearest the mean arrival of the branch-metric registers that
+# launch into them. In run clean_eleventh the worst setup path ran from
+# u_bm0.step_4[24] into u_ecs0.beat_b[231] and paid 62 ps of skew.
+dict for {group item} $expand_groups {
+  lassign $item net chain
+  set inputs {}
+  foreach iterm [gated_sinks_deep_all $net] {
+    lappend inputs [get_pins [[$iterm getInst] getName]/D]
+  }
+  set launchers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string match u_bm* [get_full_name $pin]] && [get_property $pin lib_pin_name] eq "CLK"} {
+      dict set launchers [get_full_name $pin] $pin
+    }
+  }
+  if {![dict size $launchers]} {
+    error "clock: no branch-metric register launches into $group"
+  }
+  set times {}
+  for {set count 0} {$count <= 6} {incr count} {
+    use_pads $chain $count
+    estimate_parasitics -placement
+    dict set times $count [sink_mean $net]
+  }
+  set launch [mean [lmap pin [dict values $launchers] {get_property $pin arrival_max_rise}]]
+  set used [nearest $times $launch]
+  keep_pads $chain $used
+  puts [format "clock: %s with %d pads, %.1f ps against %.1f ps, the mean of %d launching registers" \
+    $group $used [dict get $times $used] $launch [dict size $launchers]]
 }
 estimate_parasitics -placement
 

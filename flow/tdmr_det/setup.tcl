@@ -40,4 +40,4 @@ set place_density       0.62
 # Routing layers
 set min_layer       M2
 set max_layer       M7
-set min_clock_layer M5
+set min_clock_layer M6
