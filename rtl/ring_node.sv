@@ -60,6 +60,9 @@ module ring_node
   logic [31:0] read_value;
   logic [31:0] beat_out;
 
+  logic [ID_REVISION_W-1:0] revision;
+  logic [ID_REVISION_W-1:0] revision_high;
+
   logic [STAGE_WORDS-1:0] stage_enable;
   logic [STAGE_WORDS-1:0] stage_clk;
   logic [1:0]             target_enable;
@@ -115,11 +118,27 @@ module ring_node
   assign address_guarded = address_command | address_zone | address_target0 | address_target1 |
                            address_scale | address_stage;
 
+  // Metal-programmable revision
+  // Every bit has a tie-high and a tie-low cell, and reads the tie-low. A
+  // metal-only change moves a bit's loads to its tie-high output. The keep
+  // stops synthesis from merging or removing the unused cells.
+  for (genvar bit_index = 0; bit_index < ID_REVISION_W; bit_index++) begin : g_revision
+    (* keep *)
+    TIEHIx1_ASAP7_75t_L u_high (
+      .H (revision_high[bit_index])
+    );
+
+    (* keep *)
+    TIELOx1_ASAP7_75t_L u_low (
+      .L (revision[bit_index])
+    );
+  end
+
   // Register read
   always_comb begin
     read_value = 32'd0;
     case (frame_address_q)
-      RA_ID:      read_value = RING_ID;
+      RA_ID:      read_value = {ID_BLOCK, ID_VERSION, revision};
       RA_STATUS:  read_value = {30'd0, overrun_q, busy};
       RA_COMMAND: read_value = {18'd0, cmd_row, 6'd0, cmd_op};
       RA_ZONE:    read_value = {28'd0, zone};

@@ -52,7 +52,11 @@ package tdmr_pkg;
   localparam logic [15:0] RA_SCALE   = 16'h0006;
   localparam logic [15:0] RA_STAGE0  = 16'h0008;
 
-  localparam logic [31:0] RING_ID = 32'h7D3E_0100;
+  // Identifier fields
+  // The revision field comes from tie cells in ring_node, not from here.
+  localparam logic [15:0] ID_BLOCK      = 16'h7D3E;
+  localparam logic [7:0]  ID_VERSION    = 8'h01;
+  localparam int          ID_REVISION_W = 8;
 
   // Metric difference read as signed and saturated to MW bits
   function automatic logic [MW-1:0] saturate_gap(input logic [PM_W-1:0] difference);

@@ -27,7 +27,7 @@ esac
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 
-# Sources from design.json, with the SRAM models
+# Sources from design.json, with the SRAM and tie cell models
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
     || fail "design.json not read"
 for file in $files; do
@@ -38,7 +38,7 @@ done
 # Icarus prints a 'sorry' for every constant select in an always_comb
 # sensitivity list; those are kept out of the summary.
 timeout 300 iverilog -g2012 -o "$out_dir/x_check.vvp" -s x_check_tb \
-    $files sim/fakeram7_*.sv scripts/x_check_tb.sv > "$out_dir/build.log" 2>&1
+    $files sim/fakeram7_*.sv sim/TIE*_ASAP7_75t_L.sv scripts/x_check_tb.sv > "$out_dir/build.log" 2>&1
 status=$?
 grep -v "sorry: constant selects" "$out_dir/build.log" | grep -E "error|sorry" | sort -u | head -20
 [ $status -eq 0 ] || fail "Icarus did not compile the RTL (exit $status, $out_dir/build.log)"

@@ -132,6 +132,12 @@ flatten
 opt_clean -purge
 splitnets
 
+# Revision cells
+# The ID's revision field reads eight tie-low cells, each beside an unused
+# tie-high cell for a metal-only change. None may be merged or removed.
+select -assert-count 8 t:TIEHIx1_ASAP7_75t_L n:*g_revision*u_high %i
+select -assert-count 8 t:TIELOx1_ASAP7_75t_L n:*g_revision*u_low %i
+
 # Array shapes
 # This synthesis reads each unpacked array as one flat vector, so a
 # register of thread_merge [6] of 36 bits is named thread_merge[178]. The
@@ -141,7 +147,7 @@ splitnets
 # runs after synthesis, so that it can't change the names and order that
 # synthesis works with.
 design -push
-foreach lib $macro_libs {
+foreach lib [concat $slow_lvt $macro_libs] {
   read_liberty -lib $lib
 }
 read_slang --top $design {*}$::env(RTL_FILES)
