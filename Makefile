@@ -18,10 +18,11 @@ export RTL_FILES
 
 COMMON      := flow/lib/open.tcl flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+SPARES      := flow/lib/spares.tcl flow/$(DESIGN)/spares.tcl
 KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
-.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff feeds-match own-checks picture clock-picture \
+.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff feeds-match own-checks picture clock-picture spares-picture \
         ci flow-ci check check-floorplan check-floorplan-bad check-route-bad early feeds soft-window clean FORCE
 
 all: gds
@@ -45,23 +46,23 @@ $(BUILD)/synth.sha: FORCE $(PLATFORM)/inputs.sha
 	$(call stamp,$(RTL_FILES) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl $(PLATFORM)/inputs.sha,$(RTL_FILES))
 
 $(BUILD)/floorplan.sha: FORCE $(BUILD)/1_synth.v
-	$(call stamp,$(BUILD)/1_synth.v $(COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+	$(call stamp,$(BUILD)/1_synth.v $(COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl $(SPARES) \
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/power.tcl $(CONSTRAINTS) $(PLATFORM)/inputs.sha)
 
 $(BUILD)/global.sha: FORCE $(BUILD)/2_floorplan.odb
-	$(call stamp,$(BUILD)/2_floorplan.odb $(COMMON) flow/lib/global_place.tcl flow/lib/scan.tcl $(CONSTRAINTS))
+	$(call stamp,$(BUILD)/2_floorplan.odb $(COMMON) flow/lib/global_place.tcl flow/lib/scan.tcl $(SPARES) $(CONSTRAINTS))
 
 $(BUILD)/place.sha: FORCE $(BUILD)/3_1_global.odb
 	$(call stamp,$(BUILD)/3_1_global.odb $(COMMON) flow/lib/place.tcl flow/lib/report.tcl \
-	  flow/lib/route_layers.tcl $(CONSTRAINTS))
+	  flow/lib/route_layers.tcl $(SPARES) $(CONSTRAINTS))
 
 $(BUILD)/cts.sha: FORCE $(BUILD)/3_place.odb
 	$(call stamp,$(BUILD)/3_place.odb $(COMMON) flow/lib/cts.tcl flow/lib/port_hold.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/clock_leaves.tcl \
-	  flow/$(DESIGN)/clock.tcl $(CONSTRAINTS))
+	  flow/$(DESIGN)/clock.tcl $(SPARES) $(CONSTRAINTS))
 
 $(BUILD)/grt.sha: FORCE $(BUILD)/4_cts.odb
 	$(call stamp,$(BUILD)/4_cts.odb $(COMMON) flow/lib/global_route.tcl flow/lib/port_hold.tcl flow/lib/report.tcl \
-	  flow/lib/route_layers.tcl $(CONSTRAINTS))
+	  flow/lib/route_layers.tcl $(SPARES) $(CONSTRAINTS))
 
 $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb $(COMMON) flow/lib/route.tcl flow/lib/route_layers.tcl)
@@ -250,6 +251,15 @@ clock-picture: $(BUILD)/4_cts.odb
 	  || { tail -5 $(BUILD)/clock_tree.log; exit 1; }
 	grep "^PASS clock_tree_picture" $(BUILD)/clock_tree.log
 	convert -density 96 $(BUILD)/clock_tree.svg -resize 1400x -colors 64 PNG8:runs/clock_tree.png
+
+# Spare groups and their reach, for the run records
+SPARES_PICTURE_DB ?= $(BUILD)/4_cts.odb
+spares-picture: $(SPARES_PICTURE_DB)
+	DB_FILE=$(SPARES_PICTURE_DB) PLAN_FILE=flow/$(DESIGN)/spares.tcl SVG_FILE=$(BUILD)/spares.svg \
+	  openroad -no_init -exit -threads 2 scripts/spares_picture.tcl > $(BUILD)/spares_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/spares_picture.log; exit 1; }
+	grep "^PASS spares_picture" $(BUILD)/spares_picture.log
+	convert $(BUILD)/spares.svg -resize 1200x -colors 32 PNG8:runs/spare_cells.png
 
 # Supply feed points for the sign-off drop analysis, written by the grid
 feeds: $(BUILD)/2_floorplan.odb

@@ -11,7 +11,8 @@ SS_SPEF   ?= $(SPEF_DIR)/SS.spef
 UTIL_LIMIT := 62
 
 OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
-              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad
+              check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad \
+              check-spares check-spares-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -61,3 +62,16 @@ check-clock-slew:
 check-clock-slew-bad:
 	MODES=func CORNERS=SS CASE_FILE=tests/cases/clock_slew_sram_buffer.tcl EXPECT_FAIL="u_split.u_buffer_2.u_macro/clk" \
 	  scripts/run_view_check.sh clock_slew build/checks/clock_slew/bad.log scripts/clock_slew.sh $(FINAL_DB) $(SPEF_DIR)
+
+# Spare groups by region and kind against the plan, and every register
+# within their reach. SPARES_DB=build/tdmr_det/3_place.odb checks a placed
+# database.
+SPARES_DB ?= $(FINAL_DB)
+check-spares:
+	scripts/check_spares.sh $(SPARES_DB)
+
+# One ECS group deleted must fail for its region
+check-spares-bad:
+	CASE_FILE=tests/cases/spares_group_removed.tcl EXPECT_FAIL="ecs_east_north holds" \
+	  scripts/run_view_check.sh check_spares build/checks/check_spares_bad/run.log \
+	  scripts/check_spares.sh $(SPARES_DB) build/checks/check_spares_bad

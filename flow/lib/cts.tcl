@@ -6,6 +6,8 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/clock_leaves.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(BLOCK_DIR)/spares.tcl
 open_stage $out_dir/3_place.odb
 estimate_parasitics -placement
 
@@ -41,6 +43,8 @@ repair_port_hold cts 20 {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 global_connect
+check_revision_cells cts
+spare_table cts [spare_plan_total $spare_groups $spare_mix]
 write_db $out_dir/4_cts.odb
 
 # Reports

@@ -4,6 +4,8 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(BLOCK_DIR)/spares.tcl
 
 # Netlist
 read_verilog $out_dir/1_synth.v
@@ -59,8 +61,12 @@ scan_swap
 source $::env(BLOCK_DIR)/power.tcl
 
 # Tie cells apart
+# The revision cells are dont_touch first, since tie repair would replace
+# each by new cells at its loads.
+keep_cells [cells_matching $revision_pattern]
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+check_revision_cells floorplan
 
 write_db $out_dir/2_floorplan.odb
 report_design_area

@@ -4,6 +4,8 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(BLOCK_DIR)/spares.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/4_cts.odb
 set_propagated_clock [all_clocks]
@@ -83,6 +85,8 @@ repair_port_hold grt_sram 35 {
 check_antennas -report_file $out_dir/grt_antennas.rpt
 
 check_placement -verbose
+check_revision_cells grt
+spare_table grt [spare_plan_total $spare_groups $spare_mix]
 write_guides $out_dir/route.guide
 write_db $out_dir/5_1_grt.odb
 

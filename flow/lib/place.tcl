@@ -4,6 +4,8 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(BLOCK_DIR)/spares.tcl
 open_stage $out_dir/3_1_global.odb
 
 # Repair
@@ -17,6 +19,8 @@ repair_timing -setup -sequence unbuffer,sizeup,swap,vt_swap,buffer -repair_tns 2
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
+check_revision_cells place
+spare_table place [spare_plan_total $spare_groups $spare_mix]
 write_db $out_dir/3_place.odb
 
 # Reports

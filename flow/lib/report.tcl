@@ -14,6 +14,8 @@ proc report_stage {stage} {
   set slvt    0
   set area    0.0
   set macros  0.0
+  set spares  0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -24,6 +26,10 @@ proc report_stage {stage} {
       set area [expr {$area + $size}]
       if {[string match *_SL [$master getName]]} {
         incr slvt
+      }
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $size}]
       }
     }
   }
@@ -37,7 +43,9 @@ proc report_stage {stage} {
   puts $channel [format "hold_wns_ps    %.1f" [expr {min(0, $hold_ps)}]]
   puts $channel [format "cells          %d" $cells]
   puts $channel [format "slvt_pct       %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts $channel [format "spare_cells    %d" $spares]
   puts $channel [format "cell_area_um2  %.0f" $area]
+  puts $channel [format "spare_area_um2 %.1f" $spare_area]
   puts $channel [format "macro_area_um2 %.0f" $macros]
   puts $channel [format "core_um        %.2f x %.2f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
   puts $channel [format "utilization    %.1f" [expr {100.0 * ($area + $macros) / $core_area}]]
