@@ -240,9 +240,16 @@ proc clock_port {inst} {
   return none
 }
 
-set scan_flops {}
+# Spare flops (spare_*) stay off the chains, with SI tied low.
+set scan_flops  {}
+set spare_flops 0
 foreach inst $cells {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -312,9 +319,9 @@ foreach failure $failures {
     puts "FLOORPLAN FAIL $failure"
   }
 }
-puts [format "check_floorplan: %d macros, %.1f%% placed, %d scan flops, %d on chains (%s), %d failures" \
+puts [format "check_floorplan: %d macros, %.1f%% placed, %d scan flops, %d on chains (%s), %d spare flops, %d failures" \
   [llength $macros] [expr {100 * $placed_utilization}] [llength $scan_flops] $stitched \
-  [join [dict values $lengths] " "] [llength $failures]]
+  [join [dict values $lengths] " "] $spare_flops [llength $failures]]
 if {[llength $failures]} {
   exit 1
 }

@@ -73,5 +73,5 @@ check-spares:
 # One ECS group deleted must fail for its region
 check-spares-bad:
 	CASE_FILE=tests/cases/spares_group_removed.tcl EXPECT_FAIL="ecs_east_north holds" \
-	  scripts/run_view_check.sh check_spares build/checks/check_spares_bad/run.log \
+	  scripts/run_view_check.sh check_spares build/checks/check_spares_bad.log \
 	  scripts/check_spares.sh $(SPARES_DB) build/checks/check_spares_bad

@@ -89,6 +89,8 @@ if {$spef ne ""} {
 }
 
 # Sinks: register clock pins and SRAM clock pins
+# Spare flops have their clock pin tied low, so no clock reaches them and
+# they are never sinks here.
 set sinks {}
 foreach pin [all_registers -clock det_clk -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]

@@ -124,7 +124,8 @@ if {[info exists ::env(LIMIT_PS)] && $::env(LIMIT_PS) ne ""} {
 # Network
 # Each clock is traced from its source through wires and combinational arcs
 # (buffers, inverters, gate CLK to GCLK, any other logic) and stops at the
-# clock pins of registers and SRAMs.
+# clock pins of registers and SRAMs. Spare flops, whose clock pins are tied
+# low, are on no clock network.
 sta::worst_slack_cmd max
 
 # An SRAM clock buffer is one whose output reaches an SRAM pin.

@@ -42,7 +42,8 @@ esac
 # Count
 # Every instance of a kit standard cell counts, by the suffix of its master:
 # _SL is SLVT, _L LVT, _R RVT, _SRAM the SRAM threshold. Taps, fill and decap
-# have no logic and are left out; macros are left out.
+# have no logic and are left out; macros are left out. Spare cells (LVT)
+# are cells of the layout and count.
 awk -v limit="$limit" '
     /^[ \t]*module[ \t]/ { modules++ }
     /^[ \t]*[A-Za-z_][A-Za-z0-9_]*[ \t]+(\\[^ \t]+|[A-Za-z_][A-Za-z0-9_$]*)[ \t]*\(/ {

@@ -15,7 +15,10 @@ proc um2 {width height} {
 
 # Areas by kind
 # Taps count as cells; fill and decap are left out, since they only take
-# space that placement left free.
+# space that placement left free. Spare cells (spare_*) count as cells and
+# are also shown apart.
+set spare_area  0.0
+set spare_count 0
 set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0
@@ -41,6 +44,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
 }
 set core      [$block getCoreArea]
@@ -56,6 +63,8 @@ puts [format "utilization: core          %10.1f um2 (%.2f x %.2f um)" $core_area
 puts [format "utilization: cells         %10.1f um2 (%d)" $cell_area $cell_count]
 puts [format "utilization: taps          %10.1f um2 (%d)" $tap_area $tap_count]
 puts [format "utilization: macros        %10.1f um2 (%d)" $macro_area $macro_count]
+puts [format "utilization: spares        %10.1f um2 (%d), %.2f%% of the cell area" $spare_area $spare_count \
+  [expr {100.0 * $spare_area / $cell_area}]]
 puts [format "utilization: cells only    %10.2f %%" [expr {100.0 * $cell_area / $core_area}]]
 
 set figure [format "%.2f%% of the core (limit %s%%)" $utilization $limit_pct]

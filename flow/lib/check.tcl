@@ -23,11 +23,30 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $setup_file r]
 set setup_log [read $channel]
 close $channel
+# Spare flops have their clock pin on a tie-low, so they are the only
+# unclocked registers allowed, and they are counted apart.
+set warnings {}
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> message]} {
-    lappend failures "timing: $message"
+    lappend warnings [list $message {}]
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
   }
 }
+set spare_clocks 0
+foreach warning $warnings {
+  lassign $warning message pins
+  if {[string match "*unclocked register/latch pins*" $message] && [llength $pins]} {
+    set others [lsearch -all -inline -not -glob $pins spare_*]
+    incr spare_clocks [expr {[llength $pins] - [llength $others]}]
+    if {![llength $others]} {
+      continue
+    }
+    set message "[llength $others] unclocked register pins besides the spare flops, among them [lrange $others 0 2]"
+  }
+  lappend failures "timing: $message"
+}
+puts "check: $spare_clocks spare flop clock pins tied low, unclocked as planned"
 
 # Macros
 # Each macro must be fixed inside the core, on the manufacturing grid, in an
