@@ -76,7 +76,7 @@ $(BUILD)/fill.sha: FORCE $(BUILD)/5_3_eco.odb
 
 $(BUILD)/final.sha: FORCE $(BUILD)/5_4_fill.odb
 	$(call stamp,$(BUILD)/5_4_fill.odb $(COMMON) flow/lib/final.tcl flow/lib/report.tcl flow/lib/extract.tcl \
-	  $(CONSTRAINTS))
+	  $(SPARES) $(CONSTRAINTS))
 
 $(BUILD)/gds.sha: FORCE $(BUILD)/6_final.odb
 	$(call stamp,$(BUILD)/6_final.def flow/lib/stream.py $(PLATFORM)/inputs.sha)

@@ -5,9 +5,15 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
+source $::env(FLOW_DIR)/lib/spares.tcl
+source $::env(BLOCK_DIR)/spares.tcl
 set ::clock_tree_built 1
 open_stage $out_dir/5_4_fill.odb
 set_propagated_clock [all_clocks]
+
+# Spare table for metal fixes
+check_revision_cells final
+spare_table final [spare_plan_total $spare_groups $spare_mix]
 
 # Views
 # The netlist leaves out taps and fillers, which carry no signal.

@@ -20,18 +20,29 @@ proc keep_cells {insts} {
   }
 }
 
-# Stops the stage unless the revision cells are all there, untouched
+# Stops the stage unless the revision cells are all there, untouched, and
+# every tie-low among them still drives its loads
 proc check_revision_cells {stage} {
-  set cells [cells_matching $::revision_pattern]
-  set kept  0
+  set cells  [cells_matching $::revision_pattern]
+  set kept   0
+  set driven 0
+  set lows   0
   foreach inst $cells {
     if {[$inst isDoNotTouch]} {
       incr kept
     }
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      incr lows
+      set net [[$inst findITerm L] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        incr driven
+      }
+    }
   }
-  puts "spares: $stage, [llength $cells] revision cells, $kept dont_touch"
-  if {[llength $cells] != $::revision_count || $kept != $::revision_count} {
-    error "spares: $stage holds [llength $cells] revision cells ($kept dont_touch), not $::revision_count"
+  puts "spares: $stage, [llength $cells] revision cells, $kept dont_touch, $driven of $lows tie-lows with loads"
+  if {[llength $cells] != $::revision_count || $kept != $::revision_count || $driven != $lows} {
+    error "spares: $stage holds [llength $cells] revision cells ($kept dont_touch, $driven of $lows tie-lows with loads),\
+      not $::revision_count"
   }
 }
 
