@@ -255,7 +255,8 @@ clock-picture: $(BUILD)/4_cts.odb
 # Spare groups and their reach, for the run records
 SPARES_PICTURE_DB ?= $(BUILD)/4_cts.odb
 spares-picture: $(SPARES_PICTURE_DB)
-	DB_FILE=$(SPARES_PICTURE_DB) PLAN_FILE=flow/$(DESIGN)/spares.tcl SVG_FILE=$(BUILD)/spares.svg \
+	DB_FILE=$(SPARES_PICTURE_DB) PLAN_FILE=flow/$(DESIGN)/spares.tcl SETUP_FILE=flow/$(DESIGN)/setup.tcl \
+	  SVG_FILE=$(BUILD)/spares.svg \
 	  openroad -no_init -exit -threads 2 scripts/spares_picture.tcl > $(BUILD)/spares_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/spares_picture.log; exit 1; }
 	grep "^PASS spares_picture" $(BUILD)/spares_picture.log

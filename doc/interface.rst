@@ -151,6 +151,21 @@ Address  Name      Access  Reset       Contents
 Unused bits read 0. The registers without reset are the crossing registers,
 and they power up unknown.
 
+The fields of ID are listed below.
+
+=====  ========  =====  ==========================================================
+Bits   Field     Value  Meaning
+=====  ========  =====  ==========================================================
+31:16  block     7D3E   block code of tdmr_det
+15:8   version   01     design version, changed with the RTL
+7:0    revision  00     metal revision, each bit read from its own tie cell
+=====  ========  =====  ==========================================================
+
+The revision field is set by the metal layers alone. Each bit has a tie-low
+and a tie-high cell in the ring node, and reads the tie-low. A fix that
+changes only metal moves a bit's loads to its tie-high, so the revision that
+a part reads back identifies its metal set (specification, section 10).
+
 3.3 Commands
 ------------
 

@@ -516,7 +516,9 @@ request and acknowledge to det_clk. While the request or its synchronized
 acknowledge is high the node is busy. Writes to the staging register, zone,
 target response, scales or command are then dropped and set the sticky
 overrun bit. These registers have no reset, so data that crosses to det_clk
-stays stable through a reset of either side.
+stays stable through a reset of either side. The ID register holds the
+block code, the version and a revision field that the metal layers set
+(section 10.1).
 
 4 Memories
 ==========
@@ -701,7 +703,8 @@ North strip     over the  ring node beside the ring pins; staging register
 
 Pins are on M4 on the west and east edges and on M5 on the north and south
 edges. The paths from the sample buffers into the lanes and from the history
-banks to the east edge have a register at each end.
+banks to the east edge have a register at each end. Groups of spare cells
+stand in every region (section 10.4).
 
 7 Power Grid
 ============
@@ -900,7 +903,172 @@ The branch-metric units, with 32 exact 8 x 10 predictor products per step
 each, take the largest share. The size limit in the sign-off configuration is
 102,000 cells, and synthesis may give 1.5 times that.
 
-10 Open Items
+10 Spare Cells and Metal Revision
+=================================
+
+The block is prepared for a fix after tape-out that changes only the metal
+layers. Spare gates and flops stand in groups over every region, unused and
+held off by a tie-low, and the ID register carries a revision field that the
+metal layers set.
+
+10.1 Metal revision
+-------------------
+
+Bits 7:0 of the ID register are the revision field (interface
+specification, section 3.2). Each bit has one TIELOx1 and one TIEHIx1 cell
+in the ring node, in the generate loop g_revision, and reads the tie-low,
+so a part of the first metal set reads revision 0x00 and the ID reads
+0x7D3E_0100. The cells are u_ring.g_revision[K].u_low and .u_high for bit
+K. A metal fix sets a bit by moving its loads from the tie-low net to the
+tie-high output beside it, or clears it by moving them back, so every metal
+set can carry its own revision number.
+
+Synthesis keeps the sixteen cells (keep attribute) and stops unless all of
+them are in the netlist. The floorplan marks them dont_touch before tie
+repair, which would otherwise replace each tie-low by new cells at its
+loads. After global placement they stand in one row, bit 0 first and each
+tie-low beside its tie-high, 4 um inside the north edge at the centre of
+the ring pins. Every stage from the floorplan to the final one stops if a
+cell is missing or has lost its dont_touch, or if a tie-low has lost its
+loads.
+
+10.2 Mix
+--------
+
+The mix follows the fixes that a metal change can be expected to make in
+this design: a control term added to or removed from an enable or a
+handshake condition, a bit whose sense is inverted, a status or command
+bit delayed by a cycle, and a slow or heavily loaded net buffered. The
+datapath of the ECS and the branch metrics has no slack for a fix (section
+8). Every group holds the cells listed below.
+
+=======  ===================  =====  ============================================
+Kind     Master               Count  Fix
+=======  ===================  =====  ============================================
+nand2    NAND2x1_ASAP7_75t_L  3      gate a condition, AND with an inverter
+nor2     NOR2x1_ASAP7_75t_L   3      merge conditions, OR with an inverter
+inv      INVx1_ASAP7_75t_L    3      invert a bit or an enable
+buf      BUFx2_ASAP7_75t_L    2      drive a long or loaded net, split its load
+aoi21    AOI21x1_ASAP7_75t_L  2      add a term to a condition in one stage
+oai21    OAI21x1_ASAP7_75t_L  2      add a term to a condition in one stage
+xor2     XOR2x1_ASAP7_75t_L   1      conditional inversion, compare or parity
+flop     SDFHx1_ASAP7_75t_L   2      a register stage on the region's clock
+tielo    TIELOx1_ASAP7_75t_L  1      holds every input of the group low
+tiehi    TIEHIx1_ASAP7_75t_L  1      a constant one for a fix
+=======  ===================  =====  ============================================
+
+A group is 20 cells and 2.26 um2. The flop is the design's scan flop, so a
+used spare flop can join a scan chain in the same change. A fix clocks a
+spare flop from a leaf net of its own region. The groups of the ten det_clk
+regions therefore serve det_clk fixes, and the two groups of the north strip
+serve ring_clk fixes.
+
+10.3 Reach
+----------
+
+A fix breaks a net near a register and passes it through a spare, so the
+new wire runs from the net to the group and back. Each leg of length L
+adds
+
+::
+
+    t = R_d c L + r c L^2 / 2
+
+where R_d is the drive resistance of the spare at SS, and r and c are the
+resistance and capacitance of the wire per um. The figures used are listed
+below.
+
+====================  ==================  =============================================
+Quantity              Value               Source
+====================  ==================  =============================================
+r                     41.3 ohm/um         mean of M2 (46.2) and M3 (36.3), platform RC
+c                     0.169 fF/um         mean of M2 (0.185) and M3 (0.154), platform RC
+R_d                   5.1 kohm            rise delay slope of INVx1 and NAND2x1, LVT SS
+                                          Liberty, 1.44 to 5.76 fF at 10 ps input slew
+Budget, both legs     60 ps               half of the smaller stage margin (below)
+====================  ==================  =============================================
+
+The ECS stages keep 135 ps (stage A) and 120 ps (stage B) over their logic
+estimates (section 8). Half of the smaller margin is given to register skew,
+and the other half, 60 ps, is what a fix may spend on new wire. That gives
+30 ps per leg, and the equation gives L = 30.9 um, so the reach D is 30 um.
+At 30 um a leg takes 25.9 ps for the drive and 3.1 ps for the wire itself.
+The delay of the spare gate is part of the fix's logic and is not in the
+budget. The x1 drive also limits the slew, since 30 um of wire is 5.1 fF.
+
+10.4 Groups
+-----------
+
+Every register must lie within D, in Manhattan distance, of a spare group.
+The places were chosen on the globally placed registers of the build before
+the spares were added (run spare_cells), by covering each region's registers
+within 25 um, which leaves 5 um for legalization, repair and the clock
+stage. Each region also gets at least one group per 1,500 cells, which
+raises the ECS regions of the middle band. The count per region is listed
+below.
+
+==================  ======  =========  =========  ==========  ======
+Region              Cells   Registers  For reach  For weight  Groups
+==================  ======  =========  =========  ==========  ======
+west_north          6,394   997        7          5           7
+west_south          6,451   958        7          5           7
+centre_west_north   7,471   957        6          5           6
+centre_west_south   6,328   824        6          5           6
+ecs_west_north      12,772  1,226      7          9           9
+ecs_west_south      13,218  1,252      7          9           9
+ecs_east_north      11,024  2,240      8          8           8
+ecs_east_south      11,749  2,242      8          8           8
+east_north          4,237   951        6          3           6
+east_south          4,033   886        7          3           7
+north_strip                 407                               2
+Total                                                         75
+==================  ======  =========  =========  ==========  ======
+
+The north strip groups stand where most of the 407 ring_clk registers lie,
+north of the predictor table, at its north-east corner and by the west
+band. The 75 groups hold 1,500 cells and 169.5 um2. That is 1.24% of the
+placed cell area (13,699 um2) and 0.41 points of utilization, and the
+placed utilization is then 54.24% (script, run spare_cells), under the
+62% placement density.
+
+10.5 Flow and checks
+--------------------
+
+The groups are created at global placement, after the scan chains are
+stitched, each around its place in three rows, and legalized at detailed
+placement. Every input of a spare, the flops' CLK, D, SI and SE included,
+is on the group's tie-low, so no spare lies on a clock tree or a scan
+chain. The gates, the ties and the tie-low nets are dont_touch, which keeps
+them through repair, the clock stage and hold repair. The flops are not,
+because a dont_touch flop stops the tree builder (ODB-0370). Every stage
+from global placement to global route, and the final stage, writes the
+table spares.csv (name, master, kind, region, place) into the build folder
+and stops if a spare is missing or a gate has lost its dont_touch. A metal
+fix takes the nearest free spare of the right kind from the final table.
+Every spare is named spare_REGION_gN_KIND_I, and the ties of a group
+spare_REGION_gN_tielo and _tiehi.
+
+The checks treat the spares as follows.
+
+======================  ======================================================
+Check                   Treatment
+======================  ======================================================
+check_spares            counts the spares by region and kind against the plan
+                        and holds every register within D of a group
+Scan shift, floorplan   spare flops are counted apart and must stay off the
+                        chains
+Flow check              unclocked register pins are allowed on spare flops
+                        only
+Utilization, reports    spares count as cells and are shown apart
+SLVT share              spares are LVT cells and count
+Clock checks            spare flops have no clock and are no sinks
+Equivalence, RTL        the spares drive nothing, so no compared output or
+comparison              register depends on them, and the spare flops, which
+                        neither the RTL nor the synthesized netlist has, are
+                        not compared
+======================  ======================================================
+
+11 Open Items
 =============
 
 The soft-output update compares each bit with one competitor per merge, the

@@ -134,13 +134,21 @@ proc clock_root {net} {
 }
 
 # Scan flops
+# Spare flops (spare_*) have SI, SE and CLK tied low and stay off the
+# chains; they are counted apart.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
 }
-puts "scan_shift: [llength $scan_flops] scan flops in $db_file"
+puts "scan_shift: [llength $scan_flops] scan flops and $spare_flops spare flops in $db_file"
 
 # Chains, traced from each scan input
 set channel [open [file join $out_dir chains.txt] w]

@@ -226,9 +226,12 @@ one at a time: `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`,
 `route`, `eco`, `fill`, `final`, `gds`. The ECO stage repairs the routed
 block on its own extraction and reroutes only the changed nets; with
 nothing to repair it passes the routed database on unchanged. `make picture` draws doc/layout.png
-and `make clock-picture` runs/clock_tree.png from the build, and `make
-soft-window` runs the window study of the soft-output update on the
-reference model.
+and `make clock-picture` runs/clock_tree.png from the build, `make
+spares-picture` runs/spare_cells.png from the clock-stage database, and
+`make soft-window` runs the window study of the soft-output update on the
+reference model. `make check-spares` holds the spare cells of the final
+database to the plan (specification, section 10); `SPARES_DB=` points it at
+another database.
 
 ## Views
 
