@@ -123,16 +123,20 @@ pins besides the spare flops``. The scan shift ran on the clock-stage database a
 the 150 spare flops apart. ``signoff run --early`` on the globally placed
 database passed (constrained, exceptions, sdc and the taps).
 
-Sign-off's structure and equivalence checks were run on the clock-stage
-database in place of a final one (``-D build=`` a folder holding this
-run's 1_synth.v and 4_cts.odb as 6_final.odb). Both passed, and the
-equivalence compared the design's registers only:
+Sign-off's structure, equivalence and RTL comparison were run on the
+clock-stage database in place of a final one (``-D build=`` a folder
+holding this run's 1_synth.v and 4_cts.odb as 6_final.odb). All three
+passed, and the equivalence compared the design's registers only. The RTL
+comparison left the same 354 points to random cycles as in run
+clean_eleventh.
 
 .. code-block:: text
 
    PASS  structure    6 of 6 items passed, 24 s
    PASS  equiv        6 of 6 items passed, 36 s
    registers: 12533 of 12533 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          7 of 7 items passed, 396 s
+   note: not a full proof: 354 of 39211 compare points rest on 20000 random cycles
 
 6 Not Run
 =========

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl: port buffers, global placement and scan chains
+# global_place.tcl: port buffers, placement, scan chains and spare cells
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/open.tcl
