@@ -138,6 +138,12 @@ clean_eleventh.
    PASS  rtl          7 of 7 items passed, 396 s
    note: not a full proof: 354 of 39211 compare points rest on 20000 random cycles
 
+The pieces of ``make ci`` were run one by one on this build, with 4
+threads (sign-off lock, design, bench, coverage and mutants with ``-j 4``,
+then the record width, four-state and GDS layer checks, the flow checks
+and the early run), and all passed. ``.ci/run`` itself was not run on a
+fresh clone.
+
 6 Not Run
 =========
 
