@@ -9,6 +9,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 PYTHON    ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF   := signoff/$(DESIGN).toml
+SETTINGS  := signoff/$(DESIGN).settings.toml
 
 export FLOW_DIR     := flow
 export BLOCK_DIR    := flow/$(DESIGN)
@@ -224,7 +225,7 @@ signoff: gds feeds-match
 # The feed points in the sign-off configuration are those the grid wrote
 feeds-match: $(BUILD)/2_floorplan.odb
 	@grep "^sources\." $(BUILD)/power_sources.toml | while read -r line; do \
-	  grep -qxF "$$line" $(SIGNOFF) || { echo "feeds: $(SIGNOFF) lacks $${line%% =*} as the grid wrote it"; exit 1; }; \
+	  grep -qxF "$$line" $(SETTINGS) || { echo "feeds: $(SETTINGS) lacks $${line%% =*} as the grid wrote it"; exit 1; }; \
 	done
 
 own-checks:
@@ -357,10 +358,10 @@ views-timing-bad: $(VIEW_CHECKS)/flat_shift_ss.txt
 
 # Feed pattern of the integration notes against the M7 straps
 views-feeds: $(BUILD)/6_final.odb
-	DB_FILE=$< NOTES_FILE=doc/integration.rst SOURCES_FILE=$(SIGNOFF) \
+	DB_FILE=$< NOTES_FILE=doc/integration.rst SOURCES_FILE=$(SETTINGS) \
 	  $(VIEW_CHECK) feed_points $(VIEW_CHECKS)/feeds.log $(VIEW_OR) scripts/feed_points.tcl
 views-feeds-bad: $(BUILD)/6_final.odb
-	DB_FILE=$< NOTES_FILE=tests/cases/feed_points_shifted.rst SOURCES_FILE=$(SIGNOFF) EXPECT_FAIL="VSS" \
+	DB_FILE=$< NOTES_FILE=tests/cases/feed_points_shifted.rst SOURCES_FILE=$(SETTINGS) EXPECT_FAIL="VSS" \
 	  $(VIEW_CHECK) feed_points $(VIEW_CHECKS)/feeds_bad.log $(VIEW_OR) scripts/feed_points.tcl
 
 # Each SDC stands alone and reads cleanly on the hand-off netlist
