@@ -148,6 +148,74 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha
 	  || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# make meco ECO=NAME applies eco/NAME/ to a released final database and
+# writes build/meco/NAME/ with the main flow's file names. The RTL patch,
+# where there is one, is applied to copies of the RTL for the synthesis
+# that equivalence compares against.
+ECO          ?= drill_revision
+MECO_BASE    ?= $(BUILD)/6_final.odb
+MECO_SPARES  ?= $(dir $(MECO_BASE))spares.csv
+MECO_DIR     ?= build/meco/$(ECO)
+MECO_PATCH   := eco/$(ECO)
+MECO_RTL     := $(addprefix $(MECO_DIR)/source/,$(RTL_FILES))
+MECO_THREADS ?= 4
+MECO_ENV     := THREADS=$(MECO_THREADS) OUT_DIR=$(MECO_DIR) MECO_BASE=$(MECO_BASE) MECO_SPARES=$(MECO_SPARES) MECO_EDITS=$(MECO_PATCH)/metal.eco
+
+.PHONY: meco
+
+$(MECO_DIR)/synth.sha: FORCE $(PLATFORM)/inputs.sha
+	@test -f $(MECO_PATCH)/metal.eco || { echo "meco: $(MECO_PATCH)/metal.eco does not exist"; exit 1; }
+	$(call stamp,$(RTL_FILES) $(wildcard $(MECO_PATCH)/rtl.patch) flow/lib/synth.tcl flow/lib/platform.tcl \
+	  flow/$(DESIGN)/setup.tcl $(PLATFORM)/inputs.sha,$(RTL_FILES))
+
+$(MECO_DIR)/route.sha: FORCE $(MECO_BASE)
+	@test -f $(MECO_PATCH)/metal.eco || { echo "meco: $(MECO_PATCH)/metal.eco does not exist"; exit 1; }
+	$(call stamp,$(MECO_BASE) $(wildcard $(MECO_SPARES)) $(MECO_PATCH)/metal.eco $(COMMON) flow/lib/meco.tcl \
+	  flow/lib/meco_route.tcl flow/lib/route_check.tcl flow/lib/route_layers.tcl,$(MECO_BASE) $(MECO_THREADS))
+
+$(MECO_DIR)/1_synth.v: $(MECO_DIR)/synth.sha $(PLATFORM)/asap7_tech_7m.lef
+	rm -rf $(MECO_DIR)/source
+	mkdir -p $(MECO_DIR)/source
+	cp --parents $(RTL_FILES) $(MECO_DIR)/source
+	if [ -f $(MECO_PATCH)/rtl.patch ]; then patch -p1 --forward --no-backup-if-mismatch -d $(MECO_DIR)/source \
+	  < $(MECO_PATCH)/rtl.patch; fi
+	OUT_DIR=$(MECO_DIR) RTL_FILES="$(MECO_RTL)" yosys -c flow/lib/synth.tcl > $(MECO_DIR)/1_synth.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/1_synth.log; exit 1; }
+	cat $(MECO_DIR)/synth_cells.txt
+
+$(MECO_DIR)/6_final.odb: $(MECO_DIR)/route.sha
+	$(MECO_ENV) openroad -no_init -exit flow/lib/meco.tcl > $(MECO_DIR)/6_final.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/6_final.log; exit 1; }
+	@grep "^meco:" $(MECO_DIR)/6_final.log
+
+$(MECO_DIR)/6_final.gds: $(MECO_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/lib/stream.py $(MECO_DIR)/6_final.def $@ $(PLATFORM)/asap7.lyt --top $(DESIGN) \
+	  --lef $(LEF_FILES) --cells $(CELL_GDS) > $(MECO_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/6_final_gds.log; exit 1; }
+
+# Routing changes against the base, and slack before and after on the
+# flow's own extraction
+$(MECO_DIR)/wires.txt: $(MECO_DIR)/6_final.odb scripts/meco_wires.py
+	$(PYTHON) scripts/meco_wires.py $(basename $(MECO_BASE)).def $(MECO_DIR)/6_final.def \
+	  --nets $(MECO_DIR)/wires_nets.txt > $@.new
+	@mv $@.new $@
+	@cat $@
+
+$(MECO_DIR)/timing_%.txt: $(MECO_DIR)/6_final.odb flow/lib/meco_timing.tcl
+	DB_FILE=$(if $(filter base,$*),$(MECO_BASE),$(MECO_DIR)/6_final.odb) SPEF_FILE=$(MECO_DIR)/timing_$*.spef \
+	  TABLE_FILE=$@.new EDITS_FILE=$(MECO_DIR)/meco_edits.txt OUT_DIR=$(MECO_DIR) THREADS=$(MECO_THREADS) \
+	  openroad -no_init -exit flow/lib/meco_timing.tcl > $(MECO_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/timing_$*.log; exit 1; }
+	@mv $@.new $@
+
+meco: $(MECO_DIR)/1_synth.v $(MECO_DIR)/6_final.gds $(MECO_DIR)/wires.txt $(MECO_DIR)/timing_base.txt \
+      $(MECO_DIR)/timing_eco.txt
+	@paste $(MECO_DIR)/timing_base.txt $(MECO_DIR)/timing_eco.txt | head -5
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
