@@ -62,8 +62,13 @@ proc inst_center {inst} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A new net takes no name of a net or a cell, since Yosys refuses a netlist
+# where a wire and a cell share one.
 proc unique_net_name {base} {
-  for {set index 1} {[$::block findNet ${base}_meco_$index] ne "NULL"} {incr index} {}
+  set index 1
+  while {[$::block findNet ${base}_meco_$index] ne "NULL" || [$::block findInst ${base}_meco_$index] ne "NULL"} {
+    incr index
+  }
   return ${base}_meco_$index
 }
 
@@ -354,8 +359,8 @@ foreach line [split [read $channel] "\n"] {
       if {[llength $arguments] != 1} {
         error "meco: $where: net NAME"
       }
-      if {[$block findNet [db_name $arguments]] ne "NULL"} {
-        error "meco: $where: net $arguments exists"
+      if {[$block findNet [db_name $arguments]] ne "NULL" || [$block findInst [db_name $arguments]] ne "NULL"} {
+        error "meco: $where: $arguments names a net or a cell"
       }
       odb::dbNet_create $block [db_name $arguments]
     }

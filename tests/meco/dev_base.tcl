@@ -31,7 +31,9 @@ proc pin_net {name pin} {
 
 # New cells
 # Each entry is name, master and target point (um); detailed placement
-# takes every one to the nearest free site.
+# takes every one to the nearest free site. A gate's output net must not
+# take the gate's name, because Yosys refuses a netlist where a cell and a
+# wire share one.
 set new_cells {}
 proc add_cell {name master x y} {
   set name [string map {[ \\[ ] \\]} $name]
@@ -97,7 +99,7 @@ for {set group 0} {$group < 4} {incr group} {
   foreach pin {A B C D} net [lrange $address_nets [expr {4 * $group}] [expr {4 * $group + 3}]] {
     join_pin $gate $pin $net
   }
-  set net [new_net dev_revision_address_$group]
+  set net [new_net dev_revision_address_${group}_y]
   join_pin $gate Y $net
   lappend partial $net
 }
@@ -111,7 +113,7 @@ join_pin $gate Y $address_zero
 set gate [add_cell dev_revision_beat NOR2x1 100 150]
 join_pin $gate A [pin_net u_ring.data_beat_q_reg QN]
 join_pin $gate B [pin_net u_ring.frame_target_q_reg QN]
-set beat_target [new_net dev_revision_beat]
+set beat_target [new_net dev_revision_beat_y]
 join_pin $gate Y $beat_target
 
 set gate [add_cell dev_revision_frame AND4x1 100 150]
@@ -119,13 +121,13 @@ join_pin $gate A $address_zero
 join_pin $gate B $beat_target
 join_pin $gate C [pin_net u_ring.frame_write_q_reg QN]
 join_pin $gate D [pin_net u_ring_reset.rst_q_reg QN]
-set frame [new_net dev_revision_frame]
+set frame [new_net dev_revision_frame_y]
 join_pin $gate Y $frame
 
 set gate [add_cell dev_revision_select AND2x2 100 150]
 join_pin $gate A $frame
 join_pin $gate B [pin_net input443 Y]
-set select [new_net dev_revision_select]
+set select [new_net dev_revision_select_y]
 join_pin $gate Y $select
 
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -139,7 +141,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set term [add_cell dev_revision_term_$bit AND2x2 100 150]
   join_pin $term A $low_net
   join_pin $term B $select
-  set term_net [new_net dev_revision_term_$bit]
+  set term_net [new_net dev_revision_term_${bit}_y]
   join_pin $term Y $term_net
 
   set register [find_inst "u_ring.ring_out_data\[$bit\]_reg"]
