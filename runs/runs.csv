@@ -51,3 +51,4 @@ leaf_r1,M=6 RTL 9b8256b,grt,92454,250.07x166.59,55.0,0.0,0.0,0.0,0,,14222,leaf_d
 clean_tenth,M=6 RTL 9b8256b,route,,250.07x166.59,,,,,,0,,clean_tenth.rst
 layers_l1,M=6 RTL 9b8256b,grt,92207,250.07x166.59,,0.0,0.0,0.0,0,,,trunk_layers.rst
 clean_eleventh,M=6 RTL 9b8256b,signoff,92316,250.07x166.59,55.4,3.7,0.0,3.8,0,0,14201,clean_eleventh.rst
+meco_drill,test base of clean_eleventh with eco/drill_revision,meco,,250.07x166.59,,3.7,0.0,3.8,,0,,metal_eco_drill.rst

@@ -1,0 +1,231 @@
+.. ============================================================================
+.. metal_eco_drill.rst: metal-only ECO drill on a test base
+.. ============================================================================
+
+==================================================
+Run Record: Metal-Only ECO Drill on a Test Base
+==================================================
+
+1 Base
+======
+
+Release 1.2 (run ``clean_eleventh``) carries neither spare cells nor
+revision tie cells, so the drill ran on a test base built from a copy of
+that run's 6_final.odb by tests/meco/dev_base.tcl. The test base is no
+release, and the drill changes no product revision.
+
+The script removed 3,709 filler and decap cells in three windows, added
+61 cells there and placed them by detailed placement with every other
+cell locked, then filled the gaps again and routed the new and changed
+nets (4 threads, 18 min 27 s, 16.9 GB, router markers 241, 13, 7 and 0).
+The cells added are listed below.
+
+=============================  ===============================================
+Cells                          Use
+=============================  ===============================================
+3 spare groups (21 cells)      ``spare_ring``, ``spare_middle``, ``spare_east``,
+                               each a TIELOx1, two BUFx2, two INVx2, a NAND2x1
+                               and a NOR2x1, inputs on the group's ``_tielo``
+8 tie pairs (16 cells)         ``u_ring.g_revision[K].u_high`` (TIEHIx1) and
+                               ``u_low`` (TIELOx1) for ID bits 7:0
+24 gates                       the read select of address 0 and, for each bit,
+                               u_low AND select, ORed into the D pin of
+                               ``u_ring.ring_out_data[K]_reg``
+=============================  ===============================================
+
+With every bit on u_low the test base has the function of release 1.2.
+It writes build/meco_dev/spares.csv in the table's columns (name, master,
+kind, region, x, y). Its own equivalence with release 1.2 was not run.
+
+2 Patch
+=======
+
+eco/drill_revision/ raises the revision to 0x01 and puts a spare buffer
+pair ahead of one register, as a hold fix would:
+
+.. code-block:: text
+
+   tie u_ring.g_revision[0] high
+   insert u_ring.ring_out_data[10]_reg/D BUF 2
+
+Its rtl.patch changes RING_ID in rtl/tdmr_pkg.sv from 32'h7D3E_0100 to
+32'h7D3E_0101. The buffer pair went ahead of
+``u_ring.ring_out_data[10]_reg/D``, the ring output register with the
+least hold outside the revision byte. On the release's own parasitics
+(6_final.spef of ``clean_eleventh``) that pin had 4,793 ps of setup slack
+and 32.9 ps of hold, so the pair's delay costs no setup that matters. On
+the test base it reads 4,757 ps and 37.0 ps (section 5), since the
+revision gates load the ring node's frame registers.
+
+3 Run
+=====
+
+``make meco ECO=drill_revision MECO_BASE=build/meco_dev/6_final.odb`` ran
+twice on 4 threads (section 6 gives the reason). The second run, on the
+test base with its nets renamed, took 23 min 2 s at a peak of 17.8 GB
+(/usr/bin/time -v), and its steps took the times below. Synthesis did not
+run again, since its inputs had not changed. The first run synthesized in
+1 min 13 s and took 23 min 20 s in all.
+
+===========================================  ===============
+Step                                         Wall time
+===========================================  ===============
+Synthesis of the patched RTL copies          1 min 13 s (first run)
+ECO session (edits, route, views)            17 min 55 s
+Pin access / detailed route                  5 min 26 s / 11 min 29 s
+GDS                                          14 s
+Wire comparison                              8 s
+Extraction and timing, base and ECO          2 min 18 s and 2 min 23 s
+===========================================  ===============
+
+Both runs chose the same spares, rerouted the same nets, gave the same
+router markers and the same wire and timing reports. The session's own
+lines were:
+
+.. code-block:: text
+
+   meco: 21 spares read from build/meco_dev/spares.csv
+   meco: 2 spares used, 6 nets to reroute
+   meco: tie u_ring.g_revision[0] high: 1 loads from u_ring.g_revision\[0\].u_low/L to u_ring.g_revision\[0\].u_high/H
+   meco: spare spare_ring_buf_0 BUFx2_ASAP7_75t_L BUF ring 18.6 um from (96.2, 133.0)
+   meco: spare spare_ring_buf_1 BUFx2_ASAP7_75t_L BUF ring 18.7 um from (96.2, 133.0)
+   meco: insert _060917_: 2 BUF, 1 loads moved to _060917__meco_2
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   meco: 0 markers, 0 unrouted nets
+
+The markers of iterations 1 and 2 were shorts and corner spacing on M2
+and M3 between the new buffer nets and their neighbours at the spare
+group (102.3 to 102.8 um, 145.5 um), and cut spacing on V4 of
+``_060917_``. No pin access failed.
+
+4 Wires
+=======
+
+scripts/meco_wires.py compared the base and ECO DEF files. Cells (fill
+included), pins and supply nets were unchanged. Nine nets route
+differently. The six that the patch changed are ``_060917_`` (the D net of
+``ring_out_data[10]``), the two new buffer nets, the u_high and u_low
+nets of bit 0, and the spare group's tie net. The router also rerouted
+three neighbours to clear its markers (``_000729_``, ``_000762_``,
+``net2856``). The wiring of these nine nets by layer is listed below.
+
+=======  =============  =============
+Layer    Base           ECO
+=======  =============  =============
+M2       42.2 um        18.7 um
+M3       53.6 um        71.3 um
+M4       12.2 um        21.3 um
+M5       61.3 um        43.6 um
+M6       0              20.1 um
+V1       29             31
+V2       75             72
+V3       14             16
+V4       2              6
+V5       0              4
+=======  =============  =============
+
+Statements changed on M1 (the pin vias) to M6. M7 and V6 were untouched.
+
+5 Timing
+========
+
+Both databases were extracted by the flow (flow/lib/meco_timing.tcl, kit
+rules, flow constraints). The figures before and after are listed below.
+
+=========================================  ============  ============
+Figure                                     Base          ECO
+=========================================  ============  ============
+Setup at SS, worst                         +3.7 ps       +3.7 ps
+Hold at SS / FF, worst                     +21.9 / +3.8  +21.9 / +3.8
+Setup TNS                                  0             0
+ring_out_data[10] D net, setup             +4,756.9 ps   +4,733.5 ps
+ring_out_data[10] D net, hold              +37.0 ps      +53.7 ps
+=========================================  ============  ============
+
+The pair added 16.7 ps of hold and took 23.4 ps of setup at that
+register. The worst paths of the block did not move.
+
+6 Sign-off
+==========
+
+The drill was judged with
+
+.. code-block:: text
+
+   signoff run signoff/tdmr_det_meco.toml -D base=build/meco_dev -j 4 \
+     --only frozen,equiv,routing,drc,lvs --out build/so_meco_drill
+
+The first judgement, of the first run, stopped in frozen and equiv before
+any comparison:
+
+.. code-block:: text
+
+   ERROR equiv   0 of 1 items passed, 39 s
+         error run: yosys exited with 1: .../layout/final.v:358843: ERROR: Cannot add cell
+         `\dev_revision_address_0' because a signal with the same name was already created ...
+   ERROR frozen  0 of 1 items passed, 124 s
+   PASS  lvs     7 of 7 items passed, 223 s
+   PASS  routing 7 of 7 items passed, 629 s
+   PASS  drc     3 of 3 items passed, 1130 s
+   SIGNOFF FAIL tdmr_det_meco (not signed off): 3 passed; failed: equiv, frozen
+
+The test base had named the output net of each revision gate after the
+gate, and Yosys refuses a netlist in which a wire and a cell share a
+name. The 15 nets were renamed with a ``_y`` suffix in the test base by a
+short session (net names only, wires untouched), tests/meco/dev_base.tcl
+now names them so, and flow/lib/meco.tcl now gives no new net the name of
+a cell. ``make meco`` then ran again (section 3), and the second
+judgement gave the verdicts below.
+
+========  =======  =========================================================
+Check     Verdict  Items
+========  =======  =========================================================
+frozen    PASS     3 of 3 (base_layers, pins, outline against the test base)
+equiv     PASS     6 of 6, against the synthesis of the patched RTL
+routing   PASS     7 of 7 (0 opens of 93,374 nets, 0 shorts, 0 violations)
+drc       PASS     3 of 3 (GDS equals the database, deck on 94 of 468 windows)
+lvs       PASS     7 of 7 (0 shorts, 0 opens of 93,376 nets)
+========  =======  =========================================================
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 95 s
+         note: compared only with scan_en = 0
+   PASS  frozen       3 of 3 items passed, 171 s
+   PASS  lvs          7 of 7 items passed, 260 s
+   PASS  routing      7 of 7 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 1124 s
+         note: the deck ran on 94 of the die's 468 windows; --seed draws others
+   SIGNOFF PARTIAL tdmr_det_meco (not signed off): 5 passed; not run: lock, design, ...
+
+Sign-off's frozen figures were cells_added, cells_removed, cells_resized
+and cells_moved 0, and nets_rerouted 9, the nine nets of section 4.
+Equivalence proved 12,533 of 12,533 registers' next states and 100 of
+100 outputs equal to the patched synthesis (83,512 cells). The
+judgement took 18 min 48 s at 10.5 GB, most of it in drc.
+
+To see that equivalence judges the change, the same ECO layout was
+compared with release 1.2's own synthesized netlist (``--only equiv``,
+-D eco naming a folder that links that netlist with the ECO's database
+and GDS). It failed on exactly the revision bit:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 59 s
+         fail registers: 1 of 12533 registers' next states differ from the synthesised netlist: u_ring.ring_out_data[0]_reg
+
+7 Not Checked
+=============
+
+- The drill ran on a test base, not on a release database with the
+  spare groups of release 1.3. The patch names no spare and no
+  synthesis-made net, so it applies to that database unchanged, except
+  that rtl.patch must follow where release 1.3 holds the revision.
+- Timing was read on the flow's own extraction only. Sign-off's slack,
+  crossings and electrical groups did not run.
+- No spare flop, spare gate or command other than tie and insert ran.
+- drc drew 94 of the die's 468 windows, and whether they cover the
+  changed wires was not read.
