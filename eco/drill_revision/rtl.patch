@@ -1,11 +1,11 @@
---- a/rtl/tdmr_pkg.sv
-+++ b/rtl/tdmr_pkg.sv
-@@ -52,7 +52,7 @@
-   localparam logic [15:0] RA_SCALE   = 16'h0006;
-   localparam logic [15:0] RA_STAGE0  = 16'h0008;
- 
--  localparam logic [31:0] RING_ID = 32'h7D3E_0100;
-+  localparam logic [31:0] RING_ID = 32'h7D3E_0101;
- 
-   // Metric difference read as signed and saturated to MW bits
-   function automatic logic [MW-1:0] saturate_gap(input logic [PM_W-1:0] difference);
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -138,7 +138,7 @@
+   always_comb begin
+     read_value = 32'd0;
+     case (frame_address_q)
+-      RA_ID:      read_value = {ID_BLOCK, ID_VERSION, revision};
++      RA_ID:      read_value = {ID_BLOCK, ID_VERSION, revision[ID_REVISION_W-1:1], revision_high[0]};
+       RA_STATUS:  read_value = {30'd0, overrun_q, busy};
+       RA_COMMAND: read_value = {18'd0, cmd_row, 6'd0, cmd_op};
+       RA_ZONE:    read_value = {28'd0, zone};

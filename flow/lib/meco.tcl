@@ -106,12 +106,13 @@ if {[file exists $spares_file]} {
   set channel [open $spares_file]
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
-  if {[string trim [lindex $lines 0]] ne "name,master,kind,region,x,y"} {
-    error "meco: $spares_file does not start with name,master,kind,region,x,y"
+  set header "name,master,kind,region,x_um,y_um,dont_touch"
+  if {[string trim [lindex $lines 0]] ne $header} {
+    error "meco: $spares_file does not start with $header"
   }
   foreach line [lrange $lines 1 end] {
     set fields [split [string trim $line] ,]
-    if {[llength $fields] != 6} {
+    if {[llength $fields] != 7} {
       error "meco: $spares_file: unreadable line '$line'"
     }
     lassign $fields name master kind region x y

@@ -200,12 +200,12 @@ reroute_nets dev_base [dict keys $changed] $out_dir/dev_base_drc.rpt
 
 # Spare table
 set channel [open $out_dir/spares.csv w]
-puts $channel "name,master,kind,region,x,y"
+puts $channel "name,master,kind,region,x_um,y_um,dont_touch"
 foreach row $spare_rows {
   lassign $row name master kind region inst
   set box [$inst getBBox]
-  puts $channel [format "%s,%s,%s,%s,%.3f,%.3f" $name $master $kind $region \
-    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  puts $channel [format "%s,%s,%s,%s,%.3f,%.3f,%d" $name $master $kind $region \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst isDoNotTouch]]
 }
 close $channel
 
