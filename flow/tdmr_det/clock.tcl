@@ -171,11 +171,48 @@ set pin_box [[lindex [[$block findBTerm det_clk] getBPins] 0] getBBox]
 set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set hub_x   [expr {([$core xMin] + [$core xMax]) / 2}]
 set trunk_pin [new_buffer $trunk_cell clock_trunk_pin $clock_net $pin_x [expr {[$core yMin] + 2000}]]
+
+# Macro bends
+# A branch whose straight run from the hub to its root crosses an SRAM
+# takes a buffer beyond the SRAM's corner on the root's side, so that it
+# runs round the SRAM band, whose M6 tracks the denser straps take. In run
+# dev_d1 the west_south branch crossed the predictor table, and global
+# route sent 96 um of it on M2 to M4 (19 ps later than estimated).
+proc crossed_macro {block x0 y0 x1 y1} {
+  set steps [expr {max(1, int(hypot($x1 - $x0, $y1 - $y0) / 1000))}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set step 0} {$step <= $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return $inst
+      }
+    }
+  }
+  return NULL
+}
+
+set bend_gap [ord::microns_to_dbu 4.0]
 set roots {}
 dict for {region sinks} $region_sinks {
   set branch [new_buffer $trunk_cell clock_branch_$region [output_net $trunk_pin] $hub_x $centre_y]
   lassign [centroid $sinks] x y
-  dict set roots $region [new_buffer $trunk_cell clock_root_$region [output_net $branch] $x $y]
+  set source [output_net $branch]
+  set macro [crossed_macro $block $hub_x $centre_y $x $y]
+  if {$macro ne "NULL"} {
+    set box [$macro getBBox]
+    set bend_x [expr {$hub_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $bend_gap : [$box xMin] - $bend_gap}]
+    set bend_y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $bend_gap : [$box yMax] + $bend_gap}]
+    set bend [new_buffer $trunk_cell clock_bend_$region $source $bend_x $bend_y]
+    set source [output_net $bend]
+    puts [format "clock: branch %s bends round %s at (%.1f, %.1f) um" $region [$macro getName] \
+      [ord::dbu_to_microns $bend_x] [ord::dbu_to_microns $bend_y]]
+  }
+  dict set roots $region [new_buffer $trunk_cell clock_root_$region $source $x $y]
 }
 
 # ring_clk pin buffer
