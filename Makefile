@@ -264,6 +264,7 @@ ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) check-record-width check-x check-gds-layers-bad
 	$(MAKE) flow-ci
+	$(MAKE) check-spares check-spares-bad SPARES_DB=$(BUILD)/3_1_global.odb
 	$(MAKE) early
 
 # LLR change against the merge window length, on the reference model

@@ -559,8 +559,11 @@ det_clk is distributed by a trunk to ten region trees. The pin drives a
 buffer beside it, and that buffer drives one branch buffer for each
 region, all of one cell and all placed at the core centre. Each branch
 runs on the clock layers, M6 and M7, to its region's root at the centre of
-the region's clock sinks. The router takes one layer range for every
-clock net, so the region trees run on M6 and M7 too. The regions follow
+the region's clock sinks. A branch whose straight run from the hub would
+cross an SRAM takes a buffer 4 um beyond the SRAM's corner on the root's
+side, so that it runs round the SRAM band, where the denser M6 straps
+leave few tracks. The router takes one layer range for every clock net,
+so the region trees run on M6 and M7 too. The regions follow
 the bands of section 6, the middle band in two columns, and each band is
 split at the centreline into its lane 0 and lane 1 halves. A register or
 clock gate of a lane unit (the splitter lanes, branch metrics, ECS and

@@ -1,0 +1,96 @@
+.. ============================================================================
+.. worst_paths.rst: clock structure at the worst setup and hold paths
+.. ============================================================================
+
+==================================================
+Run Record: Skew on the Worst Paths
+==================================================
+
+1 Cause
+=======
+
+In run clean_eleventh the worst setup path at SS (+3.7 ps) ran from
+u_bm0.step_4[24] in ecs_west_north into u_ecs0.beat_b[231], whose ECS
+expand gate hung on ecs_east_north. The two clock paths parted at the
+trunk, so clock reconvergence pessimism gave back only 13.8 ps of the
+62 ps between the late launch and the early capture. The worst hold path
+at FF (+3.8 ps) was a splitter issue and read pair of lane 1 that
+straddled the centreline, clocked from west_north and west_south. Two
+u_ecs1 merge-thread gates stood 35 um from their gate head and read
+82.5 ps of clock slew at SS.
+
+2 Changes
+=========
+
+The clock stage (flow/tdmr_det/clock.tcl, specification section 5.1) now
+does the following.
+
+- A register or gate of a lane unit (u_split lanes, u_bm, u_ecs,
+  u_trace) belongs to its lane's half of its band wherever it stands. On
+  clean_eleventh's placement 315 of 11,250 lane registers stood across
+  the centreline, at most 12.6 um from it.
+- Each ECS expand gate hangs on the ecs_west region of its lane, with the
+  branch-metric registers that launch into it, and takes the pads that
+  bring its registers' mean arrival nearest the mean arrival of those
+  registers (146 of them for each lane, found by the timer's fan-in).
+- A gate more than 25 um from its region's gate head takes a head of its
+  own from the root, at the centre of the distant gates within 20 um of
+  the farthest.
+- The clock layers are M6 and M7 (flow/tdmr_det/setup.tcl).
+
+A first form of the distant-gate rule put a repeater below the gate head
+(trial far_r1). The repeated gates became their region's latest group,
+15 ps later, and det_clk insertion at the clock stage rose from 368.0 to
+379.5 ps, so the heads are fed from the root instead.
+
+3 Clock Stage and Global Route
+==============================
+
+Trials far_r1 to far_r3 ran the clock stage on clean_eleventh's placed
+database (4 threads), far_r3 with the committed rule, and far_r3 went on
+to global route. A session script (report_checks with the full clock
+path, on the flow's constraints) read the worst setup path at SS and the
+worst hold path at FF on each database, with placement estimates at the
+clock stage and global-route estimates after global route. Skew is the
+launch clock arrival less the capture clock arrival (setup) or the
+reverse (hold), and the net figure takes off the clock reconvergence
+pessimism that the path gets back.
+
+The figures at the clock stage are listed below.
+
+==========================  ==========================  ==========================
+Figure                      clean_eleventh              far_r3
+==========================  ==========================  ==========================
+Worst setup path            u_bm0.step_4[24] to         u_bm0.step_4[24] to
+                            u_ecs0.beat_b[123]          u_ecs0.beat_b[37]
+Its skew, pessimism, net    60.1, 14.0, 46.1 ps         55.3, 24.4, 30.9 ps
+Worst hold path (FF)        u_trace0 pick_tag to beat   u_trace0 job entry pair
+Its skew, pessimism, net    38.9, 26.6, 12.3 ps         32.1, 19.7, 12.4 ps
+Register skew (det_clk)     35.7 ps                     37.4 ps
+Insertion (SS estimate)     332.3 to 368.0 ps           327.6 to 365.0 ps
+Hold buffers                652                         532
+==========================  ==========================  ==========================
+
+The figures after global route are listed below.
+
+==========================  ==========================  ==========================
+Figure                      clean_eleventh              far_r3
+==========================  ==========================  ==========================
+Worst setup slack           -3.5 ps                     +9.4 ps
+Worst setup path            u_bm0.step_4[24] to         u_trace1.in_step[25] to
+                            u_ecs0.beat_b[37]           u_trace1.candidate_last
+Its skew, pessimism, net    63.3, 14.1, 49.2 ps         37.2, 12.9, 24.3 ps
+Worst path into beat_b      the same, -3.5 ps           +10.6 ps, net 33.5 ps
+Worst hold slack (FF)       +12.2 ps                    +14.9 ps
+Register skew (det_clk)     47.7 ps                     44.1 ps
+Insertion (SS estimate)     335.7 to 383.5 ps           314.0 to 358.1 ps
+Merge-thread gate slew      75.4 ps                     13.3 ps
+Hold buffers                455                         354
+Overflow                    0                           0
+==========================  ==========================  ==========================
+
+The expand-gate rule took no pad on either lane (u_ecs0 320.3 ps against
+a launch mean of 318.3 ps, u_ecs1 309.8 against 313.3 ps), so the gain on
+the ECS path comes from the shared root. The splitter pairs of each lane
+are in one region, and the worst splitter hold path after global route
+gets back all but 0.5 ps of its skew.
