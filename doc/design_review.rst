@@ -12,7 +12,9 @@ tdmr_det: Design Review
 The architecture plan was reviewed before design work in three respects:
 ordinary operation, limits with errors and mode changes, and the budgets. A
 second review of the plan worked further cases through the detector and the
-register ring. Each finding below was shown with a concrete failing case.
+register ring. The review of release 1.2 took up the block's readiness for
+a metal-only fix, its hand-off notes and its worst paths. Each finding below
+was shown with a concrete failing case.
 The tables give the fix now in the specification and the bench run or flow
 run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``).
@@ -124,4 +126,34 @@ S9    serious   A sector number repeats while the         The splitter counts ea
                 traceback's job queues and output         flight carries the next number. Both holds
                 buffers hold more than one block per      wait only for closed blocks, which need no
                 context.                                  input.
+====  ========  ========================================  ==========================================  ==================================
+
+4 Release Review
+================
+
+The findings of the review of release 1.2 (run clean_eleventh) are listed
+below. Run clean_twelfth is the release 1.3 run.
+
+====  ========  ========================================  ==========================================  ==================================
+ID    Severity  Failing case                              Fix                                         Covered by
+====  ========  ========================================  ==========================================  ==================================
+V1    serious   The block has no spare cells and no       75 spare groups of 20 cells within 30 um    check-spares and its deleted-group
+                metal-programmable revision, so any fix   of every register; the revision field of    case, run record spare_cells;
+                after tape-out needs new base masks. The  the ID register reads tie cells that a      drill of the metal-only ECO
+                ID register's value is a constant that    metal change can swap (specification,       procedure, run record
+                synthesis folds into the read logic.      section 10).                                metal_eco_drill
+V2    serious   The integration notes give release 1.1's  The notes are rewritten from release 1.3's  views checks of clean_twelfth
+                figures (insertion 216.9 to 318.0 ps,     views and run.
+                port skew 40.4 ps), and the SoC balances
+                its tree on them.
+V3    serious   The worst setup path (+3.7 ps at SS)      Lane units clock from their lane's half,    run record worst_paths (clock
+                pays 62 ps of skew into the ECS expand    the expand gates share the ecs_west root    stage and global route against
+                gate, and the worst hold path (+3.8 ps    of the registers that launch into them,     clean_eleventh); clean_twelfth
+                at FF) 41 ps between west_north and       and branches bend round SRAMs.
+                west_south on one lane's splitter pair.
+V4    minor     Two u_ecs1 merge-thread gates 35 um from  A gate over 25 um from its head takes a     clock slew check of clean_twelfth
+                their head read 82.5 ps of clock slew     head of its own from the root.
+                at SS against 85 ps.
+V5    minor     The trunk runs on M5 to M7, not on the    Clock layers M6 and M7.                     clean_twelfth's routed clock nets
+                clock layers M6 and M7.                                                               (run record worst_paths)
 ====  ========  ========================================  ==========================================  ==================================
