@@ -175,42 +175,70 @@ if {[llength $unguided] > 0} {
 # again. The error that the router raises holds only its code, so the
 # pins are read from the router's log lines, which are copied into a
 # string as they are printed. A pin that fails twice stops the stage.
-set routed 0
-set access_failed {}
-for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc           $out_dir/eco_drc.rpt \
-      -drc_report_iter_step 1 \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    set routed 1
-    continue
+proc marker_nets {drc_file} {
+  set channel [open $drc_file]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    dict set nets $name 1
   }
-  set access_nets {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    if {[dict exists $access_failed $pin]} {
-      error "eco: pin $pin has no access point again after its net was rerouted"
-    }
-    dict set access_failed $pin $attempt
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names pin $pin, which has no net"
-    }
-    lappend access_nets [[$iterm getNet] getName]
-  }
-  if {[llength $access_nets] == 0} {
-    error "eco: detailed route stopped: $message"
-  }
-  set access_nets [lsort -unique $access_nets]
-  puts "eco: pin access failed on [join [dict keys $access_failed]], nets [join $access_nets], wires destroyed, route run again"
-  destroy_wires $access_nets
+  close $channel
+  return [dict keys $nets]
 }
-if {!$routed} {
-  error "eco: detailed route did not finish"
+
+set access_failed {}
+for {set round 0} {$round <= 2} {incr round} {
+  set routed 0
+  for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc           $out_dir/eco_drc.rpt \
+        -drc_report_iter_step 1 \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set routed 1
+      continue
+    }
+    set access_nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      if {[dict exists $access_failed $pin]} {
+        error "eco: pin $pin has no access point again after its net was rerouted"
+      }
+      dict set access_failed $pin $attempt
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names pin $pin, which has no net"
+      }
+      lappend access_nets [[$iterm getNet] getName]
+    }
+    if {[llength $access_nets] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    set access_nets [lsort -unique $access_nets]
+    puts "eco: pin access failed on [join [dict keys $access_failed]], nets [join $access_nets], wires destroyed, route run again"
+    destroy_wires $access_nets
+  }
+  if {!$routed} {
+    error "eco: detailed route did not finish"
+  }
+
+  # Markers left among the rerouted nets
+  # The router cannot move wires that it was not asked to reroute, so a new
+  # net in a crowded spot can end on a short that it can't clear (run dev_d1:
+  # 13 markers round a hold buffer and a repair buffer's net in west_south).
+  # The wires of every net at a marker are destroyed and routed again, twice
+  # at most.
+  set nets [marker_nets $out_dir/eco_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  if {$round == 2} {
+    break
+  }
+  puts "eco: markers on [llength $nets] nets ([join [lrange $nets 0 9]]), wires destroyed, route run again"
+  destroy_wires $nets
 }
 
 # Route checks
