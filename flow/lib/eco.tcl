@@ -185,6 +185,37 @@ proc marker_nets {drc_file} {
   return [dict keys $nets]
 }
 
+# Signal nets of every cell within a margin of any marker
+proc window_nets {drc_file margin_um} {
+  set channel [open $drc_file]
+  set text [read $channel]
+  close $channel
+  set margin [ord::microns_to_dbu $margin_um]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+      [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 set access_failed {}
 for {set round 0} {$round <= 2} {incr round} {
   set routed 0
@@ -225,19 +256,19 @@ for {set round 0} {$round <= 2} {incr round} {
   }
 
   # Markers left among the rerouted nets
-  # The router cannot move wires that it was not asked to reroute, so a new
-  # net in a crowded spot can end on a short that it can't clear (run dev_d1:
-  # 13 markers round a hold buffer and a repair buffer's net in west_south).
-  # The wires of every net at a marker are destroyed and routed again, twice
-  # at most.
+  # A new net in a crowded spot can end on shorts that the router can't
+  # clear (run dev_d1: 13 round a hold buffer and a repair buffer's net in
+  # west_south). The wires of every net at a marker are destroyed and routed
+  # again, and if markers remain, the wires of every cell's nets within
+  # 2 um of a marker. In dev_d1 the first alone left the same 13 markers.
   set nets [marker_nets $out_dir/eco_drc.rpt]
-  if {![llength $nets]} {
+  if {![llength $nets] || $round == 2} {
     break
   }
-  if {$round == 2} {
-    break
+  if {$round == 1} {
+    set nets [window_nets $out_dir/eco_drc.rpt 2.0]
   }
-  puts "eco: markers on [llength $nets] nets ([join [lrange $nets 0 9]]), wires destroyed, route run again"
+  puts "eco: markers on round $round, wires of [llength $nets] nets destroyed ([join [lrange $nets 0 9]]), route run again"
   destroy_wires $nets
 }
 
