@@ -170,6 +170,21 @@ proc kind_matches {spare kind} {
   regexp {^([A-Za-z0-9]+?)x[0-9p]+_} [[$inst getMaster] getName] -> base
   expr {[string equal -nocase $kind $table_kind] || ([info exists base] && [string equal -nocase $kind $base])}
 }
+# Dont_touch is lifted from each cell and net that an edit changes, since
+# the flow holds the spare and revision cells and the group tie nets so,
+# and set again once every command has run.
+set released {}
+proc release {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::released $object
+  }
+}
+proc release_pin {iterm} {
+  release [$iterm getInst]
+  release [$iterm getNet]
+}
+
 proc take_spare {kind x y} {
   set best {}
   set best_distance 1e12
@@ -191,6 +206,9 @@ proc take_spare {kind x y} {
   dict set ::used [$inst getName] 1
   lappend ::record [format "spare %s %s %s %s %.1f um from (%.1f, %.1f)" [$inst getName] \
     [[$inst getMaster] getName] $kind $region $best_distance $x $y]
+  foreach iterm [concat [signal_pins $inst INPUT] [signal_pins $inst OUTPUT]] {
+    release_pin $iterm
+  }
   foreach iterm [signal_pins $inst INPUT] {
     $iterm disconnect
   }
@@ -199,6 +217,8 @@ proc take_spare {kind x y} {
 
 # Pins that move to another net
 proc move_pin {iterm net} {
+  release_pin $iterm
+  release $net
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
@@ -238,6 +258,7 @@ proc command_tie {group level} {
   set target_net [$target getNet]
   if {$target_net eq "NULL"} {
     set target_net [odb::dbNet_create $::block [unique_net_name [db_name $group.$to]]]
+    release_pin $target
     $target connect $target_net
   }
   set loads [net_loads $source_net]
@@ -303,6 +324,7 @@ proc command_insert {target kind count load_names} {
     } elseif {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
       error "meco: insert $net_name: [[$inst getMaster] getName] is not a buffer or an inverter"
     }
+    release $previous
     [lindex $inputs 0] connect $previous
     set output [lindex $outputs 0]
     if {[$output getNet] ne "NULL"} {
@@ -375,7 +397,9 @@ foreach line [split [read $channel] "\n"] {
       if {[llength $arguments] != 1} {
         error "meco: $where: disconnect INSTANCE/PIN"
       }
-      [find_pin $arguments] disconnect
+      set iterm [find_pin $arguments]
+      release_pin $iterm
+      $iterm disconnect
     }
     default {
       error "meco: $where: unknown command [lindex $words 0]"
@@ -383,6 +407,9 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+foreach object $released {
+  $object setDoNotTouch 1
+}
 
 # Base layers
 # Every cell must keep its master, place, orientation and status.
