@@ -6,34 +6,43 @@
 tdmr_det: Integration Notes
 ==============================
 
-tdmr_det is one flat block on the seven-layer ASAP7 stack (M1 to M7). The
-SoC places two copies, one per actuator, each with the equalizer abutting
-its west edge and the LDPC decoder its east edge. Every figure below names
-the run that made it. Figures that rest on the SRAMs' abstract,
+tdmr_det is the joint two-track soft detector of the read channel, built as
+one flat block on the seven-layer ASAP7 stack (M1 to M7). The SoC places two
+copies, one per actuator, each with the equalizer abutting its west edge and
+the LDPC decoder its east edge.
+
+These notes describe release 1.3. Its figures come from run
+``clean_twelfth``, in which ``make signoff RECORD=1`` built the block from
+a fresh clone of commit ``d2ae31b``, ran sign-off and the project's own
+checks, and wrote and checked the hand-off views. Sign-off ended with
+SIGNOFF PASS (28 check groups passed, 6 not applicable), and every own
+check and view check passed. Figures that rest on the SRAMs' abstract,
 typical-only views are marked as estimates.
 
 1 Outline and Orientation
 =========================
 
-The outline is fixed from the frozen netlist and given below (run
-``clean_fifth`` of commit ``c46c288``, which has this outline).
+The outline was fixed from the frozen netlist at RTL freeze. The figures of
+the final layout are listed below (run ``clean_twelfth``).
 
-==================  =========================================
+==================  =============================================
 Item                Value
-==================  =========================================
-Die (macro size)    254.394 x 170.91 um
+==================  =============================================
+Die (macro size)    254.394 x 170.91 um (43,478 um2)
 Core                250.074 x 166.59 um, 2.16 um inside the die
 Origin              lower-left corner of the die
-Routing layers      M1 to M7, nothing on M8 or M9
-==================  =========================================
+Routing layers      M1 to M7, no shape on M8, M9, V7 or V8
+Placed cells        93,704 standard cells, 1,500 spares among them
+==================  =============================================
 
-Only R0 keeps every pin on its stated edge. MX swaps the north and south
-edges, MY swaps the west and east edges and R180 swaps both, so the SoC
-must place both copies in R0. The placement trial of the abstract puts two
-copies side by side in R0 with 60 um of free room west and east of each.
-For the pins and straps to stay on the SoC's routing tracks, the block
-origin must lie on a multiple of 1.728 um in x and 8.64 um in y, which keeps
-the site, the rows and the tracks of every layer aligned.
+Every pin stays on its stated edge only in R0. MX swaps the north and south
+edges, MY swaps the west and east edges and R180 swaps both, so the SoC must
+place both copies in R0. The block origin must lie on a multiple of 1.728 um
+in x and 8.64 um in y. These are common multiples of the site, the row
+height and every track pitch, so the pins and straps then stay on the SoC's
+tracks. The placement trial of the abstract (section 9) places two copies
+side by side in R0 on that grid, with 60 um of free room west and east of
+each.
 
 2 Pins
 ======
@@ -41,9 +50,9 @@ the site, the rows and the tracks of every layer aligned.
 Pins are on M4 on the west and east edges and on M5 on the north and south
 edges, each on a routing track and touching the die edge. The table gives
 each port group with its span along the edge (x for the north and south
-edges, y for the west and east edges, at the pin centers). The abstract LEF
-holds every pin exactly. The spans are those of the abstract of run
-``clean_fifth``.
+edges, y for the west and east edges, at the pin centres). The spans are
+those of the abstract of run ``clean_twelfth``, and the abstract holds
+every pin exactly.
 
 =====  ==============  =====  ===  =====================  ====
 Edge   Port            Layer  Dir  Span (um)              Pins
@@ -72,82 +81,138 @@ South  scan_out        M5     out  x 126.780 to 127.452   8
 Lane 0 (llr_data[31:0], llr_valid[0], llr_ready[0]) lies in the upper part
 of the east span and lane 1 in the lower part. Every routing layer of the
 abstract is obstructed over the die except for a channel at each signal
-pin, one spacing wider than the pin and reaching from the die edge to two
-spacings past its inner end, so each pin is reached along its own track
-from outside the block.
+pin. The channel is one spacing wider than the pin and reaches from the die
+edge to two spacings past its inner end, so each pin is reached along its
+own track from outside the block.
 
 3 Port Budgets
 ==============
 
-Every functional port is registered inside the block. The budgets below
-are the time left outside the block, counted from the mean det_clk or
-ring_clk arrival at the block's registers. In the block's constraints each
-port delay names the register whose arrival is nearest that mean at every
-corner, so the written SDC holds it as a -reference_pin.
+Every functional port is registered inside the block. The budgets below are
+the time left outside the block, counted from the mean det_clk or ring_clk
+arrival at the block's registers. In the block's constraints each port
+delay refers to the register whose arrival is nearest that mean, and the
+hand-off SDC keeps that register as the delay's reference pin.
 
-=====================  ==========  ==================  =========================
-Ports                  Clock       Budget outside      Constrained with
-=====================  ==========  ==================  =========================
-smp_*                  det_clk     470 ps in and out   BUFx2 driver, 4 fF load
-llr_*                  det_clk     530 ps in and out   BUFx2 driver, 4 fF load
-ring_*                 ring_clk    4.5 ns in and out   BUFx2 driver, 4 fF load
-scan_in, scan_out      own chain   45% of the period   BUFx2 driver, 4 fF load
-scan_en                both        45% of the period   BUFx2 driver
-det_rst_n, ring_rst_n  own clock   one det_clk period  maximum delay, no hold
-=====================  ==========  ==================  =========================
+=====================  ==========  =================  ========================
+Ports                  Clock       Budget outside     Port model
+=====================  ==========  =================  ========================
+smp_*                  det_clk     470 ps in and out  BUFx2 driver, 4 fF load
+llr_*                  det_clk     530 ps in and out  BUFx2 driver, 4 fF load
+ring_*                 ring_clk    4.5 ns in and out  BUFx2 driver, 4 fF load
+scan_in, scan_out      own chain   45% of the period  BUFx2 driver, 4 fF load
+scan_en                both        45% of the period  BUFx2 driver
+=====================  ==========  =================  ========================
 
 The functional mode holds scan_en at 0 and runs det_clk at 1.176 ns and
 ring_clk at 10 ns. The shift mode runs both clocks at 10 ns and leaves
 scan_en free, so it times shift, capture and the scan_en edges between
-them. Setup uncertainty is 35 ps on det_clk (300 ps in shift) and 300 ps
-on ring_clk, hold uncertainty 8 ps, with 5% on-chip variation.
+them. Setup uncertainty is 35 ps on det_clk (300 ps in shift) and 300 ps on
+ring_clk, hold uncertainty is 8 ps, and on-chip variation is 5%.
 
-4 Clock Insertion at the Port Registers
-=======================================
+scan_en reaches the scan flops and clock-gate test enables of both domains,
+so it carries a budget against each clock and the SoC must meet both at
+once. det_rst_n and ring_rst_n are asynchronous at the pin and have no
+budget outside the block. Inside, the path from each reset pin to its
+synchronizer is bounded to 1.176 ns and has no hold check.
+
+4 Clock Insertion and Port Skew
+===============================
 
 The equalizer and the decoder exchange data with the block unretimed, so
 each must balance its own tree to the det_clk arrival at the block's port
-registers. The arrivals below are measured from an ideal edge at the
-det_clk pin, without derate, on the hand-off netlist and SPEF of run
-``clean_fifth``, and ``make views`` prints them again for every build
-(views_flat). Early and late are the two arrivals at each register's clock
-pin, and the mean is taken over both.
+registers.
+
+4.1 Port registers
+------------------
+
+The arrivals below are measured from an ideal edge at the det_clk pin,
+without derate, on the hand-off netlist and SPEF of run ``clean_twelfth``
+(view check views-timing). Early and late are the two arrivals at each
+register's clock pin, and the mean is taken over both.
 
 =====  ======  =========  ==============  ==============  =========
 Edge   Corner  Registers  Early (ps)      Late (ps)       Mean (ps)
 =====  ======  =========  ==============  ==============  =========
-West   SS      36         260.3 to 276.1  276.5 to 292.7  271.5
-East   SS      68         259.3 to 278.1  274.7 to 295.7  277.1
-West   FF      36         175.1 to 189.2  184.9 to 200.7  184.0
-East   FF      68         174.5 to 189.2  184.4 to 201.0  187.4
+West   SS      36         273.5 to 287.5  290.9 to 304.0  289.8
+East   SS      68         278.2 to 287.7  295.6 to 305.5  292.6
+West   FF      36         175.3 to 189.7  185.2 to 199.5  189.5
+East   FF      68         180.4 to 190.0  190.0 to 200.7  191.2
 =====  ======  =========  ==============  ==============  =========
 
-The det_clk pin presents 15.6 fF at SS and 16.5 fF at FF in the timing
-models of the same run, most of it the wire from the pin to the first
-clock buffer.
+The functional and shift views give the same arrivals.
+
+The det_clk pin drives one buffer beside it. In the timing models of
+the same run it presents 2.82 fF at SS and 3.27 fF at FF, and ring_clk
+presents 2.71 fF and 3.17 fF.
+
+4.2 Insertion and skew
+----------------------
+
+The insertion delay over every det_clk sink and the spread of the port
+registers about the register mean are listed below (run ``clean_twelfth``,
+sign-off parasitics, ideal edge at the pin, no derate).
+
+======  ==============  ==============  =========  ========  ==============  ===============
+Corner  Every sink      Registers       Mean (ps)  Register  SRAM clock      Port registers
+        (ps)            (ps)                       skew      pins (ps)       from the mean
+======  ==============  ==============  =========  ========  ==============  ===============
+SS      219.9 to 321.0  271.8 to 321.0  293.6      49.2 ps   219.9 to 238.8  -10.3 to +11.9
+FF      140.6 to 209.4  169.9 to 209.4  187.2      39.5 ps   140.6 to 155.0  -8.9 to +13.5
+======  ==============  ==============  =========  ========  ==============  ===============
+
+The tree reaches 12,147 sinks (12,126 registers and 21 SRAM clock pins).
+The spare flops are not clocked and are no sinks. The limit of 350 ps at
+SS is met with 29 ps to spare. The SRAM clock pins lead the registers on
+purpose, to cover the macros' input hold (specification, section 5.1).
+The port-register spread counts the 132 registers that take the west and
+east inputs or drive their outputs. The SS row was printed by the
+insertion check of ``make signoff``, and the FF row by the same script on
+the FF parasitics of the same run.
+
+Sign-off measures the port skew as the largest distance of a port register
+from the mean arrival of the clock's registers. Its figures in the
+functional mode are listed below (run ``clean_twelfth``).
+
+========  ======  ==============  ============  =========
+Clock     Corner  Port registers  Port skew     Limit
+========  ======  ==============  ============  =========
+det_clk   SS      146             19.0 ps       58.8 ps
+det_clk   FF      146             13.9 ps       58.8 ps
+ring_clk  SS      402             22.2 ps       500 ps
+ring_clk  FF      402             18.0 ps       500 ps
+========  ======  ==============  ============  =========
+
+In the shift mode scan_en makes every det_clk register a port register,
+and the det_clk port skew over all 12,126 is 26.9 ps at SS and 21.8 ps at
+FF against 500 ps. The 26.9 ps is the port skew that the sign-off report
+gives as its single figure. Sign-off's register skew at SS is 48.7 ps.
+
+4.3 Earliest output change
+--------------------------
 
 The earliest change at each edge's outputs, counted from the same ideal
 edge with the 4 fF port load, is listed below for the neighbors' hold
-checks (same run and script).
+checks (run ``clean_twelfth``, view check views-timing).
 
-=====  =======  =======  =============================================
+=====  =======  =======  =================
 Edge   SS (ps)  FF (ps)  Port
-=====  =======  =======  =============================================
-West   380.4    236.8    smp_ready
-East   363.8    229.2    llr_data[26]
-North  238.7    143.4    ring_out_data[2] (SS), ring_out_data[22] (FF)
-South  422.7    257.6    scan_out[3]
-=====  =======  =======  =============================================
+=====  =======  =======  =================
+West   397.1    242.1    smp_ready
+East   385.5    237.7    llr_data[59]
+North  273.7    161.7    ring_out_data[19]
+South  452.0    269.6    scan_out[7]
+=====  =======  =======  =================
 
-5 Power Feed
-============
+5 Power Feed and IR Drop
+========================
 
-The SoC must feed each rail at points on the block's M7 straps. M7 straps
+The SoC must feed each rail at points on the block's M7 straps. The straps
 stand in pairs every 5.12 um, VSS 2.56 um east of VDD, so every point of
 the pattern below lands on a strap of its own rail. Positions are from the
-die origin, and the pitch is the same in x and y. ``make views`` checks
-this table against the straps of the final database and against the feed
-points of the sign-off configuration.
+die origin, and the pitch is the same in x and y. The view check
+views-feeds holds this table to the straps of the final database and to
+the feed points of the sign-off configuration.
 
 =====  ==========  ==========  ========  =======  ====
 Rail   First x um  First y um  Pitch um  Columns  Rows
@@ -159,11 +224,22 @@ VSS    26.576      23.640      40.96     6        4
 The static IR-drop limit of the block is 2.5% of 0.7 V (17.5 mV) per rail,
 fed at these points. The SoC's own drop to the feed points adds to the
 block's, so the SoC must keep its share of the total budget below the
-remainder. Run ``clean_fifth`` reads 1.85% (12.9 mV) on VDD and 2.26%
-(15.8 mV) on VSS, both within the block's share. The larger drop, on VSS,
-lies in the east SRAM band at the top edge of the die. These figures are
+remainder. The drops of run ``clean_twelfth`` are listed below. They are
 estimates, because each SRAM is counted from its abstract view, so the SoC
 should still count the block's full 2.5% on both rails.
+
+=====  ===============  =======================================================
+Rail   Drop             Worst point
+=====  ===============  =======================================================
+VDD    1.76% (12.3 mV)  clock root of east_north, (225.1, 115.3) um
+VSS    2.30% (16.1 mV)  clock buffer of sample buffer 1, (15.1, 167.9) um, in
+                        the west SRAM band at the north edge
+=====  ===============  =======================================================
+
+The drop was computed with the power of the sustained workload at TT,
+which is 95.76 mW for the block in run ``clean_twelfth``, 7.06 mW of it in
+the clock network. The SRAMs' share is given in section 8. This power is
+an estimate for the same reason.
 
 6 Resets
 ========
@@ -187,7 +263,12 @@ ring_rst_n  8 ring_clk cycles  The ring node's frame state, request,
 ==========  =================  ===========================================
 
 A command that the ring node still requests during a det_rst_n reset is
-executed again after it, which is harmless for every command.
+executed again after it, which is harmless for every command. A ring frame
+is taken from the fourth ring_clk edge after ring_rst_n rises.
+
+In the four-state reset simulation of run ``clean_twelfth`` no control
+output was unknown in the 462 det_clk and 51 ring_clk cycles from the
+time each reset acts.
 
 7 Scan
 ======
@@ -195,7 +276,8 @@ executed again after it, which is harmless for every command.
 Scan uses eight chains, shifted at 100 MHz on both clocks with scan_en
 high. The scan flop has only an inverted output, so whether a chain
 inverts from scan_in to scan_out depends on its length and stitching. The
-lengths and polarities below are those of run ``clean_fifth``.
+lengths and polarities below are those of the final database of run
+``clean_twelfth``.
 
 =======  ===================  ===========  ===========  ========
 Chain    Ports                Clock        Length       Inverts
@@ -207,35 +289,38 @@ Chain    Ports                Clock        Length       Inverts
 7        scan_in/out[7]       ring_clk     407 flops    yes
 =======  ===================  ===========  ===========  ========
 
-scan_en reaches the scan flops and the clock gates' test enables of both
-domains and carries a budget against each clock. The SoC must meet both
-budgets at once, and may change scan_en only while both clocks run at the
-shift period.
+The chains hold all 12,533 of the design's registers. The 150 spare flops
+(section 10) are on no chain. The scan shift simulation of the same run
+shifted 1,989 bits through every chain without a failure.
+
+scan_en may change only while both clocks run at the shift period, and
+capture is not at speed.
 
 8 SRAMs and Estimates
 =====================
 
 All 21 macros are the kit's fakeram7 abstracts with typical-only timing
-views. Power and IR drop count each SRAM at 2 mW or more. Its Liberty view
-gives 2.42 to 2.43 mW with the clock running. Run ``clean_fifth`` counts
-50.9 mW in the SRAMs for a block total of 96.0 mW on the workload at TT.
-The following figures rest on the
-abstracts and are therefore estimates: every path through an SRAM (carried
-with a 10% derate), the block's power and the IR drop.
+views, and every path through an SRAM is timed with a 10% derate. Power
+and IR drop count each SRAM at 2 mW or more. Each macro's Liberty view
+gives 2.42 to 2.43 mW with its clock running, and run ``clean_twelfth``
+counts 50.89 mW in the 21 SRAMs. The block's power, its IR drop and every
+path through an SRAM rest on these abstracts and are therefore
+estimates.
 
 9 Hand-off Views
 ================
 
 ``make views`` writes the views from the final database into
 build/tdmr_det/views and checks them (``make views BUILD=FOLDER`` takes
-another build folder). The views are listed below.
+another build folder). ``make signoff`` builds and checks them as well.
+The views are listed below.
 
 =======================  ==================================================
 File                     Contents
 =======================  ==================================================
 tdmr_det.gds             layout on the seven-layer stack
-tdmr_det.lef             abstract: die size, pins, M1 to M7 obstructions,
-                         VDD and VSS pins on the M7 straps
+tdmr_det.lef             abstract with die size, pins, M1 to M7
+                         obstructions and VDD and VSS pins on the M7 straps
 tdmr_det.v               netlist without physical cells
 tdmr_det_physical.v      netlist with taps, fill and decaps
 tdmr_det_power.v         physical netlist with supply pins, for LVS
@@ -251,37 +336,303 @@ The timing models are written one corner and mode a session, without port
 drivers or derates, since the SoC applies its own. Each model carries the
 late clock to output of every output, so it is optimistic for hold at the
 outputs. The SoC must check hold at the neighbors against the earliest
-output arrivals of section 4, or time the block flat with its netlist and
+output changes of section 4.3, or time the block flat with its netlist and
 SPEF. The shift SDC and models leave scan_en free, so the shift models
 carry its setup and hold arcs against both clocks and time the registers
-behind the clock gates. The models and the netlist check read a copy of the
-cell Liberty in which a clock gate with its test enable held at 1 still
-passes the rising edge. On run ``clean_fifth``, whose scan outputs have a
-buffer beside each pin, every model agrees with the netlist and SPEF within
-2 ps at all 266 port checks of each corner and mode (largest difference
-1.06 ps at llr_valid[1], SS). The shift models and SDC written with scan_en
-free on the same layout agree as closely (1.06 ps at SS, 0.88 ps at FF,
-run record "Scan Enable Timed in Shift").
+behind the clock gates. The models and the netlist check read a copy of
+the cell Liberty in which a clock gate with its test enable held at 1
+still passes the rising edge.
 
-The checks below run with ``make views`` and ``make signoff``. Each is
-also run on a bad input kept in tests/cases/ (``make views-check-bad``)
-and must reject it.
+The checks below run with ``make views`` and ``make signoff``. Each is also
+run on a bad input kept in tests/cases/ (``make views-check-bad``) and must
+reject it. The results are those of run ``clean_twelfth``.
 
-==============  ==============================================================
-Check           What it holds
-==============  ==============================================================
-views-pins      The LEF size equals the die, and each pin lies on its edge,
-                layer and track, with det_clk at the middle of the south edge.
-views-trial     Two copies in a fresh database pass check_placement with
-                60 um of room on each side, and every pin is on a track and
+==============  ===============================================  ================================
+Check           What it holds                                    Run ``clean_twelfth``
+==============  ===============================================  ================================
+views-pins      The LEF size equals the die, and each pin lies   pass, 191 signal pins
+                on its edge, layer and track, with det_clk at
+                the middle of the south edge.
+views-trial     Two copies in a fresh database pass              pass, 382 of 382 pin shapes
+                check_placement with 60 um of room on each       reachable
+                side, and every pin is on a track and
                 reachable from outside.
-views-timing    Model slack equals netlist and SPEF slack within 2 ps at
-                every port, for setup, clock to output and input hold, and
-                every port has a timed path.
-views-feeds     The feed table above lands on the M7 straps and equals the
-                sign-off feed points.
-views-sdc       Each SDC reads on the netlist with no reference outside it,
-                func holds scan_en at 0, and shift leaves it free with an
-                input delay.
-views-gds       The GDS has no shape on M8, M9, V7 or V8.
-==============  ==============================================================
+views-timing    Model slack equals netlist and SPEF slack        pass, 266 port checks in each
+                within 2 ps at every port, for setup, clock to   corner and mode, largest
+                output and input hold, and every port has a      difference 1.19 ps
+                timed path.                                      (llr_valid[1], SS)
+views-feeds     The feed table of section 5 lands on the M7      pass, 35 VDD and 24 VSS points
+                straps and equals the sign-off feed points.
+views-sdc       Each SDC reads on the netlist with no            pass, func and shift
+                reference outside it, func holds scan_en at 0,
+                and shift leaves it free with an input delay.
+views-gds       The GDS has no shape on M8, M9, V7 or V8.        pass, 0 shapes
+==============  ===============================================  ================================
+
+Every bad input was rejected in the same run.
+
+10 Spare Cells
+==============
+
+The block carries 75 groups of spare cells for a fix that changes only the
+metal layers (section 12). The spares are unused, every input of a group
+is held on the group's own tie-low, and every output is open. No spare lies
+on a clock tree or a scan chain.
+
+10.1 Mix
+--------
+
+Every group holds the 20 cells listed below (2.26 um2).
+
+=======  ===================  =====  ============================================
+Kind     Master               Count  Typical fix
+=======  ===================  =====  ============================================
+nand2    NAND2x1_ASAP7_75t_L  3      gate a condition, AND with an inverter
+nor2     NOR2x1_ASAP7_75t_L   3      merge conditions, OR with an inverter
+inv      INVx1_ASAP7_75t_L    3      invert a bit or an enable
+buf      BUFx2_ASAP7_75t_L    2      drive a long or loaded net, split its load
+aoi21    AOI21x1_ASAP7_75t_L  2      add a term to a condition in one stage
+oai21    OAI21x1_ASAP7_75t_L  2      add a term to a condition in one stage
+xor2     XOR2x1_ASAP7_75t_L   1      conditional inversion, compare or parity
+flop     SDFHx1_ASAP7_75t_L   2      a register stage on the region's clock
+tielo    TIELOx1_ASAP7_75t_L  1      holds every input of the group low
+tiehi    TIEHIx1_ASAP7_75t_L  1      a constant one for a fix
+=======  ===================  =====  ============================================
+
+The gates, the ties and the tie-low nets are dont_touch. The flops are not,
+because a dont_touch flop stops the clock tree builder, and their clock,
+data, scan and enable pins are on the tie-low as well. A spare flop is the
+design's scan flop, so a used one can join a scan chain in the same change.
+It must be clocked from a leaf net of its own region, so the groups of the
+ten det_clk regions serve det_clk fixes and the two groups of the north
+strip serve ring_clk fixes.
+
+10.2 Groups
+-----------
+
+Every register lies within 30 um (Manhattan) of a group, which keeps the
+new wire of a fix within 60 ps at SS (specification, section 10.3). The
+groups by region are listed below, with the span of their centres on the
+final database (run ``clean_twelfth``, positions from the die origin).
+
+==================  ======  ==============  ==============  ========
+Region              Groups  Centres x (um)  Centres y (um)  Clock
+==================  ======  ==============  ==============  ========
+west_north          7       10.9 to 44.8    86.5 to 146.3   det_clk
+west_south          7       6.9 to 37.2     21.0 to 83.4    det_clk
+centre_west_north   6       52.8 to 90.8    118.5 to 152.6  det_clk
+centre_west_south   6       52.8 to 90.8    25.2 to 57.2    det_clk
+ecs_west_north      9       97.2 to 139.0   86.5 to 158.6   det_clk
+ecs_west_south      9       96.8 to 143.0   11.2 to 81.4    det_clk
+ecs_east_north      8       148.8 to 188.7  86.6 to 158.6   det_clk
+ecs_east_south      8       148.7 to 192.8  5.2 to 83.2     det_clk
+east_north          6       200.5 to 238.5  86.5 to 152.7   det_clk
+east_south          7       200.7 to 230.6  27.1 to 79.2    det_clk
+north_strip         2       52.8 to 94.8    110.0 to 112.0  ring_clk
+Total               75
+==================  ======  ==============  ==============  ========
+
+The spare check of run ``clean_twelfth`` found every region and kind as
+planned on the final database, 1,500 spares in 75 groups with none used.
+The register farthest from a group (u_trace0.row_tag[8]_reg) lies 28.0 um
+from it. The spares take 169.5 um2, which is 1.24% of the cell area, and
+the placed utilization is 54.24% of the core (utilization check, same
+run).
+
+The picture below shows the registers, each group with its 30 um reach, the
+region edges and the revision cells at the ring pins. It was drawn by
+``make spares-picture`` from the clock-stage database of run
+``clean_twelfth``. The stages after the clock stage moved 57 spare cells
+but no group centre by more than 0.2 um, so the picture also shows the
+groups of the final database.
+
+.. image:: ../runs/spare_cells.png
+
+10.3 Spare table
+----------------
+
+The final stage writes the table spares.csv into the build folder beside
+6_final.odb, one line per spare cell, with the columns below.
+
+==========  ==============================================================
+Column      Contents
+==========  ==============================================================
+name        instance name, spare_REGION_gN_KIND_I (ties spare_REGION_gN_tielo
+            and _tiehi)
+master      library cell
+kind        kind of the mix table (nand2, buf, flop, ...)
+region      clock region of the group
+x_um, y_um  centre of the cell from the die origin
+dont_touch  1 for gates and ties, 0 for flops
+==========  ==============================================================
+
+The table of run ``clean_twelfth`` holds 1,500 spares in 75 groups of
+20, and the final stage found every spare of the plan and every gate and
+tie still dont_touch.
+
+To find a spare for a fix, the table is filtered by kind and sorted by
+Manhattan distance from the centre of the cells that the fix touches. A
+spare is free while each of its inputs is on the net of its group's tie-low
+and each of its outputs drives nothing, which the database shows and the
+table does not. ``make meco`` makes the same choice itself (section 12.2).
+
+11 Metal Revision
+=================
+
+Bits 7:0 of the ID register (address 0x0000) are the metal revision
+(interface specification, section 3.2). Each bit K has its own tie pair in
+the ring node, ``u_ring.g_revision[K].u_low`` (TIELOx1) and
+``u_ring.g_revision[K].u_high`` (TIEHIx1), and reads the tie-low. A part of
+the first metal set therefore reads revision 0x00 and the ID reads
+0x7D3E_0100. A metal fix raises bit K by moving every load of u_low to
+u_high, or lowers it by moving them back, so every metal set can carry its
+own revision number.
+
+The sixteen cells are dont_touch and are placed together about 4 um
+inside the north edge of the core, at the centre of the ring pins. In the
+final database of run ``clean_twelfth`` they stand within x 91.4 to
+94.2 um and y 164.2 to 165.5 um, and every tie-low still has its loads,
+so the release reads revision 0x00.
+
+12 Metal-Only ECO
+=================
+
+A metal-only ECO changes a released tdmr_det by its wiring alone. New logic
+is taken from the spare cells (section 10) and the revision ties (section
+11). Every cell, filler and decap of the released final database keeps its
+master, place and orientation, and the pins and outline stay as released,
+so the base layers are reused and only wires and vias change. The frozen
+RTL and scripts stay as they are, so ``make`` still rebuilds the released
+database.
+
+12.1 Patch folder
+-----------------
+
+An ECO is a folder eco/NAME/ in the repository. It holds metal.eco, the
+connection changes, and rtl.patch where the function changes. rtl.patch is
+a unified diff against the repository root. The flow applies it with
+``patch -p1`` to copies of the RTL only, and synthesizes the copies for the
+equivalence check.
+
+metal.eco holds one command a line, and ``#`` starts a comment. Names are
+written as in the netlist, with plain brackets. The commands are listed
+below.
+
+====================================  ====================================================
+Command                               Action
+====================================  ====================================================
+``tie GROUP high``                    moves every load of GROUP.u_low to GROUP.u_high
+``tie GROUP low``                     moves every load of GROUP.u_high to GROUP.u_low
+``insert NET KIND COUNT [PIN ...]``   puts COUNT free spares of KIND in a chain between
+                                      the net's driver and the pins named, or every load
+``insert PIN KIND COUNT``             the same for the net of one input pin, ahead of
+                                      that pin alone
+``spare LABEL KIND INSTANCE``         takes the free spare of KIND nearest the instance
+                                      and names it LABEL in the commands that follow
+``net NAME``                          creates an empty net
+``connect PIN NET``                   moves a pin (INSTANCE/PIN or LABEL/PIN) onto a net
+``disconnect PIN``                    leaves a pin open
+====================================  ====================================================
+
+KIND is compared, without regard to case, with the table's kind and with
+the master's name before its drive strength (BUF for BUFx2_ASAP7_75t_L).
+Of the free spares of that kind, the one nearest the centre of the net's
+driver and moved loads is taken first. An insert takes buffers, or
+inverters in pairs, and never a net that reaches a port. A spare that is
+taken leaves its tie-low, so every input that the patch does not connect
+is left open, and the patch must connect or tie each one. A line that is
+not one of these commands with its words, a name that is not in the
+database, or a missing free spare stops the flow.
+
+The drill patch eco/drill_revision raises the revision to 0x01 and puts a
+spare buffer pair ahead of one ring output register, as a hold fix would.
+Its rtl.patch makes the ring node read bit 0 of the revision from the
+tie-high, as the metal change does.
+
+.. code-block:: text
+
+   tie u_ring.g_revision[0] high
+   insert u_ring.ring_out_data[10]_reg/D BUF 2
+
+12.2 Flow
+---------
+
+``make meco ECO=NAME`` runs the ECO on the released build and writes
+build/meco/NAME/. Its variables are listed below.
+
+============  ============================  ====================================
+Variable      Default                       Meaning
+============  ============================  ====================================
+ECO           drill_revision                patch folder under eco/
+MECO_BASE     build/tdmr_det/6_final.odb    released final database, with its
+                                            6_final.def beside it
+MECO_SPARES   spares.csv beside MECO_BASE   spare table
+MECO_DIR      build/meco/ECO                output folder
+MECO_THREADS  4                             threads of every OpenROAD session
+============  ============================  ====================================
+
+The target runs the steps below, and each step stops make on an error.
+
+1. The RTL is copied to build/meco/NAME/source, rtl.patch is applied to the
+   copies, and the flow's synthesis script writes 1_synth.v from them.
+2. The ECO session reads the base and the spare table, records every cell
+   and every net's pins, opens an incremental global route and applies
+   metal.eco. It stops if any cell was added, removed, moved or resized.
+3. The wire of every net whose pins changed is destroyed, the global route
+   is closed, and the detailed router routes those nets. A pin that the
+   router cannot reach (DRT-1231) has its net's wire destroyed as well and
+   the route runs again, as in the ECO stage of the main flow. A router
+   marker or an unrouted net stops the session.
+4. 6_final.odb, 6_final.def and 6_final.v are written, and 6_final.gds is
+   streamed as in the main flow.
+5. wires.txt compares the base and ECO DEF files (cells, pins and supply
+   nets unchanged, nets rerouted, wire length and vias by layer), and
+   timing_base.txt and timing_eco.txt give the slack of each corner and of
+   each changed net on the flow's own extraction of both databases.
+
+The main flow places filler and decap cells only and no metal fill. Fillers
+are base layers, so the ECO keeps every one and places none. The router may
+move wires of nets beside the changed ones, and wires.txt names every net
+whose routing differs.
+
+12.3 Sign-off
+-------------
+
+The sign-off configuration signoff/tdmr_det_meco.toml includes the locked
+limits and the block's settings file, as the block's own configuration
+does, so both share every platform, mode, feed point and crossing. Its own
+entries are listed below.
+
+==============  ===============================================================
+Key             Value
+==============  ===============================================================
+vars.base       build/tdmr_det, the released build
+vars.eco        build/meco/drill_revision, the ECO's folder
+files.synth     ``$eco/1_synth.v``, the synthesis of the patched RTL
+files.odb, gds  ``$eco/6_final.odb``, ``$eco/6_final.gds``
+frozen.start    ``$base/6_final.odb``
+frozen.keep     base_layers, pins, outline
+==============  ===============================================================
+
+The [frozen] table holds the base layers (every cell's master, place and
+orientation, fill included), the pins and the outline to the released
+database. An ECO that clocks a spare flop lists that flop under
+frozen.except, with its reason, because the flop joins a clock tree.
+Another ECO is judged with ``-D eco=build/meco/NAME``, and a base in another
+build with ``-D base=FOLDER``. The check groups for an ECO are run as below,
+with an output folder of their own.
+
+.. code-block:: text
+
+   signoff run signoff/tdmr_det_meco.toml -D eco=build/meco/NAME \
+     --only frozen,equiv,routing,drc,lvs --out build/so_meco_NAME
+
+equiv proves the rewired netlist equal to the patched RTL's synthesis,
+and routing, drc and lvs judge the new wiring. The full run,
+``signoff run signoff/tdmr_det_meco.toml``, judges timing with the same
+limits as the release.
+
+The procedure was drilled with eco/drill_revision on a test base
+built from release 1.2 with three small spare groups, the revision ties
+and their read gates added (run record "Metal-Only ECO Drill on a Test
+Base"). On that base frozen, equiv, routing, drc and lvs passed.

@@ -284,8 +284,36 @@ SE pin once the net's wire was gone. Why the first found no access point
 was not looked into. Timing after this stage was not read in this
 session; the release run that follows reads it.
 
-9 Not Checked
-=============
+9 Markers After the Reroute
+===========================
+
+Run ``dev_d1`` (commit ``e85e075``, 8 threads) stopped in the ECO stage.
+Repair added a BUFx6f repair buffer on a long net to west_south
+(wire7293) and a hold buffer there (hold7295), the route needed the pin
+access rerun once (u_ecs1.vector_gap[33]_reg/SE), and it then ended with 13
+markers: shorts and end-of-line spacing on M2 and M3 between the two new
+cells' nets and their neighbours around x = 19 to 28 um, y = 51 to 76 um.
+The router's 64 iterations left the same 13.
+
+.. code-block:: text
+
+   eco: 4 cells new, resized or moved, 7 nets to reroute
+   eco: pin access failed on u_ecs1.vector_gap\[33\]_reg/SE, nets net4456, wires destroyed, route run again
+   eco: 13 markers, 0 unrouted nets
+
+Rounds were added after the route (commits ``aab94ec`` and ``d2ae31b``):
+the wires of every net at a marker are destroyed and routed again, and
+then the wires of every cell's nets within 2 um of a marker. On dev_d1's
+routed database the first round (8 nets) and the second (531 nets) each
+ended with the same 13 markers. A third form, which moved the edited cells
+on the marker nets to a site with two free sites on either side and
+routed their nets again globally and in detail, moved hold7295 and also
+left 13; it was not kept. The cause was not found, and the stage still
+stops on such markers. The release run clean_twelfth needed no repair in
+this stage.
+
+10 Not Checked
+==============
 
 - The rerun path has run once (above); a pin that fails a second time
   stops the stage, and that branch has not run.

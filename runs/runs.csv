@@ -53,3 +53,6 @@ layers_l1,M=6 RTL 9b8256b,grt,92207,250.07x166.59,,0.0,0.0,0.0,0,,,trunk_layers.
 clean_eleventh,M=6 RTL 9b8256b,signoff,92316,250.07x166.59,55.4,3.7,0.0,3.8,0,0,14201,clean_eleventh.rst
 spare_cells,M=6 RTL ae20c59,cts,91806,250.07x166.59,55.3,0.0,0.0,0.0,,,14146,spare_cells.rst
 meco_drill,test base of clean_eleventh with eco/drill_revision,meco,,250.07x166.59,,3.7,0.0,3.8,,0,,metal_eco_drill.rst
+far_r3,M=6 RTL 9b8256b,grt,91989,250.07x166.59,54.9,0.0,0.0,0.0,0,,14181,worst_paths.rst
+dev_d1,M=6 RTL ae20c59,eco,93801,250.07x166.59,55.4,0.0,0.0,0.0,0,13,14374,worst_paths.rst
+bends_b2,M=6 RTL ae20c59,grt,93704,250.07x166.59,55.4,0.0,0.0,0.0,0,,14368,worst_paths.rst

@@ -1,16 +1,16 @@
 name,figure,value
 tdmr_det,bench_cycles,24566
 tdmr_det,bench_pairs_per_kcycle,1750
-tdmr_det,cell_area_um2,14200.9
+tdmr_det,cell_area_um2,14368
 tdmr_det,core_area_um2,41659.8
 tdmr_det,die_area_um2,43478.5
 tdmr_det,excepted_endpoints,15340
 tdmr_det,exceptions,11
-tdmr_det,hold_slack_ns,0.003756
+tdmr_det,hold_slack_ns,0.006046
 tdmr_det,max_delays_ns,1.176
 tdmr_det,period_ns,1.176
-tdmr_det,power_mw,95.8416
-tdmr_det,setup_slack_ns,0.003743
-tdmr_det,synth_cells,83433
+tdmr_det,power_mw,95.7559
+tdmr_det,setup_slack_ns,0.009845
+tdmr_det,synth_cells,83509
 tdmr_det,timed_endpoints,65266
-tdmr_det,wire_length_um,688653
+tdmr_det,wire_length_um,691736

@@ -144,12 +144,30 @@ then the record width, four-state and GDS layer checks, the flow checks
 and the early run), and all passed. ``.ci/run`` itself was not run on a
 fresh clone.
 
-6 Not Run
+6 Release Run
+=============
+
+Release run clean_twelfth (commit ``d2ae31b``) took the spares through
+global route, detailed route, the ECO stage and the final stage. The
+stages that count them (global placement, placement, clock stage, global
+route and final stage) each printed 1,500 spare cells and the 16 revision
+cells, and ``make signoff`` passed check_spares on the final database:
+
+.. code-block:: text
+
+   spares: final, 1500 spare cells in build/tdmr_det/spares_final.csv
+   check_spares: 12533 registers, farthest 28.0 um from a group (u_trace0.row_tag\[8\]_reg), limit 30.0 um
+   PASS check_spares 1500 spares in 75 groups as planned, 0 used, every register within 30.0 um
+
+Sign-off's gate simulation (24 of 24), equivalence (12,533 of 12,533
+registers), RTL comparison and structure passed on the final netlist with
+the spares, and the scan shift counted the 150 spare flops apart from the
+chains.
+
+7 Not Run
 =========
 
-Global route and the later stages were not run, so the spare counts there
-and in the final database, and the reach after routing, are not measured.
-Sign-off's gate simulation has not seen a netlist with spares. The places of
-the groups are fixed numbers taken from one global placement, and a changed
+The places of the groups are fixed numbers taken from one global placement,
+chosen by a short script that is not kept in the repository. A changed
 netlist can move registers out of reach, which check_spares would then
 report.

@@ -94,3 +94,63 @@ a launch mean of 318.3 ps, u_ecs1 309.8 against 313.3 ps), so the gain on
 the ECS path comes from the shared root. The splitter pairs of each lane
 are in one region, and the worst splitter hold path after global route
 gets back all but 0.5 ps of its skew.
+
+4 The West Branches
+===================
+
+Run ``dev_d1`` built the block with the spare cells and the rules above
+(commit ``e85e075``, 8 threads). After global route its register skew was
+54.7 ps and det_clk insertion reached 370.2 ps (u_coef.row_q, in
+west_south). The global-route guides put 96 um of the west_south branch on
+M2 to M4 (34.8, 27.9 and 33.6 um) and 6.8 and 14.8 um on M6 and M7,
+although the clock layers are M6 and M7. Its straight run from the hub
+crosses the predictor table, whose band has the denser M6 straps. The
+root came 19.2 ps later than at the clock stage, while the other roots
+came 6 to 15 ps earlier.
+
+Each branch whose straight run crosses an SRAM now takes a buffer 4 um
+beyond the SRAM's corner on the root's side (four branches: west_north
+and west_south round the table, east_north and east_south round a
+history bank). Trial ``bends_b2`` ran the clock stage and global route
+(4 threads) on dev_d1's placed database with the bends. Every branch and
+bend net then lies on M6 and M7 (4.6 um of each on M2 to M5 is the via
+stacks at its pins). The figures are listed below.
+
+==========================  ==========================  ==========================
+Figure                      dev_d1                      bends_b2
+==========================  ==========================  ==========================
+Region means, clock stage   334.2 to 350.5 ps           334.2 to 350.5 ps
+Region means, global route  325.7 to 358.8 ps           325.6 to 341.2 ps
+Register skew, clock stage  36.5 ps                     34.6 ps
+Register skew, global route 54.7 ps                     34.0 ps
+Insertion, global route     315.5 to 370.2 ps           315.5 to 349.5 ps
+Worst setup, global route   +9.8 ps                     +10.0 ps
+Worst hold (FF), global     +9.8 ps                     +15.0 ps
+route
+Hold buffers, clock stage   521                         597
+and global route            515                         348
+Merge-thread gate slew      12.2 ps                     12.2 ps
+==========================  ==========================  ==========================
+
+After global route the worst setup path of bends_b2 runs from
+u_trace0.in_valid into u_trace0.candidate[5] (skew 46.2 ps, 12.9 ps given
+back, +10.0 ps), and the worst path into the expand gate's registers from
+u_ecs0.current_pair[1][3] in ecs_east_north into u_ecs0.beat_b[123] (net
+skew 51.7 ps, +10.1 ps). The expand gate now shares its root with the
+branch-metric launch but not with the ECS registers of the east column
+that launch into it as well.
+
+5 Region Balance on Global Route
+================================
+
+A stage script that set the pads ahead of each root again on the global
+route (from all removed to three more, against the latest region with its
+pads removed) was tried on dev_d1's clock-stage database (trial
+``balance_g1``) and with the bends (``bends_b2``, before its own global
+route was rerun without it). Each pad there is worth 21.9 to 22.8 ps,
+more than the spread it was to remove. With the bends the region means
+went from 325.6 to 341.2 ps to 320.4 to 334.5 ps, 1.5 ps closer, and the
+global route's next parasitic estimate stopped with EST-0104, with the
+pads changed either inside an incremental route or before a full one. The
+script was not kept. The regions are balanced on placement estimates,
+and the bends remove the one branch that the estimate missed by most.
