@@ -154,3 +154,37 @@ global route's next parasitic estimate stopped with EST-0104, with the
 pads changed either inside an incremental route or before a full one. The
 script was not kept. The regions are balanced on placement estimates,
 and the bends remove the one branch that the estimate missed by most.
+
+6 Release Run
+=============
+
+Release run clean_twelfth (commit ``d2ae31b``) carries the rules of
+sections 2 and 4. Its clock stage and global route equalled bends_b2's
+(597 and 348 hold buffers, 93,704 cells after global route). Sessions on
+its final database with sign-off's parasitics, one corner loaded in
+each, read the paths below, set against clean_eleventh.
+
+=================================  ==========================  ==========================
+Figure                             clean_eleventh              clean_twelfth
+=================================  ==========================  ==========================
+Worst setup at SS                  +3.7 ps                     +9.8 ps
+Its path                           u_bm0.step_4[24] to         u_bm1.h0_diff[0][2] to
+                                   u_ecs0.beat_b[231]          u_bm1.error_big[0][1]
+Its skew, given back               62 ps, 13.8 ps              63.8 ps, 6.0 ps
+Worst path into beat_b             the above                   +20.9 ps, skew 56.3 ps,
+                                                               22.6 ps given back
+Worst hold at FF                   +3.8 ps                     +6.0 ps
+Its path                           u_split lane 1 issue_q[26]  u_split.run_index[1][0] to
+                                   to read_q[26]               lane 1 issue_q[0]
+Its skew, given back               41 ps                       43.7 ps, 7.7 ps
+Lane 1 issue to read pair          +3.8 ps                     +13.5 ps (31.8 ps, 22.7 back)
+Register skew (sign-off)           55.2 ps                     48.7 ps
+Insertion at SS (script)           224.1 to 339.7 ps           219.9 to 321.0 ps
+Worst clock-path slew at SS        82.5 ps                     73.7 ps
+Hold buffers (four kinds)          1,564                       1,372
+=================================  ==========================  ==========================
+
+The worst paths now cross regions on registers that the lane rule does
+not move: the branch-metric unit spans the centre_west and ecs_west
+bands, and the splitter's run_index serves both lanes (run record
+clean_twelfth, section 4).
