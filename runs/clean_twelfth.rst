@@ -62,6 +62,14 @@ input; the timing models agreed with flat timing within 1.19 ps
 (llr_valid[1]). ``make signoff`` ended with exit status 0 after 117 min
 40 s.
 
+``signoff run --release`` on the build, with a folder of its own for its
+logs, ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tdmr_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 3 Figures
 =========
 
