@@ -634,5 +634,10 @@ limits as the release.
 
 The procedure was drilled with eco/drill_revision on a test base
 built from release 1.2 with three small spare groups, the revision ties
-and their read gates added (run record "Metal-Only ECO Drill on a Test
-Base"). On that base frozen, equiv, routing, drc and lvs passed.
+and their read gates added, and there frozen, equiv, routing, drc and lvs
+passed (run record "Metal-Only ECO Drill"). On the release 1.3 database
+(run ``clean_twelfth``) the edits applied, and the route ended with 6
+shorts on M2 and M3, at the spare group and on a scan-enable net that the
+pin-access rerun had rerouted, so no database was written or judged. A
+metal-only change to release 1.3 therefore still needs its route closed
+by hand or by a route that holds the unchanged nets.

@@ -172,3 +172,5 @@ west_south on routed arrivals.
   limit 60 ps).
 - The ECO stage's copy keeps the routed database's date, which makes
   later targets run the stage again (section 1).
+- The metal-only ECO drill on this run's final database ended its route
+  with 6 shorts and was not judged (run record metal_eco_drill).

@@ -1,13 +1,96 @@
 .. ============================================================================
-.. metal_eco_drill.rst: metal-only ECO drill on a test base
+.. metal_eco_drill.rst: metal-only ECO drill on release 1.3 and a test base
 .. ============================================================================
 
 ==================================================
-Run Record: Metal-Only ECO Drill on a Test Base
+Run Record: Metal-Only ECO Drill
 ==================================================
 
-1 Base
-======
+1 Drill on Release 1.3
+======================
+
+``make meco ECO=drill_revision
+MECO_BASE=/var/cache/tdmr_rel16/tdmr_det/6_final.odb`` ran on release run
+clean_twelfth's final database (commit ``d2ae31b``), which it reads and
+never writes, on 4 threads, with the meco.tcl of commit ``59adbd1``. The drill is no
+release: the product keeps revision 0x00. The patch, eco/drill_revision,
+raises the revision to 0x01 through bit 0's tie-high and puts a spare
+buffer pair ahead of ``u_ring.ring_out_data[10]_reg/D``. Its rtl.patch
+makes ring_node read bit 0 from the tie-high, as the metal change does.
+
+The first run, with the meco.tcl of ``d2ae31b``, stopped at its first
+spare, because the flow holds spare gates dont_touch:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_centre_west_north_g3_buf_1
+
+meco.tcl now lifts dont_touch from the cells and nets that a patch
+reconnects and sets it again after the edits (commit ``59adbd1``). The
+second run took 43 min 39 s at a peak of 17.8 GB (/usr/bin/time -v):
+
+.. code-block:: text
+
+   meco: 1500 spares read from /var/cache/tdmr_rel16/tdmr_det/spares.csv
+   meco: 2 spares used, 6 nets to reroute
+   meco: tie u_ring.g_revision[0] high: 1 loads from u_ring.g_revision\[0\].u_low/L to u_ring.g_revision\[0\].u_high/H
+   meco: spare spare_centre_west_north_g3_buf_1 BUFx2_ASAP7_75t_L BUF centre_west_north 1.0 um from (91.8, 148.0)
+   meco: spare spare_centre_west_north_g3_buf_0 BUFx2_ASAP7_75t_L BUF centre_west_north 2.0 um from (91.8, 148.0)
+   meco: insert net5617: 2 BUF, 1 loads moved to net5617_meco_2
+   meco: pin access failed on u_ecs1.vector_gap\[33\]_reg/SE u_ecs1.g_merge_thread\[0\].thread_merge\[4\]\[16\]_reg/D, nets net4456 u_ecs1.next_merge\[52\], wires destroyed, route run again
+   meco: pin access failed on ... u_ecs0.candidate_b\[8\]\[5\]_reg/SE, nets net4416, wires destroyed, route run again
+   meco: 6 markers, 0 unrouted nets
+   Error: meco.tcl, 449 meco: route ends with 6 markers and 0 unrouted nets
+
+The edits themselves worked: the tie move, and two spare buffers of the
+nearest group, 1.0 and 2.0 um from the centre of the net's driver and
+load. Pin access failed in the incremental route on three pins of
+unchanged nets, whose wires were destroyed and routed again. The route
+then ended with 6 markers, all shorts on M2 and M3:
+
+=====================================  =======================================
+Nets                                   Place
+=====================================  =======================================
+net5617_meco_1, net5617_meco_2 and     the spare group in centre_west_north,
+_012736_, net6148                      x 90.8 to 91.8 um, y 149.4 to 155.7 um
+net4456 (a scan-enable branch whose    x 163.0 to 163.6 um, y 50.8 to 55.1 um
+wire the pin-access rerun destroyed)
+and _047002_, _060459_, _060462_
+=====================================  =======================================
+
+The same kind of short stopped the ECO stage of run dev_d1 (run record
+eco_stage), and the router's iterations did not clear either. The session
+stops before it writes a database on a marker, so frozen, equiv, routing,
+drc and lvs were not run on release 1.3. On the test base of section 4
+they passed.
+
+2 Not Checked on Release 1.3
+============================
+
+- No verdict of frozen, equiv, routing, drc or lvs exists for release
+  1.3, since the route did not end clean.
+- Why the incremental route leaves these shorts was not found. The next
+  try is to hold the unchanged nets as special wires and route only the
+  changed ones in a scratch session, as sign-off's notes on ECOs describe,
+  and to write the database before the route check so that a failed route
+  can still be judged.
+- Timing before and after was not read on release 1.3.
+
+3 Release Base
+==============
+
+clean_twelfth's final database holds the 1,500 spares and their table
+(spares.csv), and the 16 revision cells. The drill read it in place and
+wrote only under build/meco/drill_revision of another checkout.
+
+4 First Trial on a Test Base
+============================
+
+The procedure was first tried on a test base built from release 1.2,
+before the release 1.3 database existed. That trial is recorded below.
+
+4.1 Base
+--------
 
 Release 1.2 (run ``clean_eleventh``) carries neither spare cells nor
 revision tie cells, so the drill ran on a test base built from a copy of
@@ -37,8 +120,8 @@ With every bit on u_low the test base has the function of release 1.2.
 It writes build/meco_dev/spares.csv in the table's columns (name, master,
 kind, region, x, y). Its own equivalence with release 1.2 was not run.
 
-2 Patch
-=======
+4.2 Patch
+---------
 
 eco/drill_revision/ raises the revision to 0x01 and puts a spare buffer
 pair ahead of one register, as a hold fix would:
@@ -57,8 +140,8 @@ and 32.9 ps of hold, so the pair's delay costs no setup that matters. On
 the test base it reads 4,757 ps and 37.0 ps (section 5), since the
 revision gates load the ring node's frame registers.
 
-3 Run
-=====
+4.3 Run
+-------
 
 ``make meco ECO=drill_revision MECO_BASE=build/meco_dev/6_final.odb`` ran
 twice on 4 threads (section 6 gives the reason). The second run, on the
@@ -101,8 +184,8 @@ and M3 between the new buffer nets and their neighbours at the spare
 group (102.3 to 102.8 um, 145.5 um), and cut spacing on V4 of
 ``_060917_``. No pin access failed.
 
-4 Wires
-=======
+4.4 Wires
+---------
 
 scripts/meco_wires.py compared the base and ECO DEF files. Cells (fill
 included), pins and supply nets were unchanged. Nine nets route
@@ -129,8 +212,8 @@ V5       0              4
 
 Statements changed on M1 (the pin vias) to M6. M7 and V6 were untouched.
 
-5 Timing
-========
+4.5 Timing
+----------
 
 Both databases were extracted by the flow (flow/lib/meco_timing.tcl, kit
 rules, flow constraints). The figures before and after are listed below.
@@ -148,8 +231,8 @@ ring_out_data[10] D net, hold              +37.0 ps      +53.7 ps
 The pair added 16.7 ps of hold and took 23.4 ps of setup at that
 register. The worst paths of the block did not move.
 
-6 Sign-off
-==========
+4.6 Sign-off
+------------
 
 The drill was judged with
 
@@ -217,8 +300,8 @@ and GDS). It failed on exactly the revision bit:
    FAIL  equiv        5 of 6 items passed, 59 s
          fail registers: 1 of 12533 registers' next states differ from the synthesised netlist: u_ring.ring_out_data[0]_reg
 
-7 Not Checked
-=============
+4.7 Not Checked
+---------------
 
 - The drill ran on a test base, not on a release database with the
   spare groups of release 1.3. The patch names no spare and no
