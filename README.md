@@ -242,8 +242,9 @@ check's negative test, the flow through global placement with its checks
 unconnected supplies), the floorplan check and its negative test, the
 spare check and its negative test on the globally placed database, and
 `signoff run --early` on that database. It took 9 min 5 s on a fresh clone
-of commit `d2ae31b` with an empty HOME, beside the release run, with every
-group and check passing and exit status 0.
+of commit `d2ae31b` with an empty HOME, beside the release run, and 7 min
+34 s on a fresh clone of commit `25af285`, each with every group and check
+passing and exit status 0.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/tdmr_det.toml` and then the project's own checks
