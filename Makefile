@@ -175,7 +175,8 @@ $(MECO_DIR)/synth.sha: FORCE $(PLATFORM)/inputs.sha
 $(MECO_DIR)/route.sha: FORCE $(MECO_BASE)
 	@test -f $(MECO_PATCH)/metal.eco || { echo "meco: $(MECO_PATCH)/metal.eco does not exist"; exit 1; }
 	$(call stamp,$(MECO_BASE) $(wildcard $(MECO_SPARES)) $(MECO_PATCH)/metal.eco $(COMMON) flow/lib/meco.tcl \
-	  flow/lib/meco_route.tcl flow/lib/route_check.tcl flow/lib/route_layers.tcl,$(MECO_BASE) $(MECO_THREADS))
+	  flow/lib/meco_route.tcl flow/lib/meco_final.tcl scripts/meco_splice.py flow/lib/route_check.tcl \
+	  flow/lib/route_layers.tcl constraints/tdmr_det_flow.sdc,$(MECO_BASE) $(MECO_THREADS))
 
 $(MECO_DIR)/1_synth.v: $(MECO_DIR)/synth.sha $(PLATFORM)/asap7_tech_7m.lef
 	rm -rf $(MECO_DIR)/source
@@ -187,8 +188,24 @@ $(MECO_DIR)/1_synth.v: $(MECO_DIR)/synth.sha $(PLATFORM)/asap7_tech_7m.lef
 	  || { tail -20 $(MECO_DIR)/1_synth.log; exit 1; }
 	cat $(MECO_DIR)/synth_cells.txt
 
-$(MECO_DIR)/6_final.odb: $(MECO_DIR)/route.sha
-	$(MECO_ENV) openroad -no_init -exit flow/lib/meco.tcl > $(MECO_DIR)/6_final.log 2>&1 \
+# Edits on the base, a route of the changed nets alone with every other
+# wire held, then their wires spliced into the edited DEF
+$(MECO_DIR)/6_edit.def: $(MECO_DIR)/route.sha
+	$(MECO_ENV) openroad -no_init -exit flow/lib/meco.tcl > $(MECO_DIR)/6_edit.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/6_edit.log; exit 1; }
+	@grep "^meco:" $(MECO_DIR)/6_edit.log
+
+$(MECO_DIR)/6_route.def: $(MECO_DIR)/6_edit.def
+	$(MECO_ENV) openroad -no_init -exit flow/lib/meco_route.tcl > $(MECO_DIR)/6_route.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/6_route.log; exit 1; }
+	@grep "^meco_route:" $(MECO_DIR)/6_route.log
+
+$(MECO_DIR)/6_final.def: $(MECO_DIR)/6_route.def scripts/meco_splice.py
+	$(PYTHON) scripts/meco_splice.py $(MECO_DIR)/6_edit.def $< $(MECO_DIR)/meco_routed.txt $@.new
+	@mv $@.new $@
+
+$(MECO_DIR)/6_final.odb: $(MECO_DIR)/6_final.def
+	$(MECO_ENV) openroad -no_init -exit flow/lib/meco_final.tcl > $(MECO_DIR)/6_final.log 2>&1 \
 	  || { tail -20 $(MECO_DIR)/6_final.log; exit 1; }
 	@grep "^meco:" $(MECO_DIR)/6_final.log
 

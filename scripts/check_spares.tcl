@@ -112,6 +112,7 @@ dict for {key members} $groups {
     if {$output_loaded} {
       if {![string match *_tie* [$inst getName]]} {
         incr used
+        puts "check_spares: used [$inst getName] [[$inst getMaster] getName]"
       }
       continue
     }

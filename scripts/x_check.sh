@@ -27,9 +27,12 @@ esac
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 
-# Sources from design.json, with the SRAM and tie cell models
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-    || fail "design.json not read"
+# Sources from design.json, or DESIGN_FILE for a revision, with the SRAM
+# and tie cell models
+design_file=${DESIGN_FILE:-design.json}
+[ -f "$design_file" ] || fail "missing design file $design_file"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design_file") \
+    || fail "$design_file not read"
 for file in $files; do
     [ -f "$file" ] || fail "missing source $file"
 done

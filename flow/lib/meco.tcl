@@ -3,9 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/open.tcl
-source $::env(FLOW_DIR)/lib/meco_route.tcl
 read_db $::env(MECO_BASE)
-source $::env(FLOW_DIR)/lib/route_layers.tcl
 set block [ord::get_db_block]
 
 set labels {}
@@ -348,7 +346,6 @@ proc command_insert {target kind count load_names} {
 set patch_file $::env(MECO_EDITS)
 set channel [open $patch_file]
 set number 0
-global_route -start_incremental
 foreach line [split [read $channel] "\n"] {
   incr number
   set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
@@ -446,10 +443,29 @@ foreach name $reroute {
 }
 close $channel
 
-reroute_nets meco $reroute $out_dir/meco_drc.rpt
+# Edited database
+# The changed nets lose their wires here and are routed by meco_route.tcl
+# in a session of their own.
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_db  $out_dir/6_edit.odb
+write_def $out_dir/6_edit.def
 
-# Views
-# The netlist leaves out taps and fillers, as the main flow's does.
-write_db      $out_dir/6_final.odb
-write_def     $out_dir/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
+# DEF carries no dont_touch, so the final session sets it again from this
+# list.
+set channel [open $out_dir/meco_dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $channel "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $channel "net [$net getName]"
+  }
+}
+close $channel

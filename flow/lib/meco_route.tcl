@@ -1,99 +1,137 @@
 # ============================================================================
-# meco_route.tcl: reroute of changed nets on a routed database
+# meco_route.tcl: route of changed nets with every other wire held
 # ============================================================================
 
-source $::env(FLOW_DIR)/lib/route_check.tcl
+# A detailed route on the routed database takes up every net that has a
+# guide, and the final database keeps the guides of all of them, so the
+# router reroutes the whole block and moves unchanged wires. This session
+# reads the edited DEF instead, turns the wires of every unchanged net into
+# special wires, which the router treats as fixed, and routes only the
+# changed nets. Their wires are spliced back into the edited DEF later.
 
-proc destroy_wires {names} {
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+source $::env(FLOW_DIR)/lib/open.tcl
+read_def $out_dir/6_edit.def
+read_sdc constraints/tdmr_det_flow.sdc
+source $::env(FLOW_DIR)/lib/route_layers.tcl
+set block [ord::get_db_block]
+
+# Changed nets
+set changed {}
+set channel [open $out_dir/meco_edits.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^net (\S+)$} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "meco_route: net $name of meco_edits.txt is not in 6_edit.def"
+    }
+    dict set changed $name 1
+  }
+}
+close $channel
+if {[dict size $changed] == 0} {
+  error "meco_route: meco_edits.txt names no net"
+}
+
+# Held nets
+# Segments keep their extensions and vias their place, as the wire path
+# gives them.
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  $::path_itr begin $wire
+  while {[$::path_itr getNextPath $::path]} {
+    while {[$::path_itr getNextShape $::path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $::path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+}
+proc free_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  hold_net $net
+  dict set held [$net getName] $net
+}
+puts "meco_route: [dict size $held] nets held, [dict size $changed] changed nets to route"
+
+# Route
+# Global route sees the held wires as blockages, so it is allowed to end
+# congested; the guides only steer the detailed route. A marker against a
+# held wire frees that net, which is routed again with the changed nets in
+# the next round.
+set drc_file $out_dir/meco_drc.rpt
+set freed {}
+for {set round 1} {$round <= 3} {incr round} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -allow_congestion -verbose
+  detailed_route \
+    -output_drc           $drc_file \
+    -drc_report_iter_step 1 \
+    -verbose 1
+
+  set channel [open $drc_file]
+  set report [read $channel]
+  close $channel
+  set markers [llength [regexp -all -inline {violation type:} $report]]
+  puts "meco_route: round $round ends with $markers markers"
+  if {$markers == 0} {
+    break
+  }
+  set blocking {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    if {[dict exists $held $name] && ![dict exists $freed $name]} {
+      dict set blocking $name 1
+    }
+  }
+  if {[dict size $blocking] == 0} {
+    puts "meco_route: no held net takes part in the markers"
+    break
+  }
+  foreach name [dict keys $blocking] {
+    free_net [dict get $held $name]
+    dict set freed $name $round
+  }
+  puts "meco_route: freed [join [dict keys $blocking]]"
 }
 
-# Closes the incremental global route that the caller opened before its
-# edits, then routes the named nets in detail and checks the result.
-proc reroute_nets {stage names drc_file} {
-  set block [ord::get_db_block]
-  destroy_wires $names
-  set routed_names {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend routed_names $name
-    }
+# Routed nets
+# A changed net left with one pin has no wire. The final session judges
+# the markers, after the database is written.
+set channel [open $out_dir/meco_routed.txt w]
+foreach name [concat [dict keys $changed] [dict keys $freed]] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    puts $channel $name
   }
-  global_route -end_incremental
-
-  # Nets left without guides
-  # Reconnecting one pin inside a second incremental round makes the
-  # global router take such a net up.
-  set unguided {}
-  foreach name $routed_names {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] == 0} {
-      lappend unguided $net
-    }
-  }
-  if {[llength $unguided] > 0} {
-    puts "$stage: [llength $unguided] nets without guides, routed again globally"
-    global_route -start_incremental
-    foreach net $unguided {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
-    foreach net $unguided {
-      if {[llength [$net getGuides]] == 0} {
-        error "$stage: net [$net getName] has no guides"
-      }
-    }
-  }
-
-  # Detailed route
-  # A pin of an untouched net can fail pin access (DRT-1231). Its net's
-  # wire is destroyed too and the route runs again. The raised error holds
-  # only the code, so the pins are read from the router's log, copied into
-  # a string as it prints. A pin that fails twice stops the stage.
-  set routed 0
-  set access_failed {}
-  for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc           $drc_file \
-        -drc_report_iter_step 1 \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      set routed 1
-      continue
-    }
-    set access_nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-      if {[dict exists $access_failed $pin]} {
-        error "$stage: pin $pin has no access point again after its net was rerouted"
-      }
-      dict set access_failed $pin $attempt
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "$stage: DRT-1231 names pin $pin, which has no net"
-      }
-      lappend access_nets [[$iterm getNet] getName]
-    }
-    if {[llength $access_nets] == 0} {
-      error "$stage: detailed route stopped: $message"
-    }
-    set access_nets [lsort -unique $access_nets]
-    puts "$stage: pin access failed on [join [dict keys $access_failed]], nets [join $access_nets], wires destroyed, route run again"
-    destroy_wires $access_nets
-  }
-  if {!$routed} {
-    error "$stage: detailed route did not finish"
-  }
-  check_route $stage $drc_file
 }
+close $channel
+puts "meco_route: [dict size $changed] changed and [dict size $freed] freed nets routed"
+write_def $out_dir/6_route.def

@@ -1,0 +1,35 @@
+# ============================================================================
+# meco_final.tcl: final database of a metal-only ECO
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/route_check.tcl
+read_def $out_dir/6_final.def
+set block [ord::get_db_block]
+
+# Dont_touch as the edited database held it
+set channel [open $out_dir/meco_dont_touch.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {![regexp {^(\S+) (\S+)$} $line -> kind name]} {
+    error "meco_final: meco_dont_touch.txt: unreadable line '$line'"
+  }
+  switch -- $kind {
+    inst    { set object [$block findInst $name] }
+    net     { set object [$block findNet $name] }
+    default { error "meco_final: meco_dont_touch.txt: unreadable line '$line'" }
+  }
+  if {$object eq "NULL"} {
+    error "meco_final: $kind $name of meco_dont_touch.txt is not in 6_final.def"
+  }
+  $object setDoNotTouch 1
+}
+close $channel
+
+# Views
+# The database is written before the route check, so that a failed route
+# can still be read. The netlist leaves out taps and fillers, as the main
+# flow's does.
+write_db      $out_dir/6_final.odb
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
+
+check_route meco $out_dir/meco_drc.rpt
