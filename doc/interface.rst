@@ -135,8 +135,8 @@ ignore writes, and the frame is still marked done.
 =======  ========  ======  ==========  ============================================
 Address  Name      Access  Reset       Contents
 =======  ========  ======  ==========  ============================================
-0x0000   ID        R       7D3E0100    block identifier
-0x0001   STATUS    R/W1C   0           bit 0 busy, bit 1 overrun (write 1 clears)
+0x0000   ID        R       7D3E0101    block identifier
+0x0001   STATUS    R/W1C   0           bit 0 busy, bit 1 overrun, bit 2 cmd_lost
 0x0002   COMMAND   R/W     none        bits 1:0 op, bits 13:8 table row
 0x0003   ZONE      R/W     none        bits 3:0 zone
 0x0004   TARGET0   R/W     none        reader 0 taps: h0a 7:0, h1a 15:8,
@@ -151,20 +151,44 @@ Address  Name      Access  Reset       Contents
 Unused bits read 0. The registers without reset are the crossing registers,
 and they power up unknown.
 
+The fields of STATUS are listed below.
+
+=====  ========  ======  =====  ===================================================
+Bits   Field     Access  Reset  Meaning
+=====  ========  ======  =====  ===================================================
+0      busy      R       0      a command is in progress (section 3.3)
+1      overrun   W1C     0      a write to STAGE, ZONE, TARGET, SCALE or COMMAND
+                                was dropped because the node was busy
+2      cmd_lost  W1C     0      a write to COMMAND was dropped because the node
+                                was busy
+31:3   reserved  R       0
+=====  ========  ======  =====  ===================================================
+
+overrun and cmd_lost are sticky. A dropped write to COMMAND sets both, whatever
+its op, op 0 included. A write to STATUS is served while the node is busy. It
+clears each of the two bits that it writes as 1 and leaves the other as it
+is, so bit 1 and bit 2 are cleared independently, and bit 0 ignores the
+write. Both bits clear on a ring_clk reset. In release 1.3, bit 2 reads 0
+and ignores writes (section 5).
+
 The fields of ID are listed below.
 
 =====  ========  =====  ==========================================================
 Bits   Field     Value  Meaning
 =====  ========  =====  ==========================================================
 31:16  block     7D3E   block code of tdmr_det
-15:8   version   01     design version, changed with the RTL
-7:0    revision  00     metal revision, each bit read from its own tie cell
+15:8   version   01     base layers, the masks below the metal set
+7:0    revision  01     metal set, each bit read from its own tie cell
 =====  ========  =====  ==========================================================
 
-The revision field is set by the metal layers alone. Each bit has a tie-low
-and a tie-high cell in the ring node, and reads the tie-low. A fix that
-changes only metal moves a bit's loads to its tie-high, so the revision that
-a part reads back identifies its metal set (specification, section 10).
+The version names the base layers and changes only with a new set of base
+masks. A metal-only revision keeps it, so it stays 01 in release 1.4. The
+revision is set by the metal layers alone. Each bit has a tie-low and a
+tie-high cell in the ring node, and reads the tie-low unless its metal set
+moves the bit's loads to the tie-high. The revision that a part reads back
+therefore identifies its metal set (specification, section 10). Release 1.3
+reads revision 00. Release 1.4 reads 01, with bit 0 taken from its tie-high
+(u_ring.g_revision[0].u_high).
 
 3.3 Commands
 ------------
@@ -193,8 +217,13 @@ table or the detector is given below.
 ============================================  ==================================================
 Case                                          Outcome
 ============================================  ==================================================
-Write to STAGE, ZONE, TARGET, SCALE or        The write is dropped and STATUS.overrun is set. The
-COMMAND while busy                            running command uses the values from before it.
+Write to STAGE, ZONE, TARGET, SCALE or        The write is dropped and STATUS.overrun is set. A
+COMMAND while busy                            dropped COMMAND write also sets STATUS.cmd_lost.
+                                              The running command uses the values from before it.
+Write to STATUS while busy                    Served. Bits 1 and 2 written as 1 clear, each
+                                              alone.
+STATUS write that clears a bit, against a     Cannot meet in one cycle, since each is a frame of
+dropped write that sets it                    its own. The later frame decides the bit.
 Read of any register while busy               Served; STAGE reads its current contents.
 ZONE_LOAD while no sector is open             smp_ready falls within three cycles of the request
                                               reaching det_clk; the load runs once the detector
@@ -227,3 +256,19 @@ section 5.2), and the minimum low times are 8 det_clk cycles for det_rst_n and
 det_clk reset. A ring frame is taken from the fourth ring_clk edge after
 ring_rst_n rises, and a sample word in the first cycle in which smp_ready is
 high after det_rst_n rises.
+
+5 Revision History
+==================
+
+The releases are listed below with the ID that a part of each reads back.
+Both use the same base layers.
+
+=======  ========  =======  ========  ==============================================
+Release  ID        Version  Revision  Change
+=======  ========  =======  ========  ==============================================
+1.3      7D3E0100  01       00        base design
+1.4      7D3E0101  01       01        metal-only revision, STATUS.cmd_lost (bit 2)
+=======  ========  =======  ========  ==============================================
+
+Release 1.4 changes function by metal alone, in the ring_clk domain. The
+detector, the table and every other register behave as in release 1.3.

@@ -21,7 +21,8 @@ The block is one flat level in ASAP7 on a seven-layer stack (M1 to M7).
 det_clk runs at 850 MHz at the slow corner (SS, 0.63 V, 100 C). Within a
 sector the block sustains 1.75 joint bit pairs per cycle, which is 2.975 Gb/s
 over both tracks. It holds 21 SRAM macros and about 75,000 cells at M = 6,
-against the requirements' estimate of 51,000 (section 9).
+against the requirements' estimate of 51,000 (section 9). This specification
+covers release 1.4, a metal-only revision of release 1.3 (section 10.6).
 
 The main figures are listed below.
 
@@ -515,10 +516,11 @@ staging register, the command and the status. A command runs as a four-phase
 request and acknowledge to det_clk. While the request or its synchronized
 acknowledge is high the node is busy. Writes to the staging register, zone,
 target response, scales or command are then dropped and set the sticky
-overrun bit. These registers have no reset, so data that crosses to det_clk
-stays stable through a reset of either side. The ID register holds the
-block code, the version and a revision field that the metal layers set
-(section 10.1).
+overrun bit, and a dropped command write also sets the sticky cmd_lost bit
+(interface specification, section 3.2). These registers have no reset, so
+data that crosses to det_clk stays stable through a reset of either side.
+The ID register holds the block code, a version that names the base layers
+and a revision that names the metal set (section 10.1).
 
 4 Memories
 ==========
@@ -629,7 +631,7 @@ acknowledged just before the reset has then been released by the ring node,
 so it cannot be executed again and acknowledge the node's next command.
 
 A ring_clk reset alone clears the ring node's frame state, request, overrun
-bit and output, and ring frames are ignored while it lasts. The crossing
+and cmd_lost bits and output, and ring frames are ignored while it lasts. The crossing
 registers keep their values. The loader sees the request fall: it cancels a
 zone load that has not started copying and completes one that has, then
 drops its acknowledge.
@@ -930,14 +932,18 @@ metal layers set.
 10.1 Metal revision
 -------------------
 
-Bits 7:0 of the ID register are the revision field (interface
-specification, section 3.2). Each bit has one TIELOx1 and one TIEHIx1 cell
-in the ring node, in the generate loop g_revision, and reads the tie-low,
-so a part of the first metal set reads revision 0x00 and the ID reads
-0x7D3E_0100. The cells are u_ring.g_revision[K].u_low and .u_high for bit
-K. A metal fix sets a bit by moving its loads from the tie-low net to the
-tie-high output beside it, or clears it by moving them back, so every metal
-set can carry its own revision number.
+Bits 7:0 of the ID register are the revision field, which names the metal
+set, and bits 15:8 are the version, which names the base layers (interface
+specification, section 3.2). The version changes only with new base masks,
+so a metal-only revision keeps it at 0x01. Each revision bit has one TIELOx1
+and one TIEHIx1 cell in the ring node, in the generate loop g_revision, and
+reads the tie-low, so a part of the first metal set (release 1.3) reads
+revision 0x00 and the ID reads 0x7D3E_0100. The cells are
+u_ring.g_revision[K].u_low and .u_high for bit K. A metal fix sets a bit by
+moving its loads from the tie-low net to the tie-high output beside it, or
+clears it by moving them back, so every metal set can carry its own revision
+number. Release 1.4 sets bit 0 through u_ring.g_revision[0].u_high, and its
+ID reads 0x7D3E_0101.
 
 Synthesis keeps the sixteen cells (keep attribute) and stops unless all of
 them are in the netlist. The floorplan marks them dont_touch before tie
@@ -1083,6 +1089,38 @@ comparison              register depends on them, and the spare flops, which
                         neither the RTL nor the synthesized netlist has, are
                         not compared
 ======================  ======================================================
+
+10.6 Release 1.4
+----------------
+
+Release 1.4 is a metal-only revision of release 1.3. It keeps the base
+layers of release 1.3 and changes function by metal alone. Spare cells and
+tie cells are reconnected, and no cell is added, moved, resized or swapped.
+The change lies in the ring_clk domain. The det_clk logic, the table, the
+detector and every register other than STATUS and ID are unchanged. The
+changes seen at the ring are listed below.
+
+========================  ===============================  ================================
+Item                      Release 1.3                      Release 1.4
+========================  ===============================  ================================
+STATUS bit 2              reads 0                          cmd_lost, sticky, write 1 to
+                                                           clear
+ID                        0x7D3E_0100                      0x7D3E_0101
+Revision bit 0 source     u_ring.g_revision[0].u_low       u_ring.g_revision[0].u_high
+========================  ===============================  ================================
+
+cmd_lost is set by a write to COMMAND that is dropped because the node is
+busy, which is the overrun condition limited to the COMMAND address. Such a
+write still sets overrun.
+
+The release 1.4 function is the release 1.3 RTL with eco/cmd_lost/rtl.patch
+applied. The repository keeps the RTL, testbench and reference model of
+release 1.3 unchanged, so make still rebuilds the released database, and
+``make release-1.4-sources`` writes patched copies with their design file to
+build/release_1_4/. The testbench takes eco/cmd_lost/tb.patch and the tests
+that eco/cmd_lost/bench_tests.txt names. The reference model holds the table
+and the detector but none of the ring registers, so it is the same in both
+releases.
 
 11 Open Items
 =============
