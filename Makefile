@@ -216,6 +216,9 @@ meco: $(MECO_DIR)/1_synth.v $(MECO_DIR)/6_final.gds $(MECO_DIR)/wires.txt $(MECO
       $(MECO_DIR)/timing_eco.txt
 	@paste $(MECO_DIR)/timing_base.txt $(MECO_DIR)/timing_eco.txt | head -5
 
+# Release 1.4 sources
+include scripts/revision.mk
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

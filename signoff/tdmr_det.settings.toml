@@ -2,7 +2,6 @@
 # tdmr_det.settings.toml: platform, modes and crossings of the detector block
 # ============================================================================
 
-design   = "design.json"
 patience = 4
 
 # Seven-layer stack

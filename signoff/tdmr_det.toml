@@ -4,6 +4,9 @@
 
 include = ["signoff/tdmr_det.limits.toml", "signoff/tdmr_det.settings.toml"]
 
+# Release 1.3 sources
+design = "design.json"
+
 # Build folder of the flow; -D build=FOLDER judges another run
 [vars]
 build = "build/tdmr_det"

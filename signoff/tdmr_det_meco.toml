@@ -4,6 +4,9 @@
 
 include = ["signoff/tdmr_det.limits.toml", "signoff/tdmr_det.settings.toml"]
 
+# Release 1.4 sources, written by make release-1.4-sources
+design = "build/release_1_4/design.json"
+
 # The released build and the ECO's folder; -D base=FOLDER -D eco=FOLDER
 # judges another pair
 [vars]
