@@ -47,6 +47,8 @@ def moved_list(table, key, where, kind="file"):
     return [moved(path, f"{where}{key}", kind) for path in paths]
 
 
+if not Path(arguments.design).is_file():
+    fail(f"{arguments.design} does not exist")
 design = json.loads(Path(arguments.design).read_text())
 bench = entry(design, "bench", "")
 flow = entry(design, "flow", "")
@@ -66,6 +68,8 @@ moved_list(flow, "sdc", "flow.")
 
 # Added bench runs
 plusargs = entry(bench, "plusargs", "bench.")
+if not Path(arguments.tests).is_file():
+    fail(f"{arguments.tests} does not exist")
 added = [line.strip() for line in Path(arguments.tests).read_text().splitlines() if line.strip()]
 if not added:
     fail(f"{arguments.tests} names no bench run")
