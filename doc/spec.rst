@@ -631,10 +631,10 @@ acknowledged just before the reset has then been released by the ring node,
 so it cannot be executed again and acknowledge the node's next command.
 
 A ring_clk reset alone clears the ring node's frame state, request, overrun
-and cmd_lost bits and output, and ring frames are ignored while it lasts. The crossing
-registers keep their values. The loader sees the request fall: it cancels a
-zone load that has not started copying and completes one that has, then
-drops its acknowledge.
+and cmd_lost bits and output, and ring frames are ignored while it lasts.
+The crossing registers keep their values. The loader sees the request fall:
+it cancels a zone load that has not started copying and completes one that
+has, then drops its acknowledge.
 
 The minimum lengths below cover synchronization, the longest det_clk copy
 (16 cycles) and the acknowledge's return before the ring node leaves reset.
