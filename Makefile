@@ -23,7 +23,7 @@ SPARES      := flow/lib/spares.tcl flow/$(DESIGN)/spares.tcl
 KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
-.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff feeds-match own-checks picture clock-picture spares-picture \
+.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff signoff-base feeds-match own-checks picture clock-picture spares-picture \
         ci flow-ci check check-floorplan check-floorplan-bad check-route-bad early feeds soft-window clean FORCE
 
 all: gds
@@ -306,7 +306,19 @@ include scripts/checks.mk
 
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves
 # the main figures
+#
+# The product is release 1.4, a metal-only revision of release 1.3: the
+# base is rebuilt, matched to release 1.3's fingerprint and revised, and
+# the revision is judged. signoff-base judges the base alone, as release
+# 1.3 was.
 signoff: gds feeds-match
+	@status=0; \
+	$(MAKE) revision || exit 1; \
+	signoff run $(REVISION_SIGNOFF) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) revision-checks || status=1; \
+	exit $$status
+
+signoff-base: gds feeds-match
 	@status=0; \
 	signoff run $(SIGNOFF) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) own-checks || status=1; \

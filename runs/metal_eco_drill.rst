@@ -12,41 +12,25 @@ Run Record: Metal-Only ECO Drill
 ``make meco ECO=drill_revision
 MECO_BASE=/var/cache/tdmr_rel16/tdmr_det/6_final.odb`` ran on release run
 clean_twelfth's final database (commit ``d2ae31b``), which it reads and
-never writes, on 4 threads, with the meco.tcl of commit ``59adbd1``. The drill is no
-release: the product keeps revision 0x00. The patch, eco/drill_revision,
-raises the revision to 0x01 through bit 0's tie-high and puts a spare
-buffer pair ahead of ``u_ring.ring_out_data[10]_reg/D``. Its rtl.patch
-makes ring_node read bit 0 from the tie-high, as the metal change does.
+never writes, on 4 threads. The drill is no release. The patch,
+eco/drill_revision, raises the revision to 0x01 through bit 0's tie-high
+and puts a spare buffer pair ahead of ``u_ring.ring_out_data[10]_reg/D``.
+Its rtl.patch makes ring_node read bit 0 from the tie-high, as the metal
+change does. It ran three times.
 
-The first run, with the meco.tcl of ``d2ae31b``, stopped at its first
-spare, because the flow holds spare gates dont_touch:
+===========  ==========  ========================================================
+Run          meco.tcl    Result
+===========  ==========  ========================================================
+first        d2ae31b     stopped at the first spare (ODB-0370, spares are dont_touch)
+second       59adbd1     edits applied, route ended with 6 shorts, no database
+third        c26ca6e     0 markers; frozen, equiv, routing, drc and lvs passed
+===========  ==========  ========================================================
 
-.. code-block:: text
+1.1 Shorts of the Second Run
+----------------------------
 
-   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_centre_west_north_g3_buf_1
-
-meco.tcl now lifts dont_touch from the cells and nets that a patch
-reconnects and sets it again after the edits (commit ``59adbd1``). The
-second run took 43 min 39 s at a peak of 17.8 GB (/usr/bin/time -v):
-
-.. code-block:: text
-
-   meco: 1500 spares read from /var/cache/tdmr_rel16/tdmr_det/spares.csv
-   meco: 2 spares used, 6 nets to reroute
-   meco: tie u_ring.g_revision[0] high: 1 loads from u_ring.g_revision\[0\].u_low/L to u_ring.g_revision\[0\].u_high/H
-   meco: spare spare_centre_west_north_g3_buf_1 BUFx2_ASAP7_75t_L BUF centre_west_north 1.0 um from (91.8, 148.0)
-   meco: spare spare_centre_west_north_g3_buf_0 BUFx2_ASAP7_75t_L BUF centre_west_north 2.0 um from (91.8, 148.0)
-   meco: insert net5617: 2 BUF, 1 loads moved to net5617_meco_2
-   meco: pin access failed on u_ecs1.vector_gap\[33\]_reg/SE u_ecs1.g_merge_thread\[0\].thread_merge\[4\]\[16\]_reg/D, nets net4456 u_ecs1.next_merge\[52\], wires destroyed, route run again
-   meco: pin access failed on ... u_ecs0.candidate_b\[8\]\[5\]_reg/SE, nets net4416, wires destroyed, route run again
-   meco: 6 markers, 0 unrouted nets
-   Error: meco.tcl, 449 meco: route ends with 6 markers and 0 unrouted nets
-
-The edits themselves worked: the tie move, and two spare buffers of the
-nearest group, 1.0 and 2.0 um from the centre of the net's driver and
-load. Pin access failed in the incremental route on three pins of
-unchanged nets, whose wires were destroyed and routed again. The route
-then ended with 6 markers, all shorts on M2 and M3:
+The second run took 43 min 39 s at a peak of 17.8 GB. Its route ended
+with 6 shorts on M2 and M3:
 
 =====================================  =======================================
 Nets                                   Place
@@ -58,23 +42,121 @@ wire the pin-access rerun destroyed)
 and _047002_, _060459_, _060462_
 =====================================  =======================================
 
-The same kind of short stopped the ECO stage of run dev_d1 (run record
-eco_stage), and the router's iterations did not clear either. The session
-stops before it writes a database on a marker, so frozen, equiv, routing,
-drc and lvs were not run on release 1.3. On the test base of section 4
-they passed.
+The router's own lines show the cause. The final database keeps the
+global-route guides of every net, so the incremental route read all of
+them and ran track assignment and the first routing pass on the whole
+block, not on the six changed nets:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     924449
+   [INFO DRT-0184] Done with 434976 vertical wires in 9 frboxes and 311893 horizontal wires in 6 frboxes.
+   [ERROR DRT-1231] Pin u_ecs1.vector_gap\[33\]_reg/SE does not have access point
+
+Every net was ripped up and routed again from its old guides, and pins of
+untouched nets (net4456, u_ecs1.next_merge[52], net4416) lost their
+access points in that pass. Destroying those nets' wires and running
+again cleared the access failures, but the block-wide reroute converged
+to shorts at the spare group and on net4456 that its later iterations
+did not clear. Pin access had reported no pin without an access point
+before routing (``#stdCellPinNoAp = 0``), so the failures came from the
+reroute of unchanged wires, not from the edits.
+
+The ECO stage of run dev_d1 (run record eco_stage, section 9) shares the
+cause: its log shows 925,077 guides read, track assignment over 435,303
+vertical wires, the same failing pin ``u_ecs1.vector_gap[33]_reg/SE`` on
+net4456, and 13 markers held from the fourth iteration on. The main
+flow's ECO stage is left as it is, since a change there would move the
+base that release 1.3's masks were made from.
+
+1.2 Fix
+-------
+
+The route of a metal-only ECO now runs in three steps:
+
+#. meco.tcl makes the edits on the base database, destroys the changed
+   nets' wires and writes 6_edit.def.
+#. meco_route.tcl reads that DEF in a session of its own, without
+   guides, and turns the wires of every unchanged net into special
+   wires (each segment and via as the wire path gives it), which the
+   router treats as fixed. Global route then routes only the changed
+   nets, congestion allowed, and the detailed route follows. A marker
+   against a held net frees that net for the next of at most three
+   rounds.
+#. scripts/meco_splice.py replaces the changed nets of 6_edit.def with
+   their routed entries, and meco_final.tcl reads the result, sets
+   dont_touch again, writes the database and netlist, and only then
+   judges the markers.
+
+1.3 Third Run
+-------------
+
+The third run took 6 min 43 s at a peak of 5.1 GB with synthesis,
+GDS, the wire comparison and the timing of both databases; the route
+session itself took 3 min 27 s:
+
+.. code-block:: text
+
+   meco: 2 spares used, 6 nets to reroute
+   meco_route: 92993 nets held, 6 changed nets to route
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 0.
+   meco_route: round 1 ends with 0 markers
+   meco_route: 6 changed and 0 freed nets routed
+   meco_splice: 5 nets spliced into build/meco/drill_revision/6_final.def.new
+   meco: 0 markers, 0 unrouted nets
+
+The edits chose the same spares as before. The wire comparison found
+6 nets with other routing, all of them the patch's own, so no net was
+rerouted beyond the patch. The changed nets' wiring by layer is listed
+below.
+
+=======  =============  =============
+Layer    Base           ECO
+=======  =============  =============
+M2       9.1 um         10.6 um
+M3       38.4 um        35.9 um
+M4       12.9 um        1.2 um
+M5       72.5 um        1.5 um
+M6       0              11.6 um
+M7       0              73.1 um
+V1..V6   103            133
+=======  =============  =============
+
+The revision net's 72 um run moved from M5 to M7, because global route
+counts the held wires as blockages and saw the lower layers as full.
+Timing on the flow's extraction did not move the block's worst figures
+(setup at SS +9.8 ps, hold at FF +6.0 ps). At the buffered register,
+setup went from 4,796.4 to 4,753.6 ps and hold from 79.0 to 100.7 ps.
+
+Sign-off judged the third run with
+
+.. code-block:: text
+
+   signoff run signoff/tdmr_det_meco.toml --only frozen,equiv,routing,drc,lvs \
+     --out build/so_drill -D base=/var/cache/tdmr_rel16/tdmr_det -D eco=build/meco/drill_revision
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  frozen       3 of 3 items passed, 194 s
+   PASS  lvs          7 of 7 items passed, 307 s
+   PASS  drc          3 of 3 items passed, 690 s
+         note: the deck ran on 94 of the die's 468 windows; --seed draws others
+   PASS  routing      7 of 7 items passed, 708 s
+   SIGNOFF PARTIAL tdmr_det_meco (not signed off): 5 passed; not run: ...
+
+frozen reported 0 changes in base_layers, pins and outline, and
+nets_rerouted 6.
 
 2 Not Checked on Release 1.3
 ============================
 
-- No verdict of frozen, equiv, routing, drc or lvs exists for release
-  1.3, since the route did not end clean.
-- Why the incremental route leaves these shorts was not found. The next
-  try is to hold the unchanged nets as special wires and route only the
-  changed ones in a scratch session, as sign-off's notes on ECOs describe,
-  and to write the database before the route check so that a failed route
-  can still be judged.
-- Timing before and after was not read on release 1.3.
+- The drill was judged on the groups above only; timing, IR and the
+  other groups of the full configuration ran on the release 1.4
+  revision instead (run record release_1_4).
+- drc drew 94 of the die's 468 windows, and whether they cover the
+  changed wires was not read.
 
 3 Release Base
 ==============

@@ -11,7 +11,7 @@ design = "build/release_1_4/design.json"
 # judges another pair
 [vars]
 base = "build/tdmr_det"
-eco  = "build/meco/drill_revision"
+eco  = "build/meco/cmd_lost"
 
 # The synthesized netlist is the patched RTL's, so equivalence compares
 # the rewired layout with the changed function.
