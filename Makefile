@@ -283,6 +283,7 @@ soft-window:
 # The whole sign-off run on the final layout, then the project's own checks.
 # Both always run, and the target fails if either fails.
 include scripts/checks.mk
+include scripts/base.mk
 
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves
 # the main figures
