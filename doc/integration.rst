@@ -641,3 +641,54 @@ shorts on M2 and M3, at the spare group and on a scan-enable net that the
 pin-access rerun had rerouted, so no database was written or judged. A
 metal-only change to release 1.3 therefore still needs its route closed
 by hand or by a route that holds the unchanged nets.
+
+12.4 Base Fingerprint
+---------------------
+
+``make meco`` starts from build/tdmr_det/6_final.odb, which make rebuilds
+from the frozen RTL and scripts. The [frozen] table compares the ECO with
+that rebuilt start, so a rebuild in which a flow change, a tool or a thread
+count had moved one shape would pass unnoticed. The released layout is
+therefore kept as a fingerprint, eco/base/release_1_3.txt, made from the
+final database of release run ``clean_twelfth``, and a base must match it
+before an ECO is run on it:
+
+.. code-block:: text
+
+   make base-check BASE_DB=build/tdmr_det/6_final.odb
+
+scripts/base_fingerprint.tcl reads a final database and writes one line
+per section, with the number of items and the SHA-256 of the items sorted
+in byte order, one item a line. The sections are listed below.
+
+========================  ====================================================
+Section                   Items
+========================  ====================================================
+cells                     every instance that is not fill: name, master, x and
+                          y in DBU, orientation, placement status
+fill                      the same for the fillers and decaps of
+                          flow/lib/filler_cells.tcl and for TAPCELL_ASAP7_75t_L,
+                          the tap and end cell, and every metal fill shape
+pins                      every pin shape: pin, direction, layer, rectangle,
+                          placement status
+outline                   die and core boxes, every row, every placement
+                          blockage
+V0, M1 to M7, V1 to V6    every signal wire segment, patch and via box, every
+                          supply wire and via box, with its net, and every
+                          obstruction
+========================  ====================================================
+
+cells and fill are the base layers that a metal-only ECO keeps. The wire
+sections make the match exact, and on an ECO's own database
+(``BASE_DB=build/meco/NAME/6_final.odb``) they name the layers, and so the
+masks, that the ECO changed.
+
+``make base-check`` prints one line per section, match or differ with both
+item counts, and fails on any difference, on a section missing from either
+side and on a line that it cannot read. With ``KEEP_ITEMS=1`` it keeps the
+sorted items of each section under build/checks/base/items, where a diff
+against the release's finds the items that differ. ``make base-check-bad``
+moves one register by one site in memory and passes only if the check
+fails on the cells section. ``make base-fingerprint RELEASE_DB=FILE
+RELEASE_NOTE=TEXT`` writes the reference for a later release. On the
+release 1.3 database the fingerprint takes about 50 s at 2.7 GB.

@@ -217,7 +217,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and run records |
-| eco/ | metal-only ECO patches (eco/drill_revision, the drill) |
+| eco/ | metal-only ECO patches (eco/drill_revision, the drill) and the base fingerprint of release 1.3 (eco/base) |
 | tests/cases/ | inputs that the project's negative tests build from |
 | tests/meco/ | builder of the test base on which the ECO procedure was first tried |
 
@@ -269,7 +269,10 @@ A fix after tape-out that changes metal alone is a patch folder eco/NAME/
 (`MECO_BASE`, default build/tdmr_det/6_final.odb) by reconnecting spare
 and tie cells only, stops if any cell would change, reroutes the changed
 nets, and writes the database, netlist and GDS under build/meco/NAME/ with
-the patched RTL's synthesis beside them. `signoff run
+the patched RTL's synthesis beside them. Because make rebuilds that base,
+`make base-check` first holds it to the fingerprint of the released layout
+(eco/base/release_1_3.txt: cells, fill, pins, outline and every layer's
+shapes). `signoff run
 signoff/tdmr_det_meco.toml --only frozen,equiv,routing,drc,lvs` judges the
 result: the base layers, pins and outline must equal the release's, and
 the layout must equal the changed RTL. The integration notes describe the
