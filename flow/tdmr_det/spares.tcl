@@ -29,9 +29,6 @@ set spare_reach_um 30.0
 # Places in um from the core's lower left corner, chosen on the globally
 # placed registers to reach each within 25 um, with at least one group per
 # 1,500 cells of the region. The north strip groups serve ring_clk fixes.
-# scripts/spare_places.tcl (make spare-places) does not reproduce them all:
-# on release 1.3's global placement it gives 70 of the 75, and the other
-# five lie 0.1 to 4 um away (run spare_places).
 set spare_groups {
   west_north         {{27.0 100.3} {9.0 100.3} {43.0 102.3} {17.0 122.3} {35.0 144.3} {13.0 84.3} {27.0 120.3}}
   west_south         {{33.0 69.0} {13.0 61.0} {33.0 51.0} {23.0 81.0} {27.0 79.0} {35.0 19.0} {5.0 45.0}}
