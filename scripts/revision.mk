@@ -54,7 +54,7 @@ REVISION_DIR     := build/meco/$(REVISION_ECO)
 REVISION_SIGNOFF := signoff/tdmr_det_meco.toml
 REVISION_SPEF    := build/signoff/tdmr_det_meco/parasitics
 REVISION_VALUE   := 0x01
-REVISION_OWN      = $(filter-out views-check views-check-bad,$(OWN_CHECKS)) check-revision check-revision-bad
+REVISION_OWN      = $(filter-out views-check views-check-bad,$(OWN_CHECKS)) check-revision check-revision-bad base-check-bad
 REVISION_FILES   := FINAL_DB=$(REVISION_DIR)/6_final.odb FINAL_GDS=$(REVISION_DIR)/6_final.gds \
                     SPEF_DIR=$(REVISION_SPEF) DESIGN_FILE=$(RELEASE_DIR)/design.json REVISION_EXPECT=$(REVISION_VALUE)
 
