@@ -157,3 +157,35 @@ V4    minor     Two u_ecs1 merge-thread gates 35 um from  A gate over 25 um from
 V5    minor     The trunk runs on M5 to M7, not on the    Clock layers M6 and M7.                     clean_twelfth's routed clock nets
                 clock layers M6 and M7.                                                               (run record worst_paths)
 ====  ========  ========================================  ==========================================  ==================================
+
+5 Revision Review
+=================
+
+The findings of the review of release 1.3 (run clean_twelfth) are listed
+below. Release 1.4 is a metal-only revision of release 1.3, so a fix that
+needs base layers is listed for the next base revision. Run
+clean_thirteenth is the release 1.4 run.
+
+====  ========  ========================================  ==========================================  ==================================
+ID    Severity  Failing case                              Fix                                         Covered by
+====  ========  ========================================  ==========================================  ==================================
+W1    serious   The metal-only ECO route does not end     The changed nets are routed alone in a      run record metal_eco_drill (third
+                clean on a released database: the drill   session read from the edited DEF, with      drill run, 0 markers, frozen,
+                on release 1.3 ended with 6 shorts. The   every other wire held as a special wire,    equiv, routing, drc and lvs
+                detailed route took up every net's old    and spliced back.                           passed); clean_thirteenth
+                guide and rerouted the whole block.
+W2    serious   The spare group places have no            scripts/spare_places.tcl (make              run record spare_places (70 of the
+                generator.                                spare-places) regenerates them from the     75 places reproduced, five within
+                                                          global placement.                           0.1 to 4 um)
+W3    serious   Nothing shows that a rebuilt base equals  A fingerprint of clean_twelfth's final      base-check and its moved-cell case;
+                the masks of release 1.3.                 database is committed, and make signoff     clean_thirteenth
+                                                          stops unless the rebuilt base matches it.
+W4    minor     Register clock-pin slew at TT rose from   Cause: one leaf net whose far branch        run record clock_slew_tt; the fix
+                34.9 to 51.4 ps without a recorded        holds three u_ecs0 registers 14 to 28 um    waits for the next base revision
+                cause.                                    from its buffer (1,921 ohm). Registers
+                                                          over 20 um from their leaf buffer are to
+                                                          get a buffer of their own.
+W5    minor     The worst setup and hold paths still      Not fixed: the bm unit's two bands and      open for the next base revision
+                cross regions.                            the splitter's shared run_index need
+                                                          base layers.
+====  ========  ========================================  ==========================================  ==================================
