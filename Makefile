@@ -280,9 +280,12 @@ early: $(BUILD)/3_1_global.odb
 
 flow-ci: check check-floorplan check-floorplan-bad
 
-ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) check-record-width check-x check-gds-layers-bad
+# The bench, coverage and mutants run on the release 1.4 function; the
+# flow checks run on the base, whose placement the revision keeps.
+ci: release-1.4-sources
+	signoff run $(REVISION_SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-record-width check-gds-layers-bad
+	$(MAKE) check-x DESIGN_FILE=$(RELEASE_DIR)/design.json
 	$(MAKE) flow-ci
 	$(MAKE) check-spares check-spares-bad SPARES_DB=$(BUILD)/3_1_global.odb
 	$(MAKE) early
