@@ -1,0 +1,1 @@
++test=cmd_lost
