@@ -195,10 +195,15 @@ $(MECO_DIR)/6_edit.def: $(MECO_DIR)/route.sha
 	  || { tail -20 $(MECO_DIR)/6_edit.log; exit 1; }
 	@grep "^meco:" $(MECO_DIR)/6_edit.log
 
+# A round that frees held nets is followed by another, at most three.
 $(MECO_DIR)/6_route.def: $(MECO_DIR)/6_edit.def
-	$(MECO_ENV) openroad -no_init -exit flow/lib/meco_route.tcl > $(MECO_DIR)/6_route.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/6_route.log; exit 1; }
-	@grep "^meco_route:" $(MECO_DIR)/6_route.log
+	@rm -f $(MECO_DIR)/meco_freed.txt $(MECO_DIR)/6_route_*.log
+	@for round in 1 2 3; do \
+	  $(MECO_ENV) openroad -no_init -exit flow/lib/meco_route.tcl > $(MECO_DIR)/6_route_$$round.log 2>&1 \
+	    || { tail -20 $(MECO_DIR)/6_route_$$round.log; exit 1; }; \
+	  grep "^meco_route:" $(MECO_DIR)/6_route_$$round.log; \
+	  grep -q "^meco_route: .* freed for the next round" $(MECO_DIR)/6_route_$$round.log || break; \
+	done
 
 $(MECO_DIR)/6_final.def: $(MECO_DIR)/6_route.def scripts/meco_splice.py
 	$(PYTHON) scripts/meco_splice.py $(MECO_DIR)/6_edit.def $< $(MECO_DIR)/meco_routed.txt $@.new

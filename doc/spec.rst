@@ -1117,8 +1117,9 @@ The release 1.4 function is the release 1.3 RTL with eco/cmd_lost/rtl.patch
 applied. The repository keeps the RTL, testbench and reference model of
 release 1.3 unchanged, so make still rebuilds the released database, and
 ``make release-1.4-sources`` writes patched copies with their design file to
-build/release_1_4/. The testbench takes eco/cmd_lost/tb.patch and the tests
-that eco/cmd_lost/bench_tests.txt names. The reference model holds the table
+build/release_1_4/. The testbench takes eco/cmd_lost/tb.patch, whose
+cmd_lost cases run at the end of the ring test, so the list of bench runs is
+release 1.3's. The reference model holds the table
 and the detector but none of the ring registers, so it is the same in both
 releases.
 

@@ -13,7 +13,6 @@ COPIED = ("rtl", "tb", "model", "sim")
 parser = argparse.ArgumentParser()
 parser.add_argument("design", help="the project's design.json")
 parser.add_argument("copy", help="folder that holds the patched copies")
-parser.add_argument("tests", help="bench plusargs to add, one line each")
 arguments = parser.parse_args()
 
 
@@ -65,19 +64,5 @@ design["model"] = moved(entry(design, "model", ""), "model")
 moved(entry(design, "spec", ""), "spec")
 moved(entry(flow, "config", "flow."), "flow.config")
 moved_list(flow, "sdc", "flow.")
-
-# Added bench runs
-plusargs = entry(bench, "plusargs", "bench.")
-if not Path(arguments.tests).is_file():
-    fail(f"{arguments.tests} does not exist")
-added = [line.strip() for line in Path(arguments.tests).read_text().splitlines() if line.strip()]
-if not added:
-    fail(f"{arguments.tests} names no bench run")
-for line in added:
-    if not line.startswith("+"):
-        fail(f"{arguments.tests}: '{line}' is not a plusargs line")
-    if line in plusargs:
-        fail(f"{arguments.tests}: '{line}' is already a bench run")
-    plusargs.append(line)
 
 print(json.dumps(design, indent=2))

@@ -8,11 +8,10 @@
 RELEASE_DIR     := build/release_1_4
 RELEASE_ECO     := eco/cmd_lost
 RELEASE_PATCHES := $(RELEASE_ECO)/rtl.patch $(RELEASE_ECO)/tb.patch
-RELEASE_TESTS   := $(RELEASE_ECO)/bench_tests.txt
 RELEASE_SCRIPTS := scripts/release_design.py scripts/revision.mk
 
 RELEASE_BASE    = $(shell git ls-files rtl tb model sim)
-RELEASE_INPUTS  = $(RELEASE_BASE) $(RELEASE_PATCHES) $(RELEASE_TESTS) design.json $(RELEASE_SCRIPTS)
+RELEASE_INPUTS  = $(RELEASE_BASE) $(RELEASE_PATCHES) design.json $(RELEASE_SCRIPTS)
 RELEASE_TRACKED = rtl tb model sim $(RELEASE_ECO) design.json $(RELEASE_SCRIPTS)
 
 .PHONY: release-1.4-sources
@@ -24,7 +23,7 @@ release-1.4-sources: $(RELEASE_DIR)/design.json
 # so the copies always match a commit.
 $(RELEASE_DIR)/inputs.sha: FORCE
 	@test -n "$(RELEASE_BASE)" || { echo "release: git lists no file under rtl, tb, model or sim"; exit 1; }
-	@for file in $(RELEASE_PATCHES) $(RELEASE_TESTS); do \
+	@for file in $(RELEASE_PATCHES); do \
 	  test -f $$file || { echo "release: $$file does not exist"; exit 1; }; \
 	done
 	@changed="$$(git status --porcelain --untracked-files=all -- $(RELEASE_TRACKED))"; \
@@ -38,7 +37,7 @@ $(RELEASE_DIR)/design.json: $(RELEASE_DIR)/inputs.sha
 	for file in $(RELEASE_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_DIR) < $$file || exit 1; \
 	done
-	$(PYTHON) scripts/release_design.py design.json $(RELEASE_DIR) $(RELEASE_TESTS) > $@.new
+	$(PYTHON) scripts/release_design.py design.json $(RELEASE_DIR) > $@.new
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------

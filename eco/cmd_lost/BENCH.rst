@@ -36,8 +36,8 @@ cmd_lost cases                     none                                         
 
 The sign-off bench takes twelve runs at most, and release 1.3 already has
 twelve. The cases therefore also run at the end of the run ring, so the
-release 1.4 list of runs stays the release 1.3 list. The line in
-bench_tests.txt runs the cases alone and must not be added to that list.
+release 1.4 list of runs stays the release 1.3 list. ``+test=cmd_lost``
+runs the cases alone, by hand.
 
 2 Cases
 =======

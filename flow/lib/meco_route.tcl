@@ -16,21 +16,31 @@ source $::env(FLOW_DIR)/lib/route_layers.tcl
 set block [ord::get_db_block]
 
 # Changed nets
-set changed {}
-set channel [open $out_dir/meco_edits.txt]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^net (\S+)$} $line -> name]} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "meco_route: net $name of meco_edits.txt is not in 6_edit.def"
-    }
-    dict set changed $name 1
+# meco_freed.txt holds the nets that an earlier round freed, which are
+# routed again with the changed ones.
+proc read_nets {file_name pattern} {
+  set names {}
+  if {![file exists $file_name]} {
+    return $names
   }
+  set channel [open $file_name]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp $pattern $line -> name]} {
+      if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+        error "meco_route: net $name of $file_name is not in 6_edit.def"
+      }
+      dict set names $name 1
+    }
+  }
+  close $channel
+  return $names
 }
-close $channel
+set changed [read_nets $out_dir/meco_edits.txt {^net (\S+)$}]
 if {[dict size $changed] == 0} {
   error "meco_route: meco_edits.txt names no net"
 }
+set freed [read_nets $out_dir/meco_freed.txt {^(\S+)$}]
+set routed [dict merge $changed $freed]
 
 # Held nets
 # Segments keep their extensions and vias their place, as the wire path
@@ -61,72 +71,62 @@ proc hold_net {net} {
   odb::dbWire_destroy $wire
   $net setSpecial
 }
-proc free_net {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-}
 
 set held {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
     continue
   }
   hold_net $net
   dict set held [$net getName] $net
 }
-puts "meco_route: [dict size $held] nets held, [dict size $changed] changed nets to route"
+puts "meco_route: [dict size $held] nets held, [dict size $changed] changed and [dict size $freed] freed nets to route"
 
 # Route
 # Global route sees the held wires as blockages, so it is allowed to end
-# congested; the guides only steer the detailed route. A marker against a
-# held wire frees that net, which is routed again with the changed nets in
-# the next round.
+# congested; the guides only steer the detailed route.
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -allow_congestion -verbose
 set drc_file $out_dir/meco_drc.rpt
-set freed {}
-for {set round 1} {$round <= 3} {incr round} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -allow_congestion -verbose
-  detailed_route \
-    -output_drc           $drc_file \
-    -drc_report_iter_step 1 \
-    -verbose 1
+detailed_route \
+  -output_drc           $drc_file \
+  -drc_report_iter_step 1 \
+  -verbose 1
 
-  set channel [open $drc_file]
-  set report [read $channel]
-  close $channel
-  set markers [llength [regexp -all -inline {violation type:} $report]]
-  puts "meco_route: round $round ends with $markers markers"
-  if {$markers == 0} {
-    break
+# Held nets in a marker
+# Such a net is freed and the make rule runs this session again, from the
+# edited DEF, with that net routed too.
+set channel [open $drc_file]
+set report [read $channel]
+close $channel
+set markers [llength [regexp -all -inline {violation type:} $report]]
+set blocking {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  if {[dict exists $held $name]} {
+    dict set blocking $name 1
   }
-  set blocking {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    if {[dict exists $held $name] && ![dict exists $freed $name]} {
-      dict set blocking $name 1
-    }
-  }
-  if {[dict size $blocking] == 0} {
-    puts "meco_route: no held net takes part in the markers"
-    break
-  }
-  foreach name [dict keys $blocking] {
-    free_net [dict get $held $name]
-    dict set freed $name $round
-  }
-  puts "meco_route: freed [join [dict keys $blocking]]"
+}
+set channel [open $out_dir/meco_freed.txt a]
+foreach name [dict keys $blocking] {
+  puts $channel $name
+}
+close $channel
+if {[dict size $blocking] > 0} {
+  puts "meco_route: $markers markers, held nets freed for the next round: [join [dict keys $blocking]]"
+} else {
+  puts "meco_route: $markers markers, none on a held net"
 }
 
 # Routed nets
 # A changed net left with one pin has no wire. The final session judges
 # the markers, after the database is written.
 set channel [open $out_dir/meco_routed.txt w]
-foreach name [concat [dict keys $changed] [dict keys $freed]] {
+foreach name [dict keys $routed] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
     puts $channel $name

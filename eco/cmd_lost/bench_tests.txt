@@ -1,1 +1,0 @@
-+test=cmd_lost
