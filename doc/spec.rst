@@ -1053,6 +1053,13 @@ placed cell area (13,699 um2) and 0.41 points of utilization, and the
 placed utilization is then 54.24% (script, run spare_cells), under the
 62% placement density.
 
+scripts/spare_places.tcl (make spare-places) regenerates the places from a
+global placement with the spares left out. On release 1.3's global
+placement it gives the counts of the table above and 70 of the 75 places,
+the other five lying 0.1 to 4 um from the plan, with the same farthest
+register in each region (run spare_places). The table in the flow keeps
+release 1.3's places, which the masks hold.
+
 10.5 Flow and checks
 --------------------
 
