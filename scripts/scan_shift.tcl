@@ -135,20 +135,47 @@ proc clock_root {net} {
 
 # Scan flops
 # Spare flops (spare_*) have SI, SE and CLK tied low and stay off the
-# chains; they are counted apart.
+# chains; they are counted apart. A spare flop that a metal fix put to use
+# stays off the chains too, with SI and SE on a tie-low, so that its D is
+# always the functional input.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops {}
 set spare_flops 0
+set used_spares {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
   if {[string match spare_* [$inst getName]]} {
     incr spare_flops
+    set output [$inst findITerm QN]
+    if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      lappend used_spares [$inst getName]
+      foreach pin {SI SE} {
+        if {![tied_low [$inst findITerm $pin]]} {
+          fail "spare flop [$inst getName] is in use, and its $pin is not on a tie-low"
+        }
+      }
+    }
   } else {
     lappend scan_flops $inst
   }
 }
 puts "scan_shift: [llength $scan_flops] scan flops and $spare_flops spare flops in $db_file"
+if {[llength $used_spares]} {
+  puts "scan_shift: [llength $used_spares] spare flops in use, off the chains: [join $used_spares]"
+}
 
 # Chains, traced from each scan input
 set channel [open [file join $out_dir chains.txt] w]
