@@ -172,7 +172,78 @@ fell in the ring node. It drew three mutants in the new logic (the value
 set into cmd_lost_q stuck at 0, access_write inverted in its clear, and
 command_dropped stuck at 1), and the bench caught all 50.
 
-5 Not Run
+5 Mutant Check
+==============
+
+Sign-off's mutant check on the release 1.4 RTL catches 27 of 30 mutants
+over all modules and 19 of 20 in control logic, with the survivors of
+release 1.3. Its draw does not reach cmd_lost_q, command_dropped, the
+STATUS read of bit 2 or ID bit 0, and it cannot be aimed there. The
+project therefore keeps a fixed list of hand mutants of that logic in
+tests/mutants/cmd_lost/, and ``make check-cmd-lost-mutants`` requires the
+release 1.4 bench to catch every one of them.
+
+Each mutant is a patch on the patched rtl/ring_node.sv of build/release_1_4.
+scripts/cmd_lost_mutants.sh builds the unmutated copy and each mutant with
+Verilator, with the sign-off's bench flags and the C++ compiled without
+optimization, and gives each build the runs ``+test=ring`` and
+``+test=cmd_lost`` with +period_ns=1.176. The unmutated copy must pass
+both runs. A mutant is caught when a run prints BENCH FAIL and exits
+normally. A patch that does not apply or changes no RTL, a build error, a
+crash or a time-out (600 s for a build, 120 s for a run) fails the check
+and never counts as a catch.
+
+The mutants and the first failure that each gives in the run ring are
+listed below. Every mutant was caught by both runs.
+
+========================  ==========================================  ==========================================
+Mutant                    Change in ring_node                         First failure in the run ring
+========================  ==========================================  ==========================================
+01_set_without_busy       command_dropped without busy                STATUS 00000004 after COMMAND with no op
+02_set_on_guarded_write   command_dropped is write_dropped            STATUS 00000007 after a write to ZONE
+                                                                      while busy, 00000003 expected
+03_clear_on_bit1          clear on bit 1 of the STATUS write          STATUS 00000000 after clearing overrun,
+                                                                      cmd_lost expected
+04_clear_any_address      clear without address_status                STATUS 00000000 after READ_ROW 10,
+                                                                      cmd_lost expected
+05_clear_on_zero          clear on bit 2 written as 0                 STATUS 00000000 after clearing overrun,
+                                                                      cmd_lost expected
+06_clear_without_write    clear without access_write                  STATUS 00000002 after a COMMAND write
+                                                                      while busy, cmd_lost expected
+07_not_sticky             cmd_lost_q loads 0 when neither set nor     STATUS 00000002 after WRITE_ROW 10
+                          clear acts
+08_no_reset               reset branch of cmd_lost_q removed          STATUS 00000004 in the first frame after
+                                                                      a ring reset
+09_read_on_bit1           STATUS reads cmd_lost on bit 1, 0 on bit 2  STATUS 00000002 after WRITE_ROW 10
+10_read_every_address     cmd_lost ORed into bit 2 of every read      COMMAND reads 00000A05, 00000A01 expected
+11_id_revision_low        ID bit 0 from revision[0]                   ID reads 7D3E0100
+========================  ==========================================  ==========================================
+
+The results of both targets on commit 9ff0c8d are listed below. Times are
+wall-clock, with four threads for each Verilator build and at most 0.45 GB
+of memory.
+
+=============================  ==============================================  =======
+Target                         Result                                          Time
+=============================  ==============================================  =======
+check-cmd-lost-mutants         PASS, 11 of 11 mutants caught                   323 s
+check-cmd-lost-mutants-bad     check FAIL, 01_clear_before_set SURVIVED,       52 s
+                               bad input rejected
+=============================  ==============================================  =======
+
+The bad case in tests/mutants/cmd_lost_bad/ is an equivalent mutant, in
+which the STATUS clear of cmd_lost_q takes priority over the set. A write
+carries one address, so the two never meet and no run can tell them apart.
+The -bad target passes only when the check fails and names that mutant as
+a survivor. A stale patch, an empty patch and a mutant with a syntax error
+were also tried by hand, and each failed the check as a patch that does
+not apply or a build error.
+
+Each mutant costs one bench build of about 25 s, so the check takes over
+five minutes. It therefore runs with the revision's own checks of make
+signoff and not in CI.
+
+6 Not Run
 =========
 
 The bench was not run on a synthesized or final netlist of release 1.4,
