@@ -156,7 +156,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha
 # writes build/meco/NAME/ with the main flow's file names. The RTL patch,
 # where there is one, is applied to copies of the RTL for the synthesis
 # that equivalence compares against.
-ECO          ?= drill_revision
+ECO          ?= cmd_lost
 MECO_BASE    ?= $(BUILD)/6_final.odb
 MECO_SPARES  ?= $(dir $(MECO_BASE))spares.csv
 MECO_DIR     ?= build/meco/$(ECO)

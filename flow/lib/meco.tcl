@@ -455,12 +455,15 @@ foreach name $reroute {
 write_db  $out_dir/6_edit.odb
 write_def $out_dir/6_edit.def
 
-# DEF carries no dont_touch, so the final session sets it again from this
-# list.
-set channel [open $out_dir/meco_dont_touch.txt w]
+# DEF carries no dont_touch and reads LOCKED cells back as FIRM, so the
+# final session sets both again from this list.
+set channel [open $out_dir/meco_marks.txt w]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     puts $channel "inst [$inst getName]"
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    puts $channel "locked [$inst getName]"
   }
 }
 foreach net [$block getNets] {

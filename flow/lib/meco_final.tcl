@@ -7,21 +7,25 @@ source $::env(FLOW_DIR)/lib/route_check.tcl
 read_def $out_dir/6_final.def
 set block [ord::get_db_block]
 
-# Dont_touch as the edited database held it
-set channel [open $out_dir/meco_dont_touch.txt]
+# Dont_touch and LOCKED as the edited database held them
+set channel [open $out_dir/meco_marks.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
   if {![regexp {^(\S+) (\S+)$} $line -> kind name]} {
-    error "meco_final: meco_dont_touch.txt: unreadable line '$line'"
+    error "meco_final: meco_marks.txt: unreadable line '$line'"
   }
   switch -- $kind {
-    inst    { set object [$block findInst $name] }
-    net     { set object [$block findNet $name] }
-    default { error "meco_final: meco_dont_touch.txt: unreadable line '$line'" }
+    inst - locked { set object [$block findInst $name] }
+    net           { set object [$block findNet $name] }
+    default       { error "meco_final: meco_marks.txt: unreadable line '$line'" }
   }
   if {$object eq "NULL"} {
-    error "meco_final: $kind $name of meco_dont_touch.txt is not in 6_final.def"
+    error "meco_final: $kind $name of meco_marks.txt is not in 6_final.def"
   }
-  $object setDoNotTouch 1
+  if {$kind eq "locked"} {
+    $object setPlacementStatus LOCKED
+  } else {
+    $object setDoNotTouch 1
+  }
 }
 close $channel
 
@@ -33,3 +37,11 @@ write_db      $out_dir/6_final.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/6_final.v
 
 check_route meco $out_dir/meco_drc.rpt
+
+# Held nets that the last route round still had to free
+set channel [open $out_dir/meco_open.txt]
+set open_nets [string trim [read $channel]]
+close $channel
+if {$open_nets ne ""} {
+  error "meco: the last route round left held nets to free: [join [split $open_nets \n]]"
+}
