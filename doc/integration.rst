@@ -509,10 +509,12 @@ database.
 -----------------
 
 An ECO is a folder eco/NAME/ in the repository. It holds metal.eco, the
-connection changes, and rtl.patch where the function changes. rtl.patch is
-a unified diff against the repository root. The flow applies it with
-``patch -p1`` to copies of the RTL only, and synthesizes the copies for the
-equivalence check.
+connection changes, and rtl.patch where the function changes, with
+tb.patch where the testbench must follow. Both are unified diffs against
+the repository root. ``make meco`` applies rtl.patch with ``patch -p1`` to
+copies of the RTL only and synthesizes the copies for the equivalence
+check. ``make release-1.4-sources`` applies both patches to copies of the
+RTL, testbench and model for sign-off (specification, section 10.6).
 
 metal.eco holds one command a line, and ``#`` starts a comment. Names are
 written as in the netlist, with plain brackets. The commands are listed
@@ -575,25 +577,37 @@ The target runs the steps below, and each step stops make on an error.
 
 1. The RTL is copied to build/meco/NAME/source, rtl.patch is applied to the
    copies, and the flow's synthesis script writes 1_synth.v from them.
-2. The ECO session reads the base and the spare table, records every cell
-   and every net's pins, opens an incremental global route and applies
-   metal.eco. It stops if any cell was added, removed, moved or resized.
-3. The wire of every net whose pins changed is destroyed, the global route
-   is closed, and the detailed router routes those nets. A pin that the
-   router cannot reach (DRT-1231) has its net's wire destroyed as well and
-   the route runs again, as in the ECO stage of the main flow. A router
-   marker or an unrouted net stops the session.
-4. 6_final.odb, 6_final.def and 6_final.v are written, and 6_final.gds is
-   streamed as in the main flow.
+2. The edit session (flow/lib/meco.tcl) reads the base and the spare table,
+   records every cell and every net's pins and applies metal.eco. It stops
+   if any cell was added, removed, moved or resized. It destroys the wires
+   of every net whose pins changed, lists those nets in meco_edits.txt and
+   writes 6_edit.def.
+3. The route session (flow/lib/meco_route.tcl) reads 6_edit.def without
+   global-route guides. It turns the wires of every other net into special
+   wires, which the router holds fixed, then runs global route on the
+   changed nets alone, with congestion allowed, and the detailed route. A
+   router marker that names a held net frees that net. The session is then
+   run again from 6_edit.def with the freed nets routed as well, for at
+   most three rounds.
+4. scripts/meco_splice.py replaces the changed and freed nets of 6_edit.def
+   with their routed entries and writes 6_final.def. The final session
+   (flow/lib/meco_final.tcl) reads it, restores dont_touch, writes
+   6_final.odb and 6_final.v, and then stops on any router marker or
+   unrouted net. 6_final.gds is streamed as in the main flow.
 5. wires.txt compares the base and ECO DEF files (cells, pins and supply
    nets unchanged, nets rerouted, wire length and vias by layer), and
    timing_base.txt and timing_eco.txt give the slack of each corner and of
    each changed net on the flow's own extraction of both databases.
 
+The route holds the unchanged wires because a detailed route on the
+released database reads the guides of every net and reroutes the whole
+block. On release 1.3 that moved wires of nets that the patch did not
+touch and ended in shorts (run record "Metal-Only ECO Drill", section
+1.1). With the wires held, only the changed nets and the few that a round
+frees are routed again, and wires.txt names each of them.
+
 The main flow places filler and decap cells only and no metal fill. Fillers
-are base layers, so the ECO keeps every one and places none. The router may
-move wires of nets beside the changed ones, and wires.txt names every net
-whose routing differs.
+are base layers, so the ECO keeps every one and places none.
 
 12.3 Sign-off
 -------------
@@ -606,8 +620,9 @@ entries are listed below.
 ==============  ===============================================================
 Key             Value
 ==============  ===============================================================
-vars.base       build/tdmr_det, the released build
-vars.eco        build/meco/drill_revision, the ECO's folder
+design          build/release_1_4/design.json, the release 1.4 sources
+vars.base       build/tdmr_det, the rebuilt base
+vars.eco        build/meco/cmd_lost, the release 1.4 revision
 files.synth     ``$eco/1_synth.v``, the synthesis of the patched RTL
 files.odb, gds  ``$eco/6_final.odb``, ``$eco/6_final.gds``
 frozen.start    ``$base/6_final.odb``
@@ -616,11 +631,12 @@ frozen.keep     base_layers, pins, outline
 
 The [frozen] table holds the base layers (every cell's master, place and
 orientation, fill included), the pins and the outline to the released
-database. An ECO that clocks a spare flop lists that flop under
-frozen.except, with its reason, because the flop joins a clock tree.
-Another ECO is judged with ``-D eco=build/meco/NAME``, and a base in another
-build with ``-D base=FOLDER``. The check groups for an ECO are run as below,
-with an output folder of their own.
+database. A spare flop that a patch clocks keeps its master and place, so
+it needs no exception there, and the cmd_lost revision passed frozen with
+its flop on a ring_clk leaf (section 13.4). Another ECO is judged with
+``-D eco=build/meco/NAME``, and a base in another build with
+``-D base=FOLDER``. The check groups for an ECO are run as below, with an
+output folder of their own.
 
 .. code-block:: text
 
@@ -629,18 +645,21 @@ with an output folder of their own.
 
 equiv proves the rewired netlist equal to the patched RTL's synthesis,
 and routing, drc and lvs judge the new wiring. The full run,
-``signoff run signoff/tdmr_det_meco.toml``, judges timing with the same
-limits as the release.
+``signoff run signoff/tdmr_det_meco.toml``, judges timing and every other
+group with the same limits as the release. ``make signoff`` runs it on the
+release 1.4 revision after ``make revision``, which rebuilds the base,
+holds it to the release 1.3 fingerprint (section 12.4), applies
+eco/cmd_lost and writes the release 1.4 sources. ``make revision-checks``
+then runs the project's own checks and the hand-off views on the
+revision's database, and ``make signoff-base`` still judges the base alone
+with signoff/tdmr_det.toml.
 
-The procedure was drilled with eco/drill_revision on a test base
-built from release 1.2 with three small spare groups, the revision ties
-and their read gates added, and there frozen, equiv, routing, drc and lvs
-passed (run record "Metal-Only ECO Drill"). On the release 1.3 database
-(run ``clean_twelfth``) the edits applied, and the route ended with 6
-shorts on M2 and M3, at the spare group and on a scan-enable net that the
-pin-access rerun had rerouted, so no database was written or judged. A
-metal-only change to release 1.3 therefore still needs its route closed
-by hand or by a route that holds the unchanged nets.
+The procedure was first drilled with eco/drill_revision on a test base
+built from release 1.2, and then on the release 1.3 database of run
+``clean_twelfth`` (run record "Metal-Only ECO Drill"). On release 1.3 the
+route with held wires ended with 0 markers in one round, and frozen,
+equiv, routing, drc and lvs passed with 6 nets rerouted, all of them the
+patch's own.
 
 12.4 Base Fingerprint
 ---------------------
@@ -692,3 +711,161 @@ moves one register by one site in memory and passes only if the check
 fails on the cells section. ``make base-fingerprint RELEASE_DB=FILE
 RELEASE_NOTE=TEXT`` writes the reference for a later release. On the
 release 1.3 database the fingerprint takes about 50 s at 2.7 GB.
+
+13 Release 1.4 (Revision 0x01)
+==============================
+
+Release 1.4 is the metal-only revision 0x01 of release 1.3. It keeps
+release 1.3's base layers and changes function in the ring_clk domain by
+metal alone, through one spare flop, nine spare gates and the tie-high of
+revision bit 0 (patch eco/cmd_lost). The pins, the outline, the port
+budgets, the feed points and every det_clk figure of sections 1 to 10 hold
+for it. The figures of this section come from a development run on
+clean_twelfth's database, in which ``make meco ECO=cmd_lost`` applied the
+patch to the final database of release run ``clean_twelfth``.
+
+13.1 Function at the Ring
+-------------------------
+
+The SoC sees the changes listed below. Every other register, the
+detector, the table and the sample and LLR ports behave as in release 1.3.
+
+=================  ==========================  ===============================  ===========================
+Item               Release 1.3                 Release 1.4                      Interface specification
+=================  ==========================  ===============================  ===========================
+ID                 0x7D3E_0100                 0x7D3E_0101                      section 3.2
+ID bits 15:8       01 (base layers)            01, unchanged                    sections 3.2 and 5
+ID bits 7:0        00                          01, bit 0 from its tie-high      sections 3.2 and 5
+STATUS bit 2       reads 0, ignores writes     cmd_lost, write 1 to clear,      section 3.2
+                                               0 after ring_rst_n
+Dropped COMMAND    sets STATUS.overrun         sets overrun and cmd_lost        section 3.4
+=================  ==========================  ===============================  ===========================
+
+Software tells the two releases apart by ID bits 7:0. Note that a write of
+1 to STATUS bit 2, which release 1.3 ignores, clears cmd_lost in release
+1.4, so a driver that clears overrun by writing all ones to STATUS clears
+both bits.
+
+The cmd_lost flop is a spare SDFHx1 clocked from the ring_clk leaf
+clknet_3_0__leaf_clock_registers_ring_net. It is on no scan chain, with SI
+and SE on its group's tie-low, so the chains of section 7 are unchanged.
+Its next-state gates cannot be loaded or observed by scan, which leaves
+about 10 cells and 30 pins of the block untested by it.
+
+13.2 Masks
+----------
+
+No cell, filler or decap is added, removed, moved or resized, and the pins
+and outline are those of release 1.3. Sign-off's frozen group found 0
+changes in base_layers, pins and outline against clean_twelfth's database,
+and the abstract (LEF) of the revision equals release 1.3's. The new wiring
+is reported by wires.txt, which names 24 nets with other routing: 10 new
+nets of the cmd_lost logic, 12 existing nets that gained or lost pins, and
+one held net that the route freed (section 13.4). The wiring of these nets
+by layer is listed below (development run on clean_twelfth's database).
+
+=====  ===========  ==========  ====  ===========  ==========
+Layer  Base (um)    ECO (um)    Via   Base         ECO
+=====  ===========  ==========  ====  ===========  ==========
+M2     42.8         47.8        V1    119          130
+M3     89.1         127.5       V2    196          278
+M4     35.2         62.7        V3    65           135
+M5     91.6         15.1        V4    19           39
+M6     44.4         58.4        V5    4            13
+M7     0            82.5        V6    0            5
+=====  ===========  ==========  ====  ===========  ==========
+
+DEF statements change on M1 to M7, with M1 counted for the pin vias, so
+the revision needs new masks for every metal layer from M1 to M7 and every
+via layer from V1 to V6. Most of the new M7 wire is the revision net, for
+the reason given in the run record "Metal-Only ECO Drill", section 1.3.
+
+13.3 Timing Models
+------------------
+
+``make views-diff`` compares the revision's timing models, abstract and
+SDC with release 1.3's (scripts/views_diff.py, thresholds 0.5 ps and
+0.05 fF). The functional and shift models give the same differences. The
+pins that moved by more than 0.5 ps are listed below, with the largest
+change of each at SS and FF (development run on clean_twelfth's database,
+against the views of run ``clean_twelfth``).
+
+================  ================================  ==================  =================
+Pin               Largest change at SS              SS (ps)             FF (ps)
+================  ================================  ==================  =================
+ring_in_data[2]   setup, fall                       63.5 to 131.7       25.2 to 59.5
+ring_in_data[21]  hold, rise                        48.4 to 29.2        -10.2 (fall)
+ring_in_data[11]  setup, rise                       67.4 to 61.3        -2.4
+ring_in_data[4]   hold, fall                        100.5 to 94.4       -3.0
+ring_in_data[5]   hold, rise                        68.3 to 65.4        under 0.5
+ring_out_valid    clock to output, rise             401.9 to 399.5      -1.1
+ring_in_valid     hold, fall                        98.4 to 96.1        -1.1
+ring_in_data[15]  setup, rise                       20.3 to 21.4        +0.6
+ring_in_data[6]   setup, rise                       41.2 to 42.3        under 0.5
+ring_in_data[16]  setup, fall                       38.6 to 39.6        +0.6
+ring_in_data[12]  setup, rise                       63.7 to 64.4        under 0.5
+ring_in_data[1]   setup, fall                       106.5 to 107.1      under 0.5
+================  ================================  ==================  =================
+
+ring_in_data[2] now also reaches the cmd_lost flop through the clear term,
+which adds 68 ps of setup at SS against the 4.5 ns ring budget. The other
+ring pins move because the ring_clk leaf that the new flop joined, and the
+nets around the spare group, were routed again. The path of
+ring_in_data[21] passes no changed net, and the cause of its 19 ps hold
+change was not traced. No smp_, llr_, scan or clock pin changed by more than
+0.03 ps, and no pin capacitance by more than 0.004 fF (ring_in_valid). The
+cell area of the models rises from 22,764.55 to 22,765.82 um2. Every arc
+and pin of release 1.3 is present in release 1.4 and no other is added.
+
+Both SDCs differ from release 1.3's in two ways. The spare flop joins the
+ring_clk register lists of the crossing constraints (set_max_delay
+-ignore_clock_latency and set_false_path -hold, each from and to), and the
+SRAM derate lines are written in another order with the same values.
+
+13.4 ECO Procedure
+------------------
+
+The revision was built and judged with the commands below, MECO_BASE and
+base naming the folder of run ``clean_twelfth``. ``make signoff`` runs the
+same steps on the rebuilt base (section 12.3).
+
+.. code-block:: text
+
+   make meco ECO=cmd_lost MECO_BASE=RELEASE/6_final.odb MECO_THREADS=4
+   make release-1.4-sources
+   signoff run signoff/tdmr_det_meco.toml -D base=RELEASE -D eco=build/meco/cmd_lost
+   make revision-views
+   make views-diff BASE_VIEWS=RELEASE/views
+
+The edit session used 10 spares of group ecs_west_north_g6 and marked 23
+nets for routing. The first attempt routed a freed net in the same session
+as the others and stopped on a guide that did not reach the net's pins
+(DRT-0218), so each round now runs as a session of its own from 6_edit.def.
+The route then took two rounds, as listed below.
+
+=====  ===========  ==============  =======  =================================
+Round  Held nets    Routed nets     Markers  Result
+=====  ===========  ==============  =======  =================================
+1      92,984       23 changed      1        held net ``_061487_`` freed
+2      92,983       23 changed, 1   0        none on a held net
+                    freed
+=====  ===========  ==============  =======  =================================
+
+The splice wrote 23 nets into 6_final.def, and the final session found 0
+markers and 0 unrouted nets. ``make meco`` took 13 min 46 s after synthesis
+at a peak of 5.1 GB on 4 threads, with the route, GDS, wire comparison and
+the timing of both databases. On the flow's own extraction the block's
+worst figures did not move (setup at SS +9.8 ps, hold at SS +11.9 ps and
+at FF +6.0 ps), and the least hold on a new net is 25.1 ps, at the D pin of
+the cmd_lost flop.
+
+The full sign-off run took 20 min and passed 28 check groups, frozen,
+equiv, slack, crossings, lvs, drc and ir among them. It failed routing on
+one marker, a corner spacing on M4 between net1996 and the held net432 at
+(97.321, 100.116) um, because the router does not judge corner spacing
+against held wires. record failed because runs/signoff.csv has no row for
+tdmr_det_meco yet. The hand-off views of the revision were written and
+every view check passed (views-timing within 1.19 ps at llr_valid[1]), and
+every bad input was rejected. The route must clear the corner marker
+before the revision is signed off, which will move net1996 and may move the
+figures of this section.
