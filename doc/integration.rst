@@ -758,7 +758,12 @@ about 10 cells and 30 pins of the block untested by it.
 No cell, filler or decap is added, removed, moved or resized, and the pins
 and outline are those of release 1.3. Sign-off's frozen group found 0
 changes in base_layers, pins and outline against clean_twelfth's database,
-and the abstract (LEF) of the revision equals release 1.3's. The new wiring
+and the abstract (LEF) of the revision equals release 1.3's. ``make
+base-check`` on the revision's database matched pins, outline and V0 and
+found every master, place and orientation of the cells and fill equal, but
+it reports both sections as differing, because the 21 SRAMs and the 6,754
+tap and end cells come back FIRM instead of LOCKED from the DEF that the
+final session reads. The placement status is no mask shape. The new wiring
 is reported by wires.txt, which names 24 nets with other routing: 10 new
 nets of the cmd_lost logic, 12 existing nets that gained or lost pins, and
 one held net that the route freed (section 13.4). The wiring of these nets
@@ -775,9 +780,9 @@ M6     44.4         58.4        V5    4            13
 M7     0            82.5        V6    0            5
 =====  ===========  ==========  ====  ===========  ==========
 
-DEF statements change on M1 to M7, with M1 counted for the pin vias, so
-the revision needs new masks for every metal layer from M1 to M7 and every
-via layer from V1 to V6. Most of the new M7 wire is the revision net, for
+base-check found shapes changed on every layer from M1 to M7 and V1 to V6
+(M1 through the lower enclosures of the VIA12 cuts) and none on V0, so
+the revision needs new masks for M1 to M7 and V1 to V6. Most of the new M7 wire is the revision net, for
 the reason given in the run record "Metal-Only ECO Drill", section 1.3.
 
 13.3 Timing Models
@@ -812,7 +817,7 @@ which adds 68 ps of setup at SS against the 4.5 ns ring budget. The other
 ring pins move because the ring_clk leaf that the new flop joined, and the
 nets around the spare group, were routed again. The path of
 ring_in_data[21] passes no changed net, and the cause of its 19 ps hold
-change was not traced. No smp_, llr_, scan or clock pin changed by more than
+change was not traced. No sample, LLR, scan or clock pin changed by more than
 0.03 ps, and no pin capacitance by more than 0.004 fF (ring_in_valid). The
 cell area of the models rises from 22,764.55 to 22,765.82 um2. Every arc
 and pin of release 1.3 is present in release 1.4 and no other is added.
