@@ -17,7 +17,8 @@ a fresh clone of commit ``d2ae31b``, ran sign-off and the project's own
 checks, and wrote and checked the hand-off views. Sign-off ended with
 SIGNOFF PASS (28 check groups passed, 6 not applicable), and every own
 check and view check passed. Figures that rest on the SRAMs' abstract,
-typical-only views are marked as estimates.
+typical-only views are marked as estimates. Section 13 gives what
+changes in release 1.4, the metal-only revision 0x01.
 
 1 Outline and Orientation
 =========================
