@@ -241,6 +241,7 @@ meco: $(MECO_DIR)/1_synth.v $(MECO_DIR)/6_final.gds $(MECO_DIR)/wires.txt $(MECO
 # Release 1.4 sources
 include scripts/revision.mk
 include scripts/mutants.mk
+include scripts/views_diff.mk
 
 # ----------------------------------------------------------------------------
 # Checks
