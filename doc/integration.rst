@@ -692,3 +692,6 @@ moves one register by one site in memory and passes only if the check
 fails on the cells section. ``make base-fingerprint RELEASE_DB=FILE
 RELEASE_NOTE=TEXT`` writes the reference for a later release. On the
 release 1.3 database the fingerprint takes about 50 s at 2.7 GB.
+
+Release 1.3 rebuilt from its own commit on 8 threads matched the
+fingerprint in all 18 sections (run record "Rebuilt Base of Release 1.3").

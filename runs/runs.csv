@@ -57,3 +57,4 @@ far_r3,M=6 RTL 9b8256b,grt,91989,250.07x166.59,54.9,0.0,0.0,0.0,0,,14181,worst_p
 dev_d1,M=6 RTL ae20c59,eco,93801,250.07x166.59,55.4,0.0,0.0,0.0,0,13,14374,worst_paths.rst
 bends_b2,M=6 RTL ae20c59,grt,93704,250.07x166.59,55.4,0.0,0.0,0.0,0,,14368,worst_paths.rst
 meco_drill_13,clean_twelfth with eco/drill_revision,meco,,250.07x166.59,,,,,,6,,metal_eco_drill.rst
+base_rebuild,clean_twelfth's inputs (commit d2ae31b),final,,250.07x166.59,,9.8,0.0,6.0,,0,,base_rebuild.rst
