@@ -195,10 +195,10 @@ $(MECO_DIR)/6_edit.def: $(MECO_DIR)/route.sha
 	  || { tail -20 $(MECO_DIR)/6_edit.log; exit 1; }
 	@grep "^meco:" $(MECO_DIR)/6_edit.log
 
-# A round that frees held nets is followed by another, at most three.
+# A round that frees held nets is followed by another, at most five.
 $(MECO_DIR)/6_route.def: $(MECO_DIR)/6_edit.def
 	@rm -f $(MECO_DIR)/meco_freed.txt $(MECO_DIR)/6_route_*.log
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4 5; do \
 	  $(MECO_ENV) openroad -no_init -exit flow/lib/meco_route.tcl > $(MECO_DIR)/6_route_$$round.log 2>&1 \
 	    || { tail -20 $(MECO_DIR)/6_route_$$round.log; exit 1; }; \
 	  grep "^meco_route:" $(MECO_DIR)/6_route_$$round.log; \

@@ -713,6 +713,11 @@ fails on the cells section. ``make base-fingerprint RELEASE_DB=FILE
 RELEASE_NOTE=TEXT`` writes the reference for a later release. On the
 release 1.3 database the fingerprint takes about 50 s at 2.7 GB.
 
+Release 1.3 rebuilt from its own commit on 8 threads matched the
+fingerprint in all 18 sections (run record "Rebuilt Base of Release 1.3").
+
+13 Release 1.4 (Revision 0x01)
+==============================
 
 Release 1.4 is the metal-only revision 0x01 of release 1.3. It keeps
 release 1.3's base layers and changes function in the ring_clk domain by
@@ -873,9 +878,3 @@ every view check passed (views-timing within 1.19 ps at llr_valid[1]), and
 every bad input was rejected. The route must clear the corner marker
 before the revision is signed off, which will move net1996 and may move the
 figures of this section.
-=======
-Release 1.3 rebuilt from its own commit on 8 threads matched the
-fingerprint in all 18 sections (run record "Rebuilt Base of Release 1.3").
-
-13 Release 1.4 (Revision 0x01)
-=======================
