@@ -13,6 +13,15 @@ source $::env(FLOW_DIR)/lib/open.tcl
 read_def $out_dir/6_edit.def
 read_sdc constraints/tdmr_det_flow.sdc
 source $::env(FLOW_DIR)/lib/route_layers.tcl
+
+# Changed nets route on M4 and above
+# The router judges plain spacing against the held (special) wires but not
+# every corner rule: sign-off's routing check failed a VIA34 of ring_rst
+# 19.3 nm from the end of net434's M3 wire, where the router had seen no
+# marker. Global route therefore takes no capacity from M2 and M3, the
+# layers that the held wires crowd, so that the guides run on M4 and above
+# and the lower layers carry little more than the pin access.
+set_global_routing_layer_adjustment M2-M3 1.0
 set block [ord::get_db_block]
 
 # Changed nets
@@ -75,30 +84,26 @@ proc hold_net {net} {
 # Patches
 # The wire path leaves out the RECT patches that the router adds to a wire,
 # so they are read from the edited DEF by net and held with the rest.
-proc read_patches {def_file} {
-  set patches {}
-  set channel [open $def_file]
-  set in_nets 0
-  set net_name ""
-  while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [string match "NETS *" $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} {
-      break
-    }
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-      set net_name $name
-    }
-    if {[regexp {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
-      dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
+set patches {}
+set channel [open $out_dir/6_edit.def]
+set in_nets 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
   }
-  close $channel
-  return $patches
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net_name $name
+  }
+  if {[regexp {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+    dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
 }
-set patches [read_patches $out_dir/6_edit.def]
+close $channel
 set tech [ord::get_db_tech]
 proc hold_patches {net} {
   if {![dict exists $::patches [$net getName]]} {
@@ -151,130 +156,6 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     dict set blocking $name 1
   }
 }
-# Corners against held wires
-# The router does not judge corner spacing between its wires and special
-# wires: it left a VIA34 of ring_rst 18 nm across and 7 nm below the end
-# of net434's M3 wire, 19.3 nm apart against 20 nm, which only sign-off's
-# routing check found. Every held shape that stands diagonally to a routed
-# shape of the same layer, closer than the layer's corner spacing in the
-# technology LEF, frees its net for the next round.
-set corner_spacing {M2 0.020 M3 0.020 M4 0.040 M5 0.040 M6 0.040 M7 0.040}
-set via_cache {}
-proc via_boxes {via x y} {
-  set key [$via getName]
-  if {![dict exists $::via_cache $key]} {
-    set relative {}
-    foreach box [$via getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL"} {
-        lappend relative [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set ::via_cache $key $relative
-  }
-  set boxes {}
-  foreach box [dict get $::via_cache $key] {
-    lassign $box layer x1 y1 x2 y2
-    lappend boxes [list $layer [expr {$x1 + $x}] [expr {$y1 + $y}] [expr {$x2 + $x}] [expr {$y2 + $y}]]
-  }
-  return $boxes
-}
-proc wire_boxes {net} {
-  set boxes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $boxes
-  }
-  $::path_itr begin $wire
-  while {[$::path_itr getNextPath $::path]} {
-    while {[$::path_itr getNextShape $::path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $::path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lappend boxes {*}[via_boxes $via $x $y]
-      } else {
-        set box [$shape getBox]
-        lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $boxes
-}
-
-write_def $out_dir/6_route.def
-set routed_patches [read_patches $out_dir/6_route.def]
-set bin [ord::microns_to_dbu 1.0]
-set routed_bins {}
-set area {1e12 1e12 -1e12 -1e12}
-foreach name [dict keys $routed] {
-  set boxes [wire_boxes [$block findNet $name]]
-  if {[dict exists $routed_patches $name]} {
-    lappend boxes {*}[dict get $routed_patches $name]
-  }
-  foreach box $boxes {
-    lassign $box layer x1 y1 x2 y2
-    lassign $area ax1 ay1 ax2 ay2
-    set area [list [expr {min($ax1, $x1)}] [expr {min($ay1, $y1)}] [expr {max($ax2, $x2)}] [expr {max($ay2, $y2)}]]
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-        dict lappend routed_bins "$layer $i $j" $box
-      }
-    }
-  }
-}
-set corners 0
-set margin [ord::microns_to_dbu 0.1]
-lassign $area ax1 ay1 ax2 ay2
-dict for {name net} $held {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox xMax] < $ax1 - $margin || [$sbox xMin] > $ax2 + $margin ||
-          [$sbox yMax] < $ay1 - $margin || [$sbox yMin] > $ay2 + $margin} {
-        continue
-      }
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        lassign [$sbox getViaXY] x y
-        set boxes [via_boxes $via $x $y]
-      } else {
-        set boxes [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
-      }
-      foreach box $boxes {
-        lassign $box layer x1 y1 x2 y2
-        if {![dict exists $corner_spacing $layer]} {
-          continue
-        }
-        set limit [ord::microns_to_dbu [dict get $corner_spacing $layer]]
-        for {set i [expr {($x1 - $limit) / $bin}]} {$i <= ($x2 + $limit) / $bin} {incr i} {
-          for {set j [expr {($y1 - $limit) / $bin}]} {$j <= ($y2 + $limit) / $bin} {incr j} {
-            if {![dict exists $routed_bins "$layer $i $j"]} {
-              continue
-            }
-            foreach other [dict get $routed_bins "$layer $i $j"] {
-              lassign $other - ox1 oy1 ox2 oy2
-              set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
-              set dy [expr {max($oy1 - $y2, $y1 - $oy2)}]
-              if {$dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $limit * $limit && ![dict exists $blocking $name]} {
-                dict set blocking $name 1
-                incr corners
-                puts "meco_route: $name on $layer stands $dx and $dy dbu diagonally from a routed wire"
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-}
-puts "meco_route: $corners held nets closer than the corner spacing to a routed wire"
-
 set channel [open $out_dir/meco_freed.txt a]
 foreach name [dict keys $blocking] {
   puts $channel $name
@@ -303,3 +184,4 @@ foreach name [dict keys $routed] {
 }
 close $channel
 puts "meco_route: [dict size $changed] changed and [dict size $freed] freed nets routed"
+write_def $out_dir/6_route.def
