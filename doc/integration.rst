@@ -566,7 +566,7 @@ build/meco/NAME/. Its variables are listed below.
 ============  ============================  ====================================
 Variable      Default                       Meaning
 ============  ============================  ====================================
-ECO           drill_revision                patch folder under eco/
+ECO           cmd_lost                      patch folder under eco/
 MECO_BASE     build/tdmr_det/6_final.odb    released final database, with its
                                             6_final.def beside it
 MECO_SPARES   spares.csv beside MECO_BASE   spare table
@@ -585,16 +585,19 @@ The target runs the steps below, and each step stops make on an error.
    writes 6_edit.def.
 3. The route session (flow/lib/meco_route.tcl) reads 6_edit.def without
    global-route guides. It turns the wires of every other net into special
-   wires, which the router holds fixed, then runs global route on the
-   changed nets alone, with congestion allowed, and the detailed route. A
-   router marker that names a held net frees that net. The session is then
-   run again from 6_edit.def with the freed nets routed as well, for at
-   most three rounds.
+   wires, which the router holds fixed, with their RECT patches read from
+   the DEF. Global route then routes the changed nets alone, with
+   congestion allowed and no capacity on M2 and M3, so that their guides
+   run on M4 and above, and the detailed route follows. A router marker
+   that names a held net frees that net. The session is then run again
+   from 6_edit.def with the freed nets routed as well, for at most five
+   rounds.
 4. scripts/meco_splice.py replaces the changed and freed nets of 6_edit.def
    with their routed entries and writes 6_final.def. The final session
-   (flow/lib/meco_final.tcl) reads it, restores dont_touch, writes
-   6_final.odb and 6_final.v, and then stops on any router marker or
-   unrouted net. 6_final.gds is streamed as in the main flow.
+   (flow/lib/meco_final.tcl) reads it, restores dont_touch and the LOCKED
+   status of macros and taps, writes 6_final.odb and 6_final.v, and then
+   stops on any router marker, unrouted net or net that the last round
+   still had to free. 6_final.gds is streamed as in the main flow.
 5. wires.txt compares the base and ECO DEF files (cells, pins and supply
    nets unchanged, nets rerouted, wire length and vias by layer), and
    timing_base.txt and timing_eco.txt give the slack of each corner and of
@@ -605,7 +608,11 @@ released database reads the guides of every net and reroutes the whole
 block. On release 1.3 that moved wires of nets that the patch did not
 touch and ended in shorts (run record "Metal-Only ECO Drill", section
 1.1). With the wires held, only the changed nets and the few that a round
-frees are routed again, and wires.txt names each of them.
+frees are routed again, and wires.txt names each of them. The router
+judges plain spacing against held wires but not every corner rule, which
+sign-off's routing check showed on a development run of eco/cmd_lost
+(run record "Metal-Only ECO Drill", section 1.4); keeping the changed
+nets off M2 and M3 is the answer to that.
 
 The main flow places filler and decap cells only and no metal fill. Fillers
 are base layers, so the ECO keeps every one and places none.

@@ -1120,6 +1120,18 @@ cmd_lost is set by a write to COMMAND that is dropped because the node is
 busy, which is the overrun condition limited to the COMMAND address. Such a
 write still sets overrun.
 
+The metal edit, eco/cmd_lost/metal.eco, builds the change from one spare
+flop and nine spare gates of group ecs_west_north_g6 and the tie-high of
+revision bit 0. The ring node's write and status logic stands in the
+ecs_west_north region, so that group reaches every net that the change
+taps within 15.3 um, where the north strip's nearest group would need legs
+of up to 29 um. The flop is clocked from the ring_clk leaf net
+clknet_3_0__leaf_clock_registers_ring_net and stays off the scan chains,
+with SI and SE on its group's tie-low, so its D is always the functional
+input. Scan then cannot load or observe the flop and its next-state gates,
+and the read gates are seen only after capture cycles have set the flop,
+about 10 cells and 30 pins in all. Chain 7 keeps its 407 ring_clk flops.
+
 The release 1.4 function is the release 1.3 RTL with eco/cmd_lost/rtl.patch
 applied. The repository keeps the RTL, testbench and reference model of
 release 1.3 unchanged, so make still rebuilds the released database, and

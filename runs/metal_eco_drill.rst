@@ -78,15 +78,20 @@ The route of a metal-only ECO now runs in three steps:
    nets' wires and writes 6_edit.def.
 #. meco_route.tcl reads that DEF in a session of its own, without
    guides, and turns the wires of every unchanged net into special
-   wires (each segment and via as the wire path gives it), which the
-   router treats as fixed. Global route then routes only the changed
-   nets, congestion allowed, and the detailed route follows. A marker
-   against a held net frees that net for the next of at most three
-   rounds.
-#. scripts/meco_splice.py replaces the changed nets of 6_edit.def with
+   wires, which the router treats as fixed: each segment and via as the
+   wire path gives it, and each RECT patch as the DEF gives it. Global
+   route then routes only the changed nets, congestion allowed, with no
+   capacity on M2 and M3, and the detailed route follows. A marker
+   against a held net frees that net, and the session runs again from
+   the edited DEF, at most five rounds.
+#. scripts/meco_splice.py replaces the routed nets of 6_edit.def with
    their routed entries, and meco_final.tcl reads the result, sets
-   dont_touch again, writes the database and netlist, and only then
-   judges the markers.
+   dont_touch and LOCKED again, writes the database and netlist, and only
+   then judges the markers and whether the last round still freed a net.
+
+The patches and the layer limit came from the development runs of
+eco/cmd_lost on the same base, which section 1.4 describes. The third
+drill run below used neither; section 1.5 repeats the drill with both.
 
 1.3 Third Run
 -------------
@@ -148,6 +153,42 @@ Sign-off judged the third run with
 
 frozen reported 0 changes in base_layers, pins and outline, and
 nets_rerouted 6.
+
+1.4 Development Runs of eco/cmd_lost
+------------------------------------
+
+eco/cmd_lost reroutes 23 nets, two of them the ring_clk reset nets
+(``ring_rst`` and ``net1996``) with their whole fanout. Sign-off's routing
+check failed its first two development routes, though the router had
+ended with 0 markers on each:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M4: 1 in .../violations.txt: net1996 and net432 at 97.321 100.116 um
+   fail rules/Corner_Spacing/M3: 1 in .../violations.txt: net434 and ring_rst at 99.855 97.374 um
+
+The first marker came from a shape that the held wires lacked. The wire
+path iterator of the database leaves out the RECT patches of a wire, and
+net432's patch ``M4 ( 97260 100140 ) RECT ( 0 -12 49 12 )`` reached 24 nm
+from net1996's new VIA45, which the router could not see. Release 1.3
+holds 159,223 such patches; they are now read from the edited DEF and held
+with the rest. The second marker stands between a VIA34 of ring_rst and
+the end of net434's M3 wire, 18 nm across and 7 nm along, where both
+shapes were held or routed, so the router does not judge that corner rule
+against special wires.
+
+Two guards were tried and not kept. Freeing every held net within a
+Euclidean corner distance (20 nm on M2 and M3, 40 nm above) freed 13
+nets in the first round and 21 in the second, since the freed nets' own
+new wires met other held ones; the same rule counts 539 such pairs in a
+20 by 17 um window of release 1.3 itself, which sign-off passes, so it is
+not sign-off's rule. Caps on the held shape in each such gap left shorts
+at pins that the routed nets could not leave, and had not converged when
+it was stopped in its third round. The change kept is to give global route no capacity on M2
+and M3, so that the changed nets' guides run on M4 and above. The changed
+nets' M2 and M3 wire fell from 47.8 and 127.5 um to 18.8 and 35.5 um, and
+sign-off's routing and DRC passed on that development run (7 of 7 and 3
+of 3 items).
 
 2 Not Checked on Release 1.3
 ============================
