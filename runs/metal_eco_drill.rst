@@ -16,7 +16,8 @@ never writes, on 4 threads. The drill is no release. The patch,
 eco/drill_revision, raises the revision to 0x01 through bit 0's tie-high
 and puts a spare buffer pair ahead of ``u_ring.ring_out_data[10]_reg/D``.
 Its rtl.patch makes ring_node read bit 0 from the tie-high, as the metal
-change does. It ran three times.
+change does. It ran four times, the fourth on the base rebuilt by release
+run clean_thirteenth (section 1.5).
 
 ===========  ==========  ========================================================
 Run          meco.tcl    Result
@@ -24,6 +25,7 @@ Run          meco.tcl    Result
 first        d2ae31b     stopped at the first spare (ODB-0370, spares are dont_touch)
 second       59adbd1     edits applied, route ended with 6 shorts, no database
 third        c26ca6e     0 markers; frozen, equiv, routing, drc and lvs passed
+fourth       1cfbccf     0 markers; frozen, equiv, routing, drc and lvs passed
 ===========  ==========  ========================================================
 
 1.1 Shorts of the Second Run
@@ -158,9 +160,10 @@ nets_rerouted 6.
 ------------------------------------
 
 eco/cmd_lost reroutes 23 nets, two of them the ring_clk reset nets
-(``ring_rst`` and ``net1996``) with their whole fanout. Sign-off's routing
-check failed its first two development routes, though the router had
-ended with 0 markers on each:
+(``ring_rst`` and ``net1996``) with their whole fanout. Its development
+runs read clean_twelfth's final database. Sign-off's routing check failed
+the first two of them, meco_cmd_patchless and meco_cmd_corner, though the
+router had ended with 0 markers on each:
 
 .. code-block:: text
 
@@ -187,15 +190,81 @@ at pins that the routed nets could not leave, and had not converged when
 it was stopped in its third round. The change kept is to give global route no capacity on M2
 and M3, so that the changed nets' guides run on M4 and above. The changed
 nets' M2 and M3 wire fell from 47.8 and 127.5 um to 18.8 and 35.5 um, and
-sign-off's routing and DRC passed on that development run (7 of 7 and 3
-of 3 items).
+sign-off's routing and DRC passed on that development run, meco_cmd_m4
+(7 of 7 and 3 of 3 items). Its full sign-off was cut off with the machine
+before it ended; release run clean_thirteenth judged the same edits in
+full.
+
+1.5 Fourth Run
+--------------
+
+The fourth run used the route of section 1.2 as committed, with the
+patches and no M2 and M3 capacity for the changed nets. It read the base
+of release run clean_thirteenth in place, which had matched the release
+1.3 fingerprint in all 18 sections, and ran in a checkout of its own
+(run meco_drill_final):
+
+.. code-block:: text
+
+   make meco ECO=drill_revision MECO_BASE=/var/cache/tdmr_rel17/tdmr_det/6_final.odb
+
+.. code-block:: text
+
+   meco: 2 spares used, 6 nets to reroute
+   meco_route: 92993 nets held with 159269 patches, 6 changed and 0 freed nets to route
+   meco_route: 0 markers, none on a held net
+   meco_route: 6 changed and 0 freed nets routed
+   meco_splice: 5 nets spliced into build/meco/drill_revision/6_final.def.new
+   meco: 0 markers, 0 unrouted nets
+
+The route ended with 0 markers in one round. Of the 6 changed nets, the
+revision bit's old tie-low net kept one pin and no wire, so 5 were
+spliced. The wire comparison found 6 nets with other routing, all of them
+the patch's own, and the components, pins and supply nets unchanged. The
+changed nets' wiring by layer is listed below.
+
+=======  =============  =============
+Layer    Base           ECO
+=======  =============  =============
+M2       9.1 um         5.1 um
+M3       38.4 um        6.1 um
+M4       12.9 um        3.8 um
+M5       72.5 um        32.1 um
+M6       0              11.6 um
+M7       0              73.1 um
+V1..V6   103            117
+=======  =============  =============
+
+On the flow's extraction the block's worst figures did not move (setup at
+SS +9.8 ps, hold at FF +6.0 ps), and at the buffered register setup went
+from 4,796.4 to 4,759.1 ps and hold from 79.0 to 98.2 ps. ``make meco``
+took 10 min 44 s at a peak of 5.3 GB on 4 threads. Sign-off judged it in
+22 min 12 s at a peak of 10.6 GB on 4 cores:
+
+.. code-block:: text
+
+   signoff run signoff/tdmr_det_meco.toml -j 4 --only frozen,equiv,routing,drc,lvs \
+     --out build/so_drill -D base=/var/cache/tdmr_rel17/tdmr_det -D eco=build/meco/drill_revision
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 116 s
+   PASS  frozen       3 of 3 items passed, 211 s
+   PASS  lvs          7 of 7 items passed, 319 s
+   PASS  routing      7 of 7 items passed, 730 s
+   PASS  drc          3 of 3 items passed, 1328 s
+         note: the deck ran on 94 of the die's 468 windows; --seed draws others
+
+frozen found 0 changes in base_layers, pins and outline with 6 nets
+rerouted, and equiv proved 12,533 of 12,533 registers equal to the
+synthesis of the drill's RTL.
 
 2 Not Checked on Release 1.3
 ============================
 
 - The drill was judged on the groups above only; timing, IR and the
   other groups of the full configuration ran on the release 1.4
-  revision instead (run record release_1_4).
+  revision instead (run record clean_thirteenth).
 - drc drew 94 of the die's 468 windows, and whether they cover the
   changed wires was not read.
 
@@ -203,8 +272,10 @@ of 3 items).
 ==============
 
 clean_twelfth's final database holds the 1,500 spares and their table
-(spares.csv), and the 16 revision cells. The drill read it in place and
-wrote only under build/meco/drill_revision of another checkout.
+(spares.csv), and the 16 revision cells. The first three drill runs read
+it in place, and the fourth read the rebuilt base of clean_thirteenth,
+which matched it in every section of the fingerprint. Each wrote only
+under build/meco/drill_revision of another checkout.
 
 4 First Trial on a Test Base
 ============================

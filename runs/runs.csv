@@ -59,3 +59,9 @@ bends_b2,M=6 RTL ae20c59,grt,93704,250.07x166.59,55.4,0.0,0.0,0.0,0,,14368,worst
 meco_drill_13,clean_twelfth with eco/drill_revision,meco,,250.07x166.59,,,,,,6,,metal_eco_drill.rst
 meco_drill_held,clean_twelfth with eco/drill_revision,meco,,250.07x166.59,,9.8,0.0,6.0,,0,,metal_eco_drill.rst
 base_rebuild,clean_twelfth's inputs (commit d2ae31b),final,,250.07x166.59,,9.8,0.0,6.0,,0,,base_rebuild.rst
+clean_twelfth,M=6 RTL ae20c59,signoff,93704,250.07x166.59,55.8,9.8,0.0,6.0,0,0,14368,clean_twelfth.rst
+meco_cmd_patchless,clean_twelfth with eco/cmd_lost,meco,,250.07x166.59,,,,,,1,,metal_eco_drill.rst
+meco_cmd_corner,clean_twelfth with eco/cmd_lost,meco,,250.07x166.59,,,,,,1,,metal_eco_drill.rst
+meco_cmd_m4,clean_twelfth with eco/cmd_lost,meco,,250.07x166.59,,,,,,0,,metal_eco_drill.rst
+clean_thirteenth,M=6 RTL ae20c59 with eco/cmd_lost,signoff,93704,250.07x166.59,55.8,9.8,0.0,6.0,0,0,14368,clean_thirteenth.rst
+meco_drill_final,clean_thirteenth's base with eco/drill_revision,meco,,250.07x166.59,,9.8,0.0,6.0,,0,,metal_eco_drill.rst
