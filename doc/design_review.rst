@@ -169,7 +169,7 @@ clean_thirteenth is the release 1.4 run.
 ====  ========  ========================================  ==========================================  ==================================
 ID    Severity  Failing case                              Fix                                         Covered by
 ====  ========  ========================================  ==========================================  ==================================
-W1    serious   The metal-only ECO route does not end     The changed nets are routed alone in a      run record metal_eco_drill (third
+W1    serious   The metal-only ECO route does not end     The changed nets are routed alone in a      run record metal_eco_drill (fourth
                 clean on a released database: the drill   session read from the edited DEF, with      drill run, 0 markers, frozen,
                 on release 1.3 ended with 6 shorts. The   every other wire held as a special wire,    equiv, routing, drc and lvs
                 detailed route took up every net's old    and spliced back.                           passed); clean_thirteenth

@@ -731,9 +731,10 @@ release 1.3's base layers and changes function in the ring_clk domain by
 metal alone, through one spare flop, nine spare gates and the tie-high of
 revision bit 0 (patch eco/cmd_lost). The pins, the outline, the port
 budgets, the feed points and every det_clk figure of sections 1 to 10 hold
-for it. The figures of this section come from a development run on
-clean_twelfth's database, in which ``make meco ECO=cmd_lost`` applied the
-patch to the final database of release run ``clean_twelfth``.
+for it. The figures of this section come from release run
+``clean_thirteenth`` (commit ``1cfbccf``), in which ``make signoff``
+rebuilt release 1.3, matched it to its fingerprint, applied the patch and
+signed the revision off.
 
 13.1 Function at the Ring
 -------------------------
@@ -768,70 +769,79 @@ about 10 cells and 30 pins of the block untested by it.
 
 No cell, filler or decap is added, removed, moved or resized, and the pins
 and outline are those of release 1.3. Sign-off's frozen group found 0
-changes in base_layers, pins and outline against clean_twelfth's database,
-and the abstract (LEF) of the revision equals release 1.3's. ``make
-base-check`` on the revision's database matched pins, outline and V0 and
-found every master, place and orientation of the cells and fill equal, but
-it reports both sections as differing, because the 21 SRAMs and the 6,754
-tap and end cells come back FIRM instead of LOCKED from the DEF that the
-final session reads. The placement status is no mask shape. The new wiring
-is reported by wires.txt, which names 24 nets with other routing: 10 new
-nets of the cmd_lost logic, 12 existing nets that gained or lost pins, and
-one held net that the route freed (section 13.4). The wiring of these nets
-by layer is listed below (development run on clean_twelfth's database).
+changes in base_layers, pins and outline against the rebuilt base, which
+had matched the release 1.3 fingerprint in all 18 sections. The base
+fingerprint taken of the revision's own database (scripts/base_check.sh
+on build/meco/cmd_lost/6_final.odb) matched cells, fill, pins, outline and
+V0, and found M1 to M7 and V1 to V6 changed. The revision therefore needs
+new masks for M1 to M7 and V1 to V6 (M1 through the lower enclosures of
+the VIA12 cuts), and V0 and every base layer are reused.
+
+wires.txt names 24 nets with other routing: 10 new nets of the cmd_lost
+logic, 13 existing nets whose pins changed, and one held net that the
+route freed (section 13.4). Of the 13, u_ring.revision[0] kept only its
+tie-low pin and has no wire now. The wiring of these nets by layer is
+listed below.
 
 =====  ===========  ==========  ====  ===========  ==========
 Layer  Base (um)    ECO (um)    Via   Base         ECO
 =====  ===========  ==========  ====  ===========  ==========
-M2     42.8         47.8        V1    119          130
-M3     89.1         127.5       V2    196          278
-M4     35.2         62.7        V3    65           135
-M5     91.6         15.1        V4    19           39
-M6     44.4         58.4        V5    4            13
-M7     0            82.5        V6    0            5
+M2     42.8         18.8        V1    119          130
+M3     89.1         35.5        V2    196          174
+M4     35.2         94.2        V3    65           135
+M5     91.6         112.7       V4    19           121
+M6     44.4         54.0        V5    4            15
+M7     0            82.6        V6    0            5
 =====  ===========  ==========  ====  ===========  ==========
 
-base-check found shapes changed on every layer from M1 to M7 and V1 to V6
-(M1 through the lower enclosures of the VIA12 cuts) and none on V0, so
-the revision needs new masks for M1 to M7 and V1 to V6. Most of the new M7 wire is the revision net, for
-the reason given in the run record "Metal-Only ECO Drill", section 1.3.
+The changed nets run mostly on M4 and above, since the route gives them no
+M2 and M3 capacity (section 12.2), and most of the new M7 wire is the
+revision net, for the reason given in the run record "Metal-Only ECO
+Drill", section 1.3.
 
 13.3 Timing Models
 ------------------
 
 ``make views-diff`` compares the revision's timing models, abstract and
 SDC with release 1.3's (scripts/views_diff.py, thresholds 0.5 ps and
-0.05 fF). The functional and shift models give the same differences. The
-pins that moved by more than 0.5 ps are listed below, with the largest
-change of each at SS and FF (development run on clean_twelfth's database,
-against the views of run ``clean_twelfth``).
+0.05 fF). The release 1.3 views were written from the base that run
+``clean_thirteenth`` rebuilt, and the revision's views by that run. The
+functional and shift models give the same differences. The pins that
+moved by more than 0.5 ps or 0.05 fF are listed below, with the largest
+change of each at SS and FF.
 
 ================  ================================  ==================  =================
 Pin               Largest change at SS              SS (ps)             FF (ps)
 ================  ================================  ==================  =================
-ring_in_data[2]   setup, fall                       63.5 to 131.7       25.2 to 59.5
-ring_in_data[21]  hold, rise                        48.4 to 29.2        -10.2 (fall)
-ring_in_data[11]  setup, rise                       67.4 to 61.3        -2.4
-ring_in_data[4]   hold, fall                        100.5 to 94.4       -3.0
-ring_in_data[5]   hold, rise                        68.3 to 65.4        under 0.5
-ring_out_valid    clock to output, rise             401.9 to 399.5      -1.1
-ring_in_valid     hold, fall                        98.4 to 96.1        -1.1
-ring_in_data[15]  setup, rise                       20.3 to 21.4        +0.6
-ring_in_data[6]   setup, rise                       41.2 to 42.3        under 0.5
-ring_in_data[16]  setup, fall                       38.6 to 39.6        +0.6
-ring_in_data[12]  setup, rise                       63.7 to 64.4        under 0.5
-ring_in_data[1]   setup, fall                       106.5 to 107.1      under 0.5
+ring_in_data[2]   setup, fall                       63.5 to 142.3       25.2 to 64.6
+ring_in_data[21]  hold, rise                        48.4 to 29.0        53.4 to 43.0 (fall)
+ring_in_data[4]   hold, rise                        88.6 to 78.2        67.1 to 61.1 (fall)
+ring_in_data[11]  setup, rise                       67.4 to 61.3        25.4 to 23.0 (fall)
+ring_in_data[5]   hold, rise                        68.3 to 64.8        56.0 to 55.0
+ring_in_data[6]   setup, rise                       41.2 to 42.8        under 0.5
+ring_in_data[19]  setup, rise                       37.9 to 39.1        -0.9 to -0.4
+ring_in_data[12]  setup, rise                       63.7 to 62.6        9.1 to 8.6
+ring_in_data[18]  hold, rise                        59.6 to 60.6        under 0.5
+ring_in_valid     hold, fall                        98.4 to 97.4        under 0.5
+ring_in_data[20]  setup, fall                       29.7 to 30.6        15.3 to 16.0
+ring_out_valid    clock to output, rise             401.9 to 401.1      under 0.5
+ring_in_data[13]  setup, fall                       15.5 to 16.1        under 0.5
+ring_in_data[24]  capacitance                       +0.21 fF            +0.21 fF
 ================  ================================  ==================  =================
 
 ring_in_data[2] now also reaches the cmd_lost flop through the clear term,
-which adds 68 ps of setup at SS against the 4.5 ns ring budget. The other
+which adds 79 ps of setup at SS against the 4.5 ns ring budget. The other
 ring pins move because the ring_clk leaf that the new flop joined, and the
-nets around the spare group, were routed again. The path of
-ring_in_data[21] passes no changed net, and the cause of its 19 ps hold
-change was not traced. No sample, LLR, scan or clock pin changed by more than
-0.03 ps, and no pin capacitance by more than 0.004 fF (ring_in_valid). The
+nets around the spare group, were routed again. ring_in_data[4]'s worst
+hold path ends at u_ring.frame_address_q[4], a register on that leaf. The
+cause of ring_in_data[21]'s hold change was not traced: its worst hold
+path passes no changed net and ends at a register of another leaf. The
+wire of ring_in_data[24]'s own port net is unchanged, and the cause of its
+0.21 fF was not traced either. No
+sample, LLR, scan or clock pin changed by more than 0.5 ps or 0.05 fF. The
 cell area of the models rises from 22,764.55 to 22,765.82 um2. Every arc
-and pin of release 1.3 is present in release 1.4 and no other is added.
+and pin of release 1.3 is present in release 1.4 and no other is added,
+and the abstract (LEF) is equal.
 
 Both SDCs differ from release 1.3's in two ways. The spare flop joins the
 ring_clk register lists of the crossing constraints (set_max_delay
@@ -841,23 +851,22 @@ SRAM derate lines are written in another order with the same values.
 13.4 ECO Procedure
 ------------------
 
-The revision was built and judged with the commands below, MECO_BASE and
-base naming the folder of run ``clean_twelfth``. ``make signoff`` runs the
-same steps on the rebuilt base (section 12.3).
+``make signoff`` built and judged the revision with the steps below, in
+this order, on a fresh clone with build/ empty.
 
 .. code-block:: text
 
-   make meco ECO=cmd_lost MECO_BASE=RELEASE/6_final.odb MECO_THREADS=4
-   make release-1.4-sources
-   signoff run signoff/tdmr_det_meco.toml -D base=RELEASE -D eco=build/meco/cmd_lost
-   make revision-views
-   make views-diff BASE_VIEWS=RELEASE/views
+   make gds feeds-match                 # release 1.3 rebuilt to GDS
+   make base-check                      # 18 sections against eco/base/release_1_3.txt
+   make meco ECO=cmd_lost               # edits, route, splice, final database and GDS
+   make release-1.4-sources             # build/release_1_4/ and its design.json
+   signoff run signoff/tdmr_det_meco.toml --record
+   make revision-checks                 # own checks and views on the revision
 
-The edit session used 10 spares of group ecs_west_north_g6 and marked 23
-nets for routing. The first attempt routed a freed net in the same session
-as the others and stopped on a guide that did not reach the net's pins
-(DRT-0218), so each round now runs as a session of its own from 6_edit.def.
-The route then took two rounds, as listed below.
+The edit session used 10 spares of group ecs_west_north_g6 (the flop,
+three NAND2, three NOR2, two AOI21 and the inverter), moved revision bit 0
+to its tie-high and marked 23 nets for routing. The route took two rounds,
+as listed below.
 
 =====  ===========  ==============  =======  =================================
 Round  Held nets    Routed nets     Markers  Result
@@ -867,21 +876,20 @@ Round  Held nets    Routed nets     Markers  Result
                     freed
 =====  ===========  ==============  =======  =================================
 
-The splice wrote 23 nets into 6_final.def, and the final session found 0
-markers and 0 unrouted nets. ``make meco`` took 13 min 46 s after synthesis
-at a peak of 5.1 GB on 4 threads, with the route, GDS, wire comparison and
-the timing of both databases. On the flow's own extraction the block's
-worst figures did not move (setup at SS +9.8 ps, hold at SS +11.9 ps and
-at FF +6.0 ps), and the least hold on a new net is 25.1 ps, at the D pin of
-the cmd_lost flop.
+Every round held 159,223 patches with the wires. The splice wrote 23 nets
+into 6_final.def, and the final session found 0 markers and 0 unrouted
+nets. From the edits to the revision's GDS the steps took 11 min on 4
+threads, and the timing of both databases on the flow's own extraction
+another 6 min. The block's worst figures did not move there (setup at SS
++9.8 ps, hold at SS +11.9 ps and at FF +6.0 ps).
 
-The full sign-off run took 20 min and passed 28 check groups, frozen,
-equiv, slack, crossings, lvs, drc and ir among them. It failed routing on
-one marker, a corner spacing on M4 between net1996 and the held net432 at
-(97.321, 100.116) um, because the router does not judge corner spacing
-against held wires. record failed because runs/signoff.csv has no row for
-tdmr_det_meco yet. The hand-off views of the revision were written and
-every view check passed (views-timing within 1.19 ps at llr_valid[1]), and
-every bad input was rejected. The route must clear the corner marker
-before the revision is signed off, which will move net1996 and may move the
-figures of this section.
+The full sign-off run took 14 min 37 s and ended SIGNOFF PASS with 29
+groups passed, frozen, equiv, rtl, slack, clocks, routing, drc, lvs and ir
+among them (run record "Release Run of Release 1.4"). On sign-off's
+parasitics the cmd_lost flop's D pin holds by +24.9 ps at FF and +58.7 ps
+at SS, and its setup at SS is +4,839.0 ps. ``signoff run --release`` on
+the same build ended SIGNOFF PASS with 30 groups passed, the record among
+them. The hand-off views
+of the revision were written and every view check passed (the timing
+models within 1.19 ps of flat timing, at llr_valid[1]), and every bad
+input was rejected.
