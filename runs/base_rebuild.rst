@@ -113,10 +113,13 @@ release 1.3.
 4 Not Checked
 =============
 
-- The rebuild ran once to its end. Whether other thread counts or a
-  rebuild on a loaded machine give the same layout was not tried.
-- ``make meco`` does not yet run ``make base-check`` by itself, so the
-  check must be run on MECO_BASE before an ECO.
+- The rebuild ran once to its end. Whether other thread counts give the
+  same layout was not tried. Release run clean_thirteenth later rebuilt
+  the base on 8 threads with a CI run beside it, and it matched in all 18
+  sections again.
+- ``make meco`` does not run ``make base-check`` by itself. ``make
+  revision``, and so ``make signoff``, runs it first, but a ``make meco``
+  started by hand needs the check run on MECO_BASE before it.
 - Net connectivity is judged only through the wires, and properties that
   carry no shape (dont_touch, net and instance attributes) are not in the
   fingerprint.

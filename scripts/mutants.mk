@@ -4,8 +4,8 @@
 
 # Sign-off's own draw of mutants does not reach the new logic of release
 # 1.4, so every mutant in tests/mutants/cmd_lost must fail a bench run. The
-# check takes about five minutes and runs with the revision's own checks,
-# outside CI.
+# check takes about five minutes and runs in CI and with the revision's own
+# checks.
 MUTANT_CHECK := scripts/run_view_check.sh cmd_lost_mutants
 
 .PHONY: check-cmd-lost-mutants check-cmd-lost-mutants-bad

@@ -240,12 +240,13 @@ were also tried by hand, and each failed the check as a patch that does
 not apply or a build error.
 
 Each mutant costs one bench build of about 25 s, so the check takes over
-five minutes. It therefore runs with the revision's own checks of make
-signoff and not in CI.
+five minutes. It runs in CI and with the revision's own checks of make
+signoff (run clean_thirteenth: 11 of 11 caught in 377 s).
 
 6 Not Run
 =========
 
-The bench was not run on a synthesized or final netlist of release 1.4,
-so the sign-off's gate simulation of it is still to come. The runs with
-seeds other than those of the list of runs were not made.
+Sign-off's gate simulation ran the bench's 12 runs on the synthesized
+and final netlists of release 1.4 in run clean_thirteenth, and every run
+passed from each of its four start states. The runs with seeds other than
+those of the list of runs were not made.

@@ -297,15 +297,17 @@ file and may be a link to a cache folder.
 
 The test command is `make ci`, which `.ci/run` calls. It writes the
 release 1.4 sources and runs `signoff run signoff/tdmr_det_meco.toml
---only lock,design,bench,coverage,mutants` on them, then the record width
+--only lock,design,bench,coverage,mutants` on them, then the hand mutants
+of the cmd_lost logic and their negative test, the record width
 check, the GDS layer check's negative test, the four-state reset
 simulation of the release 1.4 RTL, the flow through global placement with
 its checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), the floorplan check and its
 negative test, the spare check and its negative test on the globally
-placed database, and `signoff run --early` on that database. It took 11
-min 52 s on a fresh clone of commit `1cfbccf` with an empty HOME, beside
-the release run, with every group and check passing and exit status 0.
+placed database, and `signoff run --early` on that database. Without the
+hand mutants it took 11 min 52 s on a fresh clone of commit `1cfbccf` with
+an empty HOME, beside the release run, with every group and check passing
+and exit status 0. «CI final»
 
 `make signoff` signs off release 1.4. It rebuilds release 1.3 from a clean
 checkout to GDS and checks the feed points, holds the rebuilt base to the
@@ -382,6 +384,8 @@ down. Releases 1.1 to 1.3 stay buildable from their commits: `make
 signoff` on a clone of `d8073c3`, `0385437` or `d2ae31b` rebuilds them,
 and `make signoff-base` runs release 1.3's sign-off and own checks on the
 base rebuilt at a later commit (it was not run at `1cfbccf`). Commits
-after `1cfbccf` change only run records and the table of runs,
+after `1cfbccf` change run records and the table of runs,
 runs/signoff.csv (taken from the run), the integration notes and the
-README.
+README, and add the hand-mutant check to `make ci`; the design, flow,
+constraints, patches and checks that `make signoff` runs are those of
+`1cfbccf`.
