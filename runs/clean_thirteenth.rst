@@ -218,8 +218,11 @@ the AOI21 of its next-state term:
 =====================
 
 - signoff/pending keeps one 'tool:' row (clock_path_slew). The electrical
-  group passed 13 of 13 items on this run, and scripts/clock_slew.sh
-  stands in.
+  group passed 13 of 13 items on this run, and again on a copy of its
+  database with one SRAM clock buffer set to BUFx2 (the clock slew check's
+  bad input, 120.4 ps at u_split.u_buffer_2.u_macro/clk at SS), with
+  ``signoff run signoff/tdmr_det_meco.toml --only electrical``.
+  scripts/clock_slew.sh stands in.
 - The mutant draws of sign-off reach none of the new logic: they are the
   draws of release 1.3, with the same survivors. The hand-mutant check
   (scripts/cmd_lost_mutants.sh) covers the cmd_lost logic.

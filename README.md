@@ -187,8 +187,10 @@ Open (listed in signoff/pending where a check judges it; the rest are
 targets of the specification and known weaknesses):
 - Sign-off's electrical check does not judge the SDC's clock-path slew
   limit: OpenSTA looks the limit up only on pins of an ideal clock.
-  scripts/clock_slew.sh stands in ('tool:' row clock_path_slew). The
-  electrical group passed 13 of 13 items again on clean_thirteenth.
+  scripts/clock_slew.sh stands in ('tool:' row clock_path_slew). Tried
+  again on clean_thirteenth's database with the own check's weak SRAM
+  clock buffer (120.4 ps at the SRAM clock pin at SS), the electrical
+  group still passed 13 of 13 items.
 - Sign-off's mutant draws reach none of the cmd_lost logic: they drew the
   mutants of release 1.3 (one of them two lines lower in ring_node), with
   the same survivors. The hand-mutant check stands in for the new logic.
