@@ -360,13 +360,17 @@ no release (run record metal_eco_drill).
 
 ## Views
 
-`make views` writes the hand-off views under build/tdmr_det/views from the
-final database and runs their checks (`make views-check`); `make
-views-check-bad` runs each check on its bad input. The views are the GDS,
-the netlists with and without physical cells and the power-aware one, the
-abstract LEF, Liberty timing models and SPEF at SS and FF, standalone SDC
-for func and shift, and the stack-cut script. doc/integration.rst describes
-them and gives the pin, clock, power and scan figures that the SoC needs.
+The views of release 1.4 are written under build/meco/cmd_lost/views from
+the revision's database by `make revision-views`, which `make signoff`
+runs with their checks and bad inputs. `make views` writes those of the
+base under build/tdmr_det/views and runs their checks (`make
+views-check`), `make views-check-bad` runs each check on its bad input,
+and `make views-diff` compares the two sets (integration notes, section
+13.3). The views are the GDS, the netlists with and without physical
+cells and the power-aware one, the abstract LEF, Liberty timing models and
+SPEF at SS and FF, standalone SDC for func and shift, and the stack-cut
+script. doc/integration.rst describes them and gives the pin, clock, power
+and scan figures that the SoC needs.
 
 ## Release
 
