@@ -291,10 +291,9 @@ flow-ci: check check-floorplan check-floorplan-bad
 # flow checks run on the base, whose placement the revision keeps.
 ci: release-1.4-sources
 	signoff run $(REVISION_SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) check-cmd-lost-mutants check-cmd-lost-mutants-bad
+	$(MAKE) -j 3 --output-sync=target check-cmd-lost-mutants check-cmd-lost-mutants-bad flow-ci
 	$(MAKE) check-record-width check-gds-layers-bad
 	$(MAKE) check-x DESIGN_FILE=$(RELEASE_DIR)/design.json
-	$(MAKE) flow-ci
 	$(MAKE) check-spares check-spares-bad SPARES_DB=$(BUILD)/3_1_global.odb
 	$(MAKE) early
 
