@@ -309,9 +309,10 @@ negative test, the spare check and its negative test on the globally
 placed database, and `signoff run --early` on that database. Without the
 hand mutants it took 11 min 52 s on a fresh clone of commit `1cfbccf` with
 an empty HOME, beside the release run, with every group and check passing
-and exit status 0. With them it took 15 min 36 s on a fresh clone of
-commit `b4b8c62` with an empty HOME, every group and check passing and
-exit status 0 (the hand mutants 353 s of it).
+and exit status 0. The hand mutants run beside the flow through global
+placement (`make -j 3`); in sequence they had taken CI to 16 min 13 s.
+CI took 12 min 42 s on a fresh clone of commit `b5c50b2` with an empty
+HOME, every group and check passing and exit status 0.
 
 `make signoff` signs off release 1.4. It rebuilds release 1.3 from a clean
 checkout to GDS and checks the feed points, holds the rebuilt base to the
