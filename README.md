@@ -117,7 +117,8 @@ ran in clean_twelfth and again, on the rebuilt base, in clean_thirteenth):
 - The bench's cases for the new bit (eco/cmd_lost/tb.patch, listed with
   the bench's diff against release 1.3 in eco/cmd_lost/BENCH.rst) and the
   ID at 0x7D3E_0101, run by CI on the release 1.4 RTL; 11 hand mutants of
-  the cmd_lost logic, all caught (`make check-cmd-lost-mutants`).
+  the cmd_lost logic, all caught in CI and in `make signoff` (`make
+  check-cmd-lost-mutants`).
 - A metal-only ECO route that ends clean: the changed nets are routed
   alone in a session where every other wire and patch is held, with no M2
   and M3 capacity for them, and spliced back; a marker on a held net
