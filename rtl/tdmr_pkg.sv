@@ -55,7 +55,7 @@ package tdmr_pkg;
   // Identifier fields
   // The revision field comes from tie cells in ring_node, not from here.
   localparam logic [15:0] ID_BLOCK      = 16'h7D3E;
-  localparam logic [7:0]  ID_VERSION    = 8'h01;
+  localparam logic [7:0]  ID_VERSION    = 8'h02;
   localparam int          ID_REVISION_W = 8;
 
   // Metric difference read as signed and saturated to MW bits
