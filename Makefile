@@ -23,7 +23,7 @@ SPARES      := flow/lib/spares.tcl flow/$(DESIGN)/spares.tcl
 KIT_FILES   := $(addprefix $(FLOW_HOME)/platforms/asap7/, lef/asap7_tech_1x_201209.lef \
                  openRoad/make_tracks.tcl setRC.tcl KLayout/asap7.lyt)
 
-.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff signoff-base feeds-match own-checks picture clock-picture spares-picture \
+.PHONY: all platform synth floorplan global place cts grt route eco fill final gds views signoff feeds-match own-checks picture clock-picture spares-picture \
         ci flow-ci check check-floorplan check-floorplan-bad check-route-bad early feeds soft-window clean FORCE
 
 all: gds
@@ -148,100 +148,6 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.sha
 	  --lef $(LEF_FILES) --cells $(CELL_GDS) > $(BUILD)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 
-# ----------------------------------------------------------------------------
-# Metal-only ECO
-# ----------------------------------------------------------------------------
-
-# make meco ECO=NAME applies eco/NAME/ to a released final database and
-# writes build/meco/NAME/ with the main flow's file names. The RTL patch,
-# where there is one, is applied to copies of the RTL for the synthesis
-# that equivalence compares against.
-ECO          ?= cmd_lost
-MECO_BASE    ?= $(BUILD)/6_final.odb
-MECO_SPARES  ?= $(dir $(MECO_BASE))spares.csv
-MECO_DIR     ?= build/meco/$(ECO)
-MECO_PATCH   := eco/$(ECO)
-MECO_RTL     := $(addprefix $(MECO_DIR)/source/,$(RTL_FILES))
-MECO_THREADS ?= 4
-MECO_ENV     := THREADS=$(MECO_THREADS) OUT_DIR=$(MECO_DIR) MECO_BASE=$(MECO_BASE) MECO_SPARES=$(MECO_SPARES) MECO_EDITS=$(MECO_PATCH)/metal.eco
-
-.PHONY: meco
-
-$(MECO_DIR)/synth.sha: FORCE $(PLATFORM)/inputs.sha
-	@test -f $(MECO_PATCH)/metal.eco || { echo "meco: $(MECO_PATCH)/metal.eco does not exist"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(wildcard $(MECO_PATCH)/rtl.patch) flow/lib/synth.tcl flow/lib/platform.tcl \
-	  flow/$(DESIGN)/setup.tcl $(PLATFORM)/inputs.sha,$(RTL_FILES))
-
-$(MECO_DIR)/route.sha: FORCE $(MECO_BASE)
-	@test -f $(MECO_PATCH)/metal.eco || { echo "meco: $(MECO_PATCH)/metal.eco does not exist"; exit 1; }
-	$(call stamp,$(MECO_BASE) $(wildcard $(MECO_SPARES)) $(MECO_PATCH)/metal.eco $(COMMON) flow/lib/meco.tcl \
-	  flow/lib/meco_route.tcl flow/lib/meco_final.tcl scripts/meco_splice.py flow/lib/route_check.tcl \
-	  flow/lib/route_layers.tcl constraints/tdmr_det_flow.sdc,$(MECO_BASE) $(MECO_THREADS))
-
-$(MECO_DIR)/1_synth.v: $(MECO_DIR)/synth.sha $(PLATFORM)/asap7_tech_7m.lef
-	rm -rf $(MECO_DIR)/source
-	mkdir -p $(MECO_DIR)/source
-	cp --parents $(RTL_FILES) $(MECO_DIR)/source
-	if [ -f $(MECO_PATCH)/rtl.patch ]; then patch -p1 --forward --no-backup-if-mismatch -d $(MECO_DIR)/source \
-	  < $(MECO_PATCH)/rtl.patch; fi
-	OUT_DIR=$(MECO_DIR) RTL_FILES="$(MECO_RTL)" yosys -c flow/lib/synth.tcl > $(MECO_DIR)/1_synth.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/1_synth.log; exit 1; }
-	cat $(MECO_DIR)/synth_cells.txt
-
-# Edits on the base, a route of the changed nets alone with every other
-# wire held, then their wires spliced into the edited DEF
-$(MECO_DIR)/6_edit.def: $(MECO_DIR)/route.sha
-	$(MECO_ENV) openroad -no_init -exit flow/lib/meco.tcl > $(MECO_DIR)/6_edit.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/6_edit.log; exit 1; }
-	@grep "^meco:" $(MECO_DIR)/6_edit.log
-
-# A round that frees held nets is followed by another, at most five.
-$(MECO_DIR)/6_route.def: $(MECO_DIR)/6_edit.def
-	@rm -f $(MECO_DIR)/meco_freed.txt $(MECO_DIR)/6_route_*.log
-	@for round in 1 2 3 4 5; do \
-	  $(MECO_ENV) openroad -no_init -exit flow/lib/meco_route.tcl > $(MECO_DIR)/6_route_$$round.log 2>&1 \
-	    || { tail -20 $(MECO_DIR)/6_route_$$round.log; exit 1; }; \
-	  grep "^meco_route:" $(MECO_DIR)/6_route_$$round.log; \
-	  grep -q "^meco_route: .* freed for the next round" $(MECO_DIR)/6_route_$$round.log || break; \
-	done
-
-$(MECO_DIR)/6_final.def: $(MECO_DIR)/6_route.def scripts/meco_splice.py
-	$(PYTHON) scripts/meco_splice.py $(MECO_DIR)/6_edit.def $< $(MECO_DIR)/meco_routed.txt $@.new
-	@mv $@.new $@
-
-$(MECO_DIR)/6_final.odb: $(MECO_DIR)/6_final.def
-	$(MECO_ENV) openroad -no_init -exit flow/lib/meco_final.tcl > $(MECO_DIR)/6_final.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/6_final.log; exit 1; }
-	@grep "^meco:" $(MECO_DIR)/6_final.log
-
-$(MECO_DIR)/6_final.gds: $(MECO_DIR)/6_final.odb
-	$(PYTHON_EXE) flow/lib/stream.py $(MECO_DIR)/6_final.def $@ $(PLATFORM)/asap7.lyt --top $(DESIGN) \
-	  --lef $(LEF_FILES) --cells $(CELL_GDS) > $(MECO_DIR)/6_final_gds.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/6_final_gds.log; exit 1; }
-
-# Routing changes against the base, and slack before and after on the
-# flow's own extraction
-$(MECO_DIR)/wires.txt: $(MECO_DIR)/6_final.odb scripts/meco_wires.py
-	$(PYTHON) scripts/meco_wires.py $(basename $(MECO_BASE)).def $(MECO_DIR)/6_final.def \
-	  --nets $(MECO_DIR)/wires_nets.txt > $@.new
-	@mv $@.new $@
-	@cat $@
-
-$(MECO_DIR)/timing_%.txt: $(MECO_DIR)/6_final.odb flow/lib/meco_timing.tcl
-	DB_FILE=$(if $(filter base,$*),$(MECO_BASE),$(MECO_DIR)/6_final.odb) SPEF_FILE=$(MECO_DIR)/timing_$*.spef \
-	  TABLE_FILE=$@.new EDITS_FILE=$(MECO_DIR)/meco_edits.txt OUT_DIR=$(MECO_DIR) THREADS=$(MECO_THREADS) \
-	  openroad -no_init -exit flow/lib/meco_timing.tcl > $(MECO_DIR)/timing_$*.log 2>&1 \
-	  || { tail -20 $(MECO_DIR)/timing_$*.log; exit 1; }
-	@mv $@.new $@
-
-meco: $(MECO_DIR)/1_synth.v $(MECO_DIR)/6_final.gds $(MECO_DIR)/wires.txt $(MECO_DIR)/timing_base.txt \
-      $(MECO_DIR)/timing_eco.txt
-	@paste $(MECO_DIR)/timing_base.txt $(MECO_DIR)/timing_eco.txt | head -5
-
-# Release 1.4 sources
-include scripts/revision.mk
-include scripts/mutants.mk
-include scripts/views_diff.mk
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -287,13 +193,11 @@ early: $(BUILD)/3_1_global.odb
 
 flow-ci: check check-floorplan check-floorplan-bad
 
-# The bench, coverage and mutants run on the release 1.4 function; the
-# flow checks run on the base, whose placement the revision keeps.
-ci: release-1.4-sources
-	signoff run $(REVISION_SIGNOFF) --only lock,design,bench,coverage,mutants
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) -j 3 --output-sync=target check-cmd-lost-mutants check-cmd-lost-mutants-bad flow-ci
 	$(MAKE) check-record-width check-gds-layers-bad
-	$(MAKE) check-x DESIGN_FILE=$(RELEASE_DIR)/design.json
+	$(MAKE) check-x
 	$(MAKE) check-spares check-spares-bad SPARES_DB=$(BUILD)/3_1_global.odb
 	$(MAKE) early
 
@@ -313,23 +217,11 @@ soft-window:
 # The whole sign-off run on the final layout, then the project's own checks.
 # Both always run, and the target fails if either fails.
 include scripts/checks.mk
-include scripts/base.mk
+include scripts/mutants.mk
 
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves
 # the main figures
-#
-# The product is release 1.4, a metal-only revision of release 1.3: the
-# base is rebuilt, matched to release 1.3's fingerprint and revised, and
-# the revision is judged. signoff-base judges the base alone, as release
-# 1.3 was.
 signoff: gds feeds-match
-	@status=0; \
-	$(MAKE) revision || exit 1; \
-	signoff run $(REVISION_SIGNOFF) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) revision-checks || status=1; \
-	exit $$status
-
-signoff-base: gds feeds-match
 	@status=0; \
 	signoff run $(SIGNOFF) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) own-checks || status=1; \

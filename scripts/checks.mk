@@ -12,7 +12,7 @@ UTIL_LIMIT := 62
 
 OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
               check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad \
-              check-spares check-spares-bad
+              check-spares check-spares-bad check-revision check-revision-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -75,3 +75,18 @@ check-spares-bad:
 	CASE_FILE=tests/cases/spares_group_removed.tcl EXPECT_FAIL="ecs_east_north holds" \
 	  scripts/run_view_check.sh check_spares build/checks/check_spares_bad.log \
 	  scripts/check_spares.sh $(SPARES_DB) build/checks/check_spares_bad
+
+# Revision field of the ID register, read from the tie cells' loads; a new
+# set of base layers reads 0x00
+REVISION_EXPECT ?= 0x00
+check-revision:
+	DB_FILE=$(FINAL_DB) REVISION=$(REVISION_EXPECT) \
+	  scripts/run_view_check.sh check_revision build/checks/check_revision.log \
+	  openroad -no_init -exit -threads 2 scripts/check_revision.tcl
+
+# Bit 7 moved to its tie-high must fail
+check-revision-bad:
+	DB_FILE=$(FINAL_DB) REVISION=$(REVISION_EXPECT) \
+	  CASE_FILE=tests/cases/revision_bit_raised.tcl EXPECT_FAIL="revision reads 0x8" \
+	  scripts/run_view_check.sh check_revision build/checks/check_revision_bad.log \
+	  openroad -no_init -exit -threads 2 scripts/check_revision.tcl

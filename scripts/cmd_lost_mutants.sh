@@ -33,11 +33,16 @@ mkdir -p "$out_dir"
 mutants=$(ls "$mutant_dir"/*.patch 2> /dev/null)
 [ -n "$mutants" ] || fail "no mutant patches in $mutant_dir"
 
-# Release sources
-# The design file sits in the folder of patched copies that it names.
-design_file=${DESIGN_FILE:-build/release_1_4/design.json}
+# Sources
+# The design file sits in the folder whose rtl/ and sim/ it names.
+design_file=${DESIGN_FILE:-design.json}
 [ -f "$design_file" ] || fail "missing design file $design_file"
 copy_dir=$(dirname "$design_file")
+if [ "$copy_dir" = . ]; then
+    rtl_prefix=rtl/
+else
+    rtl_prefix=$copy_dir/rtl/
+fi
 mapfile -t design < <(python3 - "$design_file" << 'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
@@ -61,8 +66,8 @@ for file in $rtl_files $bench_files; do
     [ -f "$file" ] || fail "missing source $file"
 done
 case " $rtl_files " in
-    *" $copy_dir/rtl/ring_node.sv "*) ;;
-    *) fail "$design_file names no $copy_dir/rtl/ring_node.sv" ;;
+    *" ${rtl_prefix}ring_node.sv "*) ;;
+    *) fail "$design_file names no ${rtl_prefix}ring_node.sv" ;;
 esac
 models=$(ls "$copy_dir"/sim/fakeram7_*.sv "$copy_dir"/sim/TIE*_ASAP7_75t_L.sv 2> /dev/null)
 [ -n "$models" ] || fail "no SRAM or tie cell models in $copy_dir/sim"
@@ -128,7 +133,7 @@ for mutant in $mutants; do
         problems+=("$label patch changes no RTL")
         continue
     fi
-    if ! build_bench "$dir" "${rtl_files//"$copy_dir/rtl/"/$dir/rtl/}"; then
+    if ! build_bench "$dir" "${rtl_files//"$rtl_prefix"/$dir/rtl/}"; then
         problems+=("$label did not build ($dir/build.log)")
         continue
     fi
