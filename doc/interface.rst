@@ -63,8 +63,8 @@ cases below.
   carries the next sector number. The first word of that sector waits at the
   port until every beat of the earlier sector with that number has been taken,
   and smp_ready rises within eight det_clk cycles after that beat.
-- smp_ready is low for one cycle after a word that carries both smp_first and
-  smp_last.
+- smp_ready is low for one cycle after a word that opens and closes a sector
+  by itself.
 - A word that opens a block waits in the input buffer while three blocks of
   the same context are in flight, and the buffer then fills.
 
@@ -123,8 +123,9 @@ Bits     Field       Meaning
 A node that receives a header with done = 0 and hop above 0 passes it with hop
 one lower. A node that receives a header with done = 0 and hop = 0 is the
 target. It sets done, executes the access, and for a read replaces the data
-beat with the register's value. A header with done = 1 passes unchanged. The
-data beat of a write passes unchanged.
+beat with the register's value. A read returns the register's value in the
+cycle of its data beat. A header with done = 1 passes unchanged. The data beat
+of a write passes unchanged.
 
 3.2 Registers
 -------------
@@ -142,7 +143,7 @@ Address  Name      Access  Reset       Contents
 0x0004   TARGET0   R/W     none        reader 0 taps: h0a 7:0, h1a 15:8,
                                        h0b 23:16, h1b 31:24
 0x0005   TARGET1   R/W     none        reader 1 taps, same layout
-0x0006   SCALE     R/W     none        scale_a 7:0, scale_b 15:8
+0x0006   SCALE     R/W     none        scale_a 7:0, scale_b 15:8, unsigned
 0x0008   STAGE0    R/W     none        staging bits 31:0
 ...      ...       ...     ...         ...
 0x000F   STAGE7    R/W     none        staging bits 255:224
@@ -207,6 +208,21 @@ Op    Name        Action
 
 STATUS.busy is high from the COMMAND write until the command's four-phase
 handshake has returned to idle. A command is complete when busy reads 0.
+
+WRITE_ROW and READ_ROW are timed in ring_clk cycles, with the cycle of the
+COMMAND data beat as cycle 0. busy reads 1 in cycles 1 to 5 and reads 0 from
+cycle 8 at the latest. Each synchronizer pass (the request and the
+acknowledge, as each rises and falls) takes two or three edges of its clock,
+because the clocks are asynchronous. If every pass takes two, busy reads 0
+from cycle 6.
+
+A det_rst_n during the command adds its low time and the loader's hold-off.
+The loader ignores the request until 31 det_clk cycles after its reset ends
+(specification, section 5.2) and then runs the command again. busy then reads
+0 from cycle 12 at the latest, counted from the cycle in which det_rst_n rises
+as cycle 0, or from cycle 8 after the data beat if that is later. The bound
+allows a late edge at every synchronizer pass, the reset's included, and also
+holds for a command whose data beat falls in the hold-off.
 
 3.4 Requests that meet
 ----------------------

@@ -143,7 +143,8 @@ sector is open and without smp_first is discarded. smp_first on a beat inside
 an open sector is ignored. Each opened sector takes the next value of a 4-bit
 sector number, which starts at 0 after det_rst_n, including a sector too short
 to give a block. The 7-bit block tag limits a sector to 128 blocks, which is
-57,408 steps.
+57,376 steps (448 x 127 + 480). A longer sector has a block 128, whose beats
+carry the tags of block 0.
 
 Each context owns two 256x32 buffers, 2c and 2c + 1, used as a ping-pong pair.
 Block n uses buffer 2c + ((n div 4) mod 2). Word w of a sector belongs to
@@ -422,7 +423,7 @@ and the job queue M x MW bits per job.
 --------------
 
 Each decoded pair becomes two LLRs, with the scales scale_a and scale_b of
-the ring's SCALE register (section 4 of the interface specification):
+the ring's SCALE register (interface specification, section 3.2):
 
 ::
 
