@@ -152,12 +152,10 @@ module smp_split
   logic [6:0]  newest_index;
   logic [6:0]  older_index;
 
-  logic        hold;
   logic        opening;
   logic [2:0]  open_buffer;
   logic        open_free;
   logic        take;
-  logic        sector_open_next;
   logic [7:0]  newest_addr;
   logic [7:0]  older_addr;
   logic        overlap_word;
@@ -178,14 +176,15 @@ module smp_split
   logic        open_room;
 
   // Word acceptance
-  // No new sector opens while a zone load holds the detector, and no block
-  // opens while its context already has three blocks in flight.
-  assign hold        = load_hold & ~sector_open;
+  // No block opens while its context already has three blocks in flight.
+  // Every word in the buffer was taken at the port, where a zone load stops
+  // new sectors, so a first word here belongs to a sector that the load
+  // waits for.
   assign opening     = sector_open ? (fill_addr == SPLIT_ADDR) : head_first;
   assign open_buffer = buffer_of(next_block);
   assign open_free   = buffer_state[open_buffer] == BUFFER_FREE;
   assign open_room   = flight_count[next_block[1:0]] != FLIGHT_LIMIT;
-  assign pop         = head_valid & ~hold & (~opening | (open_free & open_room));
+  assign pop         = head_valid & (~opening | (open_free & open_room));
   assign take        = pop & (sector_open | head_first);
 
   // Word placement
@@ -211,7 +210,6 @@ module smp_split
   assign close_older      = overlap_word & (head_last | (older_addr == BLOCK_LAST));
   assign close_newest     = head_last;
   assign discard_newest   = newest_addr <= DISCARD_LAST;
-  assign sector_open_next = take ? ~head_last : sector_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -674,7 +672,9 @@ module smp_split
   // Port framing
   // The framing is followed at the port as well, ahead of the word buffer, so
   // that smp_ready is already low when the first word of a sector arrives
-  // whose number an earlier sector still holds in flight.
+  // whose number an earlier sector still holds in flight. A sector opens for
+  // a zone load at the port too, since its first word may wait in the input
+  // register or the buffer.
   assign accept         = smp_valid & smp_ready;
   assign port_open_next = accept ? (port_open | smp_first) & ~smp_last : port_open;
 
@@ -709,7 +709,7 @@ module smp_split
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (fifo_count_next <= 3'd2) & ~(load_hold & ~sector_open_next)
+      ready_q <= (fifo_count_next <= 3'd2) & ~(load_hold & ~port_open_next)
                  & ~(~port_open_next & number_busy) & ~single_word;
     end
   end
@@ -735,6 +735,7 @@ module smp_split
     end
   end
 
-  assign idle = ~sector_open & buffers_free & ~(|lane_busy) & (drain_count == 4'd0);
+  assign idle = ~port_open & ~in_valid_q & (fifo_count == 3'd0) & buffers_free & ~(|lane_busy)
+                & (drain_count == 4'd0);
 
 endmodule
