@@ -55,10 +55,14 @@ module coef_load
   logic [1:0]           op_q;
   logic [5:0]           table_addr_q;
   logic                 idle_q;
+  logic                 zone_hold_q;
   logic [DRAIN_W-1:0]   drain_count_q;
-  logic [3:0]           copy_count_q;
+  logic                 copy_start;
+  logic [COPY_LAST:0]   copy_phase_q;
   logic                 copy_read;
   logic                 copy_row_ready;
+  logic [1:0]           copy_read_row;
+  logic [1:0]           copy_lane_row;
 
   logic                 table_enable;
   logic                 table_write;
@@ -84,6 +88,9 @@ module coef_load
   // ring node has already taken. Requests are ignored for 31 cycles, over three ring_clk
   // periods, so that such a request has fallen before the loader looks. Otherwise a second
   // acknowledge could reach the ring node after it has gone idle and be taken for the next command.
+  // The sample port is held over the same cycles, so that a copy that runs on through the
+  // reset has ended, and a load that the ring node still requests has started, before a
+  // sector can open.
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count_q <= '0;
@@ -92,8 +99,9 @@ module coef_load
     end
   end
 
-  assign settled = &settle_count_q;
-  assign accept  = (state_q == S_IDLE) & settled & req_sync;
+  assign settled   = &settle_count_q;
+  assign accept    = (state_q == S_IDLE) & settled & req_sync;
+  assign load_hold = zone_hold_q | ~settled;
 
   // Detector idle sample
   always_ff @(posedge clk) begin
@@ -104,24 +112,37 @@ module coef_load
     end
   end
 
-  // Copy schedule: rows are read at even counts and sent to lane 0, then lane 1
-  assign copy_read      = (state_q == S_COPY) & ~copy_count_q[0] & (copy_count_q < 4'd8);
-  assign copy_row_ready = (state_q == S_COPY) & copy_count_q[0] & (copy_count_q < 4'd8);
+  // Copy phases
+  // A copy runs on through a det_clk reset, so the lanes never keep part of a zone. Its
+  // reads of TARGET and SCALE stay safe, because the ring node holds them while it requests,
+  // and a ring_clk reset outlasts the copy. The phases have no reset and shift out an
+  // unknown power-up state within the hold-off.
+  assign copy_start = ~rst & (state_q == S_DRAIN) & req_sync & idle_q
+                      & (drain_count_q == DRAIN_W'(DRAIN_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    copy_phase_q <= {copy_phase_q[COPY_LAST-1:0], copy_start};
+  end
+
+  // Rows are read in even phases and sent to lane 0, then lane 1
+  assign copy_read      = copy_phase_q[0] | copy_phase_q[2] | copy_phase_q[4] | copy_phase_q[6];
+  assign copy_row_ready = copy_phase_q[1] | copy_phase_q[3] | copy_phase_q[5] | copy_phase_q[7];
+  assign copy_read_row  = {copy_phase_q[4] | copy_phase_q[6], copy_phase_q[2] | copy_phase_q[6]};
+  assign copy_lane_row  = {copy_phase_q[5] | copy_phase_q[7], copy_phase_q[3] | copy_phase_q[7]};
 
   // Command sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q       <= S_IDLE;
       cmd_ack       <= 1'b0;
-      load_hold     <= 1'b0;
+      zone_hold_q   <= 1'b0;
       drain_count_q <= '0;
-      copy_count_q  <= '0;
     end else begin
       case (state_q)
         S_IDLE: begin
           if (accept) begin
-            state_q   <= S_START;
-            load_hold <= (cmd_op == OP_ZONE_LOAD);
+            state_q     <= S_START;
+            zone_hold_q <= (cmd_op == OP_ZONE_LOAD);
           end
         end
 
@@ -154,24 +175,22 @@ module coef_load
 
         S_DRAIN: begin
           if (!req_sync) begin
-            state_q   <= S_IDLE;
-            load_hold <= 1'b0;
+            state_q     <= S_IDLE;
+            zone_hold_q <= 1'b0;
           end else if (!idle_q) begin
             drain_count_q <= '0;
-          end else if (drain_count_q == DRAIN_W'(DRAIN_CYCLES - 1)) begin
-            state_q      <= S_COPY;
-            copy_count_q <= '0;
+          end else if (copy_start) begin
+            state_q <= S_COPY;
           end else begin
             drain_count_q <= drain_count_q + 1'b1;
           end
         end
 
         S_COPY: begin
-          copy_count_q <= copy_count_q + 1'b1;
-          if (copy_count_q == 4'(COPY_LAST)) begin
-            state_q   <= S_ACK;
-            cmd_ack   <= 1'b1;
-            load_hold <= 1'b0;
+          if (copy_phase_q[COPY_LAST]) begin
+            state_q     <= S_ACK;
+            cmd_ack     <= 1'b1;
+            zone_hold_q <= 1'b0;
           end
         end
 
@@ -207,9 +226,9 @@ module coef_load
   end
 
   // Predictor table
-  assign table_enable = ~rst & ((state_q == S_WRITE) | (state_q == S_READ) | copy_read);
+  assign table_enable = (~rst & ((state_q == S_WRITE) | (state_q == S_READ))) | copy_read;
   assign table_write  = (state_q == S_WRITE);
-  assign table_addr   = (state_q == S_COPY) ? {table_addr_q[5:2], copy_count_q[2:1]} : table_addr_q;
+  assign table_addr   = copy_read ? {table_addr_q[5:2], copy_read_row} : table_addr_q;
 
   sram_64x256 u_table (
     .clk    (clk),
@@ -237,22 +256,17 @@ module coef_load
   assign readback  = row_q;
   assign coef_data = row_q;
 
-  // Lane copy strobes
+  // Lane copy strobes, without reset like the phases
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coef_we   <= 2'b00;
-      target_we <= 2'b00;
-    end else begin
-      coef_we[0]   <= copy_row_ready;
-      coef_we[1]   <= coef_we[0];
-      target_we[0] <= (state_q == S_COPY) & (copy_count_q == 4'd1);
-      target_we[1] <= target_we[0];
-    end
+    coef_we[0]   <= copy_row_ready;
+    coef_we[1]   <= coef_we[0];
+    target_we[0] <= copy_phase_q[1];
+    target_we[1] <= target_we[0];
   end
 
   always_ff @(posedge clk) begin
     if (copy_row_ready) begin
-      coef_row <= copy_count_q[2:1];
+      coef_row <= copy_lane_row;
     end
   end
 
@@ -260,7 +274,7 @@ module coef_load
 
   // LLR scales
   always_ff @(posedge clk) begin
-    if ((state_q == S_COPY) && (copy_count_q == 4'(COPY_LAST))) begin
+    if (copy_phase_q[COPY_LAST]) begin
       scale_out <= scale;
     end
   end
