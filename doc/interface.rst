@@ -212,7 +212,9 @@ handshake has returned to idle. A command is complete when busy reads 0.
 ----------------------
 
 The outcome of every pair of requests that can meet on one register, the
-table or the detector is given below.
+table or the detector is given below. A sector counts as open from the cycle
+in which its first word is taken at the port (section 2.1), also while that
+word waits in the input register or the four-word buffer.
 
 ============================================  ==================================================
 Case                                          Outcome
@@ -224,38 +226,61 @@ Write to STATUS while busy                    Served. Bits 1 and 2 written as 1 
                                               alone.
 STATUS write that clears a bit, against a     Cannot meet in one cycle, since each is a frame of
 dropped write that sets it                    its own. The later frame decides the bit.
-Read of any register while busy               Served; STAGE reads its current contents.
+Read of any register while busy               Served. STAGE reads its current contents.
 ZONE_LOAD while no sector is open             smp_ready falls within three cycles of the request
-                                              reaching det_clk; the load runs once the detector
-                                              is empty, and busy then clears.
-ZONE_LOAD while a sector is open              The sector continues. After its smp_last word is
-                                              taken, later words may fill the four-word input
-                                              buffer, no new sector opens, and the load runs once
-                                              the detector is empty. Every block of that sector uses
-                                              the old zone.
-Table write or read against a zone-load read  Cannot meet: commands are serialized by busy.
-ZONE_LOAD against LLR scaling                 Pairs decoded before the load use the old scales.
+                                              reaching det_clk, and no sector opens until the
+                                              load has run. A sector whose first word is taken
+                                              before smp_ready falls is open, and the load waits
+                                              for it.
+ZONE_LOAD while a sector is open              The sector continues, and every block of it uses
+                                              the old zone. smp_ready falls once its smp_last
+                                              word is taken, and no sector opens until the load
+                                              has run.
+ZONE_LOAD against LLR scaling                 The load runs once every pair of the sectors opened
+                                              before it has been decoded, and busy then clears.
+                                              Up to nine beats per lane (eight in the output
+                                              buffer and one in the port register) may still
+                                              wait at the port. They carry the old zone's LLRs.
+Table write or read against a zone-load read  Cannot meet, because commands are serialized by
+                                              busy.
 smp_first while blocks are in flight          Accepted once no block in flight carries the new
-                                              sector's number; until then smp_ready is low.
+                                              sector's number. Until then smp_ready is low.
                                               Blocks follow in rotation.
 det_rst_n during a command                    The command is executed again after the reset,
-                                              31 det_clk cycles after it ends.
-ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled;
-                                              one that has started completes. The ring node is
-                                              idle when its reset ends.
-ring_rst_n during WRITE_ROW or READ_ROW       The command completes or is cancelled on det_clk;
-                                              STAGE keeps its contents.
+                                              31 det_clk cycles after it ends. smp_ready stays
+                                              low over those cycles. A zone-load copy that has
+                                              started completes through the reset.
+ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled,
+                                              and one that has started completes. The ring node
+                                              is idle when its reset ends.
+det_rst_n and ring_rst_n during a ZONE_LOAD,  The lanes hold the new zone if its copy started
+in any order and overlap                      before the request fell, and the old zone
+                                              otherwise. No sector is decoded with parts of two
+                                              zones.
+ring_rst_n during WRITE_ROW or READ_ROW       The command completes or is cancelled on det_clk.
+                                              STAGE then holds either its earlier words or the
+                                              whole row, never a mix of the two.
 ============================================  ==================================================
 
 4 Resets and First Access
 =========================
 
-Each reset acts three clock edges after its pin changes (specification,
-section 5.2), and the minimum low times are 8 det_clk cycles for det_rst_n and
-8 ring_clk cycles for ring_rst_n. smp_ready and llr_valid are low during a
-det_clk reset. A ring frame is taken from the fourth ring_clk edge after
-ring_rst_n rises, and a sample word in the first cycle in which smp_ready is
-high after det_rst_n rises.
+Both reset pins are asynchronous. Each reset acts three or four clock edges
+after its pin changes, four when the change reaches the first synchronizer
+stage inside its setup window (specification, section 5.2). The minimum low
+times are 8 det_clk cycles for det_rst_n and 8 ring_clk cycles for
+ring_rst_n.
+
+smp_ready and llr_valid are low during a det_clk reset. smp_ready also stays
+low for the 31 det_clk cycles after it, so the earliest det_clk edge after
+det_rst_n rises at which smp_ready can be high is the 36th (the 37th if the
+reset is released one edge late). A sample word may be taken in the first
+cycle in which smp_ready is high.
+
+The ring node tells a header from a data beat by counting valid beats from
+the end of its reset. A ring frame may therefore start from the fifth
+ring_clk edge after ring_rst_n rises, and no frame may be under way across
+the release.
 
 5 Revision History
 ==================
