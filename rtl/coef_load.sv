@@ -51,6 +51,7 @@ module coef_load
   logic                 req_sync;
   logic [SETTLE_W-1:0]  settle_count_q;
   logic                 settled;
+  logic                 port_settled_q;
   logic                 accept;
   logic [1:0]           op_q;
   logic [5:0]           table_addr_q;
@@ -88,20 +89,24 @@ module coef_load
   // ring node has already taken. Requests are ignored for 31 cycles, over three ring_clk
   // periods, so that such a request has fallen before the loader looks. Otherwise a second
   // acknowledge could reach the ring node after it has gone idle and be taken for the next command.
-  // The sample port is held over the same cycles, so that a copy that runs on through the
-  // reset has ended, and a load that the ring node still requests has started, before a
-  // sector can open.
+  // The sample port is held over the same cycles and one more, so that a copy that runs on
+  // through the reset has ended, and a load that the ring node still requests holds the port,
+  // before a sector can open.
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count_q <= '0;
-    end else if (!settled) begin
-      settle_count_q <= settle_count_q + 1'b1;
+      port_settled_q <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle_count_q <= settle_count_q + 1'b1;
+      end
+      port_settled_q <= settled;
     end
   end
 
   assign settled   = &settle_count_q;
   assign accept    = (state_q == S_IDLE) & settled & req_sync;
-  assign load_hold = zone_hold_q | ~settled;
+  assign load_hold = zone_hold_q | ~port_settled_q;
 
   // Detector idle sample
   always_ff @(posedge clk) begin
