@@ -248,8 +248,9 @@ smp_first while blocks are in flight          Accepted once no block in flight c
                                               Blocks follow in rotation.
 det_rst_n during a command                    The command is executed again after the reset,
                                               31 det_clk cycles after it ends. smp_ready stays
-                                              low over those cycles. A zone-load copy that has
-                                              started completes through the reset.
+                                              low over those cycles and one more. A zone-load
+                                              copy that has started completes through the
+                                              reset.
 ring_rst_n during a ZONE_LOAD                 A load that has not started copying is cancelled,
                                               and one that has started completes. The ring node
                                               is idle when its reset ends.
@@ -272,8 +273,8 @@ times are 8 det_clk cycles for det_rst_n and 8 ring_clk cycles for
 ring_rst_n.
 
 smp_ready and llr_valid are low during a det_clk reset. smp_ready also stays
-low for the 31 det_clk cycles after it, so the earliest det_clk edge after
-det_rst_n rises at which smp_ready can be high is the 36th (the 37th if the
+low for 32 det_clk cycles after it, so the earliest det_clk edge after
+det_rst_n rises at which smp_ready can be high is the 37th (the 38th if the
 reset is released one edge late). A sample word may be taken in the first
 cycle in which smp_ready is high.
 

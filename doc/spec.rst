@@ -135,7 +135,10 @@ Wrappers                            sram_*,       both
 An input beat is one 32-bit word that holds two consecutive steps for both
 readers. Beats pass an input register and a four-word buffer. smp_ready is
 registered. It is high while that buffer can take two more words, unless a new
-sector must wait for its number (below) or for a zone load (section 3.6).
+sector must wait for its number (below) or for a zone load (section 3.6). Both
+holds follow the sector framing at the port, so a sector is open from the
+cycle in which its first beat is taken there, also while that beat still waits
+in the input register or the buffer.
 
 A sector opens at a beat with smp_first when no sector is open, and closes at
 the beat with smp_last (the same beat is allowed). A beat taken while no
@@ -499,12 +502,30 @@ in bits 15:8 and w in bits 17:16. Bits 31:18 are stored but unused.
 The loader serves three commands from the ring node: write a staged row to the
 table, read a table row back to the staging register, and load a zone. A zone
 load copies the zone's four rows to lane 0 and then to lane 1, copies the
-target response and scales, and acknowledges. It acts only when the detector
-is empty. If a sector is open when the command arrives, the load waits until
-that sector's last beat is taken. While a load waits or runs, no new sector
-opens (section 3.1), so the load cannot be starved by back-to-back sectors.
-The load is cancelled if its request falls before copying starts. A copy that
-has started always completes.
+target response and scales, and acknowledges.
+
+Within three cycles of the request reaching det_clk, smp_ready falls, and no
+new sector opens until the load has run (section 3.1), so the load cannot be
+starved by back-to-back sectors. A sector whose first beat was taken at the port before
+then is open, and the load waits for it. The copy starts once no sector is
+open at the port, the splitter and the lane pipelines are empty and traceback
+has decoded every pair, for eight cycles in a row. Up to nine beats per lane
+(eight in the traceback output buffer and one in the port register) may then
+still wait at the port, and they carry the old scales. The load is cancelled
+if its request falls before copying starts.
+
+A copy that has started always completes, in ten det_clk cycles, whatever
+reset acts (section 5.2).
+
+The loader reads the crossing registers on det_clk: ZONE when it takes a
+request, STAGE two cycles after it takes WRITE_ROW, and TARGET0, TARGET1 and
+SCALE during a copy. A read follows a cycle in which the synchronized request
+was high by at most 14 det_clk cycles, so it falls at most 18 det_clk cycles
+(21.2 ns) after the ring node last held the request. The node holds the
+registers from then on. It stays busy until the acknowledge, which follows the
+read, and a det_clk reset neither stops a copy nor raises the acknowledge. A
+ring_clk reset that drops the request keeps the node in reset for at least
+seven ring_clk cycles (70 ns), which outlasts the read.
 
 3.7 Register ring node
 ----------------------
@@ -617,38 +638,50 @@ gives the same to the read path out of it.
 
 det_rst_n and ring_rst_n are active low and asynchronous at the pin. Each
 passes a two-stage synchronizer and one distribution register in its own
-domain, so it acts three clock edges after the pin changes, and the logic
-then resets synchronously. Datapath registers that are written before use
-have no reset.
+domain, so it acts three clock edges after the pin changes, or four when the
+change reaches the first stage inside its setup window. The logic then resets
+synchronously. Datapath registers that are written before use have no reset.
 
-A det_clk reset alone ends every sector, block, decode and load on det_clk.
-smp_ready and llr_valid are low while it lasts. The coefficient and target
-copies, the scales and every SRAM keep their contents. A command that the
-ring node still requests is executed again after the reset, which is harmless
-for each command. The loader ignores the request for 31 det_clk cycles after
-its reset ends (36 ns, more than three ring_clk periods). A command that was
+A det_clk reset alone ends every sector, block, decode and command on det_clk,
+except a zone-load copy that has started. That copy runs on through the reset
+and completes, so the lanes never hold part of a zone. smp_ready and llr_valid
+are low while the reset lasts. The coefficient and target copies, the scales
+and every SRAM keep their contents. A command that the ring node still
+requests is executed again after the reset, which is harmless for each
+command. The loader ignores the request for 31 det_clk cycles after its reset
+ends (36 ns, more than three ring_clk periods). A command that was
 acknowledged just before the reset has then been released by the ring node,
 so it cannot be executed again and acknowledge the node's next command.
+smp_ready stays low over the same 31 cycles and one more, so a zone load that
+the node still requests holds the port before a sector can open.
+
+So that a copy can run on through a reset, the copy phases and the lane copy
+strobes have no reset. They shift out an unknown power-up state within ten
+det_clk cycles of the reset and drive only the table read and the lane copies,
+so no control output is unknown after both resets.
 
 A ring_clk reset alone clears the ring node's frame state, request, overrun
 and cmd_lost bits and output, and ring frames are ignored while it lasts.
-The crossing registers keep their values. The loader sees the request fall:
-it cancels a zone load that has not started copying and completes one that
-has, then drops its acknowledge.
+The crossing registers keep their values. The loader sees the request fall.
+It cancels a zone load that has not started copying, completes one that has,
+and then drops its acknowledge.
 
-The minimum lengths below cover synchronization, the longest det_clk copy
-(16 cycles) and the acknowledge's return before the ring node leaves reset.
+Both resets may be asserted together, in any order and overlap. Around a zone
+load the lanes then hold the new zone if its copy started before the request
+fell, and the old zone otherwise.
+
+The minimum lengths below cover synchronization, a started copy (10 cycles)
+and the acknowledge's return before the ring node leaves reset.
 
 ==========  =====================  ==============================================
 Reset       Minimum low time       Derivation
 ==========  =====================  ==============================================
-det_rst_n   8 det_clk cycles       3 edges to act, 1 cycle to clear, margin
-ring_rst_n  8 ring_clk cycles      3 edges to act, then 3 + 16 + 2 det_clk cycles
-                                   (24.7 ns) for the loader to finish and drop
-                                   its acknowledge, before the node's release
+det_rst_n   8 det_clk cycles       4 edges to act, 1 cycle to clear, margin
+ring_rst_n  8 ring_clk cycles      4 edges to act, then 4 + 10 + 2 det_clk cycles
+                                   (18.8 ns) for the loader to see the request
+                                   fall, finish a started copy and drop its
+                                   acknowledge, before the node's release
 ==========  =====================  ==============================================
-
-Both resets may be asserted together, in any order and overlap.
 
 5.3 Modes
 ---------
