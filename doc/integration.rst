@@ -247,25 +247,31 @@ an estimate for the same reason.
 
 Both resets are active low and asynchronous at the pin. Each passes a
 two-stage synchronizer and a distribution register in its own domain, so it
-acts three clock edges after the pin changes. The minimum low times below
+acts three or four clock edges after the pin changes, four when the change
+reaches the first stage inside its setup window. The minimum low times below
 hold with both clocks running, and the resets may be asserted together, in
 any order and overlap.
 
 ==========  =================  ===========================================
 Reset       Minimum low time   Effect when asserted alone
 ==========  =================  ===========================================
-det_rst_n   8 det_clk cycles   Every sector, block, decode and zone load
-                               ends, and smp_ready and llr_valid stay low.
-                               Coefficients, scales and SRAMs keep their
-                               contents.
+det_rst_n   8 det_clk cycles   Every sector, block, decode and command
+                               ends, except a zone-load copy that has
+                               started, which completes. smp_ready and
+                               llr_valid stay low. Coefficients, scales
+                               and SRAMs keep their contents.
 ring_rst_n  8 ring_clk cycles  The ring node's frame state, request,
                                overrun bit and output clear, and ring
                                frames are ignored. The detector runs on.
 ==========  =================  ===========================================
 
 A command that the ring node still requests during a det_rst_n reset is
-executed again after it, which is harmless for every command. A ring frame
-is taken from the fourth ring_clk edge after ring_rst_n rises.
+executed again after it, which is harmless for every command. smp_ready
+stays low for 32 det_clk cycles after the reset, so it is high at the 37th
+det_clk edge after det_rst_n rises at the earliest. A ring frame may start
+from the fifth ring_clk edge after ring_rst_n rises, and no frame may be
+under way across the release, since the node tells a header from a data
+beat by counting valid beats from the end of its reset.
 
 In the four-state reset simulation of run ``clean_twelfth`` no control
 output was unknown in the 462 det_clk and 51 ring_clk cycles from the
