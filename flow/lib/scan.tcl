@@ -269,7 +269,7 @@ proc scan_order_by_clock {chain_count} {
     set chain {}
     set net $head
     while {1} {
-      set input [scan_next_input $net 3]
+      set input [scan_next_input $net 8]
       if {$input eq "NULL"} {
         break
       }
