@@ -54,15 +54,15 @@
       "+test=workload",
       "+test=backpressure",
       "+test=gaps +seed=1",
-      "+test=framing",
+      "+test=framing,tags",
       "+test=ring",
       "+test=zone",
-      "+test=det_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
+      "+test=det_reset,ring_reset,both_resets",
       "+test=llr_cases",
       "+test=backpressure +seed=3",
-      "+test=tags"
+      "+test=zone_pending",
+      "+test=zone_reset",
+      "+test=llr_tracks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -147,16 +147,27 @@ module tdmr_tb;
     int          block_left [int];
     longint      block_done [int];
 
+    // Beats counted against each variant instead of failing one by one
+    bit          tally;
+    int          variant_beats [2];
+    int          beats_seen;
+    string       first_other;
+
     function new();
-      variant    = -1;
-      first_word = -1;
-      last_beat  = -1;
+      variant       = -1;
+      first_word    = -1;
+      last_beat     = -1;
+      variant_beats = '{0, 0};
+      beats_seen    = 0;
+      first_other   = "";
     endfunction
   endclass
 
   // Run control
   int unsigned random_state = 32'h2545_F491;
   string       test_name    = "workload";
+  string       test_list    = "workload";
+  string       tests [$];
   int          seed         = 1;
   int          error_count  = 0;
   longint      det_cycle    = 0;
@@ -170,6 +181,32 @@ module tdmr_tb;
   int           sector_count = 0;
   sector_record log_record;
   logic [31:0]  beat_log [int];
+  sector_record restart_record;
+  bit           tally_zones = 1'b0;
+
+  // Beats of one zone against the exact max-log LLRs
+  typedef struct {
+    int beats;
+
+    // LLRs off the exact ones, larger, equal to the windowed ones, 31 for 8 or less
+    int off_a;
+    int off_b;
+    int above_a;
+    int above_b;
+    int windowed_a;
+    int windowed_b;
+    int saturated;
+
+    // Bits decided otherwise, beats off the model
+    int bits;
+    int model;
+
+    // Exact LLRs other than 22 and 19, and other than the windowed ones
+    int plain_a;
+    int plain_b;
+    int beyond_a;
+    int beyond_b;
+  } track_count_t;
 
   // Sector numbers in flight
   bit           tag_watch        = 1'b0;
@@ -221,6 +258,13 @@ module tdmr_tb;
   bit           det_checks      = 1'b0;
   int           det_reset_count = 0;
 
+  // Port events around a zone load: first word of a sector taken, smp_ready low
+  bit           watch_armed       = 1'b0;
+  longint       watch_word        = -1;
+  longint       watch_taken_cycle = -1;
+  longint       watch_low_cycle   = -1;
+  longint       watch_words_early = 0;
+
   // Ring beats to send and frames come back
   ring_beat_t   ring_tx [$];
   ring_frame_t  ring_rx [$];
@@ -228,6 +272,11 @@ module tdmr_tb;
   int           ring_posted      = 0;
   logic [7:0]   ring_pin_history = '1;
   bit           ring_checks      = 1'b0;
+
+  // Latest ring edge, and the COMMAND data beat as the node takes it
+  realtime      ring_edge_time     = 0.0;
+  realtime      command_beat_time  = -1.0;
+  longint       command_beat_cycle = 0;
 
   // Frame state of the reference node
   bit           ring_phase  = 1'b0;
@@ -342,6 +391,7 @@ module tdmr_tb;
       sector_record record = new();
       ref_beat_t    beats [$];
       record.id         = sector_count++;
+      record.tally      = tally_zones;
       record.tag        = model.next_sector & 15;
       record.block_base = model.next_block;
       record.steps      = 2 * words.size();
@@ -376,6 +426,27 @@ module tdmr_tb;
       foreach (sectors[i])
         total += sectors[i].remaining;
       return total;
+    endfunction
+
+    // Bench settings as a run starts
+    function automatic void defaults();
+      ready_percent   = '{100, 100};
+      ready_low_until = '{0, 0};
+      ready_drop_at   = '{-1, -1};
+      sweep_enabled   = 1'b0;
+      smp_gap_percent = 0;
+      channel_taps    = '{'{36, 18, 10, 5}, '{10, 5, 36, 18}};
+      noise_level     = 14;
+      full_range      = 1'b0;
+      long_drops      = 1'b0;
+      tag_watch       = 1'b0;
+      input_strict    = 1'b0;
+      tally_zones     = 1'b0;
+      alt_active      = 1'b0;
+      ring_gap_max    = 1;
+      log_record      = null;
+      restart_words.delete();
+      beat_log.delete();
     endfunction
 
     function automatic void reset_contexts();
@@ -483,15 +554,24 @@ module tdmr_tb;
       // Compare with the model, choosing a variant where two are allowed
       match0 = record.expected[key0] == data;
       match1 = record.two_variants && record.expected[key1] == data;
-      if (record.two_variants && record.variant < 0) begin
-        if (match0 && !match1)
-          record.variant = 0;
-        else if (match1 && !match0)
-          record.variant = 1;
+      if (record.tally) begin
+        record.beats_seen++;
+        record.variant_beats[0] += match0;
+        record.variant_beats[1] += match1;
+        if (!match0 && !match1 && record.first_other == "")
+          record.first_other = $sformatf("lane %0d got %s against %s", lane, beat_text(data),
+                                         beat_text(record.expected[key0]));
+      end else begin
+        if (record.two_variants && record.variant < 0) begin
+          if (match0 && !match1)
+            record.variant = 0;
+          else if (match1 && !match0)
+            record.variant = 1;
+        end
+        if (!(record.variant == 1 ? match1 : (match0 || (record.variant < 0 && match1))))
+          fail($sformatf("lane %0d sector %0d: expected %s, got %s", lane, record.id,
+                         beat_text(record.expected[record.variant == 1 ? key1 : key0]), beat_text(data)));
       end
-      if (!(record.variant == 1 ? match1 : (match0 || (record.variant < 0 && match1))))
-        fail($sformatf("lane %0d sector %0d: expected %s, got %s", lane, record.id,
-                       beat_text(record.expected[record.variant == 1 ? key1 : key0]), beat_text(data)));
 
       record.expected.delete(key0);
       if (record.two_variants)
@@ -1008,7 +1088,7 @@ module tdmr_tb;
       for (int i = 0; i < cycles; i++) begin
         @(posedge det_clk);
         if (det_reset_count != count && restart_words.size() > 0) begin
-          void'(send_words(restart_words));
+          restart_record = send_words(restart_words);
           restart_words.delete();
         end
       end
@@ -2030,6 +2110,512 @@ module tdmr_tb;
       cmd_lost_cases();
     endtask
 
+    // ==========================================================================
+    // Zone loads against open sectors and resets
+    // ==========================================================================
+
+    // Variant that every beat of a sector matched (2 for both, -1 for neither)
+    function automatic int whole_zone(sector_record record);
+      bit all_first  = record.variant_beats[0] == record.beats_seen;
+      bit all_second = record.two_variants && record.variant_beats[1] == record.beats_seen;
+      if (record.beats_seen == 0)
+        return -1;
+      return (all_first && all_second) ? 2 : all_first ? 0 : all_second ? 1 : -1;
+    endfunction
+
+    // Fails a sector decoded with a mix of the two zones, or with the wrong one
+    function automatic int judge_zone(sector_record record, string names [2], int required, string context_text);
+      int zone = whole_zone(record);
+      if (zone < 0)
+        fail({$sformatf("%s: sector %0d decoded with neither zone whole, %0d of %0d beats match zone %s, ",
+                        context_text, record.id, record.variant_beats[0], record.beats_seen, names[0]),
+              $sformatf("%0d match zone %s; first beat on neither, %s of zone %s", record.variant_beats[1],
+                        names[1], record.first_other, names[0])});
+      else if (required >= 0 && zone != required && zone != 2)
+        fail($sformatf("%s: sector %0d decoded with zone %s, expected zone %s (%0d of %0d beats match zone %s)",
+                       context_text, record.id, names[zone], names[required], record.variant_beats[required],
+                       record.beats_seen, names[required]));
+      return zone;
+    endfunction
+
+    // Waits for the det_clk edge that is the given count after the COMMAND
+    // data beat was taken, the first edge after that beat counting as one
+    task automatic wait_command_edge(int edges);
+      int seen    = 0;
+      int waited  = 0;
+      while (seen < edges) begin
+        @(posedge det_clk);
+        if (command_beat_time >= 0 && $realtime > command_beat_time)
+          seen++;
+        if (++waited > 2000) begin
+          fail("COMMAND data beat never reached the node");
+          return;
+        end
+      end
+    endtask
+
+    // Polls STATUS until busy clears, failing if it clears while the sector has beats to come
+    task automatic busy_until_sector(sector_record record, int limit_frames, string context_text);
+      logic [31:0] data;
+      for (int poll = 0; poll < limit_frames; poll++) begin
+        reg_read(REG_STATUS, data);
+        if (data[0] == 1'b0) begin
+          if (record != null && record.remaining > 0)
+            fail($sformatf("%s: STATUS.busy reads 0 while sector %0d has %0d of %0d beats to come", context_text,
+                           record.id, record.remaining, record.steps - 32));
+          return;
+        end
+      end
+      fail($sformatf("%s: busy never cleared", context_text));
+    endtask
+
+    // ZONE_LOAD on an empty detector, a sector's first word offered at the
+    // given det_clk edge after the COMMAND data beat is taken (0 for the
+    // last edge before it). A sector whose first word is taken before
+    // smp_ready falls is open, so it keeps the old zone and the load waits
+    // for its last beat.
+    task automatic pending_case(int offset, logic [15:0] scale_new, ref int outcomes [3]);
+      string        names [2] = '{"A", "B"};
+      logic [31:0]  words [$];
+      sector_record record;
+      ring_frame_t  frame;
+      int           zone;
+      int           expected;
+      string        label;
+      realtime      beat_time;
+
+      zone_load_idle(0, target_main, 16'h2020);
+      zone_registers(1, target_other, scale_new);
+      model_alt = copy_model(model);
+      model_alt.zone_load(1, target_other, scale_new);
+      alt_active = 1'b1;
+      make_words(600, words);
+
+      // Command beats back to back. The node takes the data beat one ring
+      // cycle after the bench drives it.
+      ring_gap_max = 0;
+      post_command(OP_ZONE);
+      ring_gap_max = 1;
+      while (ring_tx.size() > 0)
+        @(posedge det_clk);
+      beat_time = ring_edge_time + 10.0;
+      while ($realtime <= beat_time + (offset - 1) * period_ns)
+        @(posedge det_clk);
+      watch_word        = words_taken + smp_queue.size();
+      watch_taken_cycle = -1;
+      watch_low_cycle   = -1;
+      watch_words_early = 0;
+      watch_armed       = 1'b1;
+      record     = send_words(words);
+      alt_active = 1'b0;
+      ring_drain(frame);
+      label = $sformatf("zone_pending offset %0d", offset);
+
+      // Old zone if the first word went in before smp_ready fell
+      det_wait(40);
+      expected = (watch_taken_cycle >= 0 && (watch_low_cycle < 0 || watch_taken_cycle < watch_low_cycle)) ? 0 : 1;
+      busy_until_sector((expected == 0) ? record : null, 4000, label);
+      watch_armed = 1'b0;
+      drain();
+      zone = judge_zone(record, names, expected, $sformatf("%s, %0d words taken before smp_ready fell", label,
+                                                          watch_words_early));
+      $display("%s: first word taken at %0d, smp_ready low from %0d, words taken before it %0d; zone %s, expected %s",
+               label, watch_taken_cycle - command_beat_cycle, watch_low_cycle - command_beat_cycle, watch_words_early,
+               (zone < 0) ? "mixed" : (zone == 2) ? "either" : names[zone], names[expected]);
+      outcomes[expected]++;
+      model.zone_load(1, target_other, scale_new);
+    endtask
+
+    // Sector open at the port, its first words held in the input buffer
+    // while the load arrives, then a first word taken around the load's hold
+    task automatic run_zone_pending();
+      logic [255:0] rows_new [4];
+      logic [15:0]  scale_new = 16'h1438;
+      string        names [2] = '{"A", "B"};
+      sector_record first;
+      sector_record second;
+      sector_record third;
+      int           held_words;
+      int           outcomes [3] = '{0, 0, 0};
+
+      power_up();
+      zone_rows(0, 0);
+      zone_load_idle(0, target_main, 16'h2020);
+      for (int i = 0; i < 4; i++)
+        rows_new[i] = plain_row();
+      tally_zones     = 1'b1;
+      smp_gap_percent = 0;
+      ready_low_until = '{det_cycle + 1000000, det_cycle + 1000000};
+
+      // Zone B known to the second variant only, as the ring writes it later
+      first     = send_sector(3200);
+      model_alt = copy_model(model);
+      for (int i = 0; i < 4; i++)
+        model_alt.write_row(4 + i, rows_new[i]);
+      model_alt.zone_load(1, target_other, scale_new);
+      alt_active = 1'b1;
+      second     = send_sector(600);
+      alt_active = 1'b0;
+      wait_words(1601);
+      det_wait(2000);
+      held_words = int'(words_taken) - 1600;
+      $display("zone_pending: %0d words of S2 taken, smp_ready low for %0d cycles, llr_ready low on both lanes",
+               held_words, stall_run);
+      if (held_words < 1)
+        fail("zone_pending: S2's first word was not taken before the load, so the case is not reached");
+
+      // Zone B written, ZONE_LOAD, llr_ready high 20 ring_clk cycles later
+      for (int i = 0; i < 4; i++)
+        table_write(4 + i, rows_new[i]);
+      zone_registers(1, target_other, scale_new);
+      post_command(OP_ZONE);
+      while (ring_tx.size() > 0)
+        @(posedge ring_clk);
+      ring_wait(20);
+      ready_low_until = '{0, 0};
+      begin
+        ring_frame_t frame;
+        ring_drain(frame);
+      end
+      busy_until_sector(second, 4000, "zone_pending: ZONE_LOAD behind S2");
+      model.zone_load(1, target_other, scale_new);
+      third = send_sector(600);
+      drain();
+      void'(judge_zone(first, names, 0, "zone_pending S1"));
+      void'(judge_zone(second, names, 0, "zone_pending S2, open at the port before ZONE_LOAD"));
+      void'(judge_zone(third, names, 0, "zone_pending sector after the load"));
+      $display("zone_pending: S2 beats matching zone A %0d, zone B %0d, of %0d", second.variant_beats[0],
+               second.variant_beats[1], second.beats_seen);
+
+      // First word offered at each det_clk edge around the hold
+      for (int offset = -4; offset <= 8; offset++)
+        pending_case(offset, scale_new, outcomes);
+      $display("zone_pending: %0d sectors with the first word taken before the hold, %0d held at the port",
+               outcomes[0], outcomes[1]);
+      tally_zones = 1'b0;
+    endtask
+
+    // Zone load cut by det_rst_n, which falls at the given det_clk edge after
+    // the COMMAND data beat is taken, alone or with ring_rst_n after it or
+    // before it
+    task automatic zone_reset_case(int arrangement, int offset, bit long_wait);
+      string        names [2] = '{"B", "A"};
+      string        label;
+      sector_record during;
+      sector_record after;
+      ring_frame_t  frame;
+      int           zone_during;
+      int           zone_after;
+      string        arrangements [3] = '{"det reset", "det then ring reset", "ring then det reset"};
+      label = $sformatf("zone_reset %s at offset %0d", arrangements[arrangement], offset);
+
+      // Zone A in the lanes, zone B requested
+      zone_load_idle(0, target_main, 16'h2020);
+      zone_registers(1, target_other, 16'h1438);
+      model_alt = copy_model(model);
+      model.zone_load(1, target_other, 16'h1438);
+      alt_active = 1'b1;
+      make_words(600, restart_words);
+      restart_record    = null;
+      command_beat_time = -1.0;
+      post_command(OP_ZONE);
+
+      // Resets, the sector's first word offered from inside the det reset
+      wait_command_edge(1);
+      fork
+        begin
+          if (arrangement == 2) begin
+            ring_reset_pulse(8);
+            ring_first_frame_after_reset();
+          end
+        end
+        begin
+          wait_command_edge(offset - 2);
+          det_reset_pulse(8);
+          if (arrangement == 1) begin
+            ring_reset_pulse(8);
+            ring_first_frame_after_reset();
+          end
+        end
+      join
+      if (arrangement == 0)
+        ring_drain(frame);
+      drain();
+      during = restart_record;
+      wait_not_busy(200, label);
+
+      // Later sector, on one zone. A det reset alone leaves the request
+      // standing, so the load runs again and zone B is definite.
+      if (long_wait)
+        det_wait(20000);
+      after = send_sector(600);
+      drain();
+      alt_active = 1'b0;
+      if (during == null) begin
+        fail($sformatf("%s: the sector offered during the reset was not queued", label));
+        zone_during = -1;
+      end else begin
+        zone_during = judge_zone(during, names, -1, $sformatf("%s, sector offered during the reset", label));
+      end
+      zone_after = judge_zone(after, names, (arrangement == 0) ? 0 : -1,
+                              $sformatf("%s, sector %0s after it", label, long_wait ? "20,000 cycles" : "right"));
+      $display("%s: sector during the reset on zone %s, sector after on zone %s", label,
+               (zone_during < 0) ? "mixed" : (zone_during == 2) ? "either" : names[zone_during],
+               (zone_after < 0) ? "mixed" : (zone_after == 2) ? "either" : names[zone_after]);
+    endtask
+
+    task automatic run_zone_reset();
+      power_up();
+      zone_rows(0, 0);
+      zone_rows(1, 0);
+      zone_load_idle(0, target_main, 16'h2020);
+      tally_zones     = 1'b1;
+      smp_gap_percent = 0;
+      ready_percent   = '{100, 100};
+      for (int arrangement = 0; arrangement < 3; arrangement++)
+        for (int offset = 10; offset <= 16; offset++)
+          zone_reset_case(arrangement, offset, offset == 13);
+      tally_zones = 1'b0;
+    endtask
+
+    // ==========================================================================
+    // Exact max-log LLRs of one zone
+    // ==========================================================================
+
+    function automatic int signed_byte(logic [7:0] value);
+      return int'($signed(value));
+    endfunction
+
+    // Noiseless sample m_r(p) of a target response
+    function automatic int target_sample(logic [63:0] target, int reader, bit a_now, bit a_last, bit b_now,
+                                         bit b_last);
+      return signed_byte(target[32 * reader +: 8]) * (a_now ? 1 : -1)
+           + signed_byte(target[32 * reader + 8 +: 8]) * (a_last ? 1 : -1)
+           + signed_byte(target[32 * reader + 16 +: 8]) * (b_now ? 1 : -1)
+           + signed_byte(target[32 * reader + 24 +: 8]) * (b_last ? 1 : -1);
+    endfunction
+
+    function automatic int exact_lambda(logic [1023:0] coef, logic [63:0] target, int reader, int pattern, int sample,
+                                        int previous);
+      logic [31:0] entry = coef[32 * (16 * reader + pattern) +: 32];
+      int          mean  = target_sample(target, reader, pattern[1], pattern[3], pattern[0], pattern[2]);
+      int          prior = signed_byte(target[32 * reader +: 8]) * (pattern[3] ? 1 : -1)
+                         + signed_byte(target[32 * reader + 16 +: 8]) * (pattern[2] ? 1 : -1);
+      int          error = sample - mean - ((signed_byte(entry[7:0]) * (previous - prior)) >>> 4);
+      int          value = (((error < 0) ? -error : error) << entry[17:16]) / 4 + int'(entry[15:8]);
+      return (value > 255) ? 255 : value;
+    endfunction
+
+    function automatic logic [5:0] exact_llr(bit value, int margin, int scale);
+      int magnitude = (margin * scale) / (1 << MW);
+      if (magnitude > 31)
+        magnitude = 31;
+      return value ? 6'(-magnitude) : 6'(magnitude);
+    endfunction
+
+    // LLR pair of one step, {llr_b, llr_a} as in a beat, from the best
+    // metric of each pair at that step
+    function automatic logic [11:0] step_llrs(int total [4], logic [15:0] scale);
+      int decided = 0;
+      int other_a = 1 << 30;
+      int other_b = 1 << 30;
+      int top     = (1 << MW) - 1;
+      for (int d = 1; d < 4; d++)
+        if (total[d] < total[decided])
+          decided = d;
+      for (int d = 0; d < 4; d++) begin
+        if (d[1] != decided[1] && total[d] - total[decided] < other_a)
+          other_a = total[d] - total[decided];
+        if (d[0] != decided[0] && total[d] - total[decided] < other_b)
+          other_b = total[d] - total[decided];
+      end
+      return {exact_llr(decided[0], (other_b > top) ? top : other_b, scale[15:8]),
+              exact_llr(decided[1], (other_a > top) ? top : other_a, scale[7:0])};
+    endfunction
+
+    // Best metric from each state at every step to a free end state at the last step
+    function automatic void backward_pass(ref int metric [512][16], input int last, ref int backward [512][4]);
+      for (int s = 0; s < 4; s++)
+        backward[last][s] = 0;
+      for (int k = last - 1; k >= 0; k--)
+        for (int s = 0; s < 4; s++) begin
+          backward[k][s] = 1 << 30;
+          for (int d = 0; d < 4; d++)
+            if (metric[k + 1][4 * s + d] + backward[k + 1][d] < backward[k][s])
+              backward[k][s] = metric[k + 1][4 * s + d] + backward[k + 1][d];
+        end
+    endfunction
+
+    // Min-sum over the four states of one block, every state at 0 before
+    // step 0. The exact LLRs take the end state free at the block's last
+    // step. The windowed ones end at the step where traceback decodes the
+    // chunk (the end of the next chunk), and serve only to sort mismatches.
+    function automatic void exact_block(int y0 [$], int y1 [$], int first, int length, logic [1023:0] coef,
+                                        logic [63:0] target, logic [15:0] scale, ref logic [11:0] exact [int],
+                                        ref logic [11:0] windowed [int]);
+      int metric   [512][16];
+      int forward  [512][4];
+      int backward [512][4];
+      int total    [4];
+      int keep     = (length > 480) ? 480 : length;
+
+      // Branch metrics
+      for (int k = 0; k < length; k++)
+        for (int p = 0; p < 16; p++)
+          metric[k][p] = exact_lambda(coef, target, 0, p, y0[first + k], (k == 0) ? 0 : y0[first + k - 1])
+                       + exact_lambda(coef, target, 1, p, y1[first + k], (k == 0) ? 0 : y1[first + k - 1]);
+
+      // Forward
+      for (int k = 0; k < length; k++)
+        for (int d = 0; d < 4; d++) begin
+          forward[k][d] = 1 << 30;
+          for (int s = 0; s < 4; s++)
+            if (((k == 0) ? 0 : forward[k - 1][s]) + metric[k][4 * s + d] < forward[k][d])
+              forward[k][d] = ((k == 0) ? 0 : forward[k - 1][s]) + metric[k][4 * s + d];
+        end
+
+      // Whole block
+      backward_pass(metric, length - 1, backward);
+      for (int k = 32; k < keep; k++) begin
+        for (int d = 0; d < 4; d++)
+          total[d] = forward[k][d] + backward[k][d];
+        exact[first + k] = step_llrs(total, scale);
+      end
+
+      // Decision depth
+      for (int chunk = 1; 32 * chunk < keep; chunk++) begin
+        backward_pass(metric, (32 * chunk + 63 < length) ? 32 * chunk + 63 : length - 1, backward);
+        for (int k = 32 * chunk; k < 32 * chunk + 32 && k < keep; k++) begin
+          for (int d = 0; d < 4; d++)
+            total[d] = forward[k][d] + backward[k][d];
+          windowed[first + k] = step_llrs(total, scale);
+        end
+      end
+    endfunction
+
+    // One sector of random bits through the zone, every beat against its exact LLRs
+    task automatic exact_sector(int steps, int noise, logic [1023:0] coef, logic [63:0] target, logic [15:0] scale,
+                                ref track_count_t count);
+      int           y0 [$];
+      int           y1 [$];
+      logic [31:0]  words [$];
+      logic [11:0]  exact [int];
+      logic [11:0]  windowed [int];
+      bit           a_last = random_word() % 2;
+      bit           b_last = random_word() % 2;
+      sector_record record;
+
+      // Samples
+      for (int k = 0; k < steps; k++) begin
+        bit a = random_word() % 2;
+        bit b = random_word() % 2;
+        y0.push_back(clamp_sample(target_sample(target, 0, a, a_last, b, b_last) + random_range(-noise, noise)));
+        y1.push_back(clamp_sample(target_sample(target, 1, a, a_last, b, b_last) + random_range(-noise, noise)));
+        a_last = a;
+        b_last = b;
+      end
+      pack_words(y0, y1, words);
+      beat_log.delete();
+      record     = send_words(words);
+      log_record = record;
+      drain();
+      log_record = null;
+      count.model += record.beats_seen - record.variant_beats[0];
+
+      for (int block = 0; 448 * block + 32 < steps; block++)
+        exact_block(y0, y1, 448 * block, block_length(steps, block), coef, target, scale, exact, windowed);
+
+      // Beats against the exact LLRs
+      foreach (exact[step]) begin
+        logic [5:0] got_a  = beat_log.exists(step) ? beat_log[step][5:0] : 6'h0;
+        logic [5:0] got_b  = beat_log.exists(step) ? beat_log[step][11:6] : 6'h0;
+        logic [5:0] want_a = exact[step][5:0];
+        logic [5:0] want_b = exact[step][11:6];
+        int         size_a = $signed(got_a) * $signed(got_a) - $signed(want_a) * $signed(want_a);
+        int         size_b = $signed(got_b) * $signed(got_b) - $signed(want_b) * $signed(want_b);
+        bit         usual  = ($signed(want_a) == 22 || $signed(want_a) == -22)
+                             && ($signed(want_b) == 19 || $signed(want_b) == -19);
+        if (!beat_log.exists(step)) begin
+          fail($sformatf("llr_tracks: no beat for sector step %0d", step));
+          continue;
+        end
+        count.beats++;
+        count.plain_a += ($signed(want_a) != 22 && $signed(want_a) != -22);
+        count.plain_b += ($signed(want_b) != 19 && $signed(want_b) != -19);
+        if (noise == 0 && !usual)
+          $display("llr_tracks: sector %0d of %0d steps, step %0d: exact llr_a %0d, llr_b %0d", record.id, steps,
+                   step, $signed(want_a), $signed(want_b));
+        count.beyond_a += (want_a != windowed[step][5:0]);
+        count.beyond_b += (want_b != windowed[step][11:6]);
+        if (got_a != want_a) begin
+          count.off_a++;
+          count.above_a    += (size_a > 0);
+          count.windowed_a += (got_a == windowed[step][5:0]);
+          count.saturated  += ($signed(got_a) == 31 || $signed(got_a) == -31) && size_a > 0
+                              && $signed(want_a) <= 8 && $signed(want_a) >= -8;
+          if (count.off_a <= 3)
+            $display("llr_tracks: sector %0d step %0d llr_a %0d, exact %0d, over the decision depth %0d", record.id,
+                     step, $signed(got_a), $signed(want_a), $signed(windowed[step][5:0]));
+        end
+        if (got_b != want_b) begin
+          count.off_b++;
+          count.above_b    += (size_b > 0);
+          count.windowed_b += (got_b == windowed[step][11:6]);
+          if (count.off_b <= 3)
+            $display("llr_tracks: sector %0d step %0d llr_b %0d, exact %0d, over the decision depth %0d", record.id,
+                     step, $signed(got_b), $signed(want_b), $signed(windowed[step][11:6]));
+        end
+        count.bits += (want_a != 0 && got_a[5] != want_a[5]) || (want_b != 0 && got_b[5] != want_b[5]);
+      end
+    endtask
+
+    function automatic void report_tracks(string name, track_count_t count);
+      $display("llr_tracks %s: %0d beats, %0d with a bit decided otherwise, %0d off the model", name, count.beats,
+               count.bits, count.model);
+      $display("llr_tracks %s: llr_a off on %0d (%0d above, %0d below, %0d as windowed, %0d at 31 for 8 or less)",
+               name, count.off_a, count.above_a, count.off_a - count.above_a, count.windowed_a, count.saturated);
+      $display("llr_tracks %s: llr_b off on %0d (%0d above, %0d below, %0d as windowed)", name, count.off_b,
+               count.above_b, count.off_b - count.above_b, count.windowed_b);
+      $display("llr_tracks %s: exact llr_a other than 22 on %0d, llr_b other than 19 on %0d", name, count.plain_a,
+               count.plain_b);
+      $display("llr_tracks %s: windowed llr_a other than exact on %0d, llr_b on %0d", name, count.beyond_a,
+               count.beyond_b);
+      if (count.off_a != 0 || count.off_b != 0)
+        fail($sformatf("llr_tracks %s: off the exact max-log LLR, llr_a on %0d of %0d beats (%0d above), llr_b on %0d",
+                       name, count.off_a, count.beats, count.above_a, count.off_b));
+      if (count.model != 0)
+        fail($sformatf("llr_tracks %s: %0d beats differ from the reference model", name, count.model));
+    endfunction
+
+    // Zero table, taps (14, 8, 39, -10) and (29, 39, -20, 10), scales 32
+    task automatic run_llr_tracks();
+      logic [63:0]   target = {32'h0AEC_271D, 32'hF627_080E};
+      logic [15:0]   scale  = 16'h2020;
+      logic [1023:0] coef   = '0;
+      track_count_t  count;
+
+      power_up();
+      for (int row = 28; row < 32; row++)
+        table_write(row, '0);
+      zone_load_idle(7, target, scale);
+      tally_zones     = 1'b1;
+      smp_gap_percent = 0;
+      ready_percent   = '{100, 100};
+
+      // Noiseless
+      count = '{default: 0};
+      for (int i = 0; i < 4; i++)
+        exact_sector(600 + 400 * i, 0, coef, target, scale, count);
+      report_tracks("noiseless", count);
+
+      // Uniform noise of 24 on every sample
+      count = '{default: 0};
+      for (int i = 0; i < 6; i++)
+        exact_sector(2 * random_range(300, 900), 24, coef, target, scale, count);
+      report_tracks("noise 24", count);
+      tally_zones = 1'b0;
+    endtask
+
   endclass
 
   bench_routines bench = new();
@@ -2065,7 +2651,13 @@ module tdmr_tb;
         bench.check_llr_channels();
         if (tag_watch)
           bench.watch_tags();
+        if (watch_armed && watch_low_cycle < 0 && smp_ready === 1'b0)
+          watch_low_cycle = det_cycle;
         if (smp_valid && smp_ready && smp_queue.size() > 0) begin
+          if (watch_armed && words_taken == watch_word)
+            watch_taken_cycle = det_cycle;
+          if (watch_armed && watch_low_cycle < 0 && words_taken >= watch_word && watch_word >= 0)
+            watch_words_early++;
           bench.check_opening();
           void'(smp_queue.pop_front());
           words_taken++;
@@ -2118,6 +2710,7 @@ module tdmr_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_edge_time = $realtime;
     ring_pin_history = {ring_pin_history[6:0], ring_rst_n};
 
     // Outputs against the expectation formed at the previous edge
@@ -2153,6 +2746,10 @@ module tdmr_tb;
         ring_write      = ring_in_data[23];
         ring_phase      = 1'b1;
       end else if (ring_in_valid) begin
+        if (ring_target && ring_write && expect_header[15:0] == REG_COMMAND) begin
+          command_beat_time  = $realtime;
+          command_beat_cycle = det_cycle;
+        end
         expect_read      = ring_target && !ring_write;
         expect_frame_end = 1'b1;
         ring_phase       = 1'b0;
@@ -2175,8 +2772,20 @@ module tdmr_tb;
   // ==========================================================================
 
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
+
+    // One or more tests, separated by commas
+    begin
+      int from = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list.getc(i) == ",") begin
+          tests.push_back(test_list.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
@@ -2192,43 +2801,58 @@ module tdmr_tb;
     llr_hold = '{32'h0, 32'h0};
     llr_last = '{32'h0, 32'h0};
 
-    case (test_name)
-      "workload":     bench.run_workload();
-      "backpressure": bench.run_backpressure();
-      "gaps":         bench.run_gaps();
-      "framing":      bench.run_framing();
-      "ring":         bench.run_ring();
-      "zone":         bench.run_zone();
-      "det_reset":    bench.run_det_reset();
-      "ring_reset":   bench.run_ring_reset();
-      "both_resets":  bench.run_both_resets();
-      "llr_cases":    bench.run_llr_cases();
-      "tags":         bench.run_tags();
-      "cmd_lost":     bench.run_cmd_lost();
-      default:        bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      test_name = tests[t];
 
-    // Nothing more may come out
-    bench.det_wait(300);
-    if (bench.outstanding() != 0)
-      bench.fail($sformatf("%0d expected beats never came out", bench.outstanding()));
-    if (model.rank_faults != 0)
-      bench.fail($sformatf("model: %0d survivor slots without exactly one candidate", model.rank_faults));
-    $display("%s: %0d beats checked, %0d det cycles, %0d ring cycles, %0d cycles of input held off, %0d swept drops",
-             test_name, beats_taken, det_cycle, ring_cycle, input_stall_cycles, sweep_drops);
+      // A later test starts from both resets and the bench's settings
+      if (t > 0) begin
+        det_rst_n  <= 1'b0;
+        ring_rst_n <= 1'b0;
+        bench.defaults();
+      end
+
+      case (test_name)
+        "workload":     bench.run_workload();
+        "backpressure": bench.run_backpressure();
+        "gaps":         bench.run_gaps();
+        "framing":      bench.run_framing();
+        "ring":         bench.run_ring();
+        "zone":         bench.run_zone();
+        "det_reset":    bench.run_det_reset();
+        "ring_reset":   bench.run_ring_reset();
+        "both_resets":  bench.run_both_resets();
+        "llr_cases":    bench.run_llr_cases();
+        "tags":         bench.run_tags();
+        "cmd_lost":     bench.run_cmd_lost();
+        "zone_pending": bench.run_zone_pending();
+        "zone_reset":   bench.run_zone_reset();
+        "llr_tracks":   bench.run_llr_tracks();
+        default:        bench.fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // Nothing more may come out
+      bench.det_wait(300);
+      if (bench.outstanding() != 0)
+        bench.fail($sformatf("%0d expected beats never came out", bench.outstanding()));
+      if (model.rank_faults != 0)
+        bench.fail($sformatf("model: %0d survivor slots without exactly one candidate", model.rank_faults));
+      $display("%s: %0d beats checked, %0d det cycles, %0d ring cycles, %0d cycles of input held off, %0d swept drops",
+               test_name, beats_taken, det_cycle, ring_cycle, input_stall_cycles, sweep_drops);
+    end
+
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL %s: %0d errors", test_list, error_count);
     end
     $finish;
   end
 
-  // Watchdog, and an early stop once the errors pile up
+  // Watchdog for each test of the run, and an early stop once the errors pile up
   initial begin
-    longint limit = 400000;
-    while (det_cycle < limit && error_count < 3 * ERROR_LIMIT)
+    do
       @(posedge det_clk);
+    while (det_cycle < 400000 * tests.size() && error_count < 3 * ERROR_LIMIT);
     if (error_count >= 3 * ERROR_LIMIT)
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
     else
