@@ -136,7 +136,7 @@ ignore writes, and the frame is still marked done.
 =======  ========  ======  ==========  ============================================
 Address  Name      Access  Reset       Contents
 =======  ========  ======  ==========  ============================================
-0x0000   ID        R       7D3E0101    block identifier
+0x0000   ID        R       7D3E0200    block identifier
 0x0001   STATUS    R/W1C   0           bit 0 busy, bit 1 overrun, bit 2 cmd_lost
 0x0002   COMMAND   R/W     none        bits 1:0 op, bits 13:8 table row
 0x0003   ZONE      R/W     none        bits 3:0 zone
@@ -169,8 +169,7 @@ overrun and cmd_lost are sticky. A dropped write to COMMAND sets both, whatever
 its op, op 0 included. A write to STATUS is served while the node is busy. It
 clears each of the two bits that it writes as 1 and leaves the other as it
 is, so bit 1 and bit 2 are cleared independently, and bit 0 ignores the
-write. Both bits clear on a ring_clk reset. In release 1.3, bit 2 reads 0
-and ignores writes (section 5).
+write. Both bits clear on a ring_clk reset.
 
 The fields of ID are listed below.
 
@@ -178,18 +177,17 @@ The fields of ID are listed below.
 Bits   Field     Value  Meaning
 =====  ========  =====  ==========================================================
 31:16  block     7D3E   block code of tdmr_det
-15:8   version   01     base layers, the masks below the metal set
-7:0    revision  01     metal set, each bit read from its own tie cell
+15:8   version   02     base layers, the masks below the metal set
+7:0    revision  00     metal set, each bit read from its own tie cell
 =====  ========  =====  ==========================================================
 
 The version names the base layers and changes only with a new set of base
-masks. A metal-only revision keeps it, so it stays 01 in release 1.4. The
-revision is set by the metal layers alone. Each bit has a tie-low and a
-tie-high cell in the ring node, and reads the tie-low unless its metal set
-moves the bit's loads to the tie-high. The revision that a part reads back
-therefore identifies its metal set (specification, section 10). Release 1.3
-reads revision 00. Release 1.4 reads 01, with bit 0 taken from its tie-high
-(u_ring.g_revision[0].u_high).
+masks. A metal-only revision keeps it. The revision is set by the metal
+layers alone. Each bit has a tie-low and a tie-high cell in the ring node,
+and reads the tie-low unless its metal set moves the bit's loads to the
+tie-high. The revision that a part reads back therefore identifies its
+metal set (specification, section 10). A new set of base layers starts at
+revision 00.
 
 3.3 Commands
 ------------
@@ -303,14 +301,24 @@ the release.
 ==================
 
 The releases are listed below with the ID that a part of each reads back.
-Both use the same base layers.
+Releases 1.3 and 1.4 share their base layers.
 
 =======  ========  =======  ========  ==============================================
 Release  ID        Version  Revision  Change
 =======  ========  =======  ========  ==============================================
 1.3      7D3E0100  01       00        base design
 1.4      7D3E0101  01       01        metal-only revision, STATUS.cmd_lost (bit 2)
+1.5      7D3E0200  02       00        new base layers, zone loads and LLRs below
 =======  ========  =======  ========  ==============================================
 
-Release 1.4 changes function by metal alone, in the ring_clk domain. The
-detector, the table and every other register behave as in release 1.3.
+Release 1.4 changes function by metal alone, in the ring_clk domain. In
+release 1.3 STATUS bit 2 reads 0 and ignores writes.
+
+Release 1.5 keeps release 1.4's registers and changes three behaviours
+seen at the ports. A zone load treats a sector as open from the cycle its
+first word is taken at the port (section 3.4). A zone-load copy that has
+started completes through det_rst_n, and smp_ready stays low for the
+hold-off that follows the reset (section 4). Each track's LLR is taken from
+the best path that decides that track's bit otherwise (specification,
+section 3.5), so llr_a and llr_b can differ from release 1.4's on the same
+samples.

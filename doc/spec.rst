@@ -22,7 +22,7 @@ det_clk runs at 850 MHz at the slow corner (SS, 0.63 V, 100 C). Within a
 sector the block sustains 1.75 joint bit pairs per cycle, which is 2.975 Gb/s
 over both tracks. It holds 21 SRAM macros and about 75,000 cells at M = 6,
 against the requirements' estimate of 51,000 (section 9). This specification
-covers release 1.4, a metal-only revision of release 1.3 (section 10.6).
+covers release 1.5, whose base layers are version 0x02 (section 10.1).
 
 The main figures are listed below.
 
@@ -969,15 +969,14 @@ metal layers set.
 Bits 7:0 of the ID register are the revision field, which names the metal
 set, and bits 15:8 are the version, which names the base layers (interface
 specification, section 3.2). The version changes only with new base masks,
-so a metal-only revision keeps it at 0x01. Each revision bit has one TIELOx1
-and one TIEHIx1 cell in the ring node, in the generate loop g_revision, and
-reads the tie-low, so a part of the first metal set (release 1.3) reads
-revision 0x00 and the ID reads 0x7D3E_0100. The cells are
-u_ring.g_revision[K].u_low and .u_high for bit K. A metal fix sets a bit by
-moving its loads from the tie-low net to the tie-high output beside it, or
-clears it by moving them back, so every metal set can carry its own revision
-number. Release 1.4 sets bit 0 through u_ring.g_revision[0].u_high, and its
-ID reads 0x7D3E_0101.
+and a metal-only revision keeps it. Each revision bit has one TIELOx1 and
+one TIEHIx1 cell in the ring node, in the generate loop g_revision, and
+reads the tie-low, so the first metal set of each base reads revision 0x00.
+Release 1.5 has the base layers of version 0x02, and its ID reads
+0x7D3E_0200. The cells are u_ring.g_revision[K].u_low and .u_high for
+bit K. A metal fix sets a bit by moving its loads from the tie-low net to
+the tie-high output beside it, or clears it by moving them back, so every
+metal set can carry its own revision number.
 
 Synthesis keeps the sixteen cells (keep attribute) and stops unless all of
 them are in the netlist. The floorplan marks them dont_touch before tie
@@ -1134,47 +1133,14 @@ comparison              register depends on them, and the spare flops, which
 10.6 Release 1.4
 ----------------
 
-Release 1.4 is a metal-only revision of release 1.3. It keeps the base
-layers of release 1.3 and changes function by metal alone. Spare cells and
-tie cells are reconnected, and no cell is added, moved, resized or swapped.
-The change lies in the ring_clk domain. The det_clk logic, the table, the
-detector and every register other than STATUS and ID are unchanged. The
-changes seen at the ring are listed below.
-
-========================  ===============================  ================================
-Item                      Release 1.3                      Release 1.4
-========================  ===============================  ================================
-STATUS bit 2              reads 0                          cmd_lost, sticky, write 1 to
-                                                           clear
-ID                        0x7D3E_0100                      0x7D3E_0101
-Revision bit 0 source     u_ring.g_revision[0].u_low       u_ring.g_revision[0].u_high
-========================  ===============================  ================================
-
-cmd_lost is set by a write to COMMAND that is dropped because the node is
-busy, which is the overrun condition limited to the COMMAND address. Such a
-write still sets overrun.
-
-The metal edit, eco/cmd_lost/metal.eco, builds the change from one spare
-flop and nine spare gates of group ecs_west_north_g6 and the tie-high of
-revision bit 0. The ring node's write and status logic stands in the
-ecs_west_north region, so that group reaches every net that the change
-taps within 15.3 um, where the north strip's nearest group would need legs
-of up to 29 um. The flop is clocked from the ring_clk leaf net
-clknet_3_0__leaf_clock_registers_ring_net and stays off the scan chains,
-with SI and SE on its group's tie-low, so its D is always the functional
-input. Scan then cannot load or observe the flop and its next-state gates,
-and the read gates are seen only after capture cycles have set the flop,
-about 10 cells and 30 pins in all. Chain 7 keeps its 407 ring_clk flops.
-
-The release 1.4 function is the release 1.3 RTL with eco/cmd_lost/rtl.patch
-applied. The repository keeps the RTL, testbench and reference model of
-release 1.3 unchanged, so make still rebuilds the released database, and
-``make release-1.4-sources`` writes patched copies with their design file to
-build/release_1_4/. The testbench takes eco/cmd_lost/tb.patch, whose
-cmd_lost cases run at the end of the ring test, so the list of bench runs is
-release 1.3's. The reference model holds the table
-and the detector but none of the ring registers, so it is the same in both
-releases.
+Release 1.4 was a metal-only revision of release 1.3 (ID 0x7D3E_0101). It
+added STATUS.cmd_lost from one spare flop and nine spare gates, with that
+flop off the scan chains. Release 1.5 builds the same function from its RTL
+on new base layers, so the cmd_lost flop is an ordinary register on chain 7.
+The metal edit, its RTL and bench patches and its sign-off configuration
+are kept in eco/cmd_lost and signoff/tdmr_det_meco.toml as the worked
+example of section 10.5's procedure. They apply to the release 1.3 base
+only.
 
 11 Open Items
 =============
