@@ -41,7 +41,7 @@ package soft_window_pkg;
       int            node [BLOCK_STEPS];
       logic [MW-1:0] margin_a [BLOCK_STEPS][LONGEST + 1];
       logic [MW-1:0] margin_b [BLOCK_STEPS][LONGEST + 1];
-      logic [MW-1:0] vector [M];
+      logic [MW-1:0] vector [4];
       logic [MW-1:0] row_a;
       logic [MW-1:0] row_b;
       logic [1:0]    pair;
@@ -54,7 +54,7 @@ package soft_window_pkg;
 
       // Backward pass from each end step
       for (int last = WARM_STEPS + 1; last < block_length; last++) begin
-        for (int s = 0; s < M; s++)
+        for (int s = 0; s < 4; s++)
           vector[s] = gap(step_metric[last][s], step_metric[last][node[last]]);
         for (int k = last; k >= WARM_STEPS && k >= last - LONGEST; k--) begin
           backward_row(k, node[k], vector, row_a, row_b);

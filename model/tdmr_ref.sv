@@ -6,6 +6,7 @@ package tdmr_ref_pkg;
 
   import tdmr_pkg::*;
 
+  localparam int PW          = $clog2(M);
   localparam int ZONE_ROWS   = 4;
   localparam int TABLE_ROWS  = 64;
   localparam int PATTERNS    = 16;
@@ -42,12 +43,14 @@ package tdmr_ref_pkg;
     logic [1:0]      surv_pair   [M];
     logic [PW-1:0]   surv_parent [M];
     logic [PW-1:0]   surv_trace  [M];
-    logic [PW-1:0]   surv_merge  [M];
-    logic [MW-1:0]   surv_delta  [M];
 
-    // Smallest merge value along each survivor's path in the current chunk,
-    // by the competitor's ancestor at the end of the previous chunk (W)
-    logic [MW-1:0]   surv_window [M][M];
+    // Merge values of the group bests in slots 0 to 3 (DELTA_r[i]), by the
+    // slot i of the previous step
+    logic [MW-1:0]   surv_delta  [4][4];
+
+    // Smallest cost, relative to each group best, of a path into its state
+    // through slot a at the last step of the previous chunk (W_r[a])
+    logic [MW-1:0]   surv_window [4][4];
 
     // Candidates of the latest step. rank_faults counts new survivors whose rank
     // no candidate or several candidates hold, which the metric spread rules out.
@@ -59,10 +62,9 @@ package tdmr_ref_pkg;
     // Samples and history rows of the latest block
     logic signed [SMP_W-1:0] block_samples [2][BLOCK_STEPS];
     int                      block_length;
-    logic [PW-1:0]           history_parent [BLOCK_STEPS][M];
-    logic [1:0]              history_pair   [BLOCK_STEPS][M];
-    logic [MW-1:0]           history_delta  [BLOCK_STEPS][M];
-    logic [PW-1:0]           history_merge  [BLOCK_STEPS][M];
+    logic [1:0]              history_parent [BLOCK_STEPS][4];
+    logic [1:0]              history_pair   [BLOCK_STEPS][4];
+    logic [MW-1:0]           history_delta  [BLOCK_STEPS][4][4];
 
     // Decisions of the latest sector
     ref_decision_t decisions [$];
@@ -169,10 +171,12 @@ package tdmr_ref_pkg;
         surv_pair[i]   = 2'(i % 4);
         surv_parent[i] = '0;
         surv_trace[i]  = '0;
-        surv_merge[i]  = '0;
-        surv_delta[i]  = '0;
-        for (int a = 0; a < M; a++)
-          surv_window[i][a] = MW'(MARGIN_MAX);
+      end
+      for (int r = 0; r < 4; r++) begin
+        for (int a = 0; a < 4; a++) begin
+          surv_delta[r][a]  = '0;
+          surv_window[r][a] = MW'(MARGIN_MAX);
+        end
       end
     endfunction
 
@@ -191,18 +195,18 @@ package tdmr_ref_pkg;
       return (other < value) ? other : value;
     endfunction
 
+    function logic [MW-1:0] gap_add(logic [MW-1:0] value, logic [MW-1:0] other);
+      return (int'(value) + int'(other) > MARGIN_MAX) ? MW'(MARGIN_MAX) : value + other;
+    endfunction
+
     // One step from the 16 joint metrics of its patterns
     virtual function void ecs_step(int unsigned metrics [PATTERNS], bit chunk_start);
       logic [PM_W-1:0] next_metric [M];
       logic [1:0]      next_pair   [M];
       logic [PW-1:0]   next_parent [M];
       logic [PW-1:0]   next_trace  [M];
-      logic [PW-1:0]   next_merge  [M];
-      logic [MW-1:0]   next_delta  [M];
-      logic [MW-1:0]   next_window [M][M];
-      int              best;
-      int              runner;
-      int              ancestor;
+      logic [MW-1:0]   next_delta  [4][4];
+      logic [MW-1:0]   next_window [4][4];
       int              hits;
 
       // Expand
@@ -242,31 +246,23 @@ package tdmr_ref_pkg;
           rank_faults++;
       end
 
-      // Merge value and competitor parent of each group best: the runner-up
-      // of the group among the extensions of slots 0 to 3 is the path that
-      // merges into it here. An extension of slot 4 or 5 is left out, since
-      // it repeats a path that already merged into a group best.
-      for (int r = 0; r < M; r++) begin
-        next_merge[r] = '0;
-        next_delta[r] = '0;
-        if (r < 4) begin
-          best   = 4 * int'(next_parent[r]) + int'(next_pair[r]);
-          runner = -1;
-          for (int j = int'(next_pair[r]); j < 16; j += 4)
-            if (j != best && (runner < 0 || wins_over(candidate_metric[j], j, candidate_metric[runner], runner)))
-              runner = j;
-          next_merge[r] = PW'(runner / 4);
-          next_delta[r] = gap(candidate_metric[runner], next_metric[r]);
-        end
-      end
+      // Merge values of each group best r: the extension of every slot i of
+      // 0 to 3 into r's state, against r. A group best always descends from
+      // slots 0 to 3, since an extension of a later slot trails that of its
+      // own state's group best, so later slots need no merge value.
+      for (int r = 0; r < 4; r++)
+        for (int i = 0; i < 4; i++)
+          next_delta[r][i] = gap(candidate_metric[4 * i + int'(next_pair[r])], next_metric[r]);
 
-      // Window vectors
-      for (int r = 0; r < M; r++) begin
-        for (int a = 0; a < M; a++)
-          next_window[r][a] = chunk_start ? MW'(MARGIN_MAX) : surv_window[next_parent[r]][a];
-        if (r < 4) begin
-          ancestor = chunk_start ? int'(next_merge[r]) : int'(surv_trace[next_merge[r]]);
-          next_window[r][ancestor] = gap_min(next_window[r][ancestor], next_delta[r]);
+      // Window matrix
+      for (int r = 0; r < 4; r++) begin
+        for (int a = 0; a < 4; a++) begin
+          next_window[r][a] = next_delta[r][a];
+          if (!chunk_start) begin
+            next_window[r][a] = MW'(MARGIN_MAX);
+            for (int i = 0; i < 4; i++)
+              next_window[r][a] = gap_min(next_window[r][a], gap_add(surv_window[i][a], next_delta[r][i]));
+          end
         end
       end
 
@@ -274,7 +270,6 @@ package tdmr_ref_pkg;
       surv_pair   = next_pair;
       surv_parent = next_parent;
       surv_trace  = next_trace;
-      surv_merge  = next_merge;
       surv_delta  = next_delta;
       surv_window = next_window;
     endfunction
@@ -284,11 +279,10 @@ package tdmr_ref_pkg;
     // ========================================================================
 
     function void record_step(int step);
-      for (int i = 0; i < M; i++) begin
-        history_parent[step][i] = surv_parent[i];
-        history_pair[step][i]   = surv_pair[i];
-        history_delta[step][i]  = surv_delta[i];
-        history_merge[step][i]  = surv_merge[i];
+      for (int r = 0; r < 4; r++) begin
+        history_parent[step][r] = 2'(surv_parent[r]);
+        history_pair[step][r]   = surv_pair[r];
+        history_delta[step][r]  = surv_delta[r];
       end
     endfunction
 
@@ -296,11 +290,11 @@ package tdmr_ref_pkg;
     function logic [HIST_W-1:0] row_bits(int step);
       logic [HIST_W-1:0] row;
       row = '0;
-      for (int i = 0; i < M; i++) begin
-        row[SURV_BITS * i + REC_P     +: PW] = history_parent[step][i];
-        row[SURV_BITS * i + REC_D     +: 2]  = history_pair[step][i];
-        row[SURV_BITS * i + REC_DELTA +: MW] = history_delta[step][i];
-        row[SURV_BITS * i + REC_Q     +: PW] = history_merge[step][i];
+      for (int r = 0; r < 4; r++) begin
+        row[SURV_BITS * r + REC_P +: 2] = history_parent[step][r];
+        row[SURV_BITS * r + REC_D +: 2] = history_pair[step][r];
+        for (int i = 0; i < 4; i++)
+          row[SURV_BITS * r + REC_DELTA + MW * i +: MW] = history_delta[step][r][i];
       end
       return row;
     endfunction
@@ -309,42 +303,43 @@ package tdmr_ref_pkg;
     // Decoding and LLRs
     // ========================================================================
 
-    // Start vector of a job that begins at a chunk end: the best survivor's
-    // window vector, and every listed survivor by its ancestor
-    function void job_vector(ref logic [MW-1:0] vector [M]);
-      for (int a = 0; a < M; a++)
-        vector[a] = surv_window[0][a];
-      for (int s = 0; s < M; s++)
-        vector[surv_trace[s]] = gap_min(vector[surv_trace[s]], gap(surv_metric[s], surv_metric[0]));
+    // Start vector of a job that begins at a chunk end: every group best's
+    // window row, behind the best survivor by its own gap
+    function void job_vector(ref logic [MW-1:0] vector [4]);
+      for (int a = 0; a < 4; a++) begin
+        vector[a] = MW'(MARGIN_MAX);
+        for (int s = 0; s < 4; s++)
+          vector[a] = gap_min(vector[a], gap_add(gap(surv_metric[s], surv_metric[0]), surv_window[s][a]));
+      end
     endfunction
 
-    // Start vector after a flush slot, over the last step's own survivors
-    function void flush_vector(ref logic [MW-1:0] vector [M]);
-      for (int s = 0; s < M; s++)
+    // Start vector after a flush slot, over the last step's group bests
+    function void flush_vector(ref logic [MW-1:0] vector [4]);
+      for (int s = 0; s < 4; s++)
         vector[s] = gap(surv_metric[s], surv_metric[0]);
     endfunction
 
     // Margins of one row against the job's node, then the vector of the row below
-    function void backward_row(int step, int node, ref logic [MW-1:0] vector [M],
+    function void backward_row(int step, int node, ref logic [MW-1:0] vector [4],
                                output logic [MW-1:0] margin_a, output logic [MW-1:0] margin_b);
-      logic [MW-1:0] below [M];
+      logic [MW-1:0] below [4];
       logic [1:0]    own_pair;
       logic [1:0]    pair;
 
       own_pair = history_pair[step][node];
       margin_a = MW'(MARGIN_MAX);
       margin_b = MW'(MARGIN_MAX);
-      for (int a = 0; a < M; a++)
-        below[a] = MW'(MARGIN_MAX);
-      for (int i = 0; i < M; i++) begin
-        pair = history_pair[step][i];
+      for (int p = 0; p < 4; p++)
+        below[p] = MW'(MARGIN_MAX);
+      for (int r = 0; r < 4; r++) begin
+        pair = history_pair[step][r];
         if (pair[1] != own_pair[1])
-          margin_a = gap_min(margin_a, vector[i]);
+          margin_a = gap_min(margin_a, vector[r]);
         if (pair[0] != own_pair[0])
-          margin_b = gap_min(margin_b, vector[i]);
-        below[history_parent[step][i]] = gap_min(below[history_parent[step][i]], vector[i]);
+          margin_b = gap_min(margin_b, vector[r]);
+        for (int p = 0; p < 4; p++)
+          below[p] = gap_min(below[p], gap_add(vector[r], history_delta[step][r][p]));
       end
-      below[history_merge[step][node]] = gap_min(below[history_merge[step][node]], history_delta[step][node]);
       vector = below;
     endfunction
 
@@ -356,11 +351,11 @@ package tdmr_ref_pkg;
       return bit_value ? LLR_W'(-magnitude) : LLR_W'(magnitude);
     endfunction
 
-    function void decode(int chunk, int survivor, int last_row, logic [MW-1:0] start [M], int sector_number,
+    function void decode(int chunk, int survivor, int last_row, logic [MW-1:0] start [4], int sector_number,
                          int block_index, int block_number, ref ref_beat_t beats [$]);
       ref_beat_t     beat;
       ref_decision_t decision;
-      logic [MW-1:0] vector [M];
+      logic [MW-1:0] vector [4];
       logic [MW-1:0] margin_a;
       logic [MW-1:0] margin_b;
       int            step;
@@ -405,7 +400,7 @@ package tdmr_ref_pkg;
     function void run_block(int sector_number, int block_index, int block_number,
                             ref ref_beat_t beats [$]);
       int unsigned   metrics [PATTERNS];
-      logic [MW-1:0] start [M];
+      logic [MW-1:0] start [4];
       int            chunk;
       int            previous_0;
       int            previous_1;

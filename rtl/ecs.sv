@@ -13,24 +13,18 @@ module ecs
   input  logic [16*BM_W-1:0]   bm_in,
 
   output step_t                step_out,
-  output logic [M*2-1:0]       surv_pair,
-  output logic [M*PW-1:0]      surv_parent,
-  output logic [PW-1:0]        best_trace,
+  output logic [4*2-1:0]       surv_pair,
+  output logic [4*2-1:0]       surv_parent,
+  output logic [1:0]           best_trace,
 
   // One cycle behind step_out, in step with the traceback's input register
-  output logic [4*MW-1:0]      surv_delta,
-  output logic [4*PW-1:0]      surv_competitor,
-  output logic [M*MW-1:0]      start_vector
+  output logic [16*MW-1:0]     surv_delta,
+  output logic [4*MW-1:0]      start_vector
 );
 
   localparam int PAIRS   = CAND * (CAND - 1) / 2;
   localparam int EXTRA   = M - 4;
   localparam int SPLIT   = (PM_W - 1) / 2;
-
-  // Competitors come from slots 0 to 3, so the registered slot number
-  // takes two bits whatever M is. Its upper bits are zero outside the
-  // register, so they match a netlist that drops them from any start state.
-  localparam int QW      = 2;
 
   // Position of the pair (low, high), low < high, in the compare vector
   function automatic int pair_index(int low, int high);
@@ -77,14 +71,16 @@ module ecs
   // The two sets swap every cycle, so the current set always belongs to the
   // thread that owns the cycle. This relies on each thread stepping only in
   // cycles of one parity, and keeps the thread select out of stage A.
+  // Parents and trace fields are kept for the group bests alone, which
+  // always descend from slots 0 to 3.
   logic [PM_W-1:0] current_metric [M];
   logic [3:0]      current_pair   [M];
-  logic [PW-1:0]   current_parent [M];
-  logic [PW-1:0]   current_trace  [M];
+  logic [1:0]      current_parent [4];
+  logic [1:0]      current_trace  [4];
   logic [PM_W-1:0] other_metric   [M];
   logic [3:0]      other_pair     [M];
-  logic [PW-1:0]   other_parent   [M];
-  logic [PW-1:0]   other_trace    [M];
+  logic [1:0]      other_parent   [4];
+  logic [1:0]      other_trace    [4];
 
   // ==========================================================================
   // Stage A: expand and compare
@@ -94,7 +90,7 @@ module ecs
   logic [PM_W-1:0]  held_candidate  [CAND];
   logic [PM_W-1:0]  start_candidate [CAND];
   logic [PM_W-1:0]  candidate       [CAND];
-  logic [PW-1:0]    carry_trace     [M];
+  logic [1:0]       carry_trace     [4];
   logic [PAIRS-1:0] beat;
 
   // Branch metric per candidate
@@ -118,9 +114,9 @@ module ecs
 
   // Trace field handed to the children
   always_comb begin
-    for (int i = 0; i < M; i++) begin
+    for (int i = 0; i < 4; i++) begin
       if (step_in.chunk_start) begin
-        carry_trace[i] = PW'(i);
+        carry_trace[i] = 2'(i);
       end else if (step_in.first) begin
         carry_trace[i] = '0;
       end else begin
@@ -146,7 +142,7 @@ module ecs
   step_t            step_b;
   logic [PM_W-1:0]  candidate_b [CAND];
   logic [PAIRS-1:0] beat_b;
-  logic [PW-1:0]    trace_b     [M];
+  logic [1:0]       trace_b     [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,7 +183,7 @@ module ecs
       candidate_b[j] <= candidate[j];
     end
     beat_b <= beat;
-    for (int i = 0; i < M; i++) begin
+    for (int i = 0; i < 4; i++) begin
       trace_b[i] <= carry_trace[i];
     end
   end
@@ -201,9 +197,9 @@ module ecs
   logic [CAND-1:0]  select      [M];
   logic [PM_W-1:0]  new_metric  [M];
   logic [3:0]       new_pair    [M];
-  logic [M-1:0]     new_parent_hot [M];
-  logic [PW-1:0]    new_parent  [M];
-  logic [PW-1:0]    new_trace   [M];
+  logic [3:0]       new_parent_hot [4];
+  logic [1:0]       new_parent  [4];
+  logic [1:0]       new_trace   [4];
 
   // Full matrix, beaten_by[j][k] when candidate k beats candidate j
   always_comb begin
@@ -264,8 +260,6 @@ module ecs
   always_comb begin
     for (int r = 0; r < M; r++) begin
       new_metric[r] = '0;
-      new_parent[r] = '0;
-      new_trace[r]  = '0;
       for (int j = 0; j < CAND; j++) begin
         new_metric[r] = new_metric[r] | ({PM_W{select[r][j]}} & candidate_b[j]);
       end
@@ -275,10 +269,18 @@ module ecs
           new_pair[r][d] = new_pair[r][d] | select[r][4*i+d];
         end
       end
-      for (int i = 0; i < M; i++) begin
+    end
+  end
+
+  // Parents and trace fields of the group bests
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      new_parent[r] = '0;
+      new_trace[r]  = '0;
+      for (int i = 0; i < 4; i++) begin
         new_parent_hot[r][i] = |select[r][4*i +: 4];
-        new_parent[r]        = new_parent[r] | ({PW{new_parent_hot[r][i]}} & PW'(i));
-        new_trace[r]         = new_trace[r] | ({PW{new_parent_hot[r][i]}} & trace_b[i]);
+        new_parent[r]        = new_parent[r] | ({2{new_parent_hot[r][i]}} & 2'(i));
+        new_trace[r]         = new_trace[r] | ({2{new_parent_hot[r][i]}} & trace_b[i]);
       end
     end
   end
@@ -296,70 +298,52 @@ module ecs
       if (update) begin
         current_metric[i] <= new_metric[i];
         current_pair[i]   <= new_pair[i];
-        current_parent[i] <= new_parent[i];
-        current_trace[i]  <= new_trace[i];
       end else begin
         current_metric[i] <= other_metric[i];
         current_pair[i]   <= other_pair[i];
-        current_parent[i] <= other_parent[i];
-        current_trace[i]  <= other_trace[i];
       end
       other_metric[i] <= current_metric[i];
       other_pair[i]   <= current_pair[i];
-      other_parent[i] <= current_parent[i];
-      other_trace[i]  <= current_trace[i];
+    end
+    for (int r = 0; r < 4; r++) begin
+      if (update) begin
+        current_parent[r] <= new_parent[r];
+        current_trace[r]  <= new_trace[r];
+      end else begin
+        current_parent[r] <= other_parent[r];
+        current_trace[r]  <= other_trace[r];
+      end
+      other_parent[r] <= current_parent[r];
+      other_trace[r]  <= current_trace[r];
     end
   end
 
   // ==========================================================================
-  // Merge stage 1: competitor of each group best
+  // Merge stage 1: merge values of each group
   // ==========================================================================
 
   // Everything from here on reads the loop registers and never feeds them.
 
-  logic [15:0]     second;
-  logic [MW-1:0]   group_delta  [4];
-  logic [PW-1:0]   group_parent [4];
-  logic [PW-1:0]   group_origin [4];
+  logic [4*MW-1:0] group_delta [4];
 
-  // Second best of a group among the extensions of slots 0 to 3
-  // An extension of slot 4 or 5 repeats a path that already merged into a
-  // group best, so it never counts as the competitor. It never wins its group
-  // either, since it trails the extension of its own state's group best, so
-  // both selects below look at slots 0 to 3 only.
-  always_comb begin
-    logic [3:0] beaters;
-    for (int j = 0; j < 16; j++) begin
-      for (int i = 0; i < 4; i++) begin
-        beaters[i] = beaten_by[j][4*i+j%4];
-      end
-      second[j] = (beaters != '0) && ((beaters & (beaters - 1'b1)) == '0);
-    end
-  end
-
-  // Metric gap, competitor's parent and that parent's chunk-start ancestor
+  // Extension of each of slots 0 to 3 against the group's best
+  // A group best always descends from slots 0 to 3, since an extension of a
+  // later slot trails that of its own state's group best.
   always_comb begin
     logic [PM_W-1:0] best_metric;
-    logic [PM_W-1:0] second_metric;
     for (int d = 0; d < 4; d++) begin
-      best_metric     = '0;
-      second_metric   = '0;
-      group_parent[d] = '0;
-      group_origin[d] = '0;
+      best_metric = '0;
       for (int i = 0; i < 4; i++) begin
-        best_metric     = best_metric | ({PM_W{group_best[4*i+d]}} & candidate_b[4*i+d]);
-        second_metric   = second_metric | ({PM_W{second[4*i+d]}} & candidate_b[4*i+d]);
-        group_parent[d] = group_parent[d] | ({PW{second[4*i+d]}} & PW'(i));
-        group_origin[d] = group_origin[d] | ({PW{second[4*i+d]}} & trace_b[i]);
+        best_metric = best_metric | ({PM_W{group_best[4*i+d]}} & candidate_b[4*i+d]);
       end
-      group_delta[d] = saturate_gap(second_metric - best_metric);
+      for (int i = 0; i < 4; i++) begin
+        group_delta[d][i*MW +: MW] = saturate_gap(candidate_b[4*i+d] - best_metric);
+      end
     end
   end
 
-  logic          merge_clk;
-  logic [MW-1:0] merge_delta  [4];
-  logic [PW-1:0] merge_parent [4];
-  logic [PW-1:0] merge_origin [4];
+  logic            merge_clk;
+  logic [4*MW-1:0] merge_delta [4];
 
   clk_gate u_merge_gate (
     .clk         (clk),
@@ -370,69 +354,56 @@ module ecs
 
   always_ff @(posedge merge_clk) begin
     for (int d = 0; d < 4; d++) begin
-      merge_delta[d]  <= group_delta[d];
-      merge_parent[d] <= group_parent[d];
-      merge_origin[d] <= group_origin[d];
+      merge_delta[d] <= group_delta[d];
     end
   end
 
   // ==========================================================================
-  // Merge stage 2: forward merge vectors
+  // Merge stage 2: window matrix
   // ==========================================================================
 
-  logic [M*MW-1:0] merge_vector [2][M];
-  logic [MW-1:0]   slot_delta   [4];
-  logic [PW-1:0]   slot_parent  [4];
-  logic [PW-1:0]   slot_origin  [4];
-  logic [M*MW-1:0] next_merge   [M];
-  logic [MW-1:0]   gap          [M];
+  logic [4*MW-1:0]  slot_delta    [4];
+  logic [16*MW-1:0] window_thread [2];
+  logic [4*MW-1:0]  window_now    [4];
+  logic [4*MW-1:0]  next_window   [4];
 
-  // Slots 0 to 3 hold the group bests; the others record no merge
+  // Merge values by slot, through each group best's pair
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      slot_delta[r]  = '0;
-      slot_parent[r] = '0;
-      slot_origin[r] = '0;
+      slot_delta[r] = '0;
       for (int d = 0; d < 4; d++) begin
-        slot_delta[r]  = slot_delta[r] | ({MW{current_pair[r][d]}} & merge_delta[d]);
-        slot_parent[r] = slot_parent[r] | ({PW{current_pair[r][d]}} & merge_parent[d]);
-        slot_origin[r] = slot_origin[r] | ({PW{current_pair[r][d]}} & merge_origin[d]);
+        slot_delta[r] = slot_delta[r] | ({4*MW{current_pair[r][d]}} & merge_delta[d]);
       end
     end
   end
 
-  // Parent's vector, or an empty one at a chunk start, then this step's merge
+  // Window rows of the thread that owns the output slot
   always_comb begin
-    logic [M*MW-1:0] inherited;
-    for (int r = 0; r < M; r++) begin
-      inherited = '1;
-      if (!step_out.chunk_start) begin
-        inherited = '0;
-        for (int i = 0; i < M; i++) begin
-          inherited = inherited | ({M*MW{current_parent[r] == PW'(i)}} & merge_vector[step_out.thread][i]);
-        end
-      end
-      next_merge[r] = inherited;
-      if (r < 4) begin
-        for (int a = 0; a < M; a++) begin
-          if (slot_origin[r] == PW'(a) && slot_delta[r] < inherited[a*MW +: MW]) begin
-            next_merge[r][a*MW +: MW] = slot_delta[r];
-          end
-        end
-      end
+    for (int r = 0; r < 4; r++) begin
+      window_now[r] = step_out.thread ? window_thread[1][r*4*MW +: 4*MW] : window_thread[0][r*4*MW +: 4*MW];
     end
   end
 
-  // Gaps to the best survivor
+  // Chunk start: the merge values themselves; otherwise through every slot
   always_comb begin
-    for (int s = 0; s < M; s++) begin
-      gap[s] = saturate_gap(current_metric[s] - current_metric[0]);
+    logic [4*MW-1:0] through;
+    for (int r = 0; r < 4; r++) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int i = 0; i < 4; i++) begin
+          through[i*MW +: MW] = gap_sum(window_now[i][a*MW +: MW], slot_delta[r][i*MW +: MW]);
+        end
+        if (step_out.chunk_start) begin
+          next_window[r][a*MW +: MW] = slot_delta[r][a*MW +: MW];
+        end else begin
+          next_window[r][a*MW +: MW] = least_gap(through);
+        end
+      end
     end
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_merge_thread
     logic            thread_clk;
-    logic [M*MW-1:0] thread_merge [M];
+    logic [4*MW-1:0] thread_window [4];
 
     clk_gate u_gate (
       .clk         (clk),
@@ -442,14 +413,12 @@ module ecs
     );
 
     always_ff @(posedge thread_clk) begin
-      for (int r = 0; r < M; r++) begin
-        thread_merge[r] <= next_merge[r];
+      for (int r = 0; r < 4; r++) begin
+        thread_window[r] <= next_window[r];
       end
     end
 
-    for (genvar r = 0; r < M; r++) begin : g_slot
-      assign merge_vector[t][r] = thread_merge[r];
-    end
+    assign window_thread[t] = {thread_window[3], thread_window[2], thread_window[1], thread_window[0]};
   end
 
   // ==========================================================================
@@ -459,9 +428,9 @@ module ecs
   logic            vector_clk;
   logic            vector_thread;
   logic            vector_flush;
-  logic [M*MW-1:0] vector_gap;
-  logic [M*PW-1:0] vector_origin;
-  logic [QW-1:0]   competitor [4];
+  logic [3*MW-1:0] vector_gap;
+  logic [4*MW-1:0] end_gap;
+  logic [4*MW-1:0] window_end [4];
 
   clk_gate u_vector_gate (
     .clk         (clk),
@@ -474,41 +443,35 @@ module ecs
     vector_thread <= step_out.thread;
     vector_flush  <= step_out.flush;
     for (int r = 0; r < 4; r++) begin
-      surv_delta[r*MW +: MW] <= slot_delta[r];
-      competitor[r]          <= slot_parent[r][QW-1:0];
+      surv_delta[r*4*MW +: 4*MW] <= slot_delta[r];
     end
-    for (int s = 0; s < M; s++) begin
-      vector_gap[s*MW +: MW]    <= gap[s];
-      vector_origin[s*PW +: PW] <= current_trace[s];
+    for (int s = 1; s < 4; s++) begin
+      vector_gap[(s-1)*MW +: MW] <= saturate_gap(current_metric[s] - current_metric[0]);
     end
   end
 
+  // Slot 0 is the best survivor, so its gap is 0 and takes no register
+  assign end_gap = {vector_gap, MW'(0)};
+
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      surv_competitor[r*PW +: PW] = PW'(competitor[r]);
+    for (int s = 0; s < 4; s++) begin
+      window_end[s] = vector_thread ? window_thread[1][s*4*MW +: 4*MW] : window_thread[0][s*4*MW +: 4*MW];
     end
   end
 
-  // A chunk end takes the best survivor's merges and every survivor still
-  // listed; a flush slot's survivors are the decode's own starting row.
+  // A chunk end takes every group best's window row behind its own gap; a
+  // flush slot's group bests are the decode's own starting row.
   always_comb begin
-    logic [M*M-1:0]  order;
-    logic [M-1:0]    descends;
-    logic [MW-1:0]   listed;
-    logic [M*MW-1:0] best_merge;
-    order      = gap_order(vector_gap);
-    best_merge = merge_vector[vector_thread][0];
-    for (int a = 0; a < M; a++) begin
-      for (int s = 0; s < M; s++) begin
-        descends[s] = vector_origin[s*PW +: PW] == PW'(a);
+    logic [4*MW-1:0] behind;
+    for (int a = 0; a < 4; a++) begin
+      behind[0 +: MW] = window_end[0][a*MW +: MW];
+      for (int s = 1; s < 4; s++) begin
+        behind[s*MW +: MW] = gap_sum(end_gap[s*MW +: MW], window_end[s][a*MW +: MW]);
       end
-      listed = smallest_gap(descends, vector_gap, order);
       if (vector_flush) begin
-        start_vector[a*MW +: MW] = vector_gap[a*MW +: MW];
-      end else if (listed < best_merge[a*MW +: MW]) begin
-        start_vector[a*MW +: MW] = listed;
+        start_vector[a*MW +: MW] = end_gap[a*MW +: MW];
       end else begin
-        start_vector[a*MW +: MW] = best_merge[a*MW +: MW];
+        start_vector[a*MW +: MW] = least_gap(behind);
       end
     end
   end
@@ -538,11 +501,11 @@ module ecs
     step_out.block       <= step_b.block;
   end
 
-  // Survivors of the thread that owns the output slot
+  // Group bests of the thread that owns the output slot
   always_comb begin
-    for (int i = 0; i < M; i++) begin
-      surv_pair[i*2 +: 2]     = {current_pair[i][3] | current_pair[i][2], current_pair[i][3] | current_pair[i][1]};
-      surv_parent[i*PW +: PW] = current_parent[i];
+    for (int r = 0; r < 4; r++) begin
+      surv_pair[r*2 +: 2]   = {current_pair[r][3] | current_pair[r][2], current_pair[r][3] | current_pair[r][1]};
+      surv_parent[r*2 +: 2] = current_parent[r];
     end
   end
 

@@ -52,12 +52,11 @@ module tdmr_det
   step_t                bm_step         [2];
   logic [16*BM_W-1:0]   bm              [2];
   step_t                ecs_step        [2];
-  logic [M*2-1:0]       surv_pair       [2];
-  logic [M*PW-1:0]      surv_parent     [2];
-  logic [PW-1:0]        best_trace      [2];
-  logic [4*MW-1:0]      surv_delta      [2];
-  logic [4*PW-1:0]      surv_competitor [2];
-  logic [M*MW-1:0]      start_vector    [2];
+  logic [4*2-1:0]       surv_pair       [2];
+  logic [4*2-1:0]       surv_parent     [2];
+  logic [1:0]           best_trace      [2];
+  logic [16*MW-1:0]     surv_delta      [2];
+  logic [4*MW-1:0]      start_vector    [2];
 
   // Coefficient copies
   logic [1:0]           coef_we;
@@ -151,7 +150,6 @@ module tdmr_det
     .surv_parent     (surv_parent[0]),
     .best_trace      (best_trace[0]),
     .surv_delta      (surv_delta[0]),
-    .surv_competitor (surv_competitor[0]),
     .start_vector    (start_vector[0])
   );
 
@@ -164,7 +162,6 @@ module tdmr_det
     .surv_parent     (surv_parent[0]),
     .best_trace      (best_trace[0]),
     .surv_delta      (surv_delta[0]),
-    .surv_competitor (surv_competitor[0]),
     .start_vector    (start_vector[0]),
     .scale           (scale),
     .chunk_free      (chunk_free[0]),
@@ -205,7 +202,6 @@ module tdmr_det
     .surv_parent     (surv_parent[1]),
     .best_trace      (best_trace[1]),
     .surv_delta      (surv_delta[1]),
-    .surv_competitor (surv_competitor[1]),
     .start_vector    (start_vector[1])
   );
 
@@ -218,7 +214,6 @@ module tdmr_det
     .surv_parent     (surv_parent[1]),
     .best_trace      (best_trace[1]),
     .surv_delta      (surv_delta[1]),
-    .surv_competitor (surv_competitor[1]),
     .start_vector    (start_vector[1]),
     .scale           (scale),
     .chunk_free      (chunk_free[1]),

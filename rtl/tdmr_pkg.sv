@@ -9,16 +9,15 @@ package tdmr_pkg;
 
   // Derived sizes
   localparam int CAND = 4 * M;
-  localparam int PW   = (M <= 4) ? 2 : (M <= 8) ? 3 : 4;
   localparam int MW   = (M <= 8) ? 6 : 4;
 
-  // History record, one field per survivor: P, D, DELTA and Q from the low end
+  // History record, one field per group best (slots 0 to 3): P, D and
+  // DELTA[0] to DELTA[3] from the low end
   localparam int REC_P     = 0;
-  localparam int REC_D     = REC_P + PW;
-  localparam int REC_DELTA = REC_D + 2;
-  localparam int REC_Q     = REC_DELTA + MW;
-  localparam int SURV_BITS = REC_Q + PW;
-  localparam int REC_W     = M * SURV_BITS;
+  localparam int REC_D     = 2;
+  localparam int REC_DELTA = 4;
+  localparam int SURV_BITS = REC_DELTA + 4 * MW;
+  localparam int REC_W     = 4 * SURV_BITS;
 
   // Arithmetic widths
   localparam int SMP_W  = 8;
@@ -69,41 +68,20 @@ package tdmr_pkg;
     end
   endfunction
 
-  // Pairwise order of M gaps, bit i*M+j set when gap i goes ahead of gap j
-  // (ties to the lower slot)
-  function automatic logic [M*M-1:0] gap_order(input logic [M*MW-1:0] gap);
-    logic [M*M-1:0] order;
-    order = '0;
-    for (int i = 0; i < M; i++) begin
-      for (int j = i + 1; j < M; j++) begin
-        order[i*M+j] = gap[i*MW +: MW] <= gap[j*MW +: MW];
-        order[j*M+i] = !order[i*M+j];
-      end
-    end
-    return order;
+  // Sum of two gaps, saturated to MW bits
+  function automatic logic [MW-1:0] gap_sum(input logic [MW-1:0] left, input logic [MW-1:0] right);
+    logic [MW:0] total;
+    total = {1'b0, left} + {1'b0, right};
+    return total[MW] ? '1 : total[MW-1:0];
   endfunction
 
-  // Smallest of the masked gaps, all ones when the mask is empty
-  function automatic logic [MW-1:0] smallest_gap(
-    input logic [M-1:0]    mask,
-    input logic [M*MW-1:0] gap,
-    input logic [M*M-1:0]  order
-  );
-    logic [MW-1:0] value;
-    logic          winner;
-    value = '0;
-    for (int i = 0; i < M; i++) begin
-      winner = mask[i];
-      for (int j = 0; j < M; j++) begin
-        if (j != i && mask[j] && !order[i*M+j]) begin
-          winner = 1'b0;
-        end
-      end
-      if (winner) begin
-        value = value | gap[i*MW +: MW];
-      end
-    end
-    return (mask == '0) ? '1 : value;
+  // Smallest of four gaps
+  function automatic logic [MW-1:0] least_gap(input logic [4*MW-1:0] gap);
+    logic [MW-1:0] low;
+    logic [MW-1:0] high;
+    low  = (gap[MW +: MW] < gap[0 +: MW]) ? gap[MW +: MW] : gap[0 +: MW];
+    high = (gap[3*MW +: MW] < gap[2*MW +: MW]) ? gap[3*MW +: MW] : gap[2*MW +: MW];
+    return (high < low) ? high : low;
   endfunction
 
   // Step slot descriptor, from the sequencer through each lane

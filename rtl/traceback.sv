@@ -10,12 +10,11 @@ module traceback
   input  logic                 test_enable,
 
   input  step_t                step_in,
-  input  logic [M*2-1:0]       surv_pair,
-  input  logic [M*PW-1:0]      surv_parent,
-  input  logic [PW-1:0]        best_trace,
-  input  logic [4*MW-1:0]      surv_delta,
-  input  logic [4*PW-1:0]      surv_competitor,
-  input  logic [M*MW-1:0]      start_vector,
+  input  logic [4*2-1:0]       surv_pair,
+  input  logic [4*2-1:0]       surv_parent,
+  input  logic [1:0]           best_trace,
+  input  logic [16*MW-1:0]     surv_delta,
+  input  logic [4*MW-1:0]      start_vector,
 
   input  logic [15:0]          scale,
 
@@ -94,9 +93,9 @@ module traceback
 
   logic              in_valid;
   step_t             in_step;
-  logic [M*2-1:0]    in_pair;
-  logic [M*PW-1:0]   in_parent;
-  logic [PW-1:0]     in_trace;
+  logic [4*2-1:0]    in_pair;
+  logic [4*2-1:0]    in_parent;
+  logic [1:0]        in_trace;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,21 +161,15 @@ module traceback
   // Held survivors of the previous step
   // ==========================================================================
 
-  logic [M*2-1:0]  held_pair       [2];
-  logic [M*PW-1:0] held_parent     [2];
-  logic [4*MW-1:0] held_delta      [2];
-
-  // Packed, so that each bit keeps one name from RTL to netlist. The top bit
-  // of every competitor field is 0 after its first load, and registers that
-  // behave alike can only be matched by name in the netlist comparison.
-  logic [1:0][4*PW-1:0] held_competitor;
+  logic [4*2-1:0]   held_pair   [2];
+  logic [4*2-1:0]   held_parent [2];
+  logic [16*MW-1:0] held_delta  [2];
 
   always_ff @(posedge clk) begin
     if (in_ecs_step) begin
-      held_pair[in_thread]       <= in_pair;
-      held_parent[in_thread]     <= in_parent;
-      held_delta[in_thread]      <= surv_delta;
-      held_competitor[in_thread] <= surv_competitor;
+      held_pair[in_thread]   <= in_pair;
+      held_parent[in_thread] <= in_parent;
+      held_delta[in_thread]  <= surv_delta;
     end
   end
 
@@ -190,10 +183,9 @@ module traceback
   logic              s1_thread;
   logic [SLOT_W-1:0] s1_slot;
   logic [ROW_W-1:0]  s1_row;
-  logic [M*2-1:0]    s1_pair;
-  logic [M*PW-1:0]   s1_parent;
-  logic [4*MW-1:0]   s1_delta;
-  logic [4*PW-1:0]   s1_competitor;
+  logic [4*2-1:0]    s1_pair;
+  logic [4*2-1:0]    s1_parent;
+  logic [16*MW-1:0]  s1_delta;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,21 +202,16 @@ module traceback
     s1_pair       <= held_pair[in_thread];
     s1_parent     <= held_parent[in_thread];
     s1_delta      <= held_delta[in_thread];
-    s1_competitor <= held_competitor[in_thread];
   end
 
   logic [REC_W-1:0] record;
 
-  // Only the group bests in slots 0 to 3 carry a merge
+  // Group bests in slots 0 to 3 only
   always_comb begin
-    record = '0;
-    for (int i = 0; i < M; i++) begin
-      record[i*SURV_BITS+REC_P +: PW] = s1_parent[i*PW +: PW];
-      record[i*SURV_BITS+REC_D +: 2]  = s1_pair[i*2 +: 2];
-    end
-    for (int i = 0; i < 4; i++) begin
-      record[i*SURV_BITS+REC_DELTA +: MW] = s1_delta[i*MW +: MW];
-      record[i*SURV_BITS+REC_Q +: PW]     = s1_competitor[i*PW +: PW];
+    for (int r = 0; r < 4; r++) begin
+      record[r*SURV_BITS+REC_P +: 2]       = s1_parent[r*2 +: 2];
+      record[r*SURV_BITS+REC_D +: 2]       = s1_pair[r*2 +: 2];
+      record[r*SURV_BITS+REC_DELTA +: 4*MW] = s1_delta[r*4*MW +: 4*MW];
     end
   end
 
@@ -236,8 +223,8 @@ module traceback
     logic               rows;
     logic               tail_free;
     logic               block_end;
-    logic [M*MW-1:0]    vector;
-    logic [PW-1:0]      survivor;
+    logic [4*MW-1:0]    vector;
+    logic [1:0]         survivor;
     logic [ROW_W-1:0]   row;
     logic [SLOT_W-1:0]  slot;
     logic [CHUNK_W-1:0] chunk;
@@ -486,8 +473,8 @@ module traceback
   logic               access_thread;
   logic               access_first;
   logic               access_block_end;
-  logic [PW-1:0]      access_survivor;
-  logic [M*MW-1:0]    access_vector;
+  logic [1:0]         access_survivor;
+  logic [4*MW-1:0]    access_vector;
   logic [TAG_W-1:0]   access_tag;
 
   logic               out_valid;
@@ -495,8 +482,8 @@ module traceback
   logic               out_thread;
   logic               out_first;
   logic               out_block_end;
-  logic [PW-1:0]      out_survivor;
-  logic [M*MW-1:0]    out_vector;
+  logic [1:0]         out_survivor;
+  logic [4*MW-1:0]    out_vector;
   logic [TAG_W-1:0]   out_tag;
 
   always_ff @(posedge clk) begin
@@ -533,14 +520,14 @@ module traceback
   // A thread's reads are at least two cycles apart, so its previous row has
   // left the backward pass by the time the next row is read out. The node
   // and vector are therefore chosen here, a cycle ahead of their use.
-  logic [PW-1:0]      path_survivor [2];
-  logic [M*MW-1:0]    path_vector   [2];
+  logic [1:0]         path_survivor [2];
+  logic [4*MW-1:0]    path_vector   [2];
 
   logic               row_valid;
   logic               row_thread;
   logic               row_block_end;
-  logic [PW-1:0]      row_node;
-  logic [M*MW-1:0]    row_vector;
+  logic [1:0]         row_node;
+  logic [4*MW-1:0]    row_vector;
   logic [TAG_W-1:0]   row_tag;
   logic [REC_W-1:0]   row_record;
 
@@ -565,47 +552,41 @@ module traceback
   // Backward pass
   // ==========================================================================
 
-  logic [M*M-1:0]       order;
   logic [SURV_BITS-1:0] path_entry;
   logic [MW-1:0]        margin_a;
   logic [MW-1:0]        margin_b;
-  logic [M*MW-1:0]      next_vector;
+  logic [4*MW-1:0]      next_vector;
 
-  assign order      = gap_order(row_vector);
   assign path_entry = row_record[32'(row_node)*SURV_BITS +: SURV_BITS];
 
-  // Margins against the survivors with the other value of each bit
+  // Margins against the group bests with the other value of each bit
   always_comb begin
-    logic [M-1:0] other_a;
-    logic [M-1:0] other_b;
-    for (int i = 0; i < M; i++) begin
-      other_a[i] = row_record[i*SURV_BITS+REC_D+1] != path_entry[REC_D+1];
-      other_b[i] = row_record[i*SURV_BITS+REC_D] != path_entry[REC_D];
+    logic [4*MW-1:0] other_a;
+    logic [4*MW-1:0] other_b;
+    for (int r = 0; r < 4; r++) begin
+      other_a[r*MW +: MW] = row_vector[r*MW +: MW]
+                            | {MW{row_record[r*SURV_BITS+REC_D+1] == path_entry[REC_D+1]}};
+      other_b[r*MW +: MW] = row_vector[r*MW +: MW]
+                            | {MW{row_record[r*SURV_BITS+REC_D] == path_entry[REC_D]}};
     end
-    margin_a = smallest_gap(other_a, row_vector, order);
-    margin_b = smallest_gap(other_b, row_vector, order);
+    margin_a = least_gap(other_a);
+    margin_b = least_gap(other_b);
   end
 
-  // Vector over the previous step: through the parents, then the merge into the path
+  // Vector over the previous step, through every group best's merge values
   always_comb begin
-    logic [M-1:0]  children;
-    logic [MW-1:0] inherited;
-    for (int p = 0; p < M; p++) begin
-      for (int i = 0; i < M; i++) begin
-        children[i] = row_record[i*SURV_BITS+REC_P +: PW] == PW'(p);
+    logic [4*MW-1:0] through;
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 4; r++) begin
+        through[r*MW +: MW] = gap_sum(row_vector[r*MW +: MW], row_record[r*SURV_BITS+REC_DELTA+p*MW +: MW]);
       end
-      inherited = smallest_gap(children, row_vector, order);
-      if (path_entry[REC_Q +: PW] == PW'(p) && path_entry[REC_DELTA +: MW] < inherited) begin
-        next_vector[p*MW +: MW] = path_entry[REC_DELTA +: MW];
-      end else begin
-        next_vector[p*MW +: MW] = inherited;
-      end
+      next_vector[p*MW +: MW] = least_gap(through);
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      path_survivor[row_thread] <= path_entry[REC_P +: PW];
+      path_survivor[row_thread] <= path_entry[REC_P +: 2];
       path_vector[row_thread]   <= next_vector;
     end
   end

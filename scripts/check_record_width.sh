@@ -2,8 +2,8 @@
 # ============================================================================
 # check_record_width.sh: elaborate traceback at M = 6 to 9
 # ============================================================================
-# A record wider than 128 bits must stop elaboration, so the last case keeps
-# 6-bit merge values at M = 9 (144 bits) and must fail. Verilator reads the
+# A record wider than 128 bits must stop elaboration, so the last case sets
+# 8-bit merge values at M = 9 (144 bits) and must fail. Verilator reads the
 # job entry's block-end flag, set from another field of the same struct, as
 # a combinational loop (UNOPTFLAT); synthesis finds none, so that warning
 # does not stop the lint.
@@ -35,17 +35,17 @@ for size in 6 7 8 9; do
 done
 
 # Record of 144 bits
-wide="s/(M <= 8) ? 6 : 4;/(M <= 8) ? 6 : 6;/"
+wide="s/(M <= 8) ? 6 : 4;/(M <= 8) ? 6 : 8;/"
 if elaborate m9_wide 9 "$wide"; then
-    echo "record width M=9 with 6-bit merge values: elaborated, but must be refused"
+    echo "record width M=9 with 8-bit merge values: elaborated, but must be refused"
     status=1
 elif cmp -s "$out/m9/tdmr_pkg.sv" "$out/m9_wide/tdmr_pkg.sv"; then
-    echo "record width M=9 with 6-bit merge values: the package has no such width rule to change"
+    echo "record width M=9 with 8-bit merge values: the package has no such width rule to change"
     status=1
 elif grep -qi "record" "$out/m9_wide/lint.log"; then
-    echo "record width M=9 with 6-bit merge values: refused as expected"
+    echo "record width M=9 with 8-bit merge values: refused as expected"
 else
-    echo "record width M=9 with 6-bit merge values: failed for another reason (see $out/m9_wide/lint.log)"
+    echo "record width M=9 with 8-bit merge values: failed for another reason (see $out/m9_wide/lint.log)"
     status=1
 fi
 
