@@ -275,70 +275,72 @@ therefore always holds the best survivor, and every last bit pair keeps at
 least one survivor, so a wrong decision among near ties cannot remove every
 path that ends in the correct pair.
 
-**Merge outputs.** The joint metric depends only on the previous and the new
-pair, so the last pair D is the trellis state, and the candidates of one
-group share every future extension. A candidate that is not its group's best
-stays behind that group best by a fixed amount on every extension, so it can
-never be on the decided path, and a path leaves the list only by merging into
-a group best of its own state. After the ranking, each new survivor r of
-slots 0 to 3 (a group best, group d = D'_r) records the path that merges into
-it. That is the second-best candidate j2 of group d among the extensions of
-slots 0 to 3. An extension of slot 4 or 5 is left out, because it repeats a
-path that has already merged into a group best, and taking it would hide the
-real competitor behind a gap of 0 (design review case S8):
+**Merge values.** The joint metric depends only on the previous and the new
+pair, so the last pair D is the trellis state of a four-state trellis that
+holds every path. Slots 0 to 3 always hold the four group bests, one per
+state, so each holds the best path into its state. A group best always
+descends from one of slots 0 to 3, because an extension of slot 4 to M - 1
+trails the extension of its own state's group best by the same joint metric
+and with a higher index. The best path through any state at any step
+therefore passes through slots 0 to 3 alone, and so do the decided path and
+every best competing path. Slots 4 to M - 1 need no record, and P and T are
+kept for slots 0 to 3 only, in 2 bits.
+
+After the ranking, each group best r (slot 0 to 3, group d = D'_r) records
+how far behind it the extension of each previous slot i of 0 to 3 reaches
+its state:
 
 ::
 
-    Q_r     = j2 div 4
-    DELTA_r = clamp(C_j2 - C_r, 0, 2^MW - 1)
+    DELTA_r[i] = clamp(C_(4i+d) - C_r, 0, 2^MW - 1)
 
-The difference is the 12-bit wrapping difference read as signed. Slots 4 to
-M - 1 are not group bests and take Q = 0 and DELTA = 0, which are never
-read.
+The difference is the 12-bit wrapping difference read as signed, and
+DELTA_r[P'_r] is 0.
 
-**Window vectors.** Each survivor s also carries a vector W_s of M merge
-values of MW bits. W_s[a] is the smallest DELTA of the merges along the path
-of s within the current chunk whose competitor descends from survivor a at
-the last step of the previous chunk. At the first step of a chunk every new
-survivor starts from all ones, and at the other steps it takes its parent's
-vector. A group best r then lowers one entry:
+**Window matrix.** Each context keeps a matrix W of 4 x 4 merge values.
+W_r[a] is the smallest cost, relative to group best r, of a path that ends
+in r's state at the current step and passes through slot a at the last step
+of the previous chunk. Such a path reaches r's state from one of the four
+previous states, so with sat an addition that saturates at 2^MW - 1:
 
 ::
 
-    first step of a chunk:  W'_r[a] = 2^MW - 1,  W'_r[Q_r] = DELTA_r
-    other steps:            W'_r = W_(P'_r),  W'_r[T_(Q_r)] = min(W'_r[T_(Q_r)], DELTA_r)
+    first step of a chunk:  W'_r[a] = DELTA_r[a]
+    other steps:            W'_r[a] = min over i in 0..3 of sat(W_i[a] + DELTA_r[i])
 
-T_(Q_r) is the trace field of the competitor's parent, which is the
-competitor's ancestor at the start of the chunk. The merge outputs and the
-window vectors are formed after the two-cycle loop and do not feed it back,
-so the recursion and its timing are unchanged.
+The merge values are not negative, so the saturating additions and minima
+give the exact cost wherever it is below 2^MW - 1, and 2^MW - 1 otherwise.
+The merge values and the window matrix are formed after the two-cycle loop
+from its registers and do not feed it back, so the recursion and its timing
+are unchanged.
 
 3.4 Survivor history and traceback
 ----------------------------------
 
-**Record.** Each step k gives one history row. For each survivor i of step
-k the row holds its parent P_i, its last pair D_i, and the merge value
-DELTA_i and competitor parent Q_i of section 3.3. MW is 6 bits up to M = 8
-and 4 bits at M = 9, so that the row fits 128 bits. The record widths are
-listed below.
+**Record.** Each step k gives one history row. For each group best r (slots
+0 to 3) of step k the row holds its parent P_r, its last pair D_r and its
+merge values DELTA_r[0] to DELTA_r[3] of section 3.3. Slots 4 to M - 1 are
+not recorded, so a row has 4 (4 + 4 MW) bits. MW is 6 bits up to M = 8 and
+4 bits at M = 9, so that the row fits 128 bits. The record widths are listed
+below.
 
-====  ===========  =============  ==============  ============
-M     P, Q bits    DELTA bits MW  bits/survivor   record bits
-====  ===========  =============  ==============  ============
-6     3            6              14              84
-7     3            6              14              98
-8     3            6              14              112
-9     4            4              14              126
-====  ===========  =============  ==============  ============
+====  =============  ===========  ============
+M     DELTA bits MW  bits/slot    record bits
+====  =============  ===========  ============
+6     6              28           112
+7     6              28           112
+8     6              28           112
+9     4              20           80
+====  =============  ===========  ============
 
-Survivor i occupies a field of 2 PW + 2 + MW bits starting at bit
-i (2 PW + 2 + MW), holding from its low end P, D (a in the upper bit), DELTA
-and Q. At M = 6 survivor i occupies bits [14 i + 13 : 14 i], with P in its
-bits 2:0, D in bits 4:3, DELTA in bits 10:5 and Q in bits 13:11. Unused row
-bits are 0. tdmr_pkg derives the layout from M, and traceback refuses to
-elaborate a record wider than 128 bits. The row of step k is written in the
-slot of step k + 1, or in the flush slot for a block's last step, as the
-schedule of the banks requires.
+Slot r occupies a field of 4 + 4 MW bits starting at bit r (4 + 4 MW),
+holding from its low end P (2 bits), D (a in the upper bit) and DELTA_r[0]
+to DELTA_r[3]. At MW = 6 slot r occupies bits [28 r + 27 : 28 r], with P in
+its bits 1:0, D in bits 3:2 and DELTA_r[i] in bits [6 i + 9 : 6 i + 4].
+Unused row bits are 0. tdmr_pkg derives the layout from MW, and traceback
+refuses to elaborate a record wider than 128 bits. The row of step k is
+written in the slot of step k + 1, or in the flush slot for a block's last
+step, as the schedule of the banks requires.
 
 **Flush.** A block of 480 steps or fewer ends inside a kept chunk, and step
 L has no successor. The context's flush slot writes the row of step L - 1
@@ -352,44 +354,43 @@ Each cycle a lane writes at most one row, for the thread that owns the cycle,
 and reads at most one.
 
 **Decoding.** At the end of chunk j (the step that has chunk_end), the best
-survivor's trace field T_0 names the survivor at the last step of chunk j - 1
+survivor's trace field T_0 names the slot at the last step of chunk j - 1
 from which it descends. If chunk j - 1 is kept (1 to 14), a decode job is
-queued for it, starting at that survivor and at its row 31. After a flush
-slot, a job is queued for the block's last chunk, starting at survivor 0 and
-row (L - 1) mod 32. Each job carries a start vector V of M merge values,
-which gives for each survivor of its first row the smallest known cost of a
-competing path through that survivor:
+queued for it, starting at that slot and at its row 31. After a flush slot, a
+job is queued for the block's last chunk, starting at slot 0 and row
+(L - 1) mod 32. Each job carries a start vector V of four merge values. V[a]
+is the cost, relative to the best survivor at the job's start, of the best
+path that passes through slot a of the job's first row and ends at the job's
+start. With G_s = clamp(PM_s - PM_0, 0, 2^MW - 1):
 
 ::
 
-    chunk end:   V[a] = min(W_0[a], min over s with T_s = a of clamp(PM_s - PM_0, 0, 2^MW - 1))
-    flush slot:  V[s] = clamp(PM_s - PM_0, 0, 2^MW - 1)
+    chunk end:   V[a] = min over s in 0..3 of sat(G_s + W_s[a])
+    flush slot:  V[a] = G_a
 
-An entry that nothing reaches is 2^MW - 1. A job reads its rows from the last
-to the first, one row per step. With n the job's survivor in row k and a(i),
-b(i) the bits of D_i, it emits the pair D_n with two margins, and then moves
-to the row below:
+A job reads its rows from the last to the first, one row per step. With n
+the job's slot in row k and a(i), b(i) the bits of D_i, it emits the pair D_n
+with two margins, and then moves to the row below:
 
 ::
 
-    MA      = min over i with a(i) != a(n) of V[i]
-    MB      = min over i with b(i) != b(n) of V[i]
-    V'[p]   = min over i with P_i = p of V[i]
-    V'[Q_n] = min(V'[Q_n], DELTA_n)
-    n'      = P_n
+    MA    = min over i in 0..3 with a(i) != a(n) of V[i]
+    MB    = min over i in 0..3 with b(i) != b(n) of V[i]
+    V'[p] = min over r in 0..3 of sat(V[r] + DELTA_r[p])
+    n'    = P_n
 
-A minimum over no survivor is 2^MW - 1. Each released bit is thereby
-compared with every competing path that merges into the decided path over
-the rest of its chunk and the next one, and with every path still in the list
-at the job's start, over a depth of 33 to 64 steps (a block's last chunk is
-compared up to its last step). The update is the usual max-log form with one
-competitor per merge. A merge into a path other than the decided one, or a
-competitor masked at its merge by a closer one of the same group, is not
-followed. On noisy sectors in the reference model, every window of 11
-steps or more changes fewer than 1% of the LLRs against a window of 96 steps,
-and the shortest depth of the design (33 steps) changes 0.024% to 0.053% of
-them (run record "Soft-Output Window"). The chunk structure therefore gives
-the update enough depth, and no separate window length is needed.
+A minimum over no slot would be 2^MW - 1, but slots 0 to 3 hold the four
+states, so two slots differ from n in each bit. V[n] stays 0 along the
+decided path. Every path through slot i of row k carries the bits a(i) and
+b(i) at step k, so MA and MB are the exact max-log margins of the four-state
+trellis over the block from its first step to the job's start, clamped at
+2^MW - 1. The depth from the bit to the job's start is 33 to 64 steps (a
+block's last chunk is compared up to its last step). On noisy sectors in the
+reference model, every window of 7 steps or more changes fewer than 1% of
+the LLRs against a window of 96 steps, and no window of 18 steps or more
+changes any (run record "Soft-Output Window"). The chunk structure
+therefore gives the update enough depth, and no separate window length is
+needed.
 
 A thread reads only in its own cycles, and only when its own write in that
 cycle goes to another bank. Decoding normally runs two chunks behind writing.
@@ -404,19 +405,25 @@ slots. The sequencer stops a context before it would hold a fifth unfreed
 chunk, so no job ever falls five chunks behind and no row is written into a
 slot that a job still reads.
 
-**Structure.** The update needs the merge values of every step between the
-bit and the job's start, and these lie on the decided path, which is known
-only to the job. The record of 84 bits at M = 6 holds DELTA and Q next to
-P and D, so one row read per released pair carries everything the backward
+**Structure.** The backward pass needs the merge values of every slot at
+every step between the bit and the job's start, and the decided path is
+known only to the job. The row of 112 bits at M = 6 holds them next to P
+and D, so one row read per released pair carries everything the backward
 pass needs, as the plain traceback did. Each lane releases 0.875 pairs per
 cycle at the rate of 1,750 pairs per 1,000 cycles, against at most one read
 per cycle, since each single-port bank serves either the write or a read. A
-second pass over the rows, as a separate update unit would need, doubles the
-reads to 1.75 per cycle per lane and does not fit. The merges of the chunk
-that follows the decoded one are not read from the banks. The ECS folds them
-into the window vectors as they happen, and the job takes them in its start
-vector. The window vectors hold M x M x MW bits per context (216 at M = 6)
-and the job queue M x MW bits per job.
+second pass over the rows, as a separate update unit would need, doubles
+the reads to 1.75 per cycle per lane and does not fit. The rows of the chunk
+that follows the decoded one are not read from the banks. The ECS folds
+their merge values into the window matrix as they happen, and the job takes
+them in its start vector. The window matrix holds 16 MW bits per context (96
+at M = 6) and the job queue 4 MW bits per job.
+
+Both recursions are pipelined per thread. The ECS reads a thread's window
+matrix, updates it and writes it back in one cycle, and the other thread's
+step follows in the next cycle. The backward pass does the same with a
+job's vector, because a thread's reads are at least two cycles apart. Each
+recursion takes one MW-bit saturating addition and a minimum of four.
 
 3.5 LLR output
 --------------
@@ -1145,8 +1152,4 @@ releases.
 11 Open Items
 =============
 
-The soft-output update compares each bit with one competitor per merge, the
-second-best candidate of the group that the decided path passes through. A
-closer path that merges into another competitor, or that is masked at its
-merge by a second path of the same group, is not seen, and the bit can then
-leave with a larger LLR than the max-log value over all paths.
+The specification has no open items.
