@@ -4,7 +4,7 @@
 
 include = ["signoff/tdmr_det.limits.toml", "signoff/tdmr_det.settings.toml"]
 
-# Release 1.3 sources
+# Release 1.5 sources
 design = "design.json"
 
 # Build folder of the flow; -D build=FOLDER judges another run
