@@ -20,7 +20,7 @@ The SoC places the block twice, once per actuator, between the equalizer
 The block is one flat level in ASAP7 on a seven-layer stack (M1 to M7).
 det_clk runs at 850 MHz at the slow corner (SS, 0.63 V, 100 C). Within a
 sector the block sustains 1.75 joint bit pairs per cycle, which is 2.975 Gb/s
-over both tracks. It holds 21 SRAM macros and about 75,000 cells at M = 6,
+over both tracks. It holds 21 SRAM macros and about 87,000 cells at M = 6,
 against the requirements' estimate of 51,000 (section 9). This specification
 covers release 1.5, whose base layers are version 0x02 (section 10.1).
 
@@ -325,8 +325,7 @@ are unchanged.
 0 to 3) of step k the row holds its parent P_r, its last pair D_r and its
 merge values DELTA_r[0] to DELTA_r[3] of section 3.3. Slots 4 to M - 1 are
 not recorded, so a row has 4 (4 + 4 MW) bits. MW is 6 bits up to M = 8 and
-4 bits at M = 9, so that the row fits 128 bits. The record widths are listed
-below.
+4 bits at M = 9. The record widths are listed below.
 
 ====  =============  ===========  ============
 M     DELTA bits MW  bits/slot    record bits
@@ -953,10 +952,10 @@ coef_load     1       764     700
 Total                 74,803  about 51,000
 ============  ======  ======  ===============================
 
-The soft-output update of section 3.4 added the merge values, window
-vectors and backward pass, and the synthesis of that RTL gave 82,504 cells
-(ecs 15,212 each, traceback 6,334 and 6,312), so the planned size is now
-about 83,000 cells.
+The soft-output update of sections 3.3 and 3.4 adds the merge values, the
+window matrix and the backward pass. The synthesis of release 1.5 gave
+87,249 cells (ecs 16,993 each, traceback 6,683 and 6,623; run record
+clean_fourteenth), so the planned size is now about 87,000 cells.
 
 The branch-metric units, with 32 exact 8 x 10 predictor products per step
 each, take the largest share. The size limit in the sign-off configuration is
