@@ -13,8 +13,9 @@ The architecture plan was reviewed before design work in three respects:
 ordinary operation, limits with errors and mode changes, and the budgets. A
 second review of the plan worked further cases through the detector and the
 register ring. The review of release 1.2 took up the block's readiness for
-a metal-only fix, its hand-off notes and its worst paths. Each finding below
-was shown with a concrete failing case.
+a metal-only fix, its hand-off notes and its worst paths. The review of
+release 1.5 took up its soft-output update and zone-load rules. Each finding
+below was shown with a concrete failing case.
 The tables give the fix now in the specification and the bench run or flow
 run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``).
@@ -188,4 +189,36 @@ W4    minor     Register clock-pin slew at TT rose from   Cause: one leaf net wh
 W5    minor     The worst setup and hold paths still      Not fixed: the bm unit's two bands and      open for the next base revision
                 cross regions.                            the splitter's shared run_index need
                                                           base layers.
+====  ========  ========================================  ==========================================  ==================================
+
+6 Release 1.5 Review
+====================
+
+The plan of release 1.5 changes the soft-output update (specification,
+sections 3.3 and 3.4) and the zone-load rules (specification, sections 3.1,
+3.6 and 5.2, interface specification, sections 3.4 and 4). Its review worked
+the record at M = 6 to 9, the saturating arithmetic, chunk ends, flush
+slots, short blocks and ties through the reference model and the RTL, and
+the zone-load rules by analysis. The findings are listed below. The
+zone-load and reset rules gave none.
+
+====  ========  ========================================  ==========================================  ==================================
+ID    Severity  Failing case                              Fix                                         Covered by
+====  ========  ========================================  ==========================================  ==================================
+X1    medium    Survivors 4 to M - 1 never reach an       Not changed in release 1.5, since the       open; the specification, section
+                output. The model gave equal beats at     requirements set M at 6 to 9. The           3.3, states it
+                M = 4, 6, 8 and 9 on 30 noisy sectors     specification states that the output is
+                (23,016 beats), so 8 of the 24            the same for every M of 4 or more.
+                candidate adders and 156 of the 276
+                comparators at M = 6 change no output.
+X2    minor     MW is 4 bits at M = 9 without a reason,   Not changed in release 1.5, which is built  open
+                since the record of 4 (4 + 4 MW) bits     at M = 6. MW of 6 for every M is left for
+                fits 128 bits with MW = 6 at any M.       the next RTL change.
+                At M = 9 the margins clamp at 15.
+X3    minor     The block-time formula of section 2.3     2 x (512 (B - 1) + L_last).                 specification, section 2.3
+                gives 36,064 for S = 36,000, not the
+                41,120 that the text then uses.
+X4    minor     Section 3.4 stops a context before a      A sixth unfreed chunk, and no job more      specification, section 3.4; bench
+                fifth unfreed chunk, while section 3.1    than four chunks behind.                    backpressure
+                and the splitter start a fifth.
 ====  ========  ========================================  ==========================================  ==================================

@@ -92,7 +92,7 @@ Input demand                  0.875 words/cycle  1.75 steps per cycle / 2
 A sector's first 32 steps are warm-up only and its last block is short, so a
 whole sector runs slightly below the steady-state rate. A sector of S steps
 has B = ceil((S - 32) / 448) blocks and keeps S - 32 steps. Its blocks take
-2 x (448 (B - 1) + 64 + L_last) context cycles, plus one flush slot of two
+2 x (512 (B - 1) + L_last) context cycles, plus one flush slot of two
 cycles when L_last is 480 or less (section 3.4), shared over four contexts.
 For S = 36,000 this gives B = 81, L_last = 160, 35,968 kept steps and
 (2 x 41,120 + 2) / 4 = 20,560.5 cycles, so 1.7494 pairs per cycle when
@@ -288,7 +288,9 @@ trails the extension of its own state's group best by the same joint metric
 and with a higher index. The best path through any state at any step
 therefore passes through slots 0 to 3 alone, and so do the decided path and
 every best competing path. Slots 4 to M - 1 need no record, and P and T are
-kept for slots 0 to 3 only, in 2 bits.
+kept for slots 0 to 3 only, in 2 bits. The decisions and LLRs are therefore
+the same for every M of 4 or more, and slots 4 to M - 1 serve only the
+ranking of the M-algorithm.
 
 After the ranking, each group best r (slot 0 to 3, group d = D'_r) records
 how far behind it the extension of each previous slot i of 0 to 3 reaches
@@ -404,9 +406,9 @@ is never decoded, is freed when chunk 1 ends, and chunk 15 of a block of more
 than 480 steps when the block ends, but each of these waits until every
 earlier chunk of the context has been freed. Frees are therefore released in
 chunk order, and the unfreed chunks of a context always occupy consecutive
-slots. The sequencer stops a context before it would hold a fifth unfreed
-chunk, so no job ever falls five chunks behind and no row is written into a
-slot that a job still reads.
+slots. The sequencer stops a context before it would hold a sixth unfreed
+chunk, so no job ever falls more than four chunks behind and no row is
+written into a slot that a job still reads.
 
 **Structure.** The backward pass needs the merge values of every slot at
 every step between the bit and the job's start, and the decided path is
