@@ -205,7 +205,7 @@ zone-load and reset rules gave none.
 ====  ========  ========================================  ==========================================  ==================================
 ID    Severity  Failing case                              Fix                                         Covered by
 ====  ========  ========================================  ==========================================  ==================================
-X1    medium    Survivors 4 to M - 1 never reach an       Not changed in release 1.5, since the       open; the specification, section
+X1    serious   Survivors 4 to M - 1 never reach an       Not changed in release 1.5, since the       open; the specification, section
                 output. The model gave equal beats at     requirements set M at 6 to 9. The           3.3, states it
                 M = 4, 6, 8 and 9 on 30 noisy sectors     specification states that the output is
                 (23,016 beats), so 8 of the 24            the same for every M of 4 or more.
