@@ -1063,43 +1063,35 @@ budget. The x1 drive also limits the slew, since 30 um of wire is 5.1 fF.
 -----------
 
 Every register must lie within D, in Manhattan distance, of a spare group.
-The places were chosen on the globally placed registers of the build before
-the spares were added (run spare_cells), by covering each region's registers
-within 25 um, which leaves 5 um for legalization, repair and the clock
-stage. Each region also gets at least one group per 1,500 cells, which
-raises the ECS regions of the middle band. The count per region is listed
-below.
+The places are chosen by scripts/spare_places.tcl (make spare-places) on the
+globally placed registers, with the spares left out, by covering each
+region's registers within 25 um, which leaves 5 um for legalization, repair
+and the clock stage. Each region also gets at least one group per 1,500
+cells, which raises the ECS regions of the middle band. The spares are
+created after the logic is globally placed, so their places do not move the
+registers that chose them. The count per region on the global placement of
+release 1.5 (run dev_e1) is listed below.
 
 ==================  ======  =========  =========  ==========  ======
 Region              Cells   Registers  For reach  For weight  Groups
 ==================  ======  =========  =========  ==========  ======
-west_north          6,394   997        7          5           7
-west_south          6,451   958        7          5           7
-centre_west_north   7,471   957        6          5           6
-centre_west_south   6,328   824        6          5           6
-ecs_west_north      12,772  1,226      7          9           9
-ecs_west_south      13,218  1,252      7          9           9
-ecs_east_north      11,024  2,240      8          8           8
-ecs_east_south      11,749  2,242      8          8           8
-east_north          4,237   951        6          3           6
-east_south          4,033   886        7          3           7
-north_strip                 407                               2
-Total                                                         75
+west_north          6,498   872        6          5           6
+west_south          6,373   1,019      6          5           6
+centre_west_north   7,503   1,025      8          6           8
+centre_west_south   7,638   1,081      9          6           9
+ecs_west_north      13,034  1,108      8          9           9
+ecs_west_south      12,414  1,160      8          9           9
+ecs_east_north      12,377  2,008      8          9           9
+ecs_east_south      12,460  1,639      9          9           9
+east_north          4,585   1,046      7          4           7
+east_south          4,510   1,139      8          4           8
+north_strip                 408                               2
+Total                                                         82
 ==================  ======  =========  =========  ==========  ======
 
-The north strip groups stand where most of the 407 ring_clk registers lie,
-north of the predictor table, at its north-east corner and by the west
-band. The 75 groups hold 1,500 cells and 169.5 um2. That is 1.24% of the
-placed cell area (13,699 um2) and 0.41 points of utilization, and the
-placed utilization is then 54.24% (script, run spare_cells), under the
-62% placement density.
-
-scripts/spare_places.tcl (make spare-places) regenerates the places from a
-global placement with the spares left out. On release 1.3's global
-placement it gives the counts of the table above and 70 of the 75 places,
-the other five lying 0.1 to 4 um from the plan, with the same farthest
-register in each region (run spare_places). The table in the flow keeps
-release 1.3's places, which the masks hold.
+The north strip groups stand where most of the 408 ring_clk registers lie,
+north of the predictor table and by the west band. The 82 groups hold 1,640
+cells and 185.3 um2.
 
 10.5 Flow and checks
 --------------------
