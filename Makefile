@@ -70,6 +70,7 @@ $(BUILD)/route.sha: FORCE $(BUILD)/5_1_grt.odb
 
 $(BUILD)/eco.sha: FORCE $(BUILD)/5_2_route.odb
 	$(call stamp,$(BUILD)/5_2_route.odb $(COMMON) flow/lib/eco_extract.tcl flow/lib/eco.tcl flow/lib/route_check.tcl \
+	  flow/lib/meco_route.tcl flow/lib/meco_final.tcl scripts/meco_splice.py \
 	  flow/$(DESIGN)/eco.tcl flow/lib/route_layers.tcl $(CONSTRAINTS))
 
 $(BUILD)/fill.sha: FORCE $(BUILD)/5_3_eco.odb
@@ -119,13 +120,36 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sha
 	openroad -no_init -exit flow/lib/route.tcl > $(BUILD)/5_2_route.log 2>&1
 
-# Repair on the routed parasitics, extracted in a session of their own
+# Repair on the routed parasitics, extracted in a session of their own.
+# When repair edits the block, the changed nets are routed alone with every
+# other wire held, in rounds that free a held net named by a marker (at most
+# five), and spliced back into the edited DEF. A database passed on
+# unchanged is touched, so that it is newer than its stamp.
+ECO_DIR := $(BUILD)/eco
+
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sha
 	openroad -no_init -exit flow/lib/eco_extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 	  || { tail -20 $(BUILD)/5_3_eco_extract.log; exit 1; }
+	rm -rf $(ECO_DIR) $@
 	openroad -no_init -exit flow/lib/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 || { tail -20 $(BUILD)/5_3_eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/5_3_eco.log
+	@if [ -f $(ECO_DIR)/6_edit.def ]; then \
+	  for round in 1 2 3 4 5; do \
+	    OUT_DIR=$(ECO_DIR) openroad -no_init -exit flow/lib/meco_route.tcl > $(ECO_DIR)/route_$$round.log 2>&1 \
+	      || { tail -20 $(ECO_DIR)/route_$$round.log; exit 1; }; \
+	    grep "^meco_route:" $(ECO_DIR)/route_$$round.log; \
+	    grep -q "^meco_route: .* freed for the next round" $(ECO_DIR)/route_$$round.log || break; \
+	  done; \
+	  $(PYTHON) scripts/meco_splice.py $(ECO_DIR)/6_edit.def $(ECO_DIR)/6_route.def $(ECO_DIR)/meco_routed.txt \
+	    $(ECO_DIR)/6_final.def || exit 1; \
+	  OUT_DIR=$(ECO_DIR) openroad -no_init -exit flow/lib/meco_final.tcl > $(ECO_DIR)/final.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/final.log; exit 1; }; \
+	  grep "^meco" $(ECO_DIR)/final.log; \
+	  cp $(ECO_DIR)/6_final.odb $@; \
+	fi
+	@test -f $@ || { echo "eco: no database written"; exit 1; }
+	@touch $@
 
 fill: $(BUILD)/5_4_fill.odb
 $(BUILD)/5_4_fill.odb: $(BUILD)/fill.sha

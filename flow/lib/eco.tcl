@@ -132,7 +132,13 @@ foreach name [dict keys $reroute] {
 }
 close $channel
 
-# Incremental global route
+# Edited database for the route
+# A detailed route of this database would take up the guide of every net
+# and reroute the whole block, and in run dev_e1 its rounds ended on
+# markers that rerouting the marker nets and every net within 2 um did not
+# clear. The changed nets lose their wires here instead, and
+# meco_route.tcl routes them alone in a session of its own with every other
+# wire held (make rule of 5_3_eco.odb).
 proc destroy_wires {names} {
   foreach name $names {
     set net [[ord::get_db_block] findNet $name]
@@ -144,137 +150,30 @@ proc destroy_wires {names} {
 destroy_wires [dict keys $reroute]
 global_route -end_incremental
 
-# A net without guides would be left unrouted. Reconnecting one of its pins
-# inside a second incremental round makes the global router take it up.
-set unguided {}
+set route_dir $out_dir/eco
+file mkdir $route_dir
+set channel [open $route_dir/meco_edits.txt w]
 foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided $net
+  puts $channel "net $name"
+}
+close $channel
+write_def $route_dir/6_edit.def
+
+# DEF carries no dont_touch and reads LOCKED cells back as FIRM, so the
+# final session sets both again from this list.
+set channel [open $route_dir/meco_marks.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $channel "inst [$inst getName]"
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    puts $channel "locked [$inst getName]"
   }
 }
-if {[llength $unguided] > 0} {
-  puts "eco: [llength $unguided] nets without guides, routed again globally"
-  global_route -start_incremental
-  foreach net $unguided {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  foreach net $unguided {
-    if {[llength [$net getGuides]] == 0} {
-      error "eco: net [$net getName] has no guides"
-    }
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $channel "net [$net getName]"
   }
 }
-
-# Detailed route
-# The router can stop in pin access (DRT-1231) on a pin of a net that was
-# not edited. That net's wire is destroyed as well, and the route is run
-# again. The error that the router raises holds only its code, so the
-# pins are read from the router's log lines, which are copied into a
-# string as they are printed. A pin that fails twice stops the stage.
-proc marker_nets {drc_file} {
-  set channel [open $drc_file]
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    dict set nets $name 1
-  }
-  close $channel
-  return [dict keys $nets]
-}
-
-# Signal nets of every cell within a margin of any marker
-proc window_nets {drc_file margin_um} {
-  set channel [open $drc_file]
-  set text [read $channel]
-  close $channel
-  set margin [ord::microns_to_dbu $margin_um]
-  set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline \
-      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
-      [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
-  }
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    foreach window $boxes {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] 1
-          }
-        }
-        break
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
-set access_failed {}
-for {set round 0} {$round <= 2} {incr round} {
-  set routed 0
-  for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc           $out_dir/eco_drc.rpt \
-        -drc_report_iter_step 1 \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      set routed 1
-      continue
-    }
-    set access_nets {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-      if {[dict exists $access_failed $pin]} {
-        error "eco: pin $pin has no access point again after its net was rerouted"
-      }
-      dict set access_failed $pin $attempt
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: DRT-1231 names pin $pin, which has no net"
-      }
-      lappend access_nets [[$iterm getNet] getName]
-    }
-    if {[llength $access_nets] == 0} {
-      error "eco: detailed route stopped: $message"
-    }
-    set access_nets [lsort -unique $access_nets]
-    puts "eco: pin access failed on [join [dict keys $access_failed]], nets [join $access_nets], wires destroyed, route run again"
-    destroy_wires $access_nets
-  }
-  if {!$routed} {
-    error "eco: detailed route did not finish"
-  }
-
-  # Markers left among the rerouted nets
-  # A new net in a crowded spot can end on shorts that the router can't
-  # clear (run dev_d1: 13 round a hold buffer and a repair buffer's net in
-  # west_south). The wires of every net at a marker are destroyed and routed
-  # again, and if markers remain, the wires of every cell's nets within
-  # 2 um of a marker. In dev_d1 the first alone left the same 13 markers.
-  set nets [marker_nets $out_dir/eco_drc.rpt]
-  if {![llength $nets] || $round == 2} {
-    break
-  }
-  if {$round == 1} {
-    set nets [window_nets $out_dir/eco_drc.rpt 2.0]
-  }
-  puts "eco: markers on round $round, wires of [llength $nets] nets destroyed ([join [lrange $nets 0 9]]), route run again"
-  destroy_wires $nets
-}
-
-# Route checks
-# A marker or an unrouted net stops the flow here, so that no broken
-# database reaches fill.
-source $::env(FLOW_DIR)/lib/route_check.tcl
-check_route eco $out_dir/eco_drc.rpt
-write_db $out_dir/5_3_eco.odb
+close $channel
+puts "eco: edited database written to $route_dir for the route of [dict size $reroute] nets"
