@@ -7,6 +7,14 @@ source $::env(FLOW_DIR)/lib/route_check.tcl
 read_def $out_dir/6_final.def
 set block [ord::get_db_block]
 
+# Supply connections
+# DEF keeps the grid's special wires but not the global connection rules,
+# so the rules are set again and applied before dont_touch is restored,
+# since global_connect skips dont_touch cells.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 # Dont_touch and LOCKED as the edited database held them
 set channel [open $out_dir/meco_marks.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
