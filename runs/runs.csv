@@ -65,3 +65,7 @@ meco_cmd_corner,clean_twelfth with eco/cmd_lost,meco,,250.07x166.59,,,,,,1,,meta
 meco_cmd_m4,clean_twelfth with eco/cmd_lost,meco,,250.07x166.59,,,,,,0,,metal_eco_drill.rst
 clean_thirteenth,M=6 RTL ae20c59 with eco/cmd_lost,signoff,93704,250.07x166.59,55.8,9.8,0.0,6.0,0,0,14368,clean_thirteenth.rst
 meco_drill_final,clean_thirteenth's base with eco/drill_revision,meco,,250.07x166.59,,9.8,0.0,6.0,,0,,metal_eco_drill.rst
+dev_e1,M=6 RTL 9da43d2,eco,97162,250.07x166.59,55.9,7.5,0.0,0.1,0,1,14596,dev_e1.rst
+dev_e2,M=6 RTL 9da43d2 with spares 86b0917,eco,97353,250.07x166.59,56.0,5.5,0.0,3.2,0,,14615,clean_fourteenth.rst
+dev_e3,M=6 RTL 9da43d2 with spares 86b0917 and flow 22dd1e6,signoff,97354,250.07x166.59,56.4,5.5,0.0,0.2,0,0,14615,clean_fourteenth.rst
+clean_fourteenth,M=6 RTL 9da43d2 with spares 86b0917 and flow 6162ea1,signoff,97354,250.07x166.59,56.4,5.5,0.0,0.2,0,0,14615,clean_fourteenth.rst
