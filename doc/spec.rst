@@ -1093,6 +1093,11 @@ The north strip groups stand where most of the 408 ring_clk registers lie,
 north of the predictor table and by the west band. The 82 groups hold 1,640
 cells and 185.3 um2.
 
+The 5 um margin does not hold for every register of release 1.5. The place
+stage moved u_split.pair_data[0][16] 9.4 um east, and on the final
+database it stands 33.8 um from every group, beyond D (run
+clean_fourteenth). Every other register is within D.
+
 10.5 Flow and checks
 --------------------
 
