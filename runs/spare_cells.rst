@@ -78,7 +78,7 @@ The picture (``make spares-picture``, clock-stage database) shows the
 registers, each group with its 30 um reach, the region edges and the
 revision cells at the ring pins.
 
-.. image:: spare_cells.png
+.. image:: spare_cells_1_3.png
 
 4 Area and Utilization
 ======================
