@@ -181,6 +181,9 @@ targets of the specification and known weaknesses):
 - A metal-only fix on release 1.5 would need the metal-ECO Makefile rules
   of commit `8ccc7c9` back and a fingerprint of the release 1.5 database.
 - ring_clk register skew at the clock stage is 18.9 ps.
+- The revision cells stand in two rows on release 1.5's final database
+  (integration notes, section 11), while specification section 10.1 says
+  one row; the cause was not traced. They read revision 0x00.
 - Survivors of clean_fourteenth's mutant draws: the table's chip enable
   stuck at 1, invisible at the ports; the pending-free count of the
   control draw, invisible with every reset of the specified minimum length
