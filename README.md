@@ -260,12 +260,10 @@ macros, unconnected supplies), the floorplan check and its negative
 test. It then runs the record width check, the GDS layer check's
 negative test, the four-state reset simulation, the spare check and its
 negative test on the globally placed database, and `signoff run --early`
-on that database. CI took 23 min
-on a fresh clone of commit `dec54c4` with an empty HOME, beside the
-release runs, with every group and check passing and exit status 0
-(it took 12 min 42 s at `b5c50b2` on a quiet machine). The commits after
-`dec54c4` change no file that CI runs but flow/lib/meco_final.tcl, which
-the flow through global placement does not reach.
+on that database. CI took 17 min 17 s
+on a fresh clone of commit `3897f0a` with an empty HOME, with every group
+and check passing and exit status 0; the commits after it change only the
+integration notes and the README.
 
 `make signoff` builds the block from a clean checkout to GDS, checks the
 feed points, runs `signoff run signoff/tdmr_det.toml`, and then runs the
