@@ -2,7 +2,7 @@
 # spare_places.mk: spare group places against the plan's table
 # ============================================================================
 
-SPARE_PLACES_DB  ?= $(BUILD)/3_1_global.odb
+SPARE_PLACES_DB  ?= $(BUILD)/3_place.odb
 SPARE_PLACES_OUT ?= $(BUILD)/spare_places.tcl
 
 .PHONY: spare-places

@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_places.tcl: spare group places from the global placement
+# spare_places.tcl: spare group places from the detailed placement
 # ============================================================================
 
 # Usage: openroad -no_init -exit scripts/spare_places.tcl with DB_FILE,
@@ -93,8 +93,12 @@ proc clock_root {inst} {
 }
 
 # Registers and cells by region
-# Spares are left out, so that the design stands as it did before the
-# groups were created. Cells are the logic cells, without ties and taps.
+# Spares are left out. The registers are read where legalization put them,
+# since global placement can leave a register over an SRAM and
+# legalization then moves it out past the halo (9.5 um on release 1.5).
+# Nothing after the place stage moves a register, and new groups shift the
+# registers they are legalized among by far less than the 5 um margin of
+# the working reach. Cells are the logic cells, without ties and taps.
 set points {}
 set cell_counts {}
 set strip_points {}
