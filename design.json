@@ -62,7 +62,7 @@
       "+test=backpressure +seed=3",
       "+test=zone_pending",
       "+test=zone_reset",
-      "+test=llr_tracks"
+      "+test=llr_tracks,llr_events"
     ]
   },
   "spec": "doc/spec.rst",

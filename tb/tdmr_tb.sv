@@ -188,13 +188,13 @@ module tdmr_tb;
   typedef struct {
     int beats;
 
-    // LLRs off the exact ones, larger, equal to the windowed ones, 31 for 8 or less
+    // LLRs off the reference ones, larger, equal to the other reference, 31 for 8 or less
     int off_a;
     int off_b;
     int above_a;
     int above_b;
-    int windowed_a;
-    int windowed_b;
+    int other_a;
+    int other_b;
     int saturated;
 
     // Bits decided otherwise, beats off the model
@@ -206,6 +206,12 @@ module tdmr_tb;
     int plain_b;
     int beyond_a;
     int beyond_b;
+
+    // Margins of chunk-end jobs set by a path not merged at the job's start,
+    // and jobs that start off their first row's best state, by the slot in
+    // which that path or that state's best continuation ends
+    int open_slot [4];
+    int off_path [4];
   } track_count_t;
 
   // Sector numbers in flight
@@ -2433,10 +2439,12 @@ module tdmr_tb;
               exact_llr(decided[1], (other_a > top) ? top : other_a, scale[7:0])};
     endfunction
 
-    // Best metric from each state at every step to a free end state at the last step
-    function automatic void backward_pass(ref int metric [512][16], input int last, ref int backward [512][4]);
+    // Best metric from each state at every step to the last step, ending in
+    // any state or in the given one
+    function automatic void backward_pass(ref int metric [512][16], input int last, ref int backward [512][4],
+                                          input int finish = -1);
       for (int s = 0; s < 4; s++)
-        backward[last][s] = 0;
+        backward[last][s] = (finish < 0 || s == finish) ? 0 : 1 << 30;
       for (int k = last - 1; k >= 0; k--)
         for (int s = 0; s < 4; s++) begin
           backward[k][s] = 1 << 30;
@@ -2446,16 +2454,64 @@ module tdmr_tb;
         end
     endfunction
 
+    // End slot of the best path against each decided bit, {b, a}. It is 0
+    // where that path ends in the best state, ties between end states or
+    // trails by the largest margin. Slots rank the end states by metric.
+    function automatic logic [7:0] open_pair(int ended [4][4], int slot [4]);
+      logic [7:0] pair    = '0;
+      int         decided = 0;
+      int         best    [4];
+      for (int d = 0; d < 4; d++) begin
+        best[d] = ended[0][d];
+        for (int e = 1; e < 4; e++)
+          if (ended[e][d] < best[d])
+            best[d] = ended[e][d];
+      end
+      for (int d = 1; d < 4; d++)
+        if (best[d] < best[decided])
+          decided = d;
+      for (int track = 0; track < 2; track++) begin
+        int cost [4];
+        int least = 1 << 30;
+        int ends  = 0;
+        int found = 0;
+        for (int e = 0; e < 4; e++) begin
+          cost[e] = 1 << 30;
+          for (int d = 0; d < 4; d++)
+            if (d[1 - track] != decided[1 - track] && ended[e][d] < cost[e])
+              cost[e] = ended[e][d];
+          if (cost[e] < least)
+            least = cost[e];
+        end
+        for (int e = 0; e < 4; e++)
+          if (cost[e] == least) begin
+            ends++;
+            found = e;
+          end
+        if (ends == 1 && least - best[decided] < (1 << MW) - 1)
+          pair[4 * track +: 4] = 4'(slot[found]);
+      end
+      return pair;
+    endfunction
+
     // Min-sum over the four states of one block, every state at 0 before
     // step 0. The exact LLRs take the end state free at the block's last
     // step. The windowed ones end at the step where traceback decodes the
-    // chunk (the end of the next chunk), and serve only to sort mismatches.
+    // chunk (the end of the next chunk), as the specification defines the
+    // margins. Open pairs mark the beats of chunk-end jobs whose margin a
+    // path sets that has not merged with the best one at the job's start.
+    // Off path counts the jobs whose first row has its best state off the
+    // decided path.
     function automatic void exact_block(int y0 [$], int y1 [$], int first, int length, logic [1023:0] coef,
                                         logic [63:0] target, logic [15:0] scale, ref logic [11:0] exact [int],
-                                        ref logic [11:0] windowed [int]);
+                                        ref logic [11:0] windowed [int], ref logic [7:0] open [int],
+                                        ref int off_path [4]);
       int metric   [512][16];
       int forward  [512][4];
       int backward [512][4];
+      int finished [512][4];
+      int ended    [32][4][4];
+      int slot     [4];
       int total    [4];
       int keep     = (length > 480) ? 480 : length;
 
@@ -2484,31 +2540,103 @@ module tdmr_tb;
 
       // Decision depth
       for (int chunk = 1; 32 * chunk < keep; chunk++) begin
-        backward_pass(metric, (32 * chunk + 63 < length) ? 32 * chunk + 63 : length - 1, backward);
+        int last = (32 * chunk + 63 < length) ? 32 * chunk + 63 : length - 1;
+        backward_pass(metric, last, backward);
         for (int k = 32 * chunk; k < 32 * chunk + 32 && k < keep; k++) begin
           for (int d = 0; d < 4; d++)
             total[d] = forward[k][d] + backward[k][d];
           windowed[first + k] = step_llrs(total, scale);
         end
+
+        // Open paths, except in the flush job of a block's last kept chunk
+        if (length <= 480 && 32 * chunk + 32 >= length)
+          continue;
+        for (int e = 0; e < 4; e++) begin
+          slot[e] = 0;
+          for (int d = 0; d < 4; d++)
+            slot[e] += (forward[last][d] < forward[last][e]) || (forward[last][d] == forward[last][e] && d < e);
+          backward_pass(metric, last, finished, e);
+          for (int k = 32 * chunk; k < 32 * chunk + 32 && k < keep; k++)
+            for (int d = 0; d < 4; d++)
+              ended[k - 32 * chunk][e][d] = forward[k][d] + finished[k][d];
+        end
+        for (int k = 32 * chunk; k < 32 * chunk + 32 && k < keep; k++)
+          open[first + k] = open_pair(ended[k - 32 * chunk], slot);
+
+        // Best state of the job's first row off the decided path, by the
+        // end slot of its best continuation
+        begin
+          int top   = 0;
+          int best  = forward[last][0];
+          int least = 1 << 30;
+          int ends  = 0;
+          int found = 0;
+          for (int d = 1; d < 4; d++) begin
+            if (forward[32 * chunk + 31][d] < forward[32 * chunk + 31][top])
+              top = d;
+            if (forward[last][d] < best)
+              best = forward[last][d];
+          end
+          for (int e = 0; e < 4; e++) begin
+            if (ended[31][e][top] < least) begin
+              least = ended[31][e][top];
+              ends  = 0;
+              found = e;
+            end
+            ends += (ended[31][e][top] == least);
+          end
+          if (least > best && ends == 1 && least - best < (1 << MW) - 1)
+            off_path[slot[found]]++;
+        end
       end
     endfunction
 
-    // One sector of random bits through the zone, every beat against its exact LLRs
+    // Bit of a track that alternates in runs of 40 to 200 steps, holding
+    // even at even sector steps, between random stretches of 2 to 30 steps
+    function automatic bit run_bit(bit value, int step, bit even, ref int left, ref bit alternating);
+      if (left == 0) begin
+        alternating = !alternating;
+        left        = alternating ? random_range(40, 200) : random_range(2, 30);
+      end
+      left--;
+      return alternating ? even ^ step[0] : value;
+    endfunction
+
+    // One sector of random bits through the zone, every beat against its
+    // exact LLRs. Runs selects the tracks (a in bit 0, b in bit 1) that
+    // alternate in long runs, holding phase at even steps. Such sectors hold
+    // events that outlast the decision depth, so their beats are held to the
+    // LLRs over the decision depth instead. With chunk_ones, b is 1 at every
+    // chunk end (sector steps 32j + 31).
     task automatic exact_sector(int steps, int noise, logic [1023:0] coef, logic [63:0] target, logic [15:0] scale,
-                                ref track_count_t count);
+                                ref track_count_t count, input bit [1:0] runs = 2'b00, bit [1:0] phase = 2'b00,
+                                bit chunk_ones = 1'b0);
       int           y0 [$];
       int           y1 [$];
       logic [31:0]  words [$];
       logic [11:0]  exact [int];
       logic [11:0]  windowed [int];
+      logic [7:0]   open [int];
+      int           off_path [4] = '{0, 0, 0, 0};
       bit           a_last = random_word() % 2;
       bit           b_last = random_word() % 2;
+      int           left_a = 0;
+      int           left_b = 0;
+      bit           alternating_a = 1'b1;
+      bit           alternating_b = 1'b1;
+      bit           depth = runs != 2'b00;
       sector_record record;
 
       // Samples
       for (int k = 0; k < steps; k++) begin
         bit a = random_word() % 2;
         bit b = random_word() % 2;
+        if (runs[0])
+          a = run_bit(a, k, phase[0], left_a, alternating_a);
+        if (runs[1])
+          b = run_bit(b, k, phase[1], left_b, alternating_b);
+        if (chunk_ones && k % 32 == 31)
+          b = 1'b1;
         y0.push_back(clamp_sample(target_sample(target, 0, a, a_last, b, b_last) + random_range(-noise, noise)));
         y1.push_back(clamp_sample(target_sample(target, 1, a, a_last, b, b_last) + random_range(-noise, noise)));
         a_last = a;
@@ -2523,68 +2651,87 @@ module tdmr_tb;
       count.model += record.beats_seen - record.variant_beats[0];
 
       for (int block = 0; 448 * block + 32 < steps; block++)
-        exact_block(y0, y1, 448 * block, block_length(steps, block), coef, target, scale, exact, windowed);
+        exact_block(y0, y1, 448 * block, block_length(steps, block), coef, target, scale, exact, windowed, open,
+                    off_path);
+      for (int s = 1; s < 4; s++)
+        count.off_path[s] += off_path[s];
 
       // Beats against the exact LLRs
       foreach (exact[step]) begin
-        logic [5:0] got_a  = beat_log.exists(step) ? beat_log[step][5:0] : 6'h0;
-        logic [5:0] got_b  = beat_log.exists(step) ? beat_log[step][11:6] : 6'h0;
-        logic [5:0] want_a = exact[step][5:0];
-        logic [5:0] want_b = exact[step][11:6];
-        int         size_a = $signed(got_a) * $signed(got_a) - $signed(want_a) * $signed(want_a);
-        int         size_b = $signed(got_b) * $signed(got_b) - $signed(want_b) * $signed(want_b);
-        bit         usual  = ($signed(want_a) == 22 || $signed(want_a) == -22)
-                             && ($signed(want_b) == 19 || $signed(want_b) == -19);
+        logic [11:0] want   = depth ? windowed[step] : exact[step];
+        logic [11:0] other  = depth ? exact[step] : windowed[step];
+        logic [5:0]  got_a  = beat_log.exists(step) ? beat_log[step][5:0] : 6'h0;
+        logic [5:0]  got_b  = beat_log.exists(step) ? beat_log[step][11:6] : 6'h0;
+        logic [5:0]  want_a = want[5:0];
+        logic [5:0]  want_b = want[11:6];
+        int          size_a = $signed(got_a) * $signed(got_a) - $signed(want_a) * $signed(want_a);
+        int          size_b = $signed(got_b) * $signed(got_b) - $signed(want_b) * $signed(want_b);
+        bit          usual  = ($signed(want_a) == 22 || $signed(want_a) == -22)
+                              && ($signed(want_b) == 19 || $signed(want_b) == -19);
         if (!beat_log.exists(step)) begin
-          fail($sformatf("llr_tracks: no beat for sector step %0d", step));
+          fail($sformatf("%s: no beat for sector step %0d", test_name, step));
           continue;
         end
         count.beats++;
         count.plain_a += ($signed(want_a) != 22 && $signed(want_a) != -22);
         count.plain_b += ($signed(want_b) != 19 && $signed(want_b) != -19);
-        if (noise == 0 && !usual)
-          $display("llr_tracks: sector %0d of %0d steps, step %0d: exact llr_a %0d, llr_b %0d", record.id, steps,
+        if (noise == 0 && !depth && !usual)
+          $display("%s: sector %0d of %0d steps, step %0d: exact llr_a %0d, llr_b %0d", test_name, record.id, steps,
                    step, $signed(want_a), $signed(want_b));
-        count.beyond_a += (want_a != windowed[step][5:0]);
-        count.beyond_b += (want_b != windowed[step][11:6]);
+        count.beyond_a += (exact[step][5:0] != windowed[step][5:0]);
+        count.beyond_b += (exact[step][11:6] != windowed[step][11:6]);
+        if (open.exists(step)) begin
+          count.open_slot[open[step][3:0]]++;
+          count.open_slot[open[step][7:4]]++;
+        end
         if (got_a != want_a) begin
           count.off_a++;
-          count.above_a    += (size_a > 0);
-          count.windowed_a += (got_a == windowed[step][5:0]);
-          count.saturated  += ($signed(got_a) == 31 || $signed(got_a) == -31) && size_a > 0
-                              && $signed(want_a) <= 8 && $signed(want_a) >= -8;
+          count.above_a   += (size_a > 0);
+          count.other_a   += (got_a == other[5:0]);
+          count.saturated += ($signed(got_a) == 31 || $signed(got_a) == -31) && size_a > 0
+                             && $signed(want_a) <= 8 && $signed(want_a) >= -8;
           if (count.off_a <= 3)
-            $display("llr_tracks: sector %0d step %0d llr_a %0d, exact %0d, over the decision depth %0d", record.id,
-                     step, $signed(got_a), $signed(want_a), $signed(windowed[step][5:0]));
+            $display("%s: sector %0d step %0d llr_a %0d, exact %0d over the %s, %0d over the %s", test_name,
+                     record.id, step, $signed(got_a), $signed(want_a), depth ? "decision depth" : "whole block",
+                     $signed(other[5:0]), depth ? "whole block" : "decision depth");
         end
         if (got_b != want_b) begin
           count.off_b++;
-          count.above_b    += (size_b > 0);
-          count.windowed_b += (got_b == windowed[step][11:6]);
+          count.above_b += (size_b > 0);
+          count.other_b += (got_b == other[11:6]);
           if (count.off_b <= 3)
-            $display("llr_tracks: sector %0d step %0d llr_b %0d, exact %0d, over the decision depth %0d", record.id,
-                     step, $signed(got_b), $signed(want_b), $signed(windowed[step][11:6]));
+            $display("%s: sector %0d step %0d llr_b %0d, exact %0d over the %s, %0d over the %s", test_name,
+                     record.id, step, $signed(got_b), $signed(want_b), depth ? "decision depth" : "whole block",
+                     $signed(other[11:6]), depth ? "whole block" : "decision depth");
         end
         count.bits += (want_a != 0 && got_a[5] != want_a[5]) || (want_b != 0 && got_b[5] != want_b[5]);
       end
     endtask
 
-    function automatic void report_tracks(string name, track_count_t count);
-      $display("llr_tracks %s: %0d beats, %0d with a bit decided otherwise, %0d off the model", name, count.beats,
+    // The reference is the whole block's LLRs, or with depth set the LLRs
+    // over the decision depth
+    function automatic void report_tracks(string name, track_count_t count, bit depth = 1'b0);
+      string other = depth ? "as over the whole block" : "as windowed";
+      $display("%s %s: %0d beats, %0d with a bit decided otherwise, %0d off the model", test_name, name, count.beats,
                count.bits, count.model);
-      $display("llr_tracks %s: llr_a off on %0d (%0d above, %0d below, %0d as windowed, %0d at 31 for 8 or less)",
-               name, count.off_a, count.above_a, count.off_a - count.above_a, count.windowed_a, count.saturated);
-      $display("llr_tracks %s: llr_b off on %0d (%0d above, %0d below, %0d as windowed)", name, count.off_b,
-               count.above_b, count.off_b - count.above_b, count.windowed_b);
-      $display("llr_tracks %s: exact llr_a other than 22 on %0d, llr_b other than 19 on %0d", name, count.plain_a,
-               count.plain_b);
-      $display("llr_tracks %s: windowed llr_a other than exact on %0d, llr_b on %0d", name, count.beyond_a,
+      $display("%s %s: llr_a off on %0d (%0d above, %0d below, %0d %s, %0d at 31 for 8 or less)", test_name, name,
+               count.off_a, count.above_a, count.off_a - count.above_a, count.other_a, other, count.saturated);
+      $display("%s %s: llr_b off on %0d (%0d above, %0d below, %0d %s)", test_name, name, count.off_b,
+               count.above_b, count.off_b - count.above_b, count.other_b, other);
+      if (!depth)
+        $display("%s %s: exact llr_a other than 22 on %0d, llr_b other than 19 on %0d", test_name, name,
+                 count.plain_a, count.plain_b);
+      $display("%s %s: windowed llr_a other than exact on %0d, llr_b on %0d", test_name, name, count.beyond_a,
                count.beyond_b);
+      $display("%s %s: margins set by a path open at the job's start in slot 1 on %0d, 2 on %0d, 3 on %0d",
+               test_name, name, count.open_slot[1], count.open_slot[2], count.open_slot[3]);
+      $display("%s %s: jobs that start off the first row's best state, ending in slot 1 on %0d, 2 on %0d, 3 on %0d",
+               test_name, name, count.off_path[1], count.off_path[2], count.off_path[3]);
       if (count.off_a != 0 || count.off_b != 0)
-        fail($sformatf("llr_tracks %s: off the exact max-log LLR, llr_a on %0d of %0d beats (%0d above), llr_b on %0d",
-                       name, count.off_a, count.beats, count.above_a, count.off_b));
+        fail($sformatf("%s %s: off the exact max-log LLR, llr_a on %0d of %0d beats (%0d above), llr_b on %0d",
+                       test_name, name, count.off_a, count.beats, count.above_a, count.off_b));
       if (count.model != 0)
-        fail($sformatf("llr_tracks %s: %0d beats differ from the reference model", name, count.model));
+        fail($sformatf("%s %s: %0d beats differ from the reference model", test_name, name, count.model));
     endfunction
 
     // Zero table, taps (14, 8, 39, -10) and (29, 39, -20, 10), scales 32
@@ -2613,6 +2760,72 @@ module tdmr_tb;
       for (int i = 0; i < 6; i++)
         exact_sector(2 * random_range(300, 900), 24, coef, target, scale, count);
       report_tracks("noise 24", count);
+      tally_zones = 1'b0;
+    endtask
+
+    // Tracks with h0 = h1 on both readers, whose bits alternate in long runs.
+    // Inside a run the path with that track's bits inverted gives the same
+    // samples, so it trails the best path by the cost of its first step and
+    // has not merged at the job's start. Each sector draws its own taps and
+    // noise.
+    task automatic run_llr_events();
+      logic [1023:0] coef  = '0;
+      track_count_t  count = '{default: 0};
+
+      power_up();
+      for (int row = 28; row < 32; row++)
+        table_write(row, '0);
+      tally_zones     = 1'b1;
+      smp_gap_percent = 0;
+      ready_percent   = '{100, 100};
+
+      // Open events, the other track with random taps or runs of its own
+      for (int i = 0; i < 8; i++) begin
+        bit [1:0]    runs = random_percent(33) ? 2'b11 : 2'(random_range(1, 2));
+        int          tap [2][4];
+        logic [63:0] target;
+        for (int reader = 0; reader < 2; reader++)
+          for (int track = 0; track < 2; track++) begin
+            if (runs[track]) begin
+              tap[reader][2 * track]     = random_range(4, 16) * (random_percent(50) ? 1 : -1);
+              tap[reader][2 * track + 1] = tap[reader][2 * track] + (random_percent(50) ? random_range(-2, 2) : 0);
+            end else begin
+              tap[reader][2 * track]     = random_range(-16, 40);
+              tap[reader][2 * track + 1] = random_range(-24, 24);
+            end
+          end
+        target = {taps(tap[1][0], tap[1][1], tap[1][2], tap[1][3]), taps(tap[0][0], tap[0][1], tap[0][2], tap[0][3])};
+        zone_load_idle(7, target, 16'h2020);
+        exact_sector(2 * random_range(400, 900), random_range(0, 12), coef, target, 16'h2020, count, runs,
+                     2'(random_word()));
+      end
+      report_tracks("open events", count, 1'b1);
+
+      // Hidden twins. Only reader 0 sees b's current bit, at a tap of 2, and
+      // b is 1 at every chunk end, so its twin with b = 0 ties there and takes
+      // slot 0 ahead of the decided path (ties go to the lower pair). The
+      // twin's cheapest continuation enters the inverted run of track a,
+      // whose first step partly cancels the late tap of b, and stays open.
+      // Polarity and phase make that path end in slot 3 and set the margin
+      // of b, and scales of 64 resolve every margin step.
+      count = '{default: 0};
+      for (int i = 0; i < 12; i++) begin
+        int          polarity = random_percent(50) ? 1 : -1;
+        int          tap [2][4];
+        logic [63:0] target;
+        for (int reader = 0; reader < 2; reader++) begin
+          tap[reader][0] = random_range(4, 8) * (random_percent(50) ? 1 : -1);
+          tap[reader][1] = tap[reader][0];
+          tap[reader][2] = 0;
+          tap[reader][3] = polarity * random_range(3, 4) * tap[reader][0];
+        end
+        tap[0][2] = (tap[0][0] > 0) ? -2 * polarity : 2 * polarity;
+        target = {taps(tap[1][0], tap[1][1], tap[1][2], tap[1][3]), taps(tap[0][0], tap[0][1], tap[0][2], tap[0][3])};
+        zone_load_idle(7, target, 16'h4040);
+        exact_sector(2 * random_range(400, 900), random_range(0, 3), coef, target, 16'h4040, count, 2'b01,
+                     {1'b0, polarity < 0}, 1'b1);
+      end
+      report_tracks("hidden twins", count, 1'b1);
       tally_zones = 1'b0;
     endtask
 
@@ -2827,6 +3040,7 @@ module tdmr_tb;
         "zone_pending": bench.run_zone_pending();
         "zone_reset":   bench.run_zone_reset();
         "llr_tracks":   bench.run_llr_tracks();
+        "llr_events":   bench.run_llr_events();
         default:        bench.fail($sformatf("unknown test %s", test_name));
       endcase
 
