@@ -991,7 +991,9 @@ them are in the netlist. The floorplan marks them dont_touch before tie
 repair, which would otherwise replace each tie-low by new cells at its
 loads. After global placement they stand in one row, bit 0 first and each
 tie-low beside its tie-high, 4 um inside the north edge at the centre of
-the ring pins. Every stage from the floorplan to the final one stops if a
+the ring pins. Detailed placement legalizes them with the logic around
+them, so on release 1.5 bit 1's tie-high and bit 6's tie-low stand in the
+row above the others. Every stage from the floorplan to the final one stops if a
 cell is missing or has lost its dont_touch, or if a tie-low has lost its
 loads.
 
@@ -1064,39 +1066,39 @@ budget. The x1 drive also limits the slew, since 30 um of wire is 5.1 fF.
 
 Every register must lie within D, in Manhattan distance, of a spare group.
 The places are chosen by scripts/spare_places.tcl (make spare-places) on the
-globally placed registers, with the spares left out, by covering each
-region's registers within 25 um, which leaves 5 um for legalization, repair
-and the clock stage. Each region also gets at least one group per 1,500
-cells, which raises the ECS regions of the middle band. The spares are
-created after the logic is globally placed, so their places do not move the
-registers that chose them. The count per region on the global placement of
-release 1.5 (run dev_e1) is listed below.
+registers of the detailed placement, with the spares left out, by covering
+each region's registers within 25 um, which leaves 5 um for the registers
+that new groups displace at legalization. Each region also gets at least
+one group per 1,500 cells, which raises the ECS regions of the middle band.
+
+The places are read after legalization because global placement can leave
+a register over an SRAM, and legalization then moves it past the halo. On
+release 1.5 it moved u_split.pair_data[0][16] 9.5 um east, off
+u_split.u_buffer_4. No stage after detailed placement moves a register, so
+the reach at that stage holds on the final database. The count per region on
+the detailed placement of release 1.5 (run clean_fourteenth) is listed
+below.
 
 ==================  ======  =========  =========  ==========  ======
 Region              Cells   Registers  For reach  For weight  Groups
 ==================  ======  =========  =========  ==========  ======
-west_north          6,498   872        6          5           6
-west_south          6,373   1,019      6          5           6
-centre_west_north   7,503   1,025      8          6           8
-centre_west_south   7,638   1,081      9          6           9
-ecs_west_north      13,034  1,108      8          9           9
-ecs_west_south      12,414  1,160      8          9           9
-ecs_east_north      12,377  2,008      8          9           9
-ecs_east_south      12,460  1,639      9          9           9
-east_north          4,585   1,046      7          4           7
-east_south          4,510   1,139      8          4           8
+west_north          6,768   873        6          5           6
+west_south          6,677   1,017      6          5           6
+centre_west_north   7,819   1,025      8          6           8
+centre_west_south   8,037   1,083      8          6           8
+ecs_west_north      13,487  1,112      8          9           9
+ecs_west_south      12,859  1,155      8          9           9
+ecs_east_north      13,028  2,008      8          9           9
+ecs_east_south      13,073  1,638      9          9           9
+east_north          4,726   1,042      7          4           7
+east_south          4,687   1,144      8          4           8
 north_strip                 408                               2
-Total                                                         82
+Total                                                         81
 ==================  ======  =========  =========  ==========  ======
 
 The north strip groups stand where most of the 408 ring_clk registers lie,
-north of the predictor table and by the west band. The 82 groups hold 1,640
-cells and 185.3 um2.
-
-The 5 um margin does not hold for every register of release 1.5. The place
-stage moved u_split.pair_data[0][16] 9.4 um east, and on the final
-database it stands 33.8 um from every group, beyond D (run
-clean_fourteenth). Every other register is within D.
+north of the predictor table and by the west band. The 81 groups hold 1,620
+cells and 183.1 um2.
 
 10.5 Flow and checks
 --------------------
