@@ -990,12 +990,11 @@ Synthesis keeps the sixteen cells (keep attribute) and stops unless all of
 them are in the netlist. The floorplan marks them dont_touch before tie
 repair, which would otherwise replace each tie-low by new cells at its
 loads. After global placement they stand in one row, bit 0 first and each
-tie-low beside its tie-high, 4 um inside the north edge at the centre of
-the ring pins. Detailed placement legalizes them with the logic around
-them, so on release 1.5 bit 1's tie-high and bit 6's tie-low stand in the
-row above the others. Every stage from the floorplan to the final one stops if a
-cell is missing or has lost its dont_touch, or if a tie-low has lost its
-loads.
+tie-low beside its tie-high, 4 um inside the north edge at the centre of the
+ring pins. Detailed placement legalizes them with the logic around them, so
+on release 1.5 bit 1's tie-high and bit 6's tie-low stand in the row above
+the others. Every stage from the floorplan to the final one stops if a cell
+is missing or has lost its dont_touch, or if a tie-low has lost its loads.
 
 10.2 Mix
 --------
