@@ -12,17 +12,16 @@ copies, one per actuator, each with the equalizer abutting its west edge and
 the LDPC decoder its east edge.
 
 These notes describe release 1.5, a new layout on new base layers, whose
-ID reads 0x7D3E_0200. Its figures come from run ``clean_fourteenth``, in
-which ``make signoff RECORD=1`` built the block from a fresh clone of
-commit ``86b0917`` through detailed route. The ECO stage and every step
-after it then ran on that routed database from a clone of commit
-``6162ea1``, whose ECO stage routes the repaired nets alone with every
-other wire held. The stages up to detailed route have the same inputs at
-both commits, so make kept them. Sign-off ended with SIGNOFF PASS (28
-check groups passed, 6 not applicable). Of the project's own checks the
-spare check failed, because one register lies beyond the reach of the
-spare groups (section 10.2), and every other own check and every view
-check passed. Figures that rest on the SRAMs' abstract, typical-only views
+ID reads 0x7D3E_0200. Its figures come from release run
+``clean_fifteenth``, ``make signoff RECORD=1`` on a fresh clone of commit
+``19b7b2e``. The build folder of that run held the stages from synthesis
+to GDS of run ``dev_f1`` (a fresh clone of commit ``1b070a1``), which make
+reused by their content stamps before it ran sign-off, the project's own
+checks and the hand-off views. Sign-off ended with SIGNOFF PASS (28 check
+groups passed, 6 not applicable), and every own check and every view check
+passed. A first layout of release 1.5 (run ``clean_fourteenth``, commit
+``6162ea1``) was not signed off, and this layout replaces it with the same
+RTL and ID. Figures that rest on the SRAMs' abstract, typical-only views
 are marked as estimates. Section 13 gives what changes for the SoC against
 release 1.4.
 
@@ -30,7 +29,7 @@ release 1.4.
 =========================
 
 The outline was fixed from the frozen netlist at RTL freeze. The figures of
-the final layout are listed below (run ``clean_fourteenth``).
+the final layout are listed below (run ``clean_fifteenth``).
 
 ==================  =============================================
 Item                Value
@@ -39,7 +38,7 @@ Die (macro size)    254.394 x 170.91 um (43,478 um2)
 Core                250.074 x 166.59 um, 2.16 um inside the die
 Origin              lower-left corner of the die
 Routing layers      M1 to M7, no shape on M8, M9, V7 or V8
-Placed cells        97,354 standard cells, 1,640 spares among them
+Placed cells        97,332 standard cells, 1,620 spares among them
 ==================  =============================================
 
 Every pin stays on its stated edge only in R0. MX swaps the north and south
@@ -58,7 +57,7 @@ Pins are on M4 on the west and east edges and on M5 on the north and south
 edges, each on a routing track and touching the die edge. The table gives
 each port group with its span along the edge (x for the north and south
 edges, y for the west and east edges, at the pin centres). The spans are
-those of the abstract of run ``clean_fourteenth``, and the abstract holds
+those of the abstract of run ``clean_fifteenth``, and the abstract holds
 every pin exactly.
 
 =====  ==============  =====  ===  =====================  ====
@@ -135,42 +134,42 @@ registers.
 
 The arrivals below are measured from an ideal edge at the det_clk pin,
 without derate, on the hand-off netlist and SPEF of run
-``clean_fourteenth`` (view check views-timing). Early and late are the two
+``clean_fifteenth`` (view check views-timing). Early and late are the two
 arrivals at each register's clock pin, and the mean is taken over both.
 
 =====  ======  =========  ==============  ==============  =========
 Edge   Corner  Registers  Early (ps)      Late (ps)       Mean (ps)
 =====  ======  =========  ==============  ==============  =========
-West   SS      36         278.4 to 288.9  295.3 to 307.6  296.7
-East   SS      68         277.8 to 289.6  294.8 to 308.7  292.4
-West   FF      36         176.2 to 192.6  185.2 to 204.1  196.6
-East   FF      68         180.0 to 190.3  189.4 to 201.4  190.0
+West   SS      36         279.9 to 290.8  296.7 to 309.5  298.9
+East   SS      68         277.9 to 293.6  294.9 to 313.4  294.0
+West   FF      36         176.9 to 194.0  185.9 to 205.6  198.1
+East   FF      68         180.0 to 195.1  189.5 to 206.7  192.0
 =====  ======  =========  ==============  ==============  =========
 
 The functional and shift views give the same arrivals.
 
 The det_clk pin drives one buffer beside it. In the timing models of
 the same run it presents 2.77 fF at SS and 3.23 fF at FF, and ring_clk
-presents 2.78 fF and 3.24 fF.
+presents 2.71 fF and 3.17 fF.
 
 4.2 Insertion and skew
 ----------------------
 
 The insertion delay over every det_clk sink and the spread of the port
 registers about the register mean are listed below (run
-``clean_fourteenth``, sign-off parasitics, ideal edge at the pin, no
+``clean_fifteenth``, sign-off parasitics, ideal edge at the pin, no
 derate).
 
 ======  ==============  ==============  =========  ========  ==============  ===============
 Corner  Every sink      Registers       Mean (ps)  Register  SRAM clock      Port registers
         (ps)            (ps)                       skew      pins (ps)       from the mean
 ======  ==============  ==============  =========  ========  ==============  ===============
-SS      215.0 to 317.8  267.3 to 317.8  296.2      50.5 ps   215.0 to 239.1  -2.0 to +12.6
+SS      215.2 to 324.0  268.7 to 324.0  298.1      55.3 ps   215.2 to 241.2  -3.8 to +15.3
 ======  ==============  ==============  =========  ========  ==============  ===============
 
 The tree reaches 11,710 sinks (11,689 registers and 21 SRAM clock pins).
 The spare flops are not clocked and are no sinks. The limit of 350 ps at
-SS is met with 32 ps to spare. The SRAM clock pins lead the registers on
+SS is met with 26 ps to spare. The SRAM clock pins lead the registers on
 purpose, to cover the macros' input hold (specification, section 5.1).
 The port-register spread counts the 132 registers that take the west and
 east inputs or drive their outputs. The figures were printed by the
@@ -178,36 +177,36 @@ insertion check of ``make signoff``, which runs at SS only.
 
 Sign-off measures the port skew as the largest distance of a port register
 from the mean arrival of the clock's registers. Its figures in the
-functional mode are listed below (run ``clean_fourteenth``).
+functional mode are listed below (run ``clean_fifteenth``).
 
 ========  ======  ==============  ============  =========
 Clock     Corner  Port registers  Port skew     Limit
 ========  ======  ==============  ============  =========
-det_clk   SS      146             26.4 ps       58.8 ps
-det_clk   FF      146             17.7 ps       58.8 ps
-ring_clk  SS      403             14.0 ps       500 ps
-ring_clk  FF      403             10.9 ps       500 ps
+det_clk   SS      146             24.9 ps       58.8 ps
+det_clk   FF      146             16.6 ps       58.8 ps
+ring_clk  SS      403             15.2 ps       500 ps
+ring_clk  FF      403             11.9 ps       500 ps
 ========  ======  ==============  ============  =========
 
 In the shift mode scan_en makes every det_clk register a port register,
-and the det_clk port skew over all 11,689 is 28.2 ps at SS and 20.0 ps at
-FF against 500 ps. The 28.2 ps is the port skew that the sign-off report
-gives as its single figure. Sign-off's register skew at SS is 49.0 ps.
+and the det_clk port skew over all 11,689 is 28.8 ps at SS and 20.5 ps at
+FF against 500 ps. The 28.8 ps is the port skew that the sign-off report
+gives as its single figure. Sign-off's register skew at SS is 54.1 ps.
 
 4.3 Earliest output change
 --------------------------
 
 The earliest change at each edge's outputs, counted from the same ideal
 edge with the 4 fF port load, is listed below for the neighbors' hold
-checks (run ``clean_fourteenth``, view check views-timing).
+checks (run ``clean_fifteenth``, view check views-timing).
 
 =====  =======  =======  =================
 Edge   SS (ps)  FF (ps)  Port
 =====  =======  =======  =================
-West   463.1    276.5    smp_ready
-East   383.4    236.3    llr_data[27]
-North  274.6    162.2    ring_out_data[24]
-South  464.0    276.9    scan_out[7]
+West   467.5    277.9    smp_ready
+East   382.9    235.7    llr_data[27]
+North  275.0    162.4    ring_out_data[24]
+South  460.8    275.2    scan_out[7]
 =====  =======  =======  =================
 
 5 Power Feed and IR Drop
@@ -230,7 +229,7 @@ VSS    26.576      23.640      40.96     6        4
 The static IR-drop limit of the block is 2.5% of 0.7 V (17.5 mV) per rail,
 fed at these points. The SoC's own drop to the feed points adds to the
 block's, so the SoC must keep its share of the total budget below the
-remainder. The drops of run ``clean_fourteenth`` are listed below. They
+remainder. The drops of run ``clean_fifteenth`` are listed below. They
 are estimates, because each SRAM is counted from its abstract view, so the
 SoC should still count the block's full 2.5% on both rails.
 
@@ -245,7 +244,7 @@ VSS    2.31% (16.2 mV)  clock buffer of the history macro
 =====  ===============  =======================================================
 
 The drop was computed with the power of the sustained workload at TT,
-which is 97.55 mW for the block in run ``clean_fourteenth``, 7.26 mW of
+which is 97.52 mW for the block in run ``clean_fifteenth``, 7.26 mW of
 it in the clock network. The SRAMs' share is given in section 8. This
 power is an estimate for the same reason.
 
@@ -280,7 +279,7 @@ from the fifth ring_clk edge after ring_rst_n rises, and no frame may be
 under way across the release, since the node tells a header from a data
 beat by counting valid beats from the end of its reset.
 
-In the four-state reset simulation of run ``clean_fourteenth`` no control
+In the four-state reset simulation of run ``clean_fifteenth`` no control
 output was unknown in the 462 det_clk and 51 ring_clk cycles from the
 time each reset acts.
 
@@ -291,7 +290,7 @@ Scan uses eight chains, shifted at 100 MHz on both clocks with scan_en
 high. The scan flop has only an inverted output, so whether a chain
 inverts from scan_in to scan_out depends on its length and stitching. The
 lengths and polarities below are those of the final database of run
-``clean_fourteenth``.
+``clean_fifteenth``.
 
 =======  ===================  ===========  ===========  ========
 Chain    Ports                Clock        Length       Inverts
@@ -302,7 +301,7 @@ Chain    Ports                Clock        Length       Inverts
 =======  ===================  ===========  ===========  ========
 
 The chains hold all 12,097 of the design's registers, STATUS.cmd_lost on
-chain 7 among them. The 164 spare flops (section 10) are on no chain. The
+chain 7 among them. The 162 spare flops (section 10) are on no chain. The
 scan shift simulation of the same run shifted 1,926 bits through every
 chain without a failure.
 
@@ -316,7 +315,7 @@ All 21 macros are the kit's fakeram7 abstracts with typical-only timing
 views, and every path through an SRAM is timed with a 10% derate. Power
 and IR drop count each SRAM at 2 mW or more. Each macro's Liberty view
 gives 2.42 to 2.43 mW with its clock running, and run
-``clean_fourteenth`` counts 50.90 mW in the 21 SRAMs. The block's power,
+``clean_fifteenth`` counts 50.90 mW in the 21 SRAMs. The block's power,
 its IR drop and every path through an SRAM rest on these abstracts and
 are therefore estimates.
 
@@ -358,10 +357,10 @@ still passes the rising edge.
 
 The checks below run with ``make views`` and ``make signoff``. Each is also
 run on a bad input kept in tests/cases/ (``make views-check-bad``) and must
-reject it. The results are those of run ``clean_fourteenth``.
+reject it. The results are those of run ``clean_fifteenth``.
 
 ==============  ===============================================  ================================
-Check           What it holds                                    Run ``clean_fourteenth``
+Check           What it holds                                    Run ``clean_fifteenth``
 ==============  ===============================================  ================================
 views-pins      The LEF size equals the die, and each pin lies   pass, 191 signal pins
                 on its edge, layer and track, with det_clk at
@@ -372,7 +371,7 @@ views-trial     Two copies in a fresh database pass              pass, 382 of 38
                 reachable from outside.
 views-timing    Model slack equals netlist and SPEF slack        pass, 266 port checks in each
                 within 2 ps at every port, for setup, clock to   corner and mode, largest
-                output and input hold, and every port has a      difference 1.26 ps
+                output and input hold, and every port has a      difference 1.25 ps
                 timed path.                                      (llr_data[37], SS)
 views-feeds     The feed table of section 5 lands on the M7      pass, 35 VDD and 24 VSS points
                 straps and equals the sign-off feed points.
@@ -387,7 +386,7 @@ Every bad input was rejected in the same run.
 10 Spare Cells
 ==============
 
-The block carries 82 groups of spare cells (1,640 cells) for a fix that
+The block carries 81 groups of spare cells (1,620 cells) for a fix that
 changes only the metal layers (section 12). The spares are unused, every
 input of a group is held on the group's own tie-low, and every output is
 open. No spare lies on a clock tree or a scan chain.
@@ -423,38 +422,36 @@ strip serve ring_clk fixes.
 10.2 Groups
 -----------
 
-Every register must lie within 30 um (Manhattan) of a group, which keeps
-the new wire of a fix within 60 ps at SS (specification, section 10.3). The
-places were chosen on the global placement of release 1.5 (specification,
-section 10.4). The groups by region are listed below, with the span of
-their centres on the final database (run ``clean_fourteenth``, positions
-from the die origin).
+Every register lies within 30 um (Manhattan) of a group, which keeps the
+new wire of a fix within 60 ps at SS (specification, section 10.3). The
+places were chosen on the detailed placement of release 1.5
+(specification, section 10.4). The groups by region are listed below, with
+the span of their centres on the final database (run ``clean_fifteenth``,
+positions from the die origin).
 
 ==================  ======  ==============  ==============  ========
 Region              Groups  Centres x (um)  Centres y (um)  Clock
 ==================  ======  ==============  ==============  ========
-west_north          6       4.8 to 40.7     86.6 to 152.7   det_clk
-west_south          6       10.9 to 42.8    11.1 to 83.2    det_clk
-centre_west_north   8       52.9 to 88.8    102.4 to 160.5  det_clk
-centre_west_south   9       52.8 to 88.9    5.1 to 59.2     det_clk
+west_north          6       4.8 to 40.7     86.6 to 144.5   det_clk
+west_south          6       10.9 to 42.8    9.3 to 83.3     det_clk
+centre_west_north   8       52.8 to 90.8    110.6 to 166.7  det_clk
+centre_west_south   8       52.8 to 88.9    5.1 to 59.2     det_clk
 ecs_west_north      9       97.2 to 138.9   96.5 to 158.5   det_clk
-ecs_west_south      9       96.9 to 138.9   5.2 to 83.0     det_clk
-ecs_east_north      9       148.8 to 192.7  86.2 to 156.3   det_clk
-ecs_east_south      9       148.7 to 194.8  5.2 to 83.2     det_clk
+ecs_west_south      9       96.9 to 138.9   5.3 to 83.1     det_clk
+ecs_east_north      9       148.7 to 194.9  86.2 to 158.7   det_clk
+ecs_east_south      9       148.7 to 196.7  7.4 to 83.3     det_clk
 east_north          7       200.5 to 248.4  86.5 to 152.6   det_clk
 east_south          8       200.5 to 232.6  4.9 to 83.1     det_clk
 north_strip         2       52.8 to 94.8    109.9 to 112.0  ring_clk
-Total               82
+Total               81
 ==================  ======  ==============  ==============  ========
 
-The spare check of run ``clean_fourteenth`` found every region and kind as
-planned on the final database, 1,640 spares in 82 groups with none used.
-It failed on the reach. One register, u_split.pair_data[0][16]_reg, placed
-at (36.4, 162.3) um in the west band by the north edge, lies 33.8 um from
-the nearest group, and the other 12,096 lie within 30 um. A fix at that register can therefore
-exceed the wire budget of the specification, section 10.3. The spares take
-185.3 um2, which is 1.33% of the cell area, and the placed utilization is
-54.80% of the core (utilization check, same run).
+The spare check of run ``clean_fifteenth`` found every region and kind as
+planned on the final database, 1,620 spares in 81 groups with none used.
+The farthest of the 12,097 registers from a group is
+u_trace0.credit[1]_reg, at 25.3 um. The spares take 183.1 um2, which is
+1.31% of the cell area, and the placed utilization is 54.80% of the core
+(utilization check, same run).
 
 10.3 Spare table
 ----------------
@@ -474,7 +471,7 @@ x_um, y_um  centre of the cell from the die origin
 dont_touch  1 for gates and ties, 0 for flops
 ==========  ==============================================================
 
-The table of run ``clean_fourteenth`` holds 1,640 spares in 82 groups of
+The table of run ``clean_fifteenth`` holds 1,620 spares in 81 groups of
 20, and the final stage found every spare of the plan and every gate and
 tie still dont_touch.
 
@@ -498,11 +495,13 @@ moving every load of u_low to u_high, or lowers it by moving them back, so
 every metal set can carry its own revision number.
 
 The sixteen cells are dont_touch and are placed together about 4 um
-inside the north edge of the core, at the centre of the ring pins. In the
-final database of run ``clean_fourteenth`` they stand in two rows within
-x 91.48 to 93.96 um and y 164.70 to 165.24 um. The revision check of
-``make signoff`` read the field from the loads of the ties there as 0x00,
-with every tie-low still holding its load.
+inside the north edge of the core, at the centre of the ring pins, within
+x 91.48 to 93.96 um (final database of run ``clean_fifteenth``). Fourteen
+stand in one row (y 164.70 to 164.97 um), and bit 1's tie-high and bit 6's
+tie-low stand in the row above it (y 164.97 to 165.24 um), where detailed
+placement legalized them (specification, section 10.1). The revision check
+of ``make signoff`` read the field from the loads of the ties as 0x00, with
+every tie-low still holding its load.
 
 12 Metal-Only Fix
 =================
@@ -516,8 +515,8 @@ items below for such a fix.
 ==============  ==============================================================
 Item            Provision
 ==============  ==============================================================
-Spare cells     82 groups of 20 cells, every register but one within 30 um
-                of a group (section 10.2)
+Spare cells     81 groups of 20 cells, every register within 30 um of a
+                group (section 10.2)
 Revision ties   a tie pair for each bit of the ID's revision field, so that
                 software reads back the metal set (section 11)
 Spare table     spares.csv beside 6_final.odb, every spare with its kind,
@@ -546,10 +545,11 @@ A fix is made in the steps below.
 
 The held-wire route of step 4 (flow/lib/meco_route.tcl,
 scripts/meco_splice.py and flow/lib/meco_final.tcl) is also the route of
-the ECO stage of commit ``6162ea1``, which built release 1.5. The other
-scripts and patches of the procedure stay in the repository: eco/ (the
-release 1.4 fix cmd_lost, the drill drill_revision and the release 1.3
-fingerprint in base), flow/lib/meco.tcl, flow/lib/meco_timing.tcl,
+the flow's ECO stage. On release 1.5 that stage found nothing to repair
+and passed the routed database on unchanged (run ``clean_fifteenth``). The
+other scripts and patches of the procedure stay in the repository: eco/
+(the release 1.4 fix cmd_lost, the drill drill_revision and the release
+1.3 fingerprint in base), flow/lib/meco.tcl, flow/lib/meco_timing.tcl,
 scripts/meco_functions.py, scripts/meco_wires.py, scripts/revision.mk,
 scripts/base.mk, scripts/views_diff.mk and signoff/tdmr_det_meco.toml. They
 apply to the release 1.3 base and run with the Makefile of commit
