@@ -69,3 +69,5 @@ dev_e1,M=6 RTL 9da43d2,eco,97162,250.07x166.59,55.9,7.5,0.0,0.1,0,1,14596,dev_e1
 dev_e2,M=6 RTL 9da43d2 with spares 86b0917,eco,97353,250.07x166.59,56.0,5.5,0.0,3.2,0,,14615,clean_fourteenth.rst
 dev_e3,M=6 RTL 9da43d2 with spares 86b0917 and flow 22dd1e6,signoff,97354,250.07x166.59,56.4,5.5,0.0,0.2,0,0,14615,clean_fourteenth.rst
 clean_fourteenth,M=6 RTL 9da43d2 with spares 86b0917 and flow 6162ea1,signoff,97354,250.07x166.59,56.4,5.5,0.0,0.2,0,0,14615,clean_fourteenth.rst
+dev_f1,M=6 RTL 9da43d2 with spares 1b070a1,signoff,97332,250.07x166.59,56.4,9.0,0.0,6.6,0,0,14612,clean_fifteenth.rst
+clean_fifteenth,M=6 RTL 9da43d2 with spares 1b070a1 and bench 19b7b2e,signoff,97332,250.07x166.59,56.4,9.0,0.0,6.6,0,0,14612,clean_fifteenth.rst
