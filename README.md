@@ -10,102 +10,105 @@ a hard-disk-drive SoC between the equalizer (west) and the decoder (east).
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run `clean_fourteenth` (commit
-`6162ea1`), drawn from its final database with flow/lib/picture.tcl.
+The picture shows the routed block of run `clean_fifteenth` (commit
+`19b7b2e`), drawn from its final database with flow/lib/picture.tcl.
 Registers are coloured by unit and other cells are grey. The sample
 buffers stand in the west band and the history banks in the east band,
 with the predictor table at the center-west. runs/spare_cells.png shows
-where the 82 spare groups stand, from the same run's clock-stage
+where the 81 spare groups stand, from the same run's clock-stage
 database.
 
-**Release 1.5, commit `6162ea1`: SIGNOFF PASS, with one own check
-failing.** Release 1.5 is a new set of base layers, version 02 (ID
-0x7D3E_0200). It keeps release 1.4's function, STATUS.cmd_lost now built
-from the RTL, and mends three faults: a zone load judges a sector open at
-the port, a started zone-load copy completes through det_rst_n, and each
-track's LLR is the exact max-log margin (interface specification, section
-5). Its release run `clean_fourteenth` (`make signoff RECORD=1` from a
-fresh clone of that commit, 8 threads, nothing in the clone changed during
-the run) ended SIGNOFF PASS with 28 groups passed and 6 not applicable.
-Every own check and view check passed except the spare reach: register
-u_split.pair_data[0][16] stands 33.8 um from every spare group against
-the 30 um of specification section 10.3 (signoff/pending, row
-check_spares), so make exited with status 2 after 91 min. The project signs a
-release off only when both pass, so release 1.5 is not signed off, and
-release 1.4 (commit `1cfbccf`, run `clean_thirteenth`) stays the last
-signed-off release. clean_fourteenth's build folder held the stages from
-synthesis to detailed route of run `dev_e2` (a fresh clone of commit
-`86b0917`), whose every input has the same content at `6162ea1`, so make
-reused them by their content stamps and ran the ECO stage onward (run
-record clean_fourteenth). `signoff run --release` on that build then
-ended SIGNOFF PASS with 29 groups passed, the record among them.
+**Release 1.5, commit `19b7b2e`: signed off.** Release 1.5 is a new set
+of base layers, version 02 (ID 0x7D3E_0200). It keeps release 1.4's
+function, STATUS.cmd_lost now built from the RTL, and mends three faults:
+a zone load judges a sector open at the port, a started zone-load copy
+completes through det_rst_n, and each track's LLR is the exact max-log
+margin (interface specification, section 5). Its release run
+`clean_fifteenth` (`make signoff RECORD=1` from a fresh clone of that
+commit, 8 threads, nothing in the clone changed during the run) ended
+SIGNOFF PASS with 28 groups passed and 6 not applicable, and every own
+check and view check passed, each bad input rejected; make exited 0 after
+80 min. Its build folder held the stages from synthesis to GDS of run
+`dev_f1` (a fresh clone of commit `1b070a1`), whose every input has the
+same content at `19b7b2e`, so make reused them by their content stamps
+and ran sign-off and the own checks (run record clean_fifteenth).
+`signoff run --release` on that build then ended SIGNOFF PASS with 29
+groups passed, the record among them.
+
+The first layout of the release 1.5 RTL, run `clean_fourteenth` at commit
+`6162ea1`, passed sign-off but left register u_split.pair_data[0][16]
+33.8 um from every spare group against 30 um, so it was not signed off.
+Global placement had left that register over an SRAM, and legalization
+moved it 9.5 um. The spare places are now chosen on the detailed
+placement (specification, section 10.4), and `clean_fifteenth`'s layout,
+with the same RTL and version, replaces it.
 
 The table compares release 1.5 with release 1.4 (sign-off's report and
 the own checks; skew is the spread of register clock arrivals at SS).
 
-| Figure | clean_thirteenth (1.4) | clean_fourteenth (1.5) |
+| Figure | clean_thirteenth (1.4) | clean_fifteenth (1.5) |
 |---|---|---|
 | ID | 0x7D3E_0101 | 0x7D3E_0200 |
-| Worst setup path at SS | +9.8 ps, inside u_bm1 | +5.5 ps, u_ecs1.beat_b[93] to u_ecs1.current_metric[2][3] (ECS stage B) |
-| Worst hold path at FF | +6.0 ps, u_split.run_index[1][0] to u_split.g_lane[1].issue_q[0] | +0.2 ps, scan_in[6] to u_trace1.bank_address[0][3] (SI) |
-| Hold at SS / TT | +15.9 / +15.8 ps | +11.0 / +2.9 ps |
-| Register skew at SS (sign-off) | 48.7 ps | 49.0 ps |
-| Port skew, func det_clk at SS / sign-off figure (shift) | 19.0 / 26.9 ps | 26.4 / 28.2 ps |
-| det_clk insertion at SS (script) | 219.9 to 321.0 ps | 215.0 to 317.8 ps |
-| Worst clock-path slew at SS, any tree pin | 73.7 ps | 67.9 ps (input of a u_ecs0 vector_clk tree buffer) |
-| Register clock-pin slew at TT | 51.4 ps | 40.0 ps |
+| Worst setup path at SS | +9.8 ps, inside u_bm1 | +9.0 ps, u_ecs0.current_pair[1][0] to u_ecs0.beat_b[146] (ECS stage A, lane 0) |
+| Worst hold path at FF | +6.0 ps, u_split.run_index[1][0] to u_split.g_lane[1].issue_q[0] | +6.6 ps, u_trace0.llr_data[5] to u_trace1.path_vector[0][18] (SI) |
+| Hold at SS / TT | +15.9 / +15.8 ps | +28.6 / +15.6 ps (scan_in[6] to its chain's first flop) |
+| Register skew at SS (sign-off) | 48.7 ps | 54.1 ps |
+| Port skew, func det_clk at SS / sign-off figure (shift) | 19.0 / 26.9 ps | 24.9 / 28.8 ps |
+| det_clk insertion at SS (script) | 219.9 to 321.0 ps | 215.2 to 324.0 ps |
+| Worst clock-path slew at SS, any tree pin | 73.7 ps | 69.7 ps (input of a tree buffer) |
+| Register clock-pin slew at TT | 51.4 ps | 35.9 ps |
 | Synthesized cells / registers | 83,537 / 12,534 | 87,249 / 12,097 |
-| Placed cells | 93,704, 1,500 spares | 97,354, 1,640 spares |
+| Placed cells | 93,704, 1,500 spares | 97,332, 1,620 spares |
 | Utilization (script after placement / sign-off) | 54.24% / 55.84% | 54.80% / 56.43% |
-| Wire length | 691,831 um | 713,299 um |
+| Wire length | 691,831 um | 712,624 um |
 | Power, workload at TT | 95.8 mW | 97.5 mW (50.9 mW in the SRAMs) |
 | Static IR drop, VDD / VSS | 1.76% / 2.30% | 2.00% / 2.31% |
-| Mutants, all / control | 27 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+| Mutants, all / control | 27 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 
 ## Targets and results
 
 The table compares the specification's targets with run
-`clean_fourteenth`: `make signoff RECORD=1` on a fresh clone of commit
-`6162ea1`, which ran `signoff run signoff/tdmr_det.toml` and the project's
-own checks (run record runs/clean_fourteenth.rst). Figures that rest on
+`clean_fifteenth`: `make signoff RECORD=1` on a fresh clone of commit
+`19b7b2e`, which ran `signoff run signoff/tdmr_det.toml` and the project's
+own checks (run record runs/clean_fifteenth.rst). Figures that rest on
 the SRAMs' abstract, typical-only views (timing through the macros, power,
 IR drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | `clean_fourteenth`, workload run |
-| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 9.8 s of simulation | `clean_fourteenth` |
-| LLR against the exact max-log margin | equal on every beat | 0 of 11,152 beats off, noiseless and with noise | `clean_fourteenth`, run llr_tracks |
-| Line / branch coverage | >= 90% | 99.48% / 99.40% | `clean_fourteenth` |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (1 more equivalent), 19 of 20; the draws reach none of the cmd_lost logic, whose 11 hand mutants are all caught | `clean_fourteenth`, cmd_lost_mutants script |
+| Steady-state throughput | >= 1,750 pairs per 1,000 cycles | 1,750 | `clean_fifteenth`, workload run |
+| Bench runs on the RTL | all pass, under 40 s | 12 of 12, 11.8 s of simulation | `clean_fifteenth` |
+| LLR against the exact max-log margin | equal on every beat | 0 of 11,152 beats off, noiseless and with noise; 0 of 26,632 off with long error events | `clean_fifteenth`, runs llr_tracks and llr_events |
+| Line / branch coverage | >= 90% | 99.48% / 99.40% | `clean_fifteenth` |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (1 more equivalent), 19 of 20; the draws reach none of the cmd_lost logic, whose 11 hand mutants are all caught | `clean_fifteenth`, cmd_lost_mutants script |
 | Record width at M = 6 to 9 | at most 128 bits | 112, 112, 112, 80 | record width script (CI) |
 | LLR update depth | longer than the window at which fewer than 1% of LLRs change | 33 to 64 steps against 7 | `soft_window` |
-| Cells | about 51,000 (size limit 102,000) | 87,249 synthesized, 97,354 placed | `clean_fourteenth` |
-| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `clean_fourteenth` |
-| Setup at SS, routed, extracted | >= 0 | +5.5 ps (func), +527.0 ps (shift) | `clean_fourteenth` |
-| Hold at SS / TT / FF | >= 0 | +11.0 / +2.9 / +0.2 ps | `clean_fourteenth` |
-| Port skew at det_clk registers | <= 58.8 ps | 26.4 ps (func, SS); 28.2 ps in shift, whose limit is 500 ps | `clean_fourteenth` |
-| Register skew | 58.8 ps (specification, section 8) | 49.0 ps | `clean_fourteenth` |
-| det_clk insertion at SS | <= 350 ps | 215.0 to 317.8 ps | `clean_fourteenth`, clock_insertion script |
-| Clock-pin slew at TT | <= 60 ps | 40.0 ps | `clean_fourteenth` |
-| Clock-path slew at SS, every tree pin | <= 85 ps (specification, section 8) | 67.9 ps (input of a u_ecs0 vector_clk tree buffer) | `clean_fourteenth`, clock_slew script |
-| Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 300.6 ps) | `clean_fourteenth` |
-| SLVT share | <= 25% | 0.66% | `clean_fourteenth`, slvt_share script |
-| Utilization | under the 62% density | 54.80% (script), 56.43% (sign-off) | `clean_fourteenth`, utilization script |
-| Spare cells | 82 groups as planned, every register within 30 um (specification, section 10) | 1,640 cells in 82 groups as planned, 0 in use; farthest register 33.8 um, over the limit (open) | `clean_fourteenth`, check_spares script |
-| Scan chains | 8, balanced, shift through each | 7 x 1,669 to 1,670 on det_clk, 408 on ring_clk, all shift; 164 spare flops off the chains | `clean_fourteenth`, scan_shift script |
-| Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_fourteenth` |
-| Equivalence with synthesis | proved | pass, 12,097 of 12,097 registers | `clean_fourteenth` |
-| RTL against the final netlist | proved, random runs equal | pass; 363 of 37,873 points rest on random cycles, 0 differences in 64 random runs | `clean_fourteenth` |
-| Revision field | 0x00 (interface specification, section 3.2) | reads 0x00 from the tie cells | `clean_fourteenth`, check_revision script |
-| Static IR drop | <= 2.5% per rail | VDD 2.00%, VSS 2.31% | `clean_fourteenth` |
-| Power, workload at TT | reported | 97.5 mW (50.9 mW in the SRAMs) | `clean_fourteenth` |
-| No shape on M8, M9, V7, V8 | none | none, in 6_final.gds and the view GDS | `clean_fourteenth`, gds_layers script |
-| Hand-off views | all built, checks pass | all built; pins, trial, flat timing, timing models (within 1.26 ps), feeds, SDC and GDS pass, each bad input rejected | `clean_fourteenth`, views checks |
+| Cells | about 51,000 (size limit 102,000) | 87,249 synthesized, 97,332 placed | `clean_fifteenth` |
+| Die area | 43,478 to 43,479 um2 | 43,478 (254.394 x 170.91 um) | `clean_fifteenth` |
+| Setup at SS, routed, extracted | >= 0 | +9.0 ps (func), +516.1 ps (shift) | `clean_fifteenth` |
+| Hold at SS / TT / FF | >= 0 | +28.6 / +15.6 / +6.6 ps | `clean_fifteenth` |
+| Port skew at det_clk registers | <= 58.8 ps | 24.9 ps (func, SS); 28.8 ps in shift, whose limit is 500 ps | `clean_fifteenth` |
+| Register skew | 58.8 ps (specification, section 8) | 54.1 ps | `clean_fifteenth` |
+| det_clk insertion at SS | <= 350 ps | 215.2 to 324.0 ps | `clean_fifteenth`, clock_insertion script |
+| Clock-pin slew at TT | <= 60 ps | 35.9 ps | `clean_fifteenth` |
+| Clock-path slew at SS, every tree pin | <= 85 ps (specification, section 8) | 69.7 ps (input of a tree buffer) | `clean_fifteenth`, clock_slew script |
+| Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 300 ps) | `clean_fifteenth` |
+| SLVT share | <= 25% | 0.61% | `clean_fifteenth`, slvt_share script |
+| Utilization | under the 62% density | 54.80% (script), 56.43% (sign-off) | `clean_fifteenth`, utilization script |
+| Spare cells | 81 groups as planned, every register within 30 um (specification, section 10) | 1,620 cells in 81 groups as planned, 0 in use; farthest register 25.3 um | `clean_fifteenth`, check_spares script |
+| Scan chains | 8, balanced, shift through each | 7 x 1,669 to 1,670 on det_clk, 408 on ring_clk, all shift; 164 spare flops off the chains | `clean_fifteenth`, scan_shift script |
+| Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_fifteenth` |
+| Equivalence with synthesis | proved | pass, 12,097 of 12,097 registers | `clean_fifteenth` |
+| RTL against the final netlist | proved, random runs equal | pass; 355 of 37,873 points rest on random cycles, 0 differences in 64 random runs | `clean_fifteenth` |
+| Revision field | 0x00 (interface specification, section 3.2) | reads 0x00 from the tie cells | `clean_fifteenth`, check_revision script |
+| Static IR drop | <= 2.5% per rail | VDD 2.00%, VSS 2.31% | `clean_fifteenth` |
+| Power, workload at TT | reported | 97.5 mW (50.9 mW in the SRAMs) | `clean_fifteenth` |
+| No shape on M8, M9, V7, V8 | none | none, in 6_final.gds and the view GDS | `clean_fifteenth`, gds_layers script |
+| Hand-off views | all built, checks pass | all built; pins, trial, flat timing, timing models (within 1.25 ps), feeds, SDC and GDS pass, each bad input rejected | `clean_fifteenth`, views checks |
 
 ## What is closed and what is open
 
-Closed (at commit `6162ea1`, run in clean_fourteenth), except where an
+Closed (at commit `19b7b2e`, run in clean_fifteenth), except where an
 item says otherwise:
 - Release 1.5 on new base layers, version 02 (ID 0x7D3E_0200; interface
   specification, sections 3.2 and 5). STATUS.cmd_lost (bit 2) of release
@@ -124,21 +127,30 @@ item says otherwise:
   over the decision depth: the history records the merge values of all
   four extensions into each group best, and a window matrix and the
   backward pass add them with saturation (specification, sections 3.3 and
-  3.4). The bench checks every LLR of run llr_tracks against its own
-  forward-backward pass, noiseless and with noise (run record
-  bench_faults), and the directed cases of section 3.5 hold.
+  3.4). The bench checks every LLR of runs llr_tracks and llr_events
+  against its own forward-backward pass, noiseless, with noise and with
+  long error events (run records bench_faults and bench_events), and the
+  directed cases of section 3.5 hold.
+- Mutant 19 of sign-off's draw (the carry of one start-vector sum of
+  u_ecs1 stuck at 1) is caught by run llr_events, whose error events stay
+  open across chunk ends; the all draw catches 29 of 30 (run record
+  bench_events).
 - The documents: the longest sector, busy times of the table commands,
   read timing, SCALE as unsigned, STAGE after a ring reset during
   READ_ROW, resets acting three or four edges after the pin, and the
   first ring frame from the fifth ring_clk edge after ring_rst_n rises.
-- Spare places regenerated for the release 1.5 placement: 82 groups, every
-  register within 25.2 um at global placement (run record dev_e1;
-  specification, section 10.4). One register is beyond the reach on the
-  final database (open, below).
+- Spare reach: the places are chosen on the detailed placement, since
+  global placement left a register over an SRAM that legalization then
+  moved 9.5 um. The 81 groups reach every register within 25.3 um on
+  the final database (specification, section 10.4; run record
+  clean_fifteenth).
 - The ECO stage routes the nets that repair changed alone with every other
-  wire held, as the metal-only ECO does, which cleared the marker that the
-  old stage left in run dev_e1; a pass-through copy is now newer than its
-  stamp.
+  wire held, as the metal-only ECO does (run record clean_fourteenth). On
+  clean_fifteenth's layout it found nothing to repair and passed the routed
+  database on.
+- The revision cells: detailed placement puts two of the sixteen in the
+  row above the others (specification, section 10.1). They read revision
+  0x00.
 - The release 1.5 review (design review, section 6): findings X3 and X4
   are corrected in the specification.
 - Earlier releases' items stay closed: the bench, coverage and mutants,
@@ -148,16 +160,12 @@ item says otherwise:
 
 Open (listed in signoff/pending where a check judges it; the rest are
 targets of the specification and known weaknesses):
-- Spare reach on the final database: u_split.pair_data[0][16] stands
-  33.8 um from every spare group against 30 um, since the place stage
-  moved it 9.4 um east of where the places were chosen (row check_spares).
-  Choosing the places on the detailed placement needs new base layers.
 - Sign-off's electrical check does not judge the SDC's clock-path slew
   limit: OpenSTA looks the limit up only on pins of an ideal clock.
   scripts/clock_slew.sh stands in ('tool:' row clock_path_slew). Tried
-  again on clean_fourteenth's database with the own check's weak SRAM
-  clock buffer (120.6 ps at the SRAM clock pin at SS), the electrical
-  group still passed 13 of 13 items.
+  again with signoff 1.6d on the release 1.5 database of run dev_f1 (the
+  same as clean_fifteenth's) with the own check's weak SRAM clock buffer,
+  the electrical group still passed 13 of 13 items.
 - Survivors 4 to M - 1 of the M-algorithm reach no output, so the
   decisions and LLRs are the same for every M of 4 or more (design review,
   finding X1). The requirements set M at 6 to 9, so the ranking network
@@ -169,29 +177,24 @@ targets of the specification and known weaknesses):
 - The worst setup and hold paths, the TT clock-pin slew and the regions'
   balance were left as the release 1.3 review found them (design review,
   findings W4 and W5), since release 1.5 took up only its three faults.
-  The worst setup path at SS (+5.5 ps) now runs inside ECS stage B of
-  lane 1 and the worst hold path at FF (+0.2 ps) from scan_in[6] to its
-  chain's first flop (run record clean_fourteenth). The TT clock-pin slew
-  fell to 40.0 ps.
+  The worst setup path at SS (+9.0 ps) now runs in ECS stage A of lane 0
+  and the worst hold path at FF (+6.6 ps) along a scan connection from
+  u_trace0 to u_trace1 (run record clean_fifteenth). The TT clock-pin slew
+  is 35.9 ps.
 - drc samples part of the die's windows.
-- The spare place generator and the held-wire route are shown on this
-  layout and on release 1.3's; the router does not judge every corner
+- The held-wire route is shown on release 1.3's base and on
+  clean_fourteenth's ECO stage; the router does not judge every corner
   rule against held wires, and keeping the changed nets on M4 and above is
   not shown to hold for every change (run record metal_eco_drill).
 - A metal-only fix on release 1.5 would need the metal-ECO Makefile rules
   of commit `8ccc7c9` back and a fingerprint of the release 1.5 database.
 - ring_clk register skew at the clock stage is 18.9 ps.
-- The revision cells stand in two rows on release 1.5's final database
-  (integration notes, section 11), while specification section 10.1 says
-  one row; the cause was not traced. They read revision 0x00.
-- Survivors of clean_fourteenth's mutant draws: the table's chip enable
-  stuck at 1, invisible at the ports; the pending-free count of the
-  control draw, invisible with every reset of the specified minimum length
-  (run record bench_first); and one adder of u_ecs1's start vector stuck
-  saturated (draw 19). No bench run sees the last: the best path through a
-  slot at a chunk end would have to end the window in a state other than
-  the best one, and the runs' error events are too short for that. A test
-  that reaches it is still owed.
+- Survivors of the mutant draws: the table's chip enable stuck at 1,
+  invisible at the ports, and the pending-free count of the control draw,
+  invisible with every reset of the specified minimum length (run record
+  bench_first). Of the twelve start-vector carries of lane 1 that the
+  bench was run against by hand, (s, a) = (1, 0) is caught on one beat at
+  the default seed and on none at seed 4 (run record bench_events).
 - The bench's release bound for a held sector number (eight det_clk
   cycles, interface specification, section 2.1) is the bench's own limit.
 - The planned size: 87,249 cells at M = 6 against the estimated 51,000
@@ -260,10 +263,10 @@ macros, unconnected supplies), the floorplan check and its negative
 test. It then runs the record width check, the GDS layer check's
 negative test, the four-state reset simulation, the spare check and its
 negative test on the globally placed database, and `signoff run --early`
-on that database. CI took 17 min 17 s
-on a fresh clone of commit `3897f0a` with an empty HOME, with every group
-and check passing and exit status 0; the commits after it change only the
-integration notes and the README.
+on that database. CI took 20 min 51 s on a fresh clone of commit
+`19b7b2e` with an empty HOME, with every group and check passing and exit
+status 0; the commits after it change only documents, run records and
+pictures.
 
 `make signoff` builds the block from a clean checkout to GDS, checks the
 feed points, runs `signoff run signoff/tdmr_det.toml`, and then runs the
@@ -279,8 +282,8 @@ with nothing to repair it passes the routed database on unchanged. `make picture
 clock-picture` runs/clock_tree.png from the build, `make spares-picture`
 runs/spare_cells.png from the clock-stage database, `make -f Makefile -f
 scripts/spare_places.mk spare-places` regenerates the spare group places
-from the global placement and compares them with the plan (run record
-spare_places), and `make soft-window` runs the window study of the
+from the detailed placement and compares them with the plan (run records
+spare_places and clean_fifteenth), and `make soft-window` runs the window study of the
 soft-output update on the reference model. `make check-spares` holds the
 spare cells of the final database to the plan (specification, section
 10); `SPARES_DB=` points it at another database.
@@ -326,7 +329,8 @@ and scan figures that the SoC needs.
 | 1.2 | `0385437` | `clean_eleventh` | SIGNOFF PASS, 28 groups; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
 | 1.3 | `d2ae31b` | `clean_twelfth` | SIGNOFF PASS, 28 groups; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
 | 1.4 (revision 0x01 of 1.3) | `1cfbccf` | `clean_thirteenth` | SIGNOFF PASS on signoff/tdmr_det_meco.toml, 29 groups; `signoff run --release` on its build SIGNOFF PASS, 30 groups |
-| 1.5 (version 02) | `6162ea1` | `clean_fourteenth` | SIGNOFF PASS, 28 groups; own check check_spares failed (33.8 um against 30 um), so not signed off |
+| 1.5 (version 02), first layout | `6162ea1` | `clean_fourteenth` | SIGNOFF PASS, 28 groups; own check check_spares failed (33.8 um against 30 um), so not signed off; replaced by the next row |
+| 1.5 (version 02) | `19b7b2e` | `clean_fifteenth` | SIGNOFF PASS, 28 groups, every own check passed; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
 
 Before release 1.2, runs `clean_sixth` to `clean_ninth` (commits
 `ab190b5` to `4aa8062`) failed sign-off and `clean_tenth` (commit
@@ -336,10 +340,12 @@ eco_stage). Before release 1.4, a first start of `clean_thirteenth` on
 commit `451da6e` was cut off in the clock stage when its machine was shut
 down. Before release 1.5, run `dev_e1` (commit `9da43d2`) laid out the
 release 1.5 RTL with release 1.3's spare places, which left registers
-beyond the spares' reach (run record clean_fourteenth). Releases 1.1 to
-1.4 stay buildable from their commits: `make signoff` on a clone of
-`d8073c3`, `0385437`, `d2ae31b` or `1cfbccf` rebuilds them. Commits after `6162ea1` change the run records and the table of runs,
-runs/signoff.csv (taken from the run), the pending rows, the
-specification, the integration notes, the layout picture and the README;
-the design, flow, constraints and checks that `make signoff` runs are
-those of `6162ea1`.
+beyond the spares' reach (run record clean_fourteenth), and run
+`dev_f1` (commit `1b070a1`) laid out the layout that clean_fifteenth
+signed off (run record clean_fifteenth). Releases 1.1 to 1.4 stay
+buildable from their commits: `make signoff` on a clone of `d8073c3`,
+`0385437`, `d2ae31b` or `1cfbccf` rebuilds them. Commits after `19b7b2e`
+change the run records and the table of runs, runs/signoff.csv (taken
+from the run), the pending rows, the integration notes, the pictures and
+the README; the design, flow, constraints, bench and checks that `make
+signoff` runs are those of `19b7b2e`.
