@@ -208,19 +208,25 @@ STATUS.busy is high from the COMMAND write until the command's four-phase
 handshake has returned to idle. A command is complete when busy reads 0.
 
 WRITE_ROW and READ_ROW are timed in ring_clk cycles, with the cycle of the
-COMMAND data beat as cycle 0. busy reads 1 in cycles 1 to 5 and reads 0 from
-cycle 8 at the latest. Each synchronizer pass (the request and the
-acknowledge, as each rises and falls) takes two or three edges of its clock,
-because the clocks are asynchronous. If every pass takes two, busy reads 0
-from cycle 6.
+COMMAND data beat as cycle 0. busy reads 1 in cycles 1 to 5 (cycles 1 to 3
+if det_rst_n falls during the command) and, with no det_rst_n during the
+command, reads 0 from cycle 8 at the latest. Each synchronizer pass (the
+request and the acknowledge, as each rises and falls) takes two or three
+edges of its clock, because the clocks are asynchronous. If every pass takes
+two, busy reads 0 from cycle 6.
 
-A det_rst_n during the command adds its low time and the loader's hold-off.
-The loader ignores the request until 31 det_clk cycles after its reset ends
+A det_rst_n during the command acts on the loader's acknowledge. If the reset
+clears the acknowledge after the node has taken it, the command is complete,
+and busy can end earlier than with no reset, since the acknowledge falls
+without waiting for the falling request to pass the det_clk synchronizer. If
+it clears the acknowledge before the node has taken it, or acts before the
+loader raises it, the reset adds its low time and the loader's hold-off. The
+loader ignores the request until 31 det_clk cycles after its reset ends
 (specification, section 5.2) and then runs the command again. busy then reads
-0 from cycle 12 at the latest, counted from the cycle in which det_rst_n rises
-as cycle 0, or from cycle 8 after the data beat if that is later. The bound
-allows a late edge at every synchronizer pass, the reset's included, and also
-holds for a command whose data beat falls in the hold-off.
+0 from cycle 12 at the latest, counted from the cycle in which det_rst_n
+rises as cycle 0, or from cycle 8 after the data beat if that is later. The
+bound allows a late edge at every synchronizer pass, the reset's included,
+and also holds for a command whose data beat falls in the hold-off.
 
 3.4 Requests that meet
 ----------------------

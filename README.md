@@ -139,6 +139,10 @@ item says otherwise:
   read timing, SCALE as unsigned, STAGE after a ring reset during
   READ_ROW, resets acting three or four edges after the pin, and the
   first ring frame from the fifth ring_clk edge after ring_rst_n rises.
+  After the release commit, in the documents alone, the interface
+  specification (section 3.3) gives the earlier end of busy when
+  det_rst_n falls during a WRITE_ROW or READ_ROW; the RTL and layout are
+  release 1.5's.
 - Spare reach: the places are chosen on the detailed placement, since
   global placement left a register over an SRAM that legalization then
   moved 9.5 um. The 81 groups reach every register within 25.3 um on
