@@ -169,7 +169,8 @@ targets of the specification and known weaknesses):
   scripts/clock_slew.sh stands in ('tool:' row clock_path_slew). Tried
   again with signoff 1.6d on the release 1.5 database of run dev_f1 (the
   same as clean_fifteenth's) with the own check's weak SRAM clock buffer,
-  the electrical group still passed 13 of 13 items.
+  the electrical group still passed 13 of 13 items, and again at commit
+  `61fee63` on the same database.
 - Survivors 4 to M - 1 of the M-algorithm reach no output, so the
   decisions and LLRs are the same for every M of 4 or more (design review,
   finding X1). The requirements set M at 6 to 9, so the ranking network
@@ -268,9 +269,10 @@ test. It then runs the record width check, the GDS layer check's
 negative test, the four-state reset simulation, the spare check and its
 negative test on the globally placed database, and `signoff run --early`
 on that database. CI took 20 min 51 s on a fresh clone of commit
-`19b7b2e` with an empty HOME, with every group and check passing and exit
-status 0; the commits after it change only documents, run records and
-pictures.
+`19b7b2e` and 16 min 31 s on one of `61fee63`, each with an empty HOME,
+every group and check passing and exit status 0; the commits between and
+after them change only documents, run records, pictures and the pending
+row's text.
 
 `make signoff` builds the block from a clean checkout to GDS, checks the
 feed points, runs `signoff run signoff/tdmr_det.toml`, and then runs the
