@@ -135,13 +135,34 @@ foreach net {VDD VSS} start [list $vdd_rail [expr {$vdd_rail + $m6_pitch / 2}]] 
     }
   }
 
+  # Band ends
+  # A band strap that would end across an M7 strap of its net runs on to
+  # that strap's far edge. The crossing is then whole and gets its cut array,
+  # and the rail stack under the M7 strap keeps its M6 pad inside the band
+  # strap: a pad across the strap's end would give the M6 shape a bend,
+  # which M6 may not have.
+  set band_west $west_band
+  set band_east $east_band
+  foreach strap $straps {
+    lassign $strap layer left bottom right top
+    if {$layer ne "M7"} {
+      continue
+    }
+    if {$left <= $band_west && $right >= $band_west} {
+      set band_west $right
+    }
+    if {$left <= $band_east && $right >= $band_east} {
+      set band_east $left
+    }
+  }
+
   # Strap list: centre and extent
   set m6_straps {}
   for {set y $start} {$y + $half <= $y_high} {incr y $m6_pitch} {
     lappend m6_straps [list $y $x_low $x_high]
     if {$y + $m6_band + $half <= $y_high} {
-      lappend m6_straps [list [expr {$y + $m6_band}] $x_low $west_band] \
-                        [list [expr {$y + $m6_band}] $east_band $x_high]
+      lappend m6_straps [list [expr {$y + $m6_band}] $x_low $band_west] \
+                        [list [expr {$y + $m6_band}] $band_east $x_high]
     }
   }
 
@@ -169,7 +190,8 @@ foreach net {VDD VSS} start [list $vdd_rail [expr {$vdd_rail + $m6_pitch / 2}]] 
       }
     }
   }
-  puts "power: [llength $m6_straps] $net M6 straps"
+  puts [format "power: %d %s M6 straps, bands end at %.3f and start at %.3f um" [llength $m6_straps] $net \
+    [ord::dbu_to_microns $band_west] [ord::dbu_to_microns $band_east]]
 }
 
 # Feed points for sign-off
