@@ -65,6 +65,26 @@ set tech_lef [join $output "\n"]
 if {[names_removed $tech_lef]} {
   error "the technology LEF still names a removed layer"
 }
+
+# Line ends on M2 and M3
+# The design rule manual (section "M1-M3 Design Rules") counts every edge of
+# 36 nm or less as a tip: a tip keeps 25 nm from a longer edge, and two tips
+# keep 27 nm (both 24 to 36 nm) or 31 nm apart. The kit's end-of-line rule
+# counts only edges under 25 nm, and holds them 18 nm from a side, and only
+# beside a parallel edge. The rule below replaces it: edges up to 36 nm are
+# line ends, 25 nm from any edge and 31 nm from another line end.
+foreach {layer within} {M2 0.02 M3 0.0125} {
+  set kit_rule " \" SPACING 0.018 ENDOFLINE 0.025 WITHIN $within ENDTOEND 0.031\n PARALLELEDGE 0.025 WITHIN 0.02 ; \" ;"
+  set new_rule " \" SPACING 0.025 ENDOFLINE 0.037 WITHIN $within ENDTOEND 0.031 ; \" ;"
+  set start [string first "\nLAYER $layer\n" $tech_lef]
+  set end   [string first "\nEND $layer\n" $tech_lef $start]
+  set body  [string range $tech_lef $start $end]
+  if {$start < 0 || $end < 0 || [string first $kit_rule $body] < 0} {
+    error "the technology LEF has no end-of-line rule of the kit on $layer"
+  }
+  set body     [string map [list $kit_rule $new_rule] $body]
+  set tech_lef [string replace $tech_lef $start $end $body]
+}
 write_file [file join $target asap7_tech_7m.lef] $tech_lef
 
 # Tracks and layer RC
