@@ -220,7 +220,7 @@ flow-ci: check check-floorplan check-floorplan-bad
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) -j 3 --output-sync=target check-cmd-lost-mutants check-cmd-lost-mutants-bad flow-ci
-	$(MAKE) check-record-width check-gds-layers-bad
+	$(MAKE) check-record-width check-gds-layers-bad check-short-gaps-bad check-metal-bends-bad
 	$(MAKE) check-x
 	$(MAKE) check-spares check-spares-bad SPARES_DB=$(BUILD)/3_1_global.odb
 	$(MAKE) early

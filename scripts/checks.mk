@@ -12,7 +12,8 @@ UTIL_LIMIT := 62
 
 OWN_CHECKS := check-scan-shift check-x check-slvt check-insertion check-insertion-bad check-utilization \
               check-gds-layers check-gds-layers-bad check-record-width check-clock-slew check-clock-slew-bad \
-              check-spares check-spares-bad check-revision check-revision-bad
+              check-spares check-spares-bad check-revision check-revision-bad check-short-gaps check-short-gaps-bad \
+              check-metal-bends check-metal-bends-bad
 
 .PHONY: $(OWN_CHECKS)
 
@@ -90,3 +91,24 @@ check-revision-bad:
 	  CASE_FILE=tests/cases/revision_bit_raised.tcl EXPECT_FAIL="revision reads 0x8" \
 	  scripts/run_view_check.sh check_revision build/checks/check_revision_bad.log \
 	  openroad -no_init -exit -threads 2 scripts/check_revision.tcl
+
+# Gaps at the short edges of M1 to M3 on the whole die, by the design rule
+# manual's edge lengths, which the flow's deck does not measure
+check-short-gaps:
+	@mkdir -p build/checks
+	$(PYTHON_EXE) scripts/short_gaps.py $(FINAL_GDS) $(DESIGN) build/checks/short_gaps.txt
+
+# Drawn gaps under each rule must fail once each, and gaps that meet their
+# rule must pass
+check-short-gaps-bad:
+	$(PYTHON_EXE) tests/cases/short_gaps_cases.py
+
+# No bend in M4 to M7 on the whole die
+check-metal-bends:
+	@mkdir -p build/checks
+	$(PYTHON_EXE) scripts/metal_bends.py $(FINAL_GDS) $(DESIGN) build/checks/metal_bends.txt
+
+# A strap ending across a narrower pad must fail on each layer, and merged
+# rectangles must pass
+check-metal-bends-bad:
+	$(PYTHON_EXE) tests/cases/metal_bends_cases.py
