@@ -873,6 +873,34 @@ M6     88      637             2,603           24.5%
 M7     40      440             1,618           27.2%
 =====  ======  ==============  ==============  =======
 
+7.4 Line ends and bends
+-----------------------
+
+Two rules of the kit's design rule manual need more than the kit's
+technology LEF gives the router, and the flow's deck does not measure the
+first.
+
+- Tips on M1, M2 and M3 (section "M1-M3 Design Rules", rules S.2 to S.5).
+  An edge of 36 nm or less is a tip. A tip keeps 25 nm from a longer edge;
+  two tips keep 27 nm apart when both are 24 to 36 nm long, and 31 nm
+  otherwise. The kit's end-of-line rule for M2 and M3 counts only edges
+  under 25 nm, holds them 18 nm from a side, and only beside a parallel
+  edge. The seven-layer technology LEF (flow/stack/cut_stack.tcl) replaces
+  it on M2 and M3: an edge up to 36 nm is a line end, 25 nm from any edge
+  and 31 nm from another line end. The router does not route M1.
+- No bend on M4 to M7 (rules M4.AUX.3 to M7.AUX.3): every shape, merged
+  with those that touch it, is a rectangle. An SRAM band's second M6 strap
+  of a net (section 7.1) ends at the band's inner edge, x = 52.16 um in the
+  west and 199.73 um in the east, except where an M7 strap of its net
+  crosses that edge. The strap then runs on to the M7 strap's far edge, so
+  that the rail stack under the M7 strap keeps its M6 pad inside the M6
+  strap and the crossing gets its cut array. In the west, the VSS straps
+  end at 52.448 um.
+
+The project's checks short_gaps and metal_bends hold the final GDS to
+both rules over the whole die; sign-off's deck reads a share of its
+windows.
+
 8 Timing Budgets
 ================
 
