@@ -71,3 +71,6 @@ dev_e3,M=6 RTL 9da43d2 with spares 86b0917 and flow 22dd1e6,signoff,97354,250.07
 clean_fourteenth,M=6 RTL 9da43d2 with spares 86b0917 and flow 6162ea1,signoff,97354,250.07x166.59,56.4,5.5,0.0,0.2,0,0,14615,clean_fourteenth.rst
 dev_f1,M=6 RTL 9da43d2 with spares 1b070a1,signoff,97332,250.07x166.59,56.4,9.0,0.0,6.6,0,0,14612,clean_fifteenth.rst
 clean_fifteenth,M=6 RTL 9da43d2 with spares 1b070a1 and bench 19b7b2e,signoff,97332,250.07x166.59,56.4,9.0,0.0,6.6,0,0,14612,clean_fifteenth.rst
+dev_g0,M=6 RTL 9da43d2 with spares 1b070a1 (rebuild of 30903d8),route,,250.07x166.59,,9.0,,6.6,0,,,clean_sixteenth.rst
+dev_g1,M=6 RTL 9da43d2 with spares 1b070a1 and flow df77cd9,route,,250.07x166.59,,8.1,,5.9,0,0,,clean_sixteenth.rst
+clean_sixteenth,M=6 RTL 9da43d2 with spares 1b070a1 and flow df77cd9,signoff,97324,250.07x166.59,56.4,8.1,0.0,5.9,0,0,14611,clean_sixteenth.rst
