@@ -13,23 +13,28 @@ the LDPC decoder its east edge.
 
 These notes describe release 1.5, a new layout on new base layers, whose
 ID reads 0x7D3E_0200. Its figures come from release run
-``clean_fifteenth``, ``make signoff RECORD=1`` on a fresh clone of commit
-``19b7b2e``. The build folder of that run held the stages from synthesis
-to GDS of run ``dev_f1`` (a fresh clone of commit ``1b070a1``), which make
-reused by their content stamps before it ran sign-off, the project's own
-checks and the hand-off views. Sign-off ended with SIGNOFF PASS (28 check
-groups passed, 6 not applicable), and every own check and every view check
-passed. A first layout of release 1.5 (run ``clean_fourteenth``, commit
-``6162ea1``) was not signed off, and this layout replaces it with the same
-RTL and ID. Figures that rest on the SRAMs' abstract, typical-only views
-are marked as estimates. Section 13 gives what changes for the SoC against
-release 1.4.
+``clean_sixteenth``, ``make signoff RECORD=1`` on a fresh clone of commit
+``df77cd9``. The build folder of that run held the stages from synthesis
+to GDS of run ``dev_g1``, whose stage inputs are those of commit
+``df77cd9``, and make reused them by their content stamps before it ran
+sign-off, the project's own checks and the hand-off views. Sign-off ended
+with SIGNOFF PASS (28 check groups passed, 6 not applicable), every own
+check and every view check passed, and make exited with status 0.
+
+This is the third layout of the release 1.5 RTL. It replaces the layout of
+run ``clean_fifteenth`` (commit ``19b7b2e``) with the same RTL and ID,
+because that layout broke rule M6.AUX.3 of the kit's design rule manual (M6
+may not bend) at 42 corners and rule S.2 of its M1-M3 rules (25 nm from a
+tip to a longer edge) at 3,851 gaps on M3. The first layout (run
+``clean_fourteenth``, commit ``6162ea1``) was not signed off. Figures that
+rest on the SRAMs' abstract, typical-only views are marked as estimates.
+Section 13 gives what changes for the SoC against release 1.4.
 
 1 Outline and Orientation
 =========================
 
 The outline was fixed from the frozen netlist at RTL freeze. The figures of
-the final layout are listed below (run ``clean_fifteenth``).
+the final layout are listed below (run ``clean_sixteenth``).
 
 ==================  =============================================
 Item                Value
@@ -38,7 +43,7 @@ Die (macro size)    254.394 x 170.91 um (43,478 um2)
 Core                250.074 x 166.59 um, 2.16 um inside the die
 Origin              lower-left corner of the die
 Routing layers      M1 to M7, no shape on M8, M9, V7 or V8
-Placed cells        97,332 standard cells, 1,620 spares among them
+Placed cells        97,324 standard cells, 1,620 spares among them
 ==================  =============================================
 
 Every pin stays on its stated edge only in R0. MX swaps the north and south
@@ -50,6 +55,28 @@ tracks. The placement trial of the abstract (section 9) places two copies
 side by side in R0 on that grid, with 60 um of free room west and east of
 each.
 
+Sign-off's DRC reads only a share of the die's windows, and the flow's
+deck does not measure the tip rules of M1 to M3. The project's own checks
+below therefore read the final GDS over the whole die (specification,
+section 7.4). Each passed in run ``clean_sixteenth`` and rejected its bad
+input.
+
+===========  ==============================================  =============================
+Check        What it holds                                   Run ``clean_sixteenth``
+===========  ==============================================  =============================
+gds_layers   No shape on M8, M9, V7 or V8.                   pass, 0 shapes
+short_gaps   On M1 to M3 an edge of 36 nm or less keeps      pass, 0 gaps under each of
+             25 nm from a longer edge, and 27 or 31 nm from  the 12 rules
+             another such edge (design rule manual, M1-M3
+             rules S.2 to S.5). On M1 a gap counts only
+             where one of its edges belongs to the block's
+             rails or via pads, since the kit's cells break
+             these rules in their own M1.
+metal_bends  Every shape on M4 to M7, merged with those      pass, 0 inward corners
+             that touch it, is a rectangle (rules M4.AUX.3
+             to M7.AUX.3).
+===========  ==============================================  =============================
+
 2 Pins
 ======
 
@@ -57,7 +84,7 @@ Pins are on M4 on the west and east edges and on M5 on the north and south
 edges, each on a routing track and touching the die edge. The table gives
 each port group with its span along the edge (x for the north and south
 edges, y for the west and east edges, at the pin centres). The spans are
-those of the abstract of run ``clean_fifteenth``, and the abstract holds
+those of the abstract of run ``clean_sixteenth``, and the abstract holds
 every pin exactly.
 
 =====  ==============  =====  ===  =====================  ====
@@ -134,16 +161,16 @@ registers.
 
 The arrivals below are measured from an ideal edge at the det_clk pin,
 without derate, on the hand-off netlist and SPEF of run
-``clean_fifteenth`` (view check views-timing). Early and late are the two
+``clean_sixteenth`` (view check views-timing). Early and late are the two
 arrivals at each register's clock pin, and the mean is taken over both.
 
 =====  ======  =========  ==============  ==============  =========
 Edge   Corner  Registers  Early (ps)      Late (ps)       Mean (ps)
 =====  ======  =========  ==============  ==============  =========
-West   SS      36         279.9 to 290.8  296.7 to 309.5  298.9
-East   SS      68         277.9 to 293.6  294.9 to 313.4  294.0
-West   FF      36         176.9 to 194.0  185.9 to 205.6  198.1
-East   FF      68         180.0 to 195.1  189.5 to 206.7  192.0
+West   SS      36         280.3 to 293.1  297.2 to 311.8  300.6
+East   SS      68         278.0 to 289.2  295.4 to 308.8  292.1
+West   FF      36         177.4 to 195.6  186.4 to 207.1  199.3
+East   FF      68         180.3 to 191.4  189.8 to 202.7  190.3
 =====  ======  =========  ==============  ==============  =========
 
 The functional and shift views give the same arrivals.
@@ -157,19 +184,19 @@ presents 2.71 fF and 3.17 fF.
 
 The insertion delay over every det_clk sink and the spread of the port
 registers about the register mean are listed below (run
-``clean_fifteenth``, sign-off parasitics, ideal edge at the pin, no
+``clean_sixteenth``, sign-off parasitics, ideal edge at the pin, no
 derate).
 
 ======  ==============  ==============  =========  ========  ==============  ===============
 Corner  Every sink      Registers       Mean (ps)  Register  SRAM clock      Port registers
         (ps)            (ps)                       skew      pins (ps)       from the mean
 ======  ==============  ==============  =========  ========  ==============  ===============
-SS      215.2 to 324.0  268.7 to 324.0  298.1      55.3 ps   215.2 to 241.2  -3.8 to +15.3
+SS      215.5 to 321.0  268.6 to 321.0  297.8      52.4 ps   215.5 to 241.0  -3.4 to +14.0
 ======  ==============  ==============  =========  ========  ==============  ===============
 
 The tree reaches 11,710 sinks (11,689 registers and 21 SRAM clock pins).
 The spare flops are not clocked and are no sinks. The limit of 350 ps at
-SS is met with 26 ps to spare. The SRAM clock pins lead the registers on
+SS is met with 29 ps to spare. The SRAM clock pins lead the registers on
 purpose, to cover the macros' input hold (specification, section 5.1).
 The port-register spread counts the 132 registers that take the west and
 east inputs or drive their outputs. The figures were printed by the
@@ -177,36 +204,36 @@ insertion check of ``make signoff``, which runs at SS only.
 
 Sign-off measures the port skew as the largest distance of a port register
 from the mean arrival of the clock's registers. Its figures in the
-functional mode are listed below (run ``clean_fifteenth``).
+functional mode are listed below (run ``clean_sixteenth``).
 
 ========  ======  ==============  ============  =========
 Clock     Corner  Port registers  Port skew     Limit
 ========  ======  ==============  ============  =========
-det_clk   SS      146             24.9 ps       58.8 ps
-det_clk   FF      146             16.6 ps       58.8 ps
-ring_clk  SS      403             15.2 ps       500 ps
-ring_clk  FF      403             11.9 ps       500 ps
+det_clk   SS      146             24.5 ps       58.8 ps
+det_clk   FF      146             16.2 ps       58.8 ps
+ring_clk  SS      403             14.8 ps       500 ps
+ring_clk  FF      403             11.4 ps       500 ps
 ========  ======  ==============  ============  =========
 
 In the shift mode scan_en makes every det_clk register a port register,
-and the det_clk port skew over all 11,689 is 28.8 ps at SS and 20.5 ps at
-FF against 500 ps. The 28.8 ps is the port skew that the sign-off report
-gives as its single figure. Sign-off's register skew at SS is 54.1 ps.
+and the det_clk port skew over all 11,689 is 28.6 ps at SS and 20.3 ps at
+FF against 500 ps. The 28.6 ps is the port skew that the sign-off report
+gives as its single figure. Sign-off's register skew at SS is 51.3 ps.
 
 4.3 Earliest output change
 --------------------------
 
 The earliest change at each edge's outputs, counted from the same ideal
 edge with the 4 fF port load, is listed below for the neighbors' hold
-checks (run ``clean_fifteenth``, view check views-timing).
+checks (run ``clean_sixteenth``, view check views-timing).
 
 =====  =======  =======  =================
 Edge   SS (ps)  FF (ps)  Port
 =====  =======  =======  =================
-West   467.5    277.9    smp_ready
-East   382.9    235.7    llr_data[27]
-North  275.0    162.4    ring_out_data[24]
-South  460.8    275.2    scan_out[7]
+West   461.3    278.3    smp_ready
+East   382.8    235.6    llr_data[27]
+North  274.0    161.8    ring_out_data[24]
+South  451.9    269.1    scan_out[7]
 =====  =======  =======  =================
 
 5 Power Feed and IR Drop
@@ -229,7 +256,7 @@ VSS    26.576      23.640      40.96     6        4
 The static IR-drop limit of the block is 2.5% of 0.7 V (17.5 mV) per rail,
 fed at these points. The SoC's own drop to the feed points adds to the
 block's, so the SoC must keep its share of the total budget below the
-remainder. The drops of run ``clean_fifteenth`` are listed below. They
+remainder. The drops of run ``clean_sixteenth`` are listed below. They
 are estimates, because each SRAM is counted from its abstract view, so the
 SoC should still count the block's full 2.5% on both rails.
 
@@ -244,7 +271,7 @@ VSS    2.31% (16.2 mV)  clock buffer of the history macro
 =====  ===============  =======================================================
 
 The drop was computed with the power of the sustained workload at TT,
-which is 97.52 mW for the block in run ``clean_fifteenth``, 7.26 mW of
+which is 97.52 mW for the block in run ``clean_sixteenth``, 7.26 mW of
 it in the clock network. The SRAMs' share is given in section 8. This
 power is an estimate for the same reason.
 
@@ -279,7 +306,7 @@ from the fifth ring_clk edge after ring_rst_n rises, and no frame may be
 under way across the release, since the node tells a header from a data
 beat by counting valid beats from the end of its reset.
 
-In the four-state reset simulation of run ``clean_fifteenth`` no control
+In the four-state reset simulation of run ``clean_sixteenth`` no control
 output was unknown in the 462 det_clk and 51 ring_clk cycles from the
 time each reset acts.
 
@@ -290,7 +317,7 @@ Scan uses eight chains, shifted at 100 MHz on both clocks with scan_en
 high. The scan flop has only an inverted output, so whether a chain
 inverts from scan_in to scan_out depends on its length and stitching. The
 lengths and polarities below are those of the final database of run
-``clean_fifteenth``.
+``clean_sixteenth``.
 
 =======  ===================  ===========  ===========  ========
 Chain    Ports                Clock        Length       Inverts
@@ -315,7 +342,7 @@ All 21 macros are the kit's fakeram7 abstracts with typical-only timing
 views, and every path through an SRAM is timed with a 10% derate. Power
 and IR drop count each SRAM at 2 mW or more. Each macro's Liberty view
 gives 2.42 to 2.43 mW with its clock running, and run
-``clean_fifteenth`` counts 50.90 mW in the 21 SRAMs. The block's power,
+``clean_sixteenth`` counts 50.90 mW in the 21 SRAMs. The block's power,
 its IR drop and every path through an SRAM rest on these abstracts and
 are therefore estimates.
 
@@ -344,6 +371,15 @@ tdmr_det_shift.sdc       scan shift constraints, standalone
 cut_stack.tcl            builds the seven-layer technology from the kit
 =======================  ==================================================
 
+cut_stack.tcl writes the technology LEF of the seven-layer stack from the
+kit's. It removes M8, M9, V7 and V8, with V9 and the pad layer that stand
+only on M9, and it replaces the kit's end-of-line rule on M2 and M3 with
+the tip rule of the design rule manual (specification, section 7.4). An
+edge of 36 nm or less is then a line end, which keeps 25 nm from any edge
+and 31 nm from another line end. The block was routed with this rule, and
+the SoC's own routing on M2 and M3 follows it as well when the SoC builds
+its stack with the script.
+
 The timing models are written one corner and mode a session, without port
 drivers or derates, since the SoC applies its own. Each model carries the
 late clock to output of every output, so it is optimistic for hold at the
@@ -357,10 +393,10 @@ still passes the rising edge.
 
 The checks below run with ``make views`` and ``make signoff``. Each is also
 run on a bad input kept in tests/cases/ (``make views-check-bad``) and must
-reject it. The results are those of run ``clean_fifteenth``.
+reject it. The results are those of run ``clean_sixteenth``.
 
 ==============  ===============================================  ================================
-Check           What it holds                                    Run ``clean_fifteenth``
+Check           What it holds                                    Run ``clean_sixteenth``
 ==============  ===============================================  ================================
 views-pins      The LEF size equals the die, and each pin lies   pass, 191 signal pins
                 on its edge, layer and track, with det_clk at
@@ -371,7 +407,7 @@ views-trial     Two copies in a fresh database pass              pass, 382 of 38
                 reachable from outside.
 views-timing    Model slack equals netlist and SPEF slack        pass, 266 port checks in each
                 within 2 ps at every port, for setup, clock to   corner and mode, largest
-                output and input hold, and every port has a      difference 1.25 ps
+                output and input hold, and every port has a      difference 1.30 ps
                 timed path.                                      (llr_data[37], SS)
 views-feeds     The feed table of section 5 lands on the M7      pass, 35 VDD and 24 VSS points
                 straps and equals the sign-off feed points.
@@ -426,7 +462,7 @@ Every register lies within 30 um (Manhattan) of a group, which keeps the
 new wire of a fix within 60 ps at SS (specification, section 10.3). The
 places were chosen on the detailed placement of release 1.5
 (specification, section 10.4). The groups by region are listed below, with
-the span of their centres on the final database (run ``clean_fifteenth``,
+the span of their centres on the final database (run ``clean_sixteenth``,
 positions from the die origin).
 
 ==================  ======  ==============  ==============  ========
@@ -446,7 +482,7 @@ north_strip         2       52.8 to 94.8    109.9 to 112.0  ring_clk
 Total               81
 ==================  ======  ==============  ==============  ========
 
-The spare check of run ``clean_fifteenth`` found every region and kind as
+The spare check of run ``clean_sixteenth`` found every region and kind as
 planned on the final database, 1,620 spares in 81 groups with none used.
 The farthest of the 12,097 registers from a group is
 u_trace0.credit[1]_reg, at 25.3 um. The spares take 183.1 um2, which is
@@ -471,7 +507,7 @@ x_um, y_um  centre of the cell from the die origin
 dont_touch  1 for gates and ties, 0 for flops
 ==========  ==============================================================
 
-The table of run ``clean_fifteenth`` holds 1,620 spares in 81 groups of
+The table of run ``clean_sixteenth`` holds 1,620 spares in 81 groups of
 20, and the final stage found every spare of the plan and every gate and
 tie still dont_touch.
 
@@ -496,7 +532,7 @@ every metal set can carry its own revision number.
 
 The sixteen cells are dont_touch and are placed together about 4 um
 inside the north edge of the core, at the centre of the ring pins, within
-x 91.48 to 93.96 um (final database of run ``clean_fifteenth``). Fourteen
+x 91.48 to 93.96 um (final database of run ``clean_sixteenth``). Fourteen
 stand in one row (y 164.70 to 164.97 um), and bit 1's tie-high and bit 6's
 tie-low stand in the row above it (y 164.97 to 165.24 um), where detailed
 placement legalized them (specification, section 10.1). The revision check
@@ -546,7 +582,7 @@ A fix is made in the steps below.
 The held-wire route of step 4 (flow/lib/meco_route.tcl,
 scripts/meco_splice.py and flow/lib/meco_final.tcl) is also the route of
 the flow's ECO stage. On release 1.5 that stage found nothing to repair
-and passed the routed database on unchanged (run ``clean_fifteenth``). The
+and passed the routed database on unchanged (run ``clean_sixteenth``). The
 other scripts and patches of the procedure stay in the repository: eco/
 (the release 1.4 fix cmd_lost, the drill drill_revision and the release
 1.3 fingerprint in base), flow/lib/meco.tcl, flow/lib/meco_timing.tcl,
@@ -598,6 +634,7 @@ gives the new behaviour in full.
 
 Apart from the die and the pins, the layout is new, and so is every figure
 taken from it. The hand-off views of release 1.5 were written and checked
-by its release run (section 9). No comparison of views against release 1.4
-was run, so the SoC must take the release 1.5 timing models, abstract and
-SDC whole and not as differences from release 1.4's.
+by its release run (section 9). The stack-cut script differs from release
+1.4's in the M2 and M3 line-end rule (section 9). No comparison of views
+against release 1.4 was run, so the SoC must take the release 1.5 timing
+models, abstract and SDC whole and not as differences from release 1.4's.
