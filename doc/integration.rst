@@ -378,7 +378,11 @@ the tip rule of the design rule manual (specification, section 7.4). An
 edge of 36 nm or less is then a line end, which keeps 25 nm from any edge
 and 31 nm from another line end. The block was routed with this rule, and
 the SoC's own routing on M2 and M3 follows it as well when the SoC builds
-its stack with the script.
+its stack with the script. The requirements ask the set-up script to
+remove M8, M9, V7 and V8 and change nothing else; this rule is a change
+beyond that. It does not touch the layers, so the kit's DRC and LVS decks
+still apply, but it is open until the SoC owner accepts it or the rule
+moves into the block's own routing set-up.
 
 The timing models are written one corner and mode a session, without port
 drivers or derates, since the SoC applies its own. Each model carries the
@@ -485,7 +489,9 @@ Total               81
 The spare check of run ``clean_sixteenth`` found every region and kind as
 planned on the final database, 1,620 spares in 81 groups with none used.
 The farthest of the 12,097 registers from a group is
-u_trace0.credit[1]_reg, at 25.3 um. The spares take 183.1 um2, which is
+u_trace0.in_parent[0]_reg, at 26.9 um, within the 30 um reach; the
+places were chosen on an earlier placement of the same RTL
+(specification, section 10.4). The spares take 183.1 um2, which is
 1.31% of the cell area, and the placed utilization is 54.80% of the core
 (utilization check, same run).
 
