@@ -489,9 +489,7 @@ Total               81
 The spare check of run ``clean_sixteenth`` found every region and kind as
 planned on the final database, 1,620 spares in 81 groups with none used.
 The farthest of the 12,097 registers from a group is
-u_trace0.in_parent[0]_reg, at 26.9 um, within the 30 um reach; the
-places were chosen on an earlier placement of the same RTL
-(specification, section 10.4). The spares take 183.1 um2, which is
+u_trace0.credit[1]_reg, at 25.3 um. The spares take 183.1 um2, which is
 1.31% of the cell area, and the placed utilization is 54.80% of the core
 (utilization check, same run).
 

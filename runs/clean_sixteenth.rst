@@ -138,12 +138,12 @@ Wire length                                712,354 um
 Power / IR drop VDD, VSS                   97.5 mW / 2.00%, 2.31%
 Coverage lines / branches                  99.48% / 99.40%
 Mutants all / control                      29 of 30 / 19 of 20
-Spare reach (check_spares)                 26.9 um, u_trace0.in_parent[0]
+Spare reach (check_spares)                 25.3 um, u_trace0.credit[1]
 =========================================  ==================================
 
 The spare places are release 1.5's table, chosen on clean_fourteenth's
 detailed placement (specification, section 10.4), and were not chosen
-again for this placement. Its farthest register stands 26.9 um from a
+again for this placement. Its farthest register stands 25.3 um from a
 group, within the 30 um reach.
 
 5 Sign-off's Sampled Deck

@@ -101,7 +101,7 @@ IR drop) are estimates.
 | Net slew and capacitance | <= 320 ps, within Liberty | 0 pins over (worst 298 ps) | `clean_sixteenth` |
 | SLVT share | <= 25% | 0.61% | `clean_sixteenth`, slvt_share script |
 | Utilization | under the 62% density | 54.80% (script), 56.43% (sign-off) | `clean_sixteenth`, utilization script |
-| Spare cells | 81 groups as planned, every register within 30 um (specification, section 10) | 1,620 cells in 81 groups as planned, 0 in use; farthest register 26.9 um (u_trace0.in_parent[0]) | `clean_sixteenth`, check_spares script |
+| Spare cells | 81 groups as planned, every register within 30 um (specification, section 10) | 1,620 cells in 81 groups as planned, 0 in use; farthest register 25.3 um (u_trace0.credit[1]) | `clean_sixteenth`, check_spares script |
 | Scan chains | 8, balanced, shift through each | 7 x 1,669 to 1,670 on det_clk, 408 on ring_clk, all shift; 164 spare flops off the chains | `clean_sixteenth`, scan_shift script |
 | Routing, DRC, LVS | clean | 0 router markers; routing, DRC and LVS pass | `clean_sixteenth` |
 | No bend on M4 to M7 (design rule manual, M4.AUX.3 to M7.AUX.3) | none, over the whole die | none | `clean_sixteenth`, metal_bends script |
@@ -166,7 +166,7 @@ item says otherwise:
   release 1.5's.
 - Spare reach: the places are chosen on the detailed placement, since
   global placement left a register over an SRAM that legalization then
-  moved 9.5 um. The 81 groups reach every register within 26.9 um on
+  moved 9.5 um. The 81 groups reach every register within 25.3 um on
   the final database (specification, section 10.4; run record
   clean_sixteenth).
 - The ECO stage routes the nets that repair changed alone with every other
@@ -221,6 +221,13 @@ targets of the specification and known weaknesses):
   markers, which it counts among the rules that stock blocks break and
   does not judge. The router is not given these rules, and no own check
   measures them over the whole die.
+- The stack-cut script (flow/stack/cut_stack.tcl) now also replaces the
+  kit's end-of-line rule on M2 and M3 with the design rule manual's tip
+  rule. The requirements ask the set-up script to remove M8, M9, V7 and
+  V8 and change nothing else. The layers and the kit's DRC and LVS decks
+  are untouched, but the change is beyond that statement: it stays open
+  until the SoC owner accepts it, or the rule moves into the block's own
+  routing set-up, which needs a new layout run.
 - The three layouts of the release 1.5 RTL (runs clean_fourteenth,
   clean_fifteenth and clean_sixteenth) carry the same ID, 0x7D3E_0200.
   Only clean_sixteenth's is signed off.
