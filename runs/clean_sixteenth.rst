@@ -62,7 +62,9 @@ its 6_final.gds over the whole die:
 - flow/stack/cut_stack.tcl (commit ``e1bfe51``): the seven-layer technology
   LEF gives M2 and M3 the manual's line ends. An edge up to 36 nm is a line
   end, 25 nm from any edge and 31 nm from another line end, with no
-  parallel-edge condition.
+  parallel-edge condition. The requirements ask the set-up script to
+  remove M8, M9, V7 and V8 and change nothing else, so this rule is a
+  change beyond that statement, and it stays open (README).
 - scripts/metal_bends.py and scripts/short_gaps.py (commit ``11d4fd4``)
   are own checks of `make signoff` on the final GDS. Each has drawn bad
   cases that it must fail and clean ones that it must pass
