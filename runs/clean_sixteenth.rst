@@ -111,6 +111,9 @@ the deck ran on 94 of the die's 468 windows, and 63,349 markers lie in 17
 rules that stock blocks break too and are not judged. Every own check
 passed and each rejected its bad input; the views were built and passed
 their checks. Make exited 0 after 114 min 33 s, with other runs on the machine beside it.
+``signoff run signoff/tdmr_det.toml --release`` on the same build, with
+its own output folder, then ended SIGNOFF PASS with 29 groups passed, the
+record among them.
 
 .. code-block:: text
 

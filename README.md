@@ -33,7 +33,8 @@ passed, each bad input rejected; make exited 0 after 114 min, beside other runs 
 build folder held the stages from synthesis to GDS of run `dev_g1`,
 whose every input has the same content at `df77cd9`, so make reused them
 by their content stamps and ran sign-off and the own checks (run record
-clean_sixteenth).
+clean_sixteenth). `signoff run --release` on that build then ended
+SIGNOFF PASS with 29 groups passed, the record among them.
 
 The second layout of the release 1.5 RTL, run `clean_fifteenth` at commit
 `19b7b2e`, was signed off before and is withdrawn. It breaks two rules of
@@ -381,7 +382,7 @@ and scan figures that the SoC needs.
 | 1.4 (revision 0x01 of 1.3) | `1cfbccf` | `clean_thirteenth` | SIGNOFF PASS on signoff/tdmr_det_meco.toml, 29 groups; `signoff run --release` on its build SIGNOFF PASS, 30 groups |
 | 1.5 (version 02), first layout | `6162ea1` | `clean_fourteenth` | SIGNOFF PASS, 28 groups; own check check_spares failed (33.8 um against 30 um), so not signed off; replaced by the next row |
 | 1.5 (version 02), second layout | `19b7b2e` | `clean_fifteenth` | SIGNOFF PASS, 28 groups, every own check passed; `signoff run --release` on its build SIGNOFF PASS, 29 groups; withdrawn: 42 M6 bends and 3,851 M3 gaps at short edges (run record clean_sixteenth); replaced by the next row |
-| 1.5 (version 02) | `df77cd9` | `clean_sixteenth` | SIGNOFF PASS, 28 groups, every own check and view check passed; `signoff run --release` on its build was not finished when this row was written (21 groups done, none failed) |
+| 1.5 (version 02) | `df77cd9` | `clean_sixteenth` | SIGNOFF PASS, 28 groups, every own check and view check passed; `signoff run --release` on its build SIGNOFF PASS, 29 groups |
 
 Before release 1.2, runs `clean_sixth` to `clean_ninth` (commits
 `ab190b5` to `4aa8062`) failed sign-off and `clean_tenth` (commit
